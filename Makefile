@@ -190,6 +190,14 @@ check-top: $(STAMPS)/mrc_top.place
 	$(call CHECK,mrc_top,check_floorplan,$(TOP)/2_floorplan.odb)
 	$(call CHECK,mrc_top,check_floorplan,$(TOP)/3_place.odb)
 
+# Reset assertion on a clock edge and four-state simulation, on the RTL
+.PHONY: check-reset-assert xstate
+check-reset-assert:
+	bash scripts/check_reset_assert.sh
+
+xstate:
+	bash tests/xstate/run.sh
+
 # ==============================================================================
 # Sign-off, early
 # ==============================================================================
@@ -233,6 +241,12 @@ floorplan: $(STAMPS)/mrc_channel.floorplan
 place-channel: $(STAMPS)/mrc_channel.place
 place-top: $(STAMPS)/mrc_top.place
 place: place-channel place-top
+
+# ==============================================================================
+# Back end
+# ==============================================================================
+
+include flow/backend.mk
 
 .PHONY: clean-flow
 clean-flow:

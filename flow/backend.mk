@@ -91,7 +91,7 @@ $(BACKEND_STAMPS)/import: $(BACKEND_SOURCE)/3_place.odb
 # ==============================================================================
 
 $(BACKEND_STAMPS)/cts.key: $(BACKEND_STAMPS)/import FORCE
-	@$(KEY) $@ $(BACKEND_STAMPS)/import $(BACKEND_COMMON) $(BACKEND_HOOKS)/cts_pre.tcl \
+	@$(KEY) $@ $(BACKEND_STAMPS)/import $(BACKEND_COMMON) $(BACKEND_HOOKS)/cts_pre.tcl $(BACKEND_HOOKS)/ties.tcl \
 	  $(BACKEND_HOOKS)/cts_post.tcl "cts_args=$(BACKEND_CTS_ARGS)" \
 	  setup_margin=$(BACKEND_SETUP_MARGIN) hold_margin=$(BACKEND_HOLD_MARGIN) $(TOOLS)
 

@@ -56,7 +56,11 @@ set netlist_file [file join $work_dir reset_assert_[file tail $rtl_dir].json]
 set status [catch {
   # Kit cells and memories as interfaces only
   yosys read_liberty -lib [file join $kit sg13g2_stdcell lib sg13g2_stdcell_typ_1p20V_25C.lib]
+  # A hardened partition among the macros is elaborated from its RTL
   foreach macro [dict get $description macros] {
+    if {[lsearch -exact [lmap file $files {file rootname [file tail $file]}] $macro] >= 0} {
+      continue
+    }
     yosys read_liberty -lib [file join $kit sg13g2_sram lib ${macro}_typ_1p20V_25C.lib]
   }
 

@@ -2,6 +2,26 @@
 include = "signoff/mrc_channel.limits.toml"
 design  = "designs/mrc_channel.json"
 
+# Routed partition from the back end (flow/backend.mk)
+[files]
+synth = "build/backend/flow/results/ihp-sg13g2/mrc_channel/base/1_2_yosys.v"
+odb   = "build/backend/flow/results/ihp-sg13g2/mrc_channel/base/6_final.odb"
+gds   = "build/backend/flow/results/ihp-sg13g2/mrc_channel/base/6_final.gds"
+
+# Scan flops and chains are stitched after global placement. The RTL declares
+# the scan ports, its outputs tied low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# The partition has no clock gate and no reset synchronizer of its own.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition port keeps the plan's test interface, and no logic inside reads it"
+
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/mrc_channel_func.sdc"]

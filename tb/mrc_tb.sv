@@ -345,11 +345,16 @@ module mrc_tb;
   int          spectrum_channel;
   int          spectrum_starts;
 
+  // Nothing on the stream is judged before the first core reset, since the
+  // registers start in any state.
+  bit          reset_seen = 0;
+
   always @(negedge clk) begin : stream_sink
     bit ready;
     ready = !stream_stall && (random_below(100) < ready_percent);
     m_axis_tready = ready;
-    if (!rst_n) begin
+    if (!rst_n) reset_seen = 1;
+    if (!rst_n || !reset_seen) begin
       packet_words = {};
       previous_stalled = 0;
     end
