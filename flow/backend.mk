@@ -49,8 +49,9 @@ BACKEND_GRT_HOLD_MARGIN := 0.12
 # Slew margin of the global route repair. Long nets that detour round the
 # memories into their channel were estimated at 0.12 pF and extracted at
 # 0.18 pF (0.20 pF at the slow corner), and their slew at 0.76 ns became
-# 1.27 ns. Repairing to 40% below the 0.8 ns limit covers that ratio.
-BACKEND_GRT_SLEW_MARGIN := 40
+# 1.27 ns. Repairing to 40% below the 0.8 ns limit left two pins at 0.83 ns
+# after extraction (run be10_rail_clearance), so the margin is 50%.
+BACKEND_GRT_SLEW_MARGIN := 50
 
 # Plain fill cells only. Decap cells break the kit's rule M1.b.
 BACKEND_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -91,7 +92,7 @@ $(BACKEND_STAMPS)/import: $(BACKEND_SOURCE)/3_place.odb
 # ==============================================================================
 
 $(BACKEND_STAMPS)/cts.key: $(BACKEND_STAMPS)/import FORCE
-	@$(KEY) $@ $(BACKEND_STAMPS)/import $(BACKEND_COMMON) $(BACKEND_HOOKS)/cts_pre.tcl $(BACKEND_HOOKS)/ties.tcl \
+	@$(KEY) $@ $(BACKEND_STAMPS)/import $(BACKEND_COMMON) $(BACKEND_HOOKS)/cts_pre.tcl \
 	  $(BACKEND_HOOKS)/cts_post.tcl "cts_args=$(BACKEND_CTS_ARGS)" \
 	  setup_margin=$(BACKEND_SETUP_MARGIN) hold_margin=$(BACKEND_HOLD_MARGIN) $(TOOLS)
 

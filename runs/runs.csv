@@ -19,3 +19,10 @@ be05_route_first_signoff,mrc_channel,route,0.594,0.000,0.017,0,162,1127577,n/a,u
 be06_route_slew_margin,mrc_channel,route,0.715,0.000,-0.041,0,n/a,1127577,n/a,uncommitted,backend_02_channel_routed.rst
 be07_route_memory_hold,mrc_channel,route,0.715,0.000,0.093,0,162,1127577,27268,uncommitted,backend_02_channel_routed.rst
 be08_route_wide_channel,mrc_channel,route,0.586,0.000,0.067,0,162,1132186,27293,uncommitted,backend_02_channel_routed.rst
+top06_routed_views,mrc_top,place,0.093,0.000,-0.659,n/a,n/a,2832206,60949,uncommitted,top_01_tree_and_route.rst
+top06_routed_views,mrc_top,cts,0.075,0.000,0.055,n/a,n/a,2832206,63239,uncommitted,top_01_tree_and_route.rst
+top07_final_views,mrc_top,place,0.059,0.000,-0.671,n/a,n/a,2832206,60847,uncommitted,top_01_tree_and_route.rst
+top07_final_views,mrc_top,grt,0.018,0.000,0.121,0,n/a,2832206,64356,uncommitted,top_01_tree_and_route.rst
+top08_pin_buffers,mrc_top,grt,0.063,0.000,0.121,0,n/a,2832206,64401,uncommitted,top_01_tree_and_route.rst
+be09_row_halo,mrc_channel,route,0.421,0.000,0.080,0,0,1132186,27281,482790b,backend_03_row_ends_and_rails.rst
+be10_rail_clearance,mrc_channel,route,0.688,0.000,0.048,0,0,1132186,27213,uncommitted,backend_03_row_ends_and_rails.rst

@@ -50,6 +50,80 @@ foreach entry $tree_nets {
 puts "cts_post.tcl: $split trunk nets freed of registers"
 
 # ------------------------------------------------------------------------------
+# Fanout of trunk buffers
+# ------------------------------------------------------------------------------
+# The tree builder can give a trunk buffer more loads than the Liberty fanout
+# limit of 8 (eight buffers of sixteen loads each at one level in run
+# be10_rail_clearance). Such a buffer is cloned, each copy on the same input
+# net, and its loads are dealt to the copies in groups along their longer
+# spread. Every buffer of that level is cloned alike, so the levels stay equal.
+proc mrc_split_wide_buffers {limit} {
+  set block [ord::get_db_block]
+  lassign [mrc_clock_tree clk] tree_nets tree_buffers
+  set cloned 0
+  foreach entry $tree_nets {
+    lassign $entry net level kind loads
+    if {$kind ne "trunk" || $loads <= $limit} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      }
+    }
+    if {$driver eq ""} {
+      error "cts_post.tcl: trunk net [$net getName] has $loads loads and no driving buffer"
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set copies [expr {($loads + $limit - 1) / $limit}]
+    set size [expr {($loads + $copies - 1) / $copies}]
+    set input [[$driver findITerm A] getNet]
+    set master [$driver getMaster]
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      set group [lrange $sinks [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+      }
+      set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {$copy == 0} {
+        $driver setLocation $x $y
+        continue
+      }
+      set name "[$driver getName]_copy$copy"
+      set clone [odb::dbInst_create $block $master $name]
+      set clone_net [odb::dbNet_create $block "[$net getName]_copy$copy"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect $input
+      [$clone findITerm X] connect $clone_net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr cloned
+    }
+  }
+  return $cloned
+}
+set cloned [mrc_split_wide_buffers $fanout_limit]
+puts "cts_post.tcl: $cloned trunk buffers cloned to keep $fanout_limit loads at most"
+
+# ------------------------------------------------------------------------------
 # Memory clock pins on the leaves of their read registers
 # ------------------------------------------------------------------------------
 # Each memory joins the leaf net, among those of its read registers, that has

@@ -25,7 +25,3 @@ if {![llength $::mrc_memory_clocks]} {
   error "cts_pre.tcl: no buffer memory found"
 }
 puts "cts_pre.tcl: clock pins of [llength $::mrc_memory_clocks] memories set aside"
-
-# Tie cells off the memories' edges, before the tree
-source $::env(MRC_ROOT)/flow/backend/ties.tcl
-mrc_move_ties_off_macros
