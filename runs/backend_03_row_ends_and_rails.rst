@@ -77,3 +77,7 @@ deals its loads to the copies along their longer spread
 alike, so the levels stay equal. The global route repair now keeps slew 50%
 below the limit, in place of 40%. One trunk net of that run also left a
 global route guide off Metal4 and Metal5 (``clknet_7_124_0_clk``).
+
+With both changes, run ``be11_trunk_fanout`` kept eight loads at most on
+every clock buffer, and its whole sign-off run passed every check
+(``runs/signoff_mrc_channel.rst``).

@@ -26,3 +26,5 @@ top07_final_views,mrc_top,grt,0.018,0.000,0.121,0,n/a,2832206,64356,uncommitted,
 top08_pin_buffers,mrc_top,grt,0.063,0.000,0.121,0,n/a,2832206,64401,uncommitted,top_01_tree_and_route.rst
 be09_row_halo,mrc_channel,route,0.421,0.000,0.080,0,0,1132186,27281,482790b,backend_03_row_ends_and_rails.rst
 be10_rail_clearance,mrc_channel,route,0.688,0.000,0.048,0,0,1132186,27213,uncommitted,backend_03_row_ends_and_rails.rst
+top08_pin_buffers,mrc_top,route,n/a,n/a,n/a,0,0,2832206,n/a,uncommitted,top_01_tree_and_route.rst
+be11_trunk_fanout,mrc_channel,route,0.641,0.000,0.085,0,0,1132186,27335,909cbee,signoff_mrc_channel.rst

@@ -1,15 +1,15 @@
 name,figure,value
 mrc_channel,bench_frame_epochs,32
 mrc_channel,bench_sample_cycles,7
-mrc_channel,cell_area_um2,480259
+mrc_channel,cell_area_um2,482572
 mrc_channel,core_area_um2,1.13219e+06
 mrc_channel,die_area_um2,1.15095e+06
 mrc_channel,excepted_endpoints,0
 mrc_channel,exceptions,4
-mrc_channel,hold_slack_ns,0.047834
+mrc_channel,hold_slack_ns,0.084547
 mrc_channel,period_ns,8.695
-mrc_channel,power_mw,36.3395
-mrc_channel,setup_slack_ns,0.687753
+mrc_channel,power_mw,36.4472
+mrc_channel,setup_slack_ns,0.641256
 mrc_channel,synth_cells,22141
 mrc_channel,timed_endpoints,25452
-mrc_channel,wire_length_um,1.20571e+06
+mrc_channel,wire_length_um,1.20852e+06
