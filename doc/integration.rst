@@ -35,6 +35,9 @@ while either is asserted.
 3 Hand-off Views
 ================
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC of each level)
-are built by ``make handoff`` once the block is routed. They are not yet
-available at the placement stage.
+The partition's views (GDS, abstract LEF, netlist, and the Liberty, SPEF and
+SDC of the slow, typical and fast corners) are written by ``make
+backend-views`` into ``build/backend/views/mrc_channel``, each timing view in
+a session with its corner alone. The top reads them for its placement,
+routing and sign-off. Views of the whole block for chip integration are not
+built yet.

@@ -16,9 +16,33 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The hardened partition. Its views come with its routed database.
+# The hardened partition, from its routed database (flow/backend.mk). Each
+# timing view was written in a session with its corner alone.
 [[macro]]
 name = "mrc_channel"
+lef  = "build/backend/views/mrc_channel/mrc_channel.lef"
+gds  = "build/backend/views/mrc_channel/mrc_channel.gds"
+lib  = { slow = "build/backend/views/mrc_channel/mrc_channel_slow.lib", typical = "build/backend/views/mrc_channel/mrc_channel_typ.lib", fast = "build/backend/views/mrc_channel/mrc_channel_fast.lib" }
+
+# Routed top from the back end (flow/top_backend.mk)
+[files]
+synth = "build/top/flow/results/ihp-sg13g2/mrc_top/base/1_2_yosys.v"
+odb   = "build/top/flow/results/ihp-sg13g2/mrc_top/base/6_final.odb"
+gds   = "build/top/flow/results/ihp-sg13g2/mrc_top/base/6_final.gds"
+
+# Scan flops, chains and lockup latches are added by the flow after
+# synthesis, and the chains are threaded through the partitions' scan ports.
+[[inserted]]
+hold   = { scan_en = 0, "u_chan*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, lockup latches and chains are added by the flow after synthesis; the chains are threaded through the partitions' scan inputs, which the partitions read only with scan_en high and the RTL ties low"
+
+# Lockup latches at the partition scan inputs (flow/mrc_top/global_place_post.tcl)
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "each core chain changes clock branch at every partition scan input, and the latch holds the shifted bit for half a cycle"
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -90,3 +114,55 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_stale_response.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Register outputs merged by synthesis
+# ------------------------------------------------------------------------------
+[[retimed]]
+registers = ["s_axi_rresp"]
+reason = "the RTL loads the read and write response registers with the same value in every branch, and synthesis keeps one flip-flop for bit 1 of both"
+
+# ------------------------------------------------------------------------------
+# AXI4-Lite signals that the specification ignores or ties
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "the interface ignores the protection bits and the write strobes and decodes word addresses only"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+# The three resets are asynchronous in the specification and each is released
+# through a reset synchronizer. Other crossings use two-stage synchronizers,
+# and the sample words are read under the synchronized write pointer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["aresetn"]
+to     = ["u_axil.u_axi_live_sync.stage1"]
+modes  = ["func"]
+reason = "the core sees the AXI reset through a synchronizer and blocks requests from then on"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn", "smp_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each released through its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_smp.stage2", "fifo_overflow", "u_smp_fifo.u_write_gray_sync.d", "u_smp_fifo.read_gray", "u_smp_fifo.read_binary[3]"]
+modes  = ["func"]
+reason = "sample reset state, overflow flag and the sample FIFO's Gray pointers; synthesis merged the read pointer's top Gray bit with its binary twin"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_smp_fifo.storage"]
+to     = ["u_bcast.read_sample"]
+modes  = ["func"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written"
