@@ -123,10 +123,17 @@ $(STAMPS)/mrc_channel.abstract: $(STAMPS)/mrc_channel.abstract.key
 # ==============================================================================
 # Top level
 # ==============================================================================
+# The partitions are placed as the routed channel's hand-off views, which
+# flow/backend.mk writes. Its folders are named here, ahead of its inclusion.
 
-$(STAMPS)/mrc_top.floorplan.key: $(STAMPS)/outline $(STAMPS)/mrc_channel.abstract FORCE
+CHANNEL_VIEWS       := $(MRC_ROOT)/build/backend/views/mrc_channel
+CHANNEL_VIEWS_STAMP := $(MRC_ROOT)/build/backend/stamps/views
+TOP_GLOBAL          := $(GLOBAL) flow/mrc_top/global_place_post.tcl
+
+$(STAMPS)/mrc_top.floorplan.key: $(STAMPS)/outline $(CHANNEL_VIEWS_STAMP) FORCE
 	@$(KEY) $@ $(TOP)/1_2_yosys.v $(BUILD)/outline/mrc_top.mk $(COMMON) $(FLOORPLAN) \
-	  $(CHANNEL)/mrc_channel.lef $(CHANNEL)/mrc_channel_slow.lib $(CHANNEL)/mrc_channel_fast.lib \
+	  $(CHANNEL_VIEWS)/mrc_channel.lef $(CHANNEL_VIEWS)/mrc_channel_slow.lib \
+	  $(CHANNEL_VIEWS)/mrc_channel_typ.lib $(CHANNEL_VIEWS)/mrc_channel_fast.lib \
 	  flow/mrc_top/config.mk flow/mrc_top/pins.tcl flow/mrc_top/macros.tcl \
 	  flow/mrc_top/pdn.tcl flow/constraints/mrc_top_func.sdc $(TOOLS)
 
@@ -136,7 +143,7 @@ $(STAMPS)/mrc_top.floorplan: $(STAMPS)/mrc_top.floorplan.key
 	touch $@
 
 $(STAMPS)/mrc_top.global_place.key: $(STAMPS)/mrc_top.floorplan FORCE
-	@$(KEY) $@ $(STAMPS)/mrc_top.floorplan.key $(GLOBAL)
+	@$(KEY) $@ $(STAMPS)/mrc_top.floorplan.key $(TOP_GLOBAL)
 
 $(STAMPS)/mrc_top.global_place: $(STAMPS)/mrc_top.global_place.key
 	$(call ORFS,mrc_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -247,6 +254,35 @@ place: place-channel place-top
 # ==============================================================================
 
 include flow/backend.mk
+include flow/top_backend.mk
+include flow/checks.mk
+
+# ==============================================================================
+# Sign-off of every level
+# ==============================================================================
+# Both levels are built to GDS, the partition is signed off first, since the
+# top's check of its levels reads that run, and the project's own checks
+# follow. Every step runs, and the target fails at the end if one failed.
+# Flat timing reads the parasitics that the top's sign-off run extracts.
+
+SIGNOFF_CORES ?= 6
+
+.PHONY: signoff signoff-channel signoff-top
+signoff-channel: $(BACKEND_STAMPS)/views
+	signoff run signoff/mrc_channel.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(TOP_BACKEND_STAMPS)/final
+	signoff run signoff/mrc_top.toml -j $(SIGNOFF_CORES)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory backend top-backend || status=1; \
+	$(MAKE) --no-print-directory signoff-channel || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	for target in check-scan check-flat check-trunk xstate check-reset-assert; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 .PHONY: clean-flow
 clean-flow:

@@ -28,3 +28,9 @@ be09_row_halo,mrc_channel,route,0.421,0.000,0.080,0,0,1132186,27281,482790b,back
 be10_rail_clearance,mrc_channel,route,0.688,0.000,0.048,0,0,1132186,27213,uncommitted,backend_03_row_ends_and_rails.rst
 top08_pin_buffers,mrc_top,route,n/a,n/a,n/a,0,0,2832206,n/a,uncommitted,top_01_tree_and_route.rst
 be11_trunk_fanout,mrc_channel,route,0.641,0.000,0.085,0,0,1132186,27335,909cbee,signoff_mrc_channel.rst
+top09_final_views,mrc_top,place,0.098,0.000,-0.662,n/a,n/a,2832206,60870,uncommitted,top_01_tree_and_route.rst
+top09_final_views,mrc_top,grt,0.013,0.000,0.120,0,n/a,2832206,64383,uncommitted,top_01_tree_and_route.rst
+top09_final_views,mrc_top,route,0.311,0.000,0.048,0,0,2832206,64406,uncommitted,top_01_tree_and_route.rst
+top10_signoff_fixes,mrc_top,place,0.038,0.000,-0.663,n/a,n/a,2832206,60953,uncommitted,top_01_tree_and_route.rst
+top10_signoff_fixes,mrc_top,grt,0.014,0.000,0.127,0,n/a,2832206,64454,uncommitted,top_01_tree_and_route.rst
+top10_signoff_fixes,mrc_top,route,0.134,0.000,0.069,0,0,2832206,64457,uncommitted,top_01_tree_and_route.rst

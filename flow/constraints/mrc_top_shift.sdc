@@ -44,10 +44,14 @@ mrc_input_budget  smp_clk 10.0 0.0 {smp_data*}
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# In test mode the raw resets reach the registers through the bypass mux, timed
-# on the shift clock of their domain.
+# In test mode the raw resets reach the registers through the bypass mux. The
+# tester holds all three high while the chains shift, so that shifting never
+# resets a loaded flop. Timed as live inputs, rst_n reached the sample domain
+# under the crossing bound of 8.695 ns after its 10 ns budget (-7.2 ns).
 mrc_input_budget  clk 10.0 0.0 {rst_n aresetn}
 mrc_input_budget  smp_clk 10.0 0.0 {smp_rst_n}
+# Shift mode: the tester holds the resets inactive.
+set_case_analysis 1 [get_ports {rst_n aresetn smp_rst_n}]
 
 # ------------------------------------------------------------------------------
 # Sample FIFO crossing

@@ -14,14 +14,14 @@ export SYNTH_BLACKBOXES = mrc_channel
 # ------------------------------------------------------------------------------
 # Frame memories and the hardened channel partition
 # ------------------------------------------------------------------------------
-# The partition's views come from its own placed database, one corner a session.
+# The partition's views come from its routed database, one corner a session.
 export FRAME_SRAM      = RM_IHPSG13_1P_512x64_c2_bm_bist
-export CHANNEL_VIEWS   = $(MRC_BUILD)/mrc_channel/results/ihp-sg13g2/mrc_channel/base
+export CHANNEL_VIEWS   = $(MRC_ROOT)/build/backend/views/mrc_channel
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(FRAME_SRAM).lef $(CHANNEL_VIEWS)/mrc_channel.lef
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(FRAME_SRAM).gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(FRAME_SRAM).gds $(CHANNEL_VIEWS)/mrc_channel.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FRAME_SRAM)_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/mrc_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(FRAME_SRAM)_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/mrc_channel_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(FRAME_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(FRAME_SRAM)_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/mrc_channel_typ.lib
 export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(FRAME_SRAM)_slow_1p08V_125C.lib
 
 # Synthesis reads the memories' views but not the partition's, which is a
@@ -41,7 +41,9 @@ export PDN_TCL             = $(MRC_ROOT)/flow/mrc_top/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------
-# The four core chains pass through the matching chain of every partition.
+# The four core chains pass through the matching chain of every partition,
+# with a lockup latch at each partition's scan input.
 export PLACE_DENSITY       = 0.62
 export SCAN_CHAINS         = clk:4 aclk:1 smp_clk:1
 export SCAN_THROUGH        = mrc_channel
+export POST_GLOBAL_PLACE_TCL = $(MRC_ROOT)/flow/mrc_top/global_place_post.tcl

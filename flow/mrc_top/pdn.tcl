@@ -8,6 +8,30 @@
 # its upright Metal4 supply pins, as in the partition. Each partition's
 # TopMetal1 pins are joined from the TopMetal2 straps above them.
 
+# Rows along the partitions' south edges
+# A row whose top edge meets a partition's south edge puts its Metal1 rail and
+# its cells' rails 0.145 um into the partition's Metal1 obstruction, a short
+# at sign-off. That row is removed before the grid is built.
+set block [ord::get_db_block]
+set halo [expr {round(0.42 * [$block getDbUnitsPerMicron])}]
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mrc_channel"} {
+      continue
+    }
+    set edge [$inst getBBox]
+    if {[$box yMax] > [$edge yMin] - $halo && [$box yMin] < [$edge yMin] &&
+        [$box xMin] < [$edge xMax] && [$box xMax] > [$edge xMin]} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+      break
+    }
+  }
+}
+puts "pdn.tcl: $removed_rows rows along the partitions' south edges removed"
+
 # Global connections
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -26,13 +50,15 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # partitions. Only there do the TopMetal2 straps over the partition row meet
 # the strip's grid, and with evenly spread straps one net had no strap in any
 # channel (its partition grid was left unconnected, PSM-0069). The pitch is a
-# thirteenth of the partition repeat, so the pairs of every channel line up.
+# twenty-sixth of the partition repeat, so the pairs of every channel line up.
+# At a thirteenth, the Metal1 rails between straps dropped 3.2% at the slow
+# corner at the west end of the strip, with the flow's default activity.
 lassign $::env(PARTITION_SIZE) partition_width partition_height
 set channel_width $::env(PARTITION_CHANNEL)
 set strap_width 2.20
 set strap_gap   10.0
 set repeat      [expr {$partition_width + $channel_width}]
-set pitch       [expr {round($repeat / 13.0 / 0.005) * 0.005}]
+set pitch       [expr {round($repeat / 26.0 / 0.005) * 0.005}]
 set pair_centre [expr {$partition_width + $channel_width / 2.0}]
 set first       [expr {$pair_centre - ($strap_gap + $strap_width) / 2.0}]
 set offset      [expr {round(fmod($first, $pitch) / 0.005) * 0.005}]

@@ -1,0 +1,135 @@
+# ==============================================================================
+# checks.mk : scan, flat timing and trunk checks of the routed levels
+# ==============================================================================
+# Included by the Makefile. Each target reads the flow's results in place and
+# writes only under build/checks. A check that cannot run fails. Run one
+# target at a time to stay within three threads.
+
+CHECKS              := $(MRC_ROOT)/build/checks
+CHECK_JOBS          ?= 2
+CHECK_SCAN_TIMEOUT  ?= 10800
+CHECK_FLAT_TIMEOUT  ?= 3600
+CHECK_TRUNK_TIMEOUT ?= 900
+CHECK_PENDING       ?= $(MRC_ROOT)/signoff/pending
+
+# ==============================================================================
+# Inputs
+# ==============================================================================
+# {role} and {corner} in a name stand for slow and slow_1p08V_125C, and so on.
+
+# Routed channel partition and its hand-off views
+CHECK_CHANNEL_DIR     ?= $(MRC_ROOT)/build/backend/flow/results/ihp-sg13g2/mrc_channel/base
+CHECK_CHANNEL_VIEWS   ?= $(MRC_ROOT)/build/backend/views/mrc_channel
+CHECK_CHANNEL_ODB     ?= $(CHECK_CHANNEL_DIR)/6_final.odb
+CHECK_CHANNEL_NETLIST ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel.v
+CHECK_CHANNEL_SPEF    ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel_{role}.spef
+CHECK_CHANNEL_LIB     ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel_{role}.lib
+
+# Routed top level, with the parasitics that sign-off extracts at each corner
+CHECK_TOP_DIR         ?= $(MRC_ROOT)/build/top/flow/results/ihp-sg13g2/mrc_top/base
+CHECK_TOP_ODB         ?= $(CHECK_TOP_DIR)/6_final.odb
+CHECK_TOP_NETLIST     ?= $(CHECK_TOP_DIR)/6_final.v
+CHECK_TOP_SPEF        ?= $(MRC_ROOT)/build/signoff/mrc_top/parasitics/{corner}.spef
+
+# Placed top level, for the runs ahead of its routing
+CHECK_TOP_PLACED      ?= $(MRC_ROOT)/build/flow/mrc_top/results/ihp-sg13g2/mrc_top/base/3_place.odb
+
+# ==============================================================================
+# Scan shift simulation
+# ==============================================================================
+
+CHECK_SCAN = tclsh $(MRC_ROOT)/scripts/check_scan_shift.tcl -timeout $(CHECK_SCAN_TIMEOUT)
+CHECK_SCAN_CHANNEL = $(CHECK_SCAN) -level mrc_channel -netlist $(CHECK_CHANNEL_NETLIST) \
+  -pending $(CHECK_PENDING) -out $(CHECKS)/scan/mrc_channel
+CHECK_SCAN_TOP = $(CHECK_SCAN) -level mrc_top -netlist $(CHECK_TOP_NETLIST) \
+  -partition $(CHECK_CHANNEL_NETLIST) -pending $(CHECK_PENDING) -out $(CHECKS)/scan/mrc_top
+
+.PHONY: check-scan check-scan-channel check-scan-top check-scan-placed
+check-scan-channel:
+	$(CHECK_SCAN_CHANNEL)
+
+check-scan-top:
+	$(CHECK_SCAN_TOP)
+
+# Both levels, the second whatever the first gives
+check-scan:
+	status=0; \
+	$(CHECK_SCAN_CHANNEL) || status=1; \
+	$(CHECK_SCAN_TOP) || status=1; \
+	exit $$status
+
+check-scan-placed:
+	$(CHECK_SCAN) -level mrc_top -netlist $(CHECK_TOP_PLACED) -partition $(CHECK_CHANNEL_NETLIST) \
+	  -pending "" -out $(CHECKS)/scan/mrc_top_placed
+
+# ==============================================================================
+# Flat timing across the hierarchy
+# ==============================================================================
+# check-flat times the routed top with four copies of the routed channel.
+# check-flat-channel times the channel alone, and check-flat-placed the
+# placed top with the channel's timing views, before the top is routed.
+# These two read no pending rows, which stand for the routed hierarchy, and
+# neither does the scan run on the placed top.
+
+CHECK_FLAT = tclsh $(MRC_ROOT)/scripts/check_flat_timing.tcl -jobs $(CHECK_JOBS) -timeout $(CHECK_FLAT_TIMEOUT)
+CHECK_FLAT_TOP = $(CHECK_FLAT) -top mrc_top -netlist $(CHECK_TOP_NETLIST) -spef "$(CHECK_TOP_SPEF)" \
+  -partition $(CHECK_CHANNEL_NETLIST) -partition_spef "$(CHECK_CHANNEL_SPEF)" \
+  -pending $(CHECK_PENDING) -out $(CHECKS)/flat/mrc_top
+
+.PHONY: check-flat check-flat-channel check-flat-placed
+check-flat:
+	$(CHECK_FLAT_TOP)
+
+check-flat-channel:
+	$(CHECK_FLAT) -top mrc_channel -netlist $(CHECK_CHANNEL_NETLIST) -spef "$(CHECK_CHANNEL_SPEF)" \
+	  -pending "" -out $(CHECKS)/flat/mrc_channel
+
+check-flat-placed:
+	$(CHECK_FLAT) -top mrc_top -netlist $(CHECK_TOP_PLACED) -partition "$(CHECK_CHANNEL_LIB)" -routed 0 \
+	  -pending "" -out $(CHECKS)/flat/mrc_top_placed
+
+# ==============================================================================
+# Clock trunk layers and widths
+# ==============================================================================
+# A session that ends without the script's last line, after a crash or the
+# time limit, prints a failure of its own.
+CHECK_TRUNK = mkdir -p $(CHECKS)/trunk; \
+  status=0; \
+  CHECK_ODB=$(2) CHECK_PENDING=$(CHECK_PENDING) timeout $(CHECK_TRUNK_TIMEOUT) \
+    openroad -no_init -no_splash -threads 1 -exit $(MRC_ROOT)/scripts/check_trunk.tcl \
+    > $(CHECKS)/trunk/$(1).log 2>&1 || status=$$?; \
+  grep -E '^(PASS|FAIL|PENDING|NOTE|  offending)' $(CHECKS)/trunk/$(1).log || true; \
+  if ! tail -n 1 $(CHECKS)/trunk/$(1).log | grep -q '^check_trunk.tcl: '; then \
+    echo "FAIL clock_trunk.run openroad exit $$status, see $(CHECKS)/trunk/$(1).log"; \
+    status=1; \
+  else \
+    tail -n 1 $(CHECKS)/trunk/$(1).log; \
+  fi; \
+  [ $$status -eq 0 ]
+
+.PHONY: check-trunk check-trunk-channel check-trunk-top
+check-trunk-channel:
+	@$(call CHECK_TRUNK,mrc_channel,$(CHECK_CHANNEL_ODB))
+
+check-trunk-top:
+	@$(call CHECK_TRUNK,mrc_top,$(CHECK_TOP_ODB))
+
+check-trunk:
+	@status=0; \
+	( $(call CHECK_TRUNK,mrc_channel,$(CHECK_CHANNEL_ODB)) ) || status=1; \
+	( $(call CHECK_TRUNK,mrc_top,$(CHECK_TOP_ODB)) ) || status=1; \
+	exit $$status
+
+# ==============================================================================
+# All three on the routed levels
+# ==============================================================================
+
+.PHONY: checks-routed
+checks-routed:
+	@status=0; \
+	( $(call CHECK_TRUNK,mrc_channel,$(CHECK_CHANNEL_ODB)) ) || status=1; \
+	( $(call CHECK_TRUNK,mrc_top,$(CHECK_TOP_ODB)) ) || status=1; \
+	$(CHECK_SCAN_CHANNEL) || status=1; \
+	$(CHECK_SCAN_TOP) || status=1; \
+	$(CHECK_FLAT_TOP) || status=1; \
+	exit $$status
