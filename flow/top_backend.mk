@@ -34,15 +34,14 @@ TOP_CTS_ARGS := -sink_clustering_enable -sink_clustering_size 8 \
   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 \
   -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 
-# Repair margins, as in the partition. With 40% of slew margin at global
-# route, a frame memory data input read 0.633 ns after extraction against its
-# Liberty limit of 0.595 ns (run top10_signoff_fixes), driven by a single-
-# strength buffer 225 um away. The partition had needed 50% for the same
-# reason.
+# Repair margins, as in the partition. A global route slew margin of 50% in
+# place of 40% left the frame memory input that misses its slew limit after
+# extraction as it was (0.634 ns against 0.595 ns, run top11_slew_margin),
+# so the margin stays at 40%.
 TOP_SETUP_MARGIN    := 0.05
 TOP_HOLD_MARGIN     := 0.05
 TOP_GRT_HOLD_MARGIN := 0.12
-TOP_GRT_SLEW_MARGIN := 50
+TOP_GRT_SLEW_MARGIN := 40
 
 # Plain fill cells only. Decap cells break the kit's rule M1.b.
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -34,3 +34,5 @@ top09_final_views,mrc_top,route,0.311,0.000,0.048,0,0,2832206,64406,uncommitted,
 top10_signoff_fixes,mrc_top,place,0.038,0.000,-0.663,n/a,n/a,2832206,60953,uncommitted,top_01_tree_and_route.rst
 top10_signoff_fixes,mrc_top,grt,0.014,0.000,0.127,0,n/a,2832206,64454,uncommitted,top_01_tree_and_route.rst
 top10_signoff_fixes,mrc_top,route,0.134,0.000,0.069,0,0,2832206,64457,uncommitted,top_01_tree_and_route.rst
+top10_signoff_fixes,mrc_top,route,0.134,0.000,0.069,0,0,2832206,64457,3177d60,signoff_mrc_top.rst
+top11_slew_margin,mrc_top,route,0.211,0.000,0.069,0,0,2832206,64698,3177d60,top_01_tree_and_route.rst

@@ -223,3 +223,21 @@ the placed database with a buffer hung on the ``clk`` port net, and stopped
 the step::
 
    bad input rejected: cts_pre.tcl: unexpected load bad_clock_load/A on the clk net
+
+Run top11: slew margin at global route
+--------------------------------------
+
+The whole sign-off run of ``top10_signoff_fixes`` failed one item of
+``electrical``, at one frame memory data input::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_frame_store.g_memory[2].u_sram.u_macro/A_DIN[19] 0.6333 ns (at most 0.5952)
+
+The limit is the memory's own Liberty limit, below the 0.8 ns of the data
+nets. An ``sg13g2_buf_1`` drives the pin from 225 um away. Run
+``top11_slew_margin`` repeated the back end from the clock tree with 50% of
+slew margin at global route in place of 40%. The pin then read 0.634 ns
+(``signoff run --only electrical,slack,clocks,routing,antenna,placement``),
+so the global route repair does not reach this net, and the margin went
+back to 40%. Setup read +0.211 ns and hold +0.069 ns. The fix left is an
+upsized driver on the routed database, by an ECO stage that is not written
+yet.
