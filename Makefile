@@ -262,7 +262,9 @@ include flow/checks.mk
 # ==============================================================================
 # Both levels are built to GDS, the partition is signed off first, since the
 # top's check of its levels reads that run, and the project's own checks
-# follow. Every step runs, and the target fails at the end if one failed.
+# follow: floorplan and placement (utilization, channel width), scan shift,
+# flat timing with clock insertion and skew, the clock trunk, four-state
+# simulation and reset assertion. Every step runs, and the target fails at the end if one failed.
 # Flat timing reads the parasitics that the top's sign-off run extracts.
 
 SIGNOFF_CORES ?= 6
@@ -279,7 +281,7 @@ signoff:
 	$(MAKE) --no-print-directory backend top-backend || status=1; \
 	$(MAKE) --no-print-directory signoff-channel || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	for target in check-scan check-flat check-trunk xstate check-reset-assert; do \
+	for target in check-channel check-top check-scan check-flat check-trunk xstate check-reset-assert; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

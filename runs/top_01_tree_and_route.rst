@@ -241,3 +241,15 @@ so the global route repair does not reach this net, and the margin went
 back to 40%. Setup read +0.211 ns and hold +0.069 ns. The fix left is an
 upsized driver on the routed database, by an ECO stage that is not written
 yet.
+
+Floorplan check through the lockup latches
+------------------------------------------
+
+The floorplan check traced each chain from its scan input through buffers
+only, and stopped at the first lockup latch of the placed top::
+
+   FAIL scan_chains 6 chains 0:1793+0p ... {scan_in[0]: 0 successors after 1793}
+
+It now passes from a latch's D to its Q, and reads the chains of
+``top10_signoff_fixes`` whole: four ``clk`` chains of 1,793 or 1,794 of the
+top's flip-flops through four partitions each, and chains of 230 and 82.

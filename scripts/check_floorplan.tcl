@@ -302,8 +302,9 @@ foreach inst [$block getInsts] {
 item [expr {$flops == 0 && [llength $scan_flops] > 0}] scan_flops \
   "[llength $scan_flops] scan flip-flops, $flops plain"
 
-# Next element of a chain from a net, through buffers: a scan flip-flop's
-# scan input, a partition's chain input or a chain output port
+# Next element of a chain from a net, through buffers and lockup latches: a
+# scan flip-flop's scan input, a partition's chain input or a chain output
+# port
 proc chain_successors {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -319,7 +320,8 @@ proc chain_successors {net} {
       lappend found [list flop $inst]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend found [list partition $inst $pin]
-    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]} {
+    } elseif {([regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]) ||
+              ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[chain_successors [$output getNet]]
