@@ -302,3 +302,14 @@ a limit of 0.3 s on the session printed ``FAIL clock_trunk.run openroad exit
 - The hand-off netlist of the channel leaves out the antenna diodes that its
   SPEF names, so each SPEF read warns 150 times (nets) and 30 to 36 times
   (instances), and the diodes' capacitance is lost.
+
+Later runs on the routed top
+----------------------------
+
+On the routed top of run ``top10_signoff_fixes``, with the partition's
+netlist of run ``be11_trunk_fanout``, the scan check passed every chain
+(24,153 flip-flops on 6 chains, 29,834 shifts in 3,691 s). The flat timing
+check, with the parasitics of that top's whole sign-off run, passed every
+item: setup +0.134 ns and hold +0.052 ns over both modes and corners, clock
+insertion 2.744 ns at the latest register and skew 0.305 ns at the slow
+corner.

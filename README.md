@@ -49,7 +49,7 @@ commit 3177d60, and their rows in `runs/runs.csv` give the stage figures.
 | Bench runs | all pass | 12 of 12 at both levels, and on both netlists from random and all-ones starts | sign-off `bench`, `gatesim` |
 | Mutants | at least 85% (70% control) | 93.3% (95.0% control) partition, 90.0% (90.0% control) top | sign-off `mutants` |
 | Coverage | 90% lines and branches | 98.5% lines, 98.0% branches partition, 99.5% lines, 98.4% branches top | sign-off `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition, 6 chains top (24,153 flops), zeros, ones, 0011 and random | `make check-scan` on `be11_trunk_fanout` and on the routed top of run `top09_final_views` |
+| Scan shift through every chain | all pass | 4 chains partition, 6 chains top (24,153 flops), zeros, ones, 0011 and random | `make check-scan` on `be11_trunk_fanout` and `top10_signoff_fixes` (3,691 s at the top) |
 
 ## Closed and Open
 
@@ -78,9 +78,6 @@ with them listed. Open, each listed in `signoff/pending` with its figure:
   on Metal4 and Metal5, but the detailed router reaches the buffer pins on
   Metal2 and Metal3 (61 segments at the top, among them 19.3 um of Metal3
   from the `clk` pin, and one 0.68 um jog in the partition).
-- The top's scan chains were flushed on the routed netlist of run
-  `top09_final_views`. Run `top10_signoff_fixes` moved the lockup latches,
-  and its flush runs with `make check-scan-top` (about 70 minutes).
 - The top's timing rests on the partition's Liberty views, and its flat
   timing on the partition's view SPEFs, which scale the kit's nominal
   extraction by 1.12 and 0.88. With the flow's nominal top SPEF in place of
