@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                 # scan shift, 25 MHz
 uncertainty_ns = [0.05, 0.26]
+
+# Outline frozen at RTL freeze: 945.60 x 1217.16 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1151000

@@ -74,3 +74,8 @@ max = 7.0
 [[goal]]
 figure = "bench_frame_epochs"    # FIGURE frame_epochs, workload run
 max = 32.0
+
+# Outline frozen at RTL freeze: 3921.60 x 1960.80 um, 2:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7690000
