@@ -135,7 +135,7 @@ $(STAMPS)/mrc_top.floorplan.key: $(STAMPS)/outline $(CHANNEL_VIEWS_STAMP) FORCE
 	  $(CHANNEL_VIEWS)/mrc_channel.lef $(CHANNEL_VIEWS)/mrc_channel_slow.lib \
 	  $(CHANNEL_VIEWS)/mrc_channel_typ.lib $(CHANNEL_VIEWS)/mrc_channel_fast.lib \
 	  flow/mrc_top/config.mk flow/mrc_top/pins.tcl flow/mrc_top/macros.tcl \
-	  flow/mrc_top/pdn.tcl flow/constraints/mrc_top_func.sdc $(TOOLS)
+	  flow/mrc_top/memory_registers.tcl flow/mrc_top/pdn.tcl flow/constraints/mrc_top_func.sdc $(TOOLS)
 
 $(STAMPS)/mrc_top.floorplan: $(STAMPS)/mrc_top.floorplan.key
 	cp flow/constraints/mrc_top_func.sdc $(TOP)/1_2_yosys.sdc

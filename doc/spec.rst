@@ -506,17 +506,38 @@ the east. The clock pin is at the centre of the south edge.
 8.2 Sizes
 ---------
 
+The plan estimated about 16,000 cells in each partition and 16,000 in the top
+of its own, for about 80,000 placed cells. The first synthesis of the frozen
+RTL (``NUM_FINGERS = 8``) gave the counts in the following table, macros
+included.
+
+===========  ========  ========  ==================  =======================
+Level        Planned   Measured  Cell area (um2)     Macros
+===========  ========  ========  ==================  =======================
+mrc_channel  16,000    22,141    367,407             2 buffer memories
+mrc_top      16,000    46,029    761,469             4 frame memories
+All levels   80,000    134,593
+===========  ========  ========  ==================  =======================
+
+Both estimates are low by a factor of about 1.4 in the partition and 2.9 at
+the top. A finger takes about 2,190 cells, 332 of them flip-flops for its six
+running sums, their epoch capture, the prompt hold and the carrier phase and
+word, and the rest of the partition takes about 9,200. The FFT is about
+21,000 of the top's cells, because the library has no full-adder cell and one
+butterfly a cycle needs eight 12 x 16 partial products. Every comb size from
+8 to 16 exceeds the plan, so the smallest is built. Scan then takes every
+flip-flop from 49 to 64 um2, and the top's 46,029 synthesized cells became
+64,457 once scan, the clock tree, repair and antenna cells were added (run
+top10_signoff_fixes).
+
 Utilization is the standard-cell area of the netlist that the floorplan step
 reads, plus macro area, over the placeable core area. Both levels start at
 52%. At the top the placeable area is the core less the partition outlines and
-the channels. With the plan's estimates of about 300,000 um2 of cells in a
-partition and 280,000 um2 at the top, the partition core is about 790 um wide
-and 1,120 um tall, and the top die about 3,300 um by 1,650 um with a strip
-about 480 um tall. A 2:1 outline with 52% in both places leaves the partitions
-about 1.4 times as tall as they are wide, so they are made as near square as
-the two utilizations allow. The outline is recomputed from each synthesis by
-the floorplan script, and the figures of the latest run are recorded in the
-run records.
+the channels. A 2:1 outline with 52% in both places leaves the partitions
+taller than they are wide, so they are made as near square as the two
+utilizations allow. From the measured areas the partition outline is
+945.60 x 1217.16 um and the top die 3921.60 x 1960.80 um, and both are
+frozen with the RTL.
 
 9 Clock Structure
 =================

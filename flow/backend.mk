@@ -67,6 +67,7 @@ BACKEND_SETTINGS  = MRC_BUILD=$(BACKEND) \
   HOLD_SLACK_MARGIN=$(BACKEND_HOLD_MARGIN) \
   PRE_GLOBAL_ROUTE_TCL=$(MRC_ROOT)/$(BACKEND_HOOKS)/route_pre.tcl \
   POST_GLOBAL_ROUTE_TCL=$(MRC_ROOT)/$(BACKEND_HOOKS)/route_post.tcl \
+  POST_DETAIL_ROUTE_TCL=$(MRC_ROOT)/flow/common/route_detail_post.tcl \
   FILL_CELLS="$(BACKEND_FILL_CELLS)"
 
 BACKEND_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -106,6 +107,7 @@ $(BACKEND_STAMPS)/cts: $(BACKEND_STAMPS)/cts.key
 
 $(BACKEND_STAMPS)/grt.key: $(BACKEND_STAMPS)/cts FORCE
 	@$(KEY) $@ $(BACKEND_STAMPS)/cts.key $(BACKEND_HOOKS)/route_pre.tcl $(BACKEND_HOOKS)/route_post.tcl \
+	  flow/common/trunk_route.tcl \
 	  grt_hold_margin=$(BACKEND_GRT_HOLD_MARGIN) grt_slew_margin=$(BACKEND_GRT_SLEW_MARGIN)
 
 $(BACKEND_STAMPS)/grt: $(BACKEND_STAMPS)/grt.key
@@ -117,7 +119,7 @@ $(BACKEND_STAMPS)/grt: $(BACKEND_STAMPS)/grt.key
 # ==============================================================================
 
 $(BACKEND_STAMPS)/route.key: $(BACKEND_STAMPS)/grt FORCE
-	@$(KEY) $@ $(BACKEND_STAMPS)/grt.key
+	@$(KEY) $@ $(BACKEND_STAMPS)/grt.key flow/common/route_detail_post.tcl
 
 $(BACKEND_STAMPS)/route: $(BACKEND_STAMPS)/route.key
 	$(BACKEND_ORFS) do-5_2_route

@@ -56,6 +56,7 @@ TOP_BACKEND_SETTINGS = \
   HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
   PRE_GLOBAL_ROUTE_TCL=$(MRC_ROOT)/$(TOP_HOOKS)/route_pre.tcl \
   POST_GLOBAL_ROUTE_TCL=$(MRC_ROOT)/$(TOP_HOOKS)/route_post.tcl \
+  POST_DETAIL_ROUTE_TCL=$(MRC_ROOT)/flow/common/route_detail_post.tcl \
   FILL_CELLS="$(TOP_FILL_CELLS)"
 
 TOP_BACKEND_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -91,6 +92,7 @@ $(TOP_BACKEND_STAMPS)/cts: $(TOP_BACKEND_STAMPS)/cts.key
 
 $(TOP_BACKEND_STAMPS)/grt.key: $(TOP_BACKEND_STAMPS)/cts FORCE
 	@$(KEY) $@ $(TOP_BACKEND_STAMPS)/cts.key $(TOP_HOOKS)/route_pre.tcl $(TOP_HOOKS)/route_post.tcl \
+	  flow/common/trunk_route.tcl \
 	  grt_hold_margin=$(TOP_GRT_HOLD_MARGIN) grt_slew_margin=$(TOP_GRT_SLEW_MARGIN)
 
 $(TOP_BACKEND_STAMPS)/grt: $(TOP_BACKEND_STAMPS)/grt.key
@@ -102,7 +104,7 @@ $(TOP_BACKEND_STAMPS)/grt: $(TOP_BACKEND_STAMPS)/grt.key
 # ==============================================================================
 
 $(TOP_BACKEND_STAMPS)/route.key: $(TOP_BACKEND_STAMPS)/grt FORCE
-	@$(KEY) $@ $(TOP_BACKEND_STAMPS)/grt.key
+	@$(KEY) $@ $(TOP_BACKEND_STAMPS)/grt.key flow/common/route_detail_post.tcl
 
 $(TOP_BACKEND_STAMPS)/route: $(TOP_BACKEND_STAMPS)/route.key
 	$(TOP_BACKEND_ORFS) do-5_2_route

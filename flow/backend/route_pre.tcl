@@ -63,3 +63,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_clock_uncertainty -hold [expr {0.05 + 0.15}] $::mrc_memory_clock_pins
+
+# ------------------------------------------------------------------------------
+# Clock trunk
+# ------------------------------------------------------------------------------
+# The trunk of a partition is the net from the clock pin to the root buffer.
+source $::env(MRC_ROOT)/flow/common/trunk_route.tcl
+mrc_trunk_route [list [[[ord::get_db_block] findBTerm clk] getNet]]

@@ -37,6 +37,7 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export FOOTPRINT_TCL       = $(MRC_ROOT)/flow/mrc_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MRC_ROOT)/flow/mrc_top/macros.tcl
 export PDN_TCL             = $(MRC_ROOT)/flow/mrc_top/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(MRC_ROOT)/flow/mrc_top/memory_registers.tcl
 
 # ------------------------------------------------------------------------------
 # Placement and scan

@@ -7,8 +7,7 @@
 # logic band. The channels between partitions hold no cells, and the memory
 # row keeps no cells beside the memories either: its gaps are about 55 um wide
 # with no pins on their edges, so cells there could only reach the band through
-# a narrow slot. Both are hard placement blockages. The band above the memory
-# pins keeps every row for their registers.
+# a narrow slot. Both are hard placement blockages.
 
 set partition_master mrc_channel
 set memory_master    RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -73,6 +72,49 @@ foreach inst $memories {
 set row_um 3.78
 set band_top [expr {$core_y0 + ceil($memory_height / $row_um) * $row_um}]
 blockage $block $dbu $core_x0 $core_y0 $core_x1 $band_top
+
+# ------------------------------------------------------------------------------
+# Rows along the memory pin edges
+# ------------------------------------------------------------------------------
+# A mirrored row faces its n-well down. Above a frame memory, whose n-well
+# reaches 0.225 um past its north edge, that left 0.825 um of p-well against
+# the 1.8 um of rule NW.b1. The first row above each memory is cut back to
+# clear the memory by 5 sites on either side, when it is mirrored, and the
+# memory's registers take the rows above it.
+set clearance [expr {round(5 * $site_um * $dbu)}]
+set cut_rows 0
+foreach inst $memories {
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row getOrient] ne "MX" || [$row_box yMin] < [$box yMax] ||
+        [$row_box yMin] >= [$box yMax] + round($row_um * $dbu) ||
+        [$row_box xMax] <= [$box xMin] - $clearance || [$row_box xMin] >= [$box xMax] + $clearance} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set last_x [expr {$origin_x + [$row getSiteCount] * $site_width}]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set left_sites [expr {([$box xMin] - $clearance - $origin_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $direction $left_sites $site_width
+    }
+    set right_x [expr {$origin_x + (([$box xMax] + $clearance - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($last_x - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x $origin_y $orient $direction $right_sites $site_width
+    }
+    incr cut_rows
+  }
+}
+if {$cut_rows != [llength $memories]} {
+  error "macros.tcl: cut $cut_rows rows above [llength $memories] frame memories"
+}
 
 puts [format "macros.tcl: partitions %.2f x %.2f at y %.2f, memories at y %.2f, gaps %.2f um" \
   $part_width $part_height $part_y $core_y0 [expr {$part_width + $channel_um - $memory_width}]]

@@ -82,9 +82,10 @@ proc edge_pitch {count low high track} {
 set west_x [expr {[$die xMin] / double($dbu)}]
 set east_x [expr {[$die xMax] / double($dbu)}]
 
-# Clock, then the west group
+# Clock, then the west group. The clock pin is on Metal5 at the trunk's
+# width, so that the trunk starts on its own layer.
 set clock_y [expr {ceil(($band_bottom + $clock_gap) / $track) * $track}]
-place_pin -pin_name clk -layer $pin_layer -location [list $west_x $clock_y] -pin_size $pin_size -force_to_die_boundary
+place_pin -pin_name clk -layer Metal5 -location [list $west_x $clock_y] -pin_size $pin_size -force_to_die_boundary
 set pitch [edge_pitch [llength $west] $clock_y $band_top $track]
 set y $clock_y
 foreach name $west {

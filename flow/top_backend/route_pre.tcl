@@ -74,6 +74,22 @@ check_placement -verbose
 puts "route_pre.tcl: $diodes antenna cells at partition inputs and at gates driven by partitions"
 
 # ------------------------------------------------------------------------------
+# Clock trunk
+# ------------------------------------------------------------------------------
+# Every net that carries the trunk rule, from the clock pin to the partition
+# pins and the first-level buffers
+source $::env(MRC_ROOT)/flow/common/setup.tcl
+source $::env(MRC_ROOT)/flow/common/trunk_route.tcl
+set rule [$block findNonDefaultRule $::mrc_grade(trunk_rule)]
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $rule} {
+    lappend trunk_nets $net
+  }
+}
+mrc_trunk_route $trunk_nets
+
+# ------------------------------------------------------------------------------
 # Memory input hold
 # ------------------------------------------------------------------------------
 # As in the partition, the routed parasitics at the fast corner read the
