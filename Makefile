@@ -256,6 +256,7 @@ place: place-channel place-top
 include flow/backend.mk
 include flow/top_backend.mk
 include flow/checks.mk
+include flow/pictures.mk
 
 # ==============================================================================
 # Sign-off of every level

@@ -22,14 +22,12 @@ CHECK_CHANNEL_DIR     ?= $(MRC_ROOT)/build/backend/flow/results/ihp-sg13g2/mrc_c
 CHECK_CHANNEL_VIEWS   ?= $(MRC_ROOT)/build/backend/views/mrc_channel
 CHECK_CHANNEL_ODB     ?= $(CHECK_CHANNEL_DIR)/6_final.odb
 CHECK_CHANNEL_NETLIST ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel.v
-CHECK_CHANNEL_SPEF    ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel_{role}.spef
 CHECK_CHANNEL_LIB     ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel_{role}.lib
 
-# Routed top level, with the parasitics that sign-off extracts at each corner
+# Routed top level
 CHECK_TOP_DIR         ?= $(MRC_ROOT)/build/top/flow/results/ihp-sg13g2/mrc_top/base
 CHECK_TOP_ODB         ?= $(CHECK_TOP_DIR)/6_final.odb
 CHECK_TOP_NETLIST     ?= $(CHECK_TOP_DIR)/6_final.v
-CHECK_TOP_SPEF        ?= $(MRC_ROOT)/build/signoff/mrc_top/parasitics/{corner}.spef
 
 # Placed top level, for the runs ahead of its routing
 CHECK_TOP_PLACED      ?= $(MRC_ROOT)/build/flow/mrc_top/results/ihp-sg13g2/mrc_top/base/3_place.odb
@@ -65,23 +63,34 @@ check-scan-placed:
 # ==============================================================================
 # Flat timing across the hierarchy
 # ==============================================================================
-# check-flat times the routed top with four copies of the routed channel.
+# check-flat times the top with four copies of the channel, each level from
+# its own sign-off run: the netlist that the run wrote from the routed layout
+# and the parasitics that it extracted at each corner. The channel is also
+# timed alone on the same files, so that the hold between its own registers
+# can be compared, and its sign-off report adds its slack over all paths.
 # check-flat-channel times the channel alone, and check-flat-placed the
 # placed top with the channel's timing views, before the top is routed.
 # These two read no pending rows, which stand for the routed hierarchy, and
 # neither does the scan run on the placed top.
 
+CHECK_FLAT_SIGNOFF         ?= $(MRC_ROOT)/build/signoff
+CHECK_FLAT_TOP_NETLIST     ?= $(CHECK_FLAT_SIGNOFF)/mrc_top/layout/final.v
+CHECK_FLAT_TOP_SPEF        ?= $(CHECK_FLAT_SIGNOFF)/mrc_top/parasitics/{corner}.spef
+CHECK_FLAT_CHANNEL_NETLIST ?= $(CHECK_FLAT_SIGNOFF)/mrc_channel/layout/final.v
+CHECK_FLAT_CHANNEL_SPEF    ?= $(CHECK_FLAT_SIGNOFF)/mrc_channel/parasitics/{corner}.spef
+CHECK_FLAT_CHANNEL_REPORT  ?= $(CHECK_FLAT_SIGNOFF)/mrc_channel/report.json
+
 CHECK_FLAT = tclsh $(MRC_ROOT)/scripts/check_flat_timing.tcl -jobs $(CHECK_JOBS) -timeout $(CHECK_FLAT_TIMEOUT)
-CHECK_FLAT_TOP = $(CHECK_FLAT) -top mrc_top -netlist $(CHECK_TOP_NETLIST) -spef "$(CHECK_TOP_SPEF)" \
-  -partition $(CHECK_CHANNEL_NETLIST) -partition_spef "$(CHECK_CHANNEL_SPEF)" \
-  -pending $(CHECK_PENDING) -out $(CHECKS)/flat/mrc_top
+CHECK_FLAT_TOP = $(CHECK_FLAT) -top mrc_top -netlist $(CHECK_FLAT_TOP_NETLIST) -spef "$(CHECK_FLAT_TOP_SPEF)" \
+  -partition $(CHECK_FLAT_CHANNEL_NETLIST) -partition_spef "$(CHECK_FLAT_CHANNEL_SPEF)" \
+  -partition_report "$(CHECK_FLAT_CHANNEL_REPORT)" -pending $(CHECK_PENDING) -out $(CHECKS)/flat/mrc_top
 
 .PHONY: check-flat check-flat-channel check-flat-placed
 check-flat:
 	$(CHECK_FLAT_TOP)
 
 check-flat-channel:
-	$(CHECK_FLAT) -top mrc_channel -netlist $(CHECK_CHANNEL_NETLIST) -spef "$(CHECK_CHANNEL_SPEF)" \
+	$(CHECK_FLAT) -top mrc_channel -netlist $(CHECK_FLAT_CHANNEL_NETLIST) -spef "$(CHECK_FLAT_CHANNEL_SPEF)" \
 	  -pending "" -out $(CHECKS)/flat/mrc_channel
 
 check-flat-placed:

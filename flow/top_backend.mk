@@ -124,6 +124,20 @@ $(TOP_BACKEND_STAMPS)/final: $(TOP_BACKEND_STAMPS)/final.key
 	touch $@
 
 # ==============================================================================
+# Slack of the routed top, one corner a session
+# ==============================================================================
+# The flow's own final report reads the nominal extraction once for both
+# corners, and a session with two corners mixes them in the latency of the
+# gated AXI clock. The routed top's figures come from these sessions.
+
+$(TOP_BACKEND_STAMPS)/corners: $(TOP_BACKEND_STAMPS)/final $(TOP_HOOKS)/corner_check.tcl
+	for corner in slow fast; do \
+	  $(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(MRC_ROOT)/$(TOP_HOOKS)/corner_check.tcl \
+	    RUN_LOG_NAME_STEM=corner_6_final_$$corner CORNERS=$$corner MRC_STAGE=6_final; \
+	done
+	touch $@
+
+# ==============================================================================
 # Layout picture
 # ==============================================================================
 
@@ -149,10 +163,11 @@ top-corners:
 # Targets
 # ==============================================================================
 
-.PHONY: top-backend top-cts top-grt top-route top-final top-picture
+.PHONY: top-backend top-cts top-grt top-route top-final top-final-corners top-picture
 top-cts: $(TOP_BACKEND_STAMPS)/cts
 top-grt: $(TOP_BACKEND_STAMPS)/grt
 top-route: $(TOP_BACKEND_STAMPS)/route
 top-final: $(TOP_BACKEND_STAMPS)/final
+top-final-corners: $(TOP_BACKEND_STAMPS)/corners
 top-picture: $(TOP_BACKEND_PICTURE)
-top-backend: top-final top-picture
+top-backend: top-final top-final-corners top-picture

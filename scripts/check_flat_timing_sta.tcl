@@ -2,7 +2,8 @@
 # check_flat_timing_sta.tcl : one corner and mode of the flat timing
 # ==============================================================================
 
-# Settings from scripts/check_flat_timing.tcl, results back as ITEM lines
+# Settings from scripts/check_flat_timing.tcl, results back as ITEM, NOTE and
+# FIGURE lines
 source $::env(CHECK_FLAT_SETTINGS)
 set results [open $flat(results) w]
 fconfigure $results -buffering line
@@ -15,6 +16,34 @@ proc note {text} {
 }
 proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
+}
+
+# The start of a path is its first register clock pin, or its first pin when
+# it starts at a port
+proc path_start {path} {
+  set pins [lreverse [$path pins]]
+  foreach pin $pins {
+    if {![$pin is_top_level_port] && [get_property $pin is_register_clock]} {
+      return [get_full_name $pin]
+    }
+  }
+  return [get_full_name [lindex $pins 0]]
+}
+
+# Worst hold path between the given registers and memories, as slack in ns
+# and the path's ends, or nothing
+proc worst_hold {cells} {
+  set ends [find_timing_paths -path_delay min -from $cells -to $cells -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set path [$end path]
+  return [list [ns [$end slack]] "[path_start $path] to [get_full_name [$path pin]]"]
+}
+proc figure {name value detail} {
+  puts $::results "FIGURE\t$name\t$value\t$detail"
 }
 set mode   $flat(mode)
 set corner $flat(corner)
@@ -39,6 +68,71 @@ set instance_names [lmap instance $instances {get_full_name $instance}]
 if {$flat(partition) ne ""} {
   item [expr {[llength $instances] == $flat(partitions)}] flat_timing.partitions.$mode.$corner \
     "[llength $instances] instances of $flat(partition_module) {$instance_names}, $flat(partitions) expected"
+}
+
+# ------------------------------------------------------------------------------
+# Partition pins
+# ------------------------------------------------------------------------------
+# A partition pin left open links without complaint and only removes paths,
+# so every input must be driven and every output loaded from the top.
+proc boundary_fault {pin} {
+  set nets [get_nets -quiet -of_objects $pin]
+  if {![llength $nets]} {
+    return open
+  }
+  set direction [get_property $pin direction]
+  set drivers 0
+  set loads 0
+  foreach net $nets {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {$other eq $pin} {
+        continue
+      }
+      switch -- [get_property $other direction] {
+        output  {incr drivers}
+        input   {incr loads}
+        default {incr drivers; incr loads}
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      switch -- [get_property $port direction] {
+        input   {incr drivers}
+        output  {incr loads}
+        default {incr drivers; incr loads}
+      }
+    }
+  }
+  if {$direction eq "input" && !$drivers} {
+    return undriven
+  }
+  if {$direction eq "output" && !$loads} {
+    return unloaded
+  }
+  return ""
+}
+
+# The partition's timing views list its supply pins as plain inputs, and a
+# netlist written without supplies leaves them open.
+if {[llength $instances]} {
+  set count 0
+  set faults {}
+  foreach instance $instances {
+    foreach pin [get_pins -of_objects $instance] {
+      if {[get_name $pin] in {VDD VSS}} {
+        continue
+      }
+      incr count
+      set fault [boundary_fault $pin]
+      if {$fault ne ""} {
+        lappend faults "[get_full_name $pin] $fault"
+      }
+    }
+  }
+  set detail "$count pins, [llength $faults] open, undriven or unloaded"
+  if {[llength $faults]} {
+    append detail " {[join [lrange $faults 0 5] {, }]}"
+  }
+  item [expr {![llength $faults]}] flat_timing.boundary.$mode.$corner $detail
 }
 
 # ------------------------------------------------------------------------------
@@ -69,6 +163,26 @@ if {$flat(routed)} {
   set_propagated_clock [all_clocks]
 }
 read_parasitics
+
+# ------------------------------------------------------------------------------
+# Partition alone
+# ------------------------------------------------------------------------------
+# A session of the partition alone gives only the worst hold between its own
+# registers, for the flat run to be set against.
+if {$flat(alone)} {
+  set worst [worst_hold [all_registers -cells]]
+  if {[llength $worst]} {
+    figure partition_hold {*}$worst
+    set handle [open $flat(report) w]
+    puts $handle "Worst hold path between registers, $flat(top) alone\n"
+    close $handle
+    report_checks -path_delay min -from [all_registers -cells] -to [all_registers -cells] -digits 3 \
+      -format full_clock_expanded >> $flat(report)
+  }
+  puts $results "END"
+  close $results
+  exit
+}
 
 # Every driver with a load is annotated, at each level that has parasitics
 sta::redirect_string_begin
@@ -129,38 +243,25 @@ proc puts_report {text} {
   puts $handle "\n$text\n"
   close $handle
 }
-if {$flat(timing)} {
-  foreach {side label} {max setup min hold} {
-    set worst [sta::worst_slack -$side]
-    set total [sta::total_negative_slack -$side]
-    set failing [sta::endpoint_violation_count $side]
-    if {$worst > 1e20} {
-      item 0 flat_timing.$label.$mode.$corner "no constrained path"
-      continue
-    }
-    item [expr {$worst >= 0}] flat_timing.$label.$mode.$corner \
-      [format "WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $worst $total $failing]
-    puts_report "Worst paths, $label"
-    report_checks -path_delay $side -group_path_count 5 -digits 3 -format full_clock_expanded >> $flat(report)
+foreach {side label} {max setup min hold} {
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  set failing [sta::endpoint_violation_count $side]
+  if {$worst > 1e20} {
+    item 0 flat_timing.$label.$mode.$corner "no constrained path"
+    continue
   }
+  item [expr {$worst >= 0}] flat_timing.$label.$mode.$corner \
+    [format "WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $worst $total $failing]
+  puts_report "Worst paths, $label"
+  report_checks -path_delay $side -group_path_count 5 -digits 3 -format full_clock_expanded >> $flat(report)
 }
 
 # ------------------------------------------------------------------------------
 # Paths across a partition boundary
 # ------------------------------------------------------------------------------
-# Every pin of every partition instance but its clock. The start of a path is
-# its first register clock pin, or its first pin when it starts at a port.
-proc path_start {path} {
-  set pins [lreverse [$path pins]]
-  foreach pin $pins {
-    if {![$pin is_top_level_port] && [get_property $pin is_register_clock]} {
-      return [get_full_name $pin]
-    }
-  }
-  return [get_full_name [lindex $pins 0]]
-}
-
-if {$flat(timing) && [llength $instances]} {
+# Every pin of every partition instance but its clock
+if {[llength $instances]} {
   set boundary {}
   foreach instance $instances {
     foreach pin [get_pins -of_objects $instance] {
@@ -197,78 +298,119 @@ if {$flat(timing) && [llength $instances]} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold inside the partitions
+# ------------------------------------------------------------------------------
+# Paths that start and end at registers and memories of one partition. The
+# partition closes hold on its own clock port, and in the hierarchy its tree
+# hangs off the top's trunk instead, so the slack can move either way.
+if {[llength $instances] && [file extension $flat(partition)] eq ".v"} {
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    foreach instance $instance_names {
+      if {[string first $instance/ $name] == 0} {
+        dict lappend registers $instance $cell
+        break
+      }
+    }
+  }
+  set worst {}
+  foreach instance $instance_names {
+    if {![dict exists $registers $instance]} {
+      note "hold inside $instance $mode $corner: no registers"
+      continue
+    }
+    set found [worst_hold [dict get $registers $instance]]
+    if {![llength $found]} {
+      note "hold inside $instance $mode $corner: no constrained path"
+      continue
+    }
+    lassign $found slack text
+    note "hold inside $instance $mode $corner $slack ns, $text"
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack $instance $text]
+    }
+  }
+  if {[llength $worst]} {
+    lassign $worst slack instance text
+    figure partition_hold $slack "$instance, $text"
+    set cells [dict get $registers $instance]
+    puts_report "Worst hold path inside $instance"
+    report_checks -path_delay min -from $cells -to $cells -digits 3 -format full_clock_expanded >> $flat(report)
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Clock arrival at every register clock pin
 # ------------------------------------------------------------------------------
 # Late arrival with the session's derates, by clock. The limits are the
 # flip-flops'. Memory clock pins and latch enables, such as the scan lockup
 # latches that are clocked early on purpose, are reported apart.
-if {$flat(clocks)} {
-  set arrivals [dict create]
-  set others [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set arrival [get_property $pin arrival_max_rise]
-    foreach clock [get_property $pin clocks] {
-      set name [get_name $clock]
-      if {[string match RM_IHPSG13_* $cell]} {
-        dict lappend others "$name memories" $arrival
-      } else {
-        dict lappend arrivals $name [list $arrival [get_full_name $pin]]
-      }
+set arrivals [dict create]
+set others [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set arrival [get_property $pin arrival_max_rise]
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    if {[string match RM_IHPSG13_* $cell]} {
+      dict lappend others "$name memories" $arrival
+    } else {
+      dict lappend arrivals $name [list $arrival [get_full_name $pin]]
     }
   }
-  foreach pin [all_registers -level_sensitive -clock_pins] {
-    foreach clock [get_property $pin clocks] {
-      dict lappend others "[get_name $clock] latches" [get_property $pin arrival_max_rise]
-    }
+}
+foreach pin [all_registers -level_sensitive -clock_pins] {
+  foreach clock [get_property $pin clocks] {
+    dict lappend others "[get_name $clock] latches" [get_property $pin arrival_max_rise]
   }
-  if {![dict size $arrivals]} {
-    item 0 clock_insertion.$corner "no register clock pin has a clock"
+}
+if {![dict size $arrivals]} {
+  item 0 clock_insertion.$mode.$corner "no register clock pin has a clock"
+}
+dict for {clock entries} $arrivals {
+  set propagated [get_property [get_clocks $clock] is_propagated]
+  set sorted [lsort -real -index 0 $entries]
+  lassign [lindex $sorted 0] low low_pin
+  lassign [lindex $sorted end] high high_pin
+  set sum 0.0
+  foreach entry $sorted {
+    set sum [expr {$sum + [lindex $entry 0]}]
   }
-  dict for {clock entries} $arrivals {
-    set propagated [get_property [get_clocks $clock] is_propagated]
-    set sorted [lsort -real -index 0 $entries]
-    lassign [lindex $sorted 0] low low_pin
-    lassign [lindex $sorted end] high high_pin
-    set sum 0.0
-    foreach entry $sorted {
-      set sum [expr {$sum + [lindex $entry 0]}]
-    }
-    set mean [expr {$sum / [llength $sorted]}]
-    set spread [expr {$high - $low}]
-    set figures [format "%d pins, min %.3f mean %.3f max %.3f ns" [llength $sorted] $low $mean $high]
-    if {!$propagated} {
-      item 0 clock_insertion.$corner.$clock "ideal clock, no tree to measure ($figures)"
-      item 0 clock_skew.$corner.$clock "ideal clock, no tree to measure"
-      continue
-    }
-    item [expr {$high <= $flat(insertion_ns)}] clock_insertion.$corner.$clock \
-      "$figures (limit $flat(insertion_ns) ns), latest $high_pin"
-    item [expr {$spread <= $flat(skew_ns)}] clock_skew.$corner.$clock \
-      [format "%.3f ns (limit %s ns), earliest %s, latest %s" $spread $flat(skew_ns) $low_pin $high_pin]
+  set mean [expr {$sum / [llength $sorted]}]
+  set spread [expr {$high - $low}]
+  set figures [format "%d pins, min %.3f mean %.3f max %.3f ns" [llength $sorted] $low $mean $high]
+  if {!$propagated} {
+    item 0 clock_insertion.$mode.$corner.$clock "ideal clock, no tree to measure ($figures)"
+    item 0 clock_skew.$mode.$corner.$clock "ideal clock, no tree to measure"
+    continue
+  }
+  item [expr {$high <= $flat(insertion_ns)}] clock_insertion.$mode.$corner.$clock \
+    "$figures (limit $flat(insertion_ns) ns), latest $high_pin"
+  item [expr {$spread <= $flat(skew_ns)}] clock_skew.$mode.$corner.$clock \
+    [format "%.3f ns (limit %s ns), earliest %s, latest %s" $spread $flat(skew_ns) $low_pin $high_pin]
 
-    # Range of each level
-    set levels [dict create]
-    foreach entry $sorted {
-      lassign $entry arrival pin
-      set level $flat(top)
-      foreach name $instance_names {
-        if {[string first $name/ $pin] == 0} {
-          set level $name
-        }
+  # Range of each level
+  set levels [dict create]
+  foreach entry $sorted {
+    lassign $entry arrival pin
+    set level $flat(top)
+    foreach name $instance_names {
+      if {[string first $name/ $pin] == 0} {
+        set level $name
       }
-      dict lappend levels $level $arrival
     }
-    dict for {level values} $levels {
-      note [format "clock %s %s %s: %d pins, %.3f to %.3f ns" $clock $corner $level [llength $values] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-    }
+    dict lappend levels $level $arrival
   }
-  dict for {kind values} $others {
-    lassign $kind clock what
-    note [format "clock %s %s %s: %d pins, %.3f to %.3f ns" $clock $corner $what [llength $values] \
+  dict for {level values} $levels {
+    note [format "clock %s %s %s %s: %d pins, %.3f to %.3f ns" $clock $mode $corner $level [llength $values] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
+}
+dict for {kind values} $others {
+  lassign $kind clock what
+  note [format "clock %s %s %s %s: %d pins, %.3f to %.3f ns" $clock $mode $corner $what [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 puts $results "END"

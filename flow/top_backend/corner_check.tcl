@@ -15,10 +15,19 @@ set corner [lindex $::env(CORNERS) 0]
 load_design $stage.odb $stage.sdc
 set ::clock_tree_built 1
 read_sdc $::env(MRC_TOP_SDC)
-# Routed databases are extracted, the others estimated from placement
+# Routed databases are extracted, the others estimated from placement. The
+# extraction is scaled to the corner as sign-off scales it, and must be read
+# back: extract_parasitics alone leaves every net unannotated, which read the
+# mean clk arrival 0.5 ns early and showed a hold miss of -0.228 ns at a frame
+# memory data pin that the extracted wires do not have.
 if {[string match 6_* $stage] || $stage eq "5_route"} {
+  set capacitance [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $capacitance -gndc_factor $capacitance
+  set spef [file join $::env(RESULTS_DIR) ${stage}_${corner}.spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

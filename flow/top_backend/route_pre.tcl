@@ -22,7 +22,9 @@ file delete {*}[glob -nocomplain [file join $::env(REPORTS_DIR) congestion*.rpt]
 # The partition's abstract states no antenna areas, so the router cannot see
 # the gates behind its inputs, nor the long wires that its outputs drive into
 # the top's gates. Each partition input and each gate that a partition output
-# drives gets an antenna diode beside its pin.
+# drives gets an antenna diode beside its pin. The clock pin is left out: its
+# net is part of the drawn trunk, 0.4 um of Metal4 and Metal5 over two rows
+# from a buffer, and has no room for a diode under its via stack.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -44,7 +46,7 @@ foreach partition [$block getInsts] {
   }
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
       continue
     }
     if {[$iterm isInputSignal]} {
@@ -66,6 +68,113 @@ foreach partition [$block getInsts] {
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Trunk cells clear of the grid's via stacks
+# ------------------------------------------------------------------------------
+# The trunk is every net that carries the trunk rule, from the clock pin to
+# the partition pins and the first-level buffers. The grid's via stacks from
+# the rails to each TopMetal1 strap close every rail crossing to a Metal4
+# drop within the strap. A trunk cell whose pins all lie there could not be
+# reached from a spine in another row, so it moves along its row, a site at a
+# time, until each of its trunk pins has a point with a free column of Metal4
+# across the rails of its row. The straps run the full height, so such a
+# column is free across every other rail too. The legalization below moves the other
+# cells out of its way.
+source $::env(MRC_ROOT)/flow/common/setup.tcl
+source $::env(MRC_ROOT)/flow/common/trunk_route.tcl
+set rule [$block findNonDefaultRule $::mrc_grade(trunk_rule)]
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $rule} {
+    lappend trunk_nets $net
+  }
+}
+set vias [mrc_trunk_vias]
+mrc_trunk_obstacles
+
+proc column_free {inst vias} {
+  set column [mrc_trunk_um 4.0]
+  set half [mrc_trunk_um 0.20]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set free 0
+    foreach point [mrc_trunk_access $iterm $vias] {
+      lassign $point x y via1
+      set shapes [list [list Metal4 [expr {$x - $half}] [expr {$y - $column}] [expr {$x + $half}] [expr {$y + $column}]]]
+      foreach via [list $via1 trunk_via2 trunk_via3] {
+        lappend shapes {*}[mrc_trunk_via_shapes [dict get $vias $via] $x $y]
+      }
+      if {[mrc_trunk_fits $shapes [list [$net getName]]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc blocked_site {inst} {
+  set box [$inst getBBox]
+  set inside 0
+  foreach row [[ord::get_db_block] getRows] {
+    set area [$row getBBox]
+    if {[$area yMin] == [$box yMin] && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 1
+  }
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ne "FIRM" || [[$other getMaster] isBlock]} {
+      continue
+    }
+    set area [$other getBBox]
+    if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] &&
+        [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set shifted {}
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getName] in $shifted || [column_free $inst $vias]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    set site [[lindex [$block getRows] 0] getSite]
+    set found 0
+    for {set step 1} {$step <= 40 && !$found} {incr step} {
+      foreach sign {1 -1} {
+        $inst setLocation [expr {$x + $sign * $step * [$site getWidth]}] $y
+        if {![blocked_site $inst] && [column_free $inst $vias]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "route_pre.tcl: no place within 40 sites clears the trunk pins of [$inst getName]"
+    }
+    $inst setPlacementStatus FIRM
+    lappend shifted [$inst getName]
+    puts [format "route_pre.tcl: %s moved %.2f um along its row, clear of the grid's via stacks" \
+      [$inst getName] [expr {([lindex [$inst getLocation] 0] - $x) / double($dbu)}]]
+  }
+}
+
 global_connect
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -76,17 +185,6 @@ puts "route_pre.tcl: $diodes antenna cells at partition inputs and at gates driv
 # ------------------------------------------------------------------------------
 # Clock trunk
 # ------------------------------------------------------------------------------
-# Every net that carries the trunk rule, from the clock pin to the partition
-# pins and the first-level buffers
-source $::env(MRC_ROOT)/flow/common/setup.tcl
-source $::env(MRC_ROOT)/flow/common/trunk_route.tcl
-set rule [$block findNonDefaultRule $::mrc_grade(trunk_rule)]
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq $rule} {
-    lappend trunk_nets $net
-  }
-}
 mrc_trunk_route $trunk_nets
 
 # ------------------------------------------------------------------------------
