@@ -257,6 +257,7 @@ include flow/backend.mk
 include flow/top_backend.mk
 include flow/checks.mk
 include flow/pictures.mk
+include flow/eco.mk
 
 # ==============================================================================
 # Sign-off of every level
