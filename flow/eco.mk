@@ -11,7 +11,8 @@
 ECO            := $(MRC_ROOT)/build/eco
 ECO_STAMPS     := $(ECO)/stamps
 ECO_HOOKS      := flow/eco
-ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl flow/common/setup.tcl \
+ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl $(ECO_HOOKS)/trunk_hold.tcl \
+                  flow/common/trunk_route.tcl flow/common/setup.tcl \
                   flow/common/report.tcl flow/common/fastroute.tcl flow/common/config.mk \
                   flow/constraints/mrc_common.tcl
 ECO_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

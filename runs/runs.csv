@@ -38,4 +38,5 @@ top10_signoff_fixes,mrc_top,route,0.134,0.000,0.069,0,0,2832206,64457,3177d60,si
 top11_slew_margin,mrc_top,route,0.211,0.000,0.069,0,0,2832206,64698,3177d60,top_01_tree_and_route.rst
 be12_trunk_drawn,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,27341,uncommitted,backend_04_trunk_drawn.rst
 be13_trunk_repeat,mrc_channel,route,n/a,n/a,n/a,0,0,1132186,27341,0980add,backend_04_trunk_drawn.rst
-top12_trunk_drawn,mrc_top,grt,-0.046,-0.046,0.120,0,n/a,2832206,64482,uncommitted,top_02_trunk_and_memory_rows.rst
+top12_trunk_drawn,mrc_top,grt,-0.046,-0.046,0.120,0,n/a,2832206,64482,4253ebf,top_02_trunk_and_memory_rows.rst
+top12_trunk_drawn,mrc_top,route,0.161,0.000,0.058,0,0,2832206,n/a,4253ebf,top_02_trunk_and_memory_rows.rst

@@ -78,3 +78,22 @@ case that the drawing script met for the first time: a spine blocked by the
 grid's via stacks under a strap, a trunk cell that could not leave one, and
 the antenna diode at a partition clock pin. Each fix above is the answer to
 one of them.
+
+4. Sign-Off of top12 and the Repeat top13
+-----------------------------------------
+
+The whole sign-off run of ``top12_trunk_drawn`` was started at once. Its
+timing passed at every corner and mode (setup +0.161 ns at the slow corner,
+hold +0.058 ns in shift mode at the fast corner, from the command's own
+``sta.tsv``), and so did ``parasitics``, ``antenna`` and ``grid``. ``routing`` failed on two cuts.
+
+::
+
+   FAIL  routing      5 of 6 items passed, 706 s
+           fail rules/Cut_Short/Via4: 2 in .../routing/violations.txt: clktrunk_e_1_net at 2951.040 462.840 um, clktrunk_w_1_net at 979.680 459.480 um
+
+Both nets feed two buffers stacked in adjacent rows at the same x, so both
+drops left the spine at the same point, each with its own Via4. The drawing
+script now keeps the drops of a net at least a track (0.48 um) apart. The
+partition's one trunk net is drawn exactly as before. ``top13_drop_columns``
+repeats the top from global route with that revision.

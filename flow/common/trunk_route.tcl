@@ -317,6 +317,8 @@ proc mrc_trunk_fits {shapes owners} {
 proc mrc_trunk_terminals {net vias} {
   set terminals {}
   set owners [list [$net getName]]
+  set columns {}
+  set separation [mrc_trunk_um 0.48]
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
     set layer ""
@@ -330,6 +332,7 @@ proc mrc_trunk_terminals {net vias} {
     }
     lappend terminals [list port [$bterm getName] "" $layer [expr {([$box xMin] + [$box xMax]) / 2}] \
       [expr {([$box yMin] + [$box yMax]) / 2}] ""]
+    lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -348,17 +351,29 @@ proc mrc_trunk_terminals {net vias} {
       # The drop ends a pad short of the block edge inside the pin
       lappend terminals [list block [$inst getName] $pin Metal4 [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}] ""]
+      lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
       continue
     }
     # A point with room for a Metal4 drop across the rows on either side
     # comes first, since the grid's via stacks close the rails under its
-    # straps.
+    # straps. Two drops of a net keep a track apart: in one column both
+    # would start with a Via4 at the same point of the spine, which the
+    # router's checker reads as a cut short.
     set found ""
     set column [mrc_trunk_um 8.0]
     set half [mrc_trunk_um 0.20]
     foreach need_column {1 0} {
       foreach point [mrc_trunk_access $iterm $vias] {
         lassign $point x y via1
+        set shared 0
+        foreach column $columns {
+          if {abs($x - $column) < $separation} {
+            set shared 1
+          }
+        }
+        if {$shared} {
+          continue
+        }
         set terminal [list cell [$inst getName] $pin Metal1 $x $y $via1]
         set shapes {}
         foreach via [mrc_trunk_stack $terminal] {
@@ -380,6 +395,7 @@ proc mrc_trunk_terminals {net vias} {
       error "trunk_route.tcl: no free access point on [$inst getName]/$pin of [$net getName], last blocked by $::mrc_trunk_blocker"
     }
     lappend terminals $found
+    lappend columns [lindex $found 4]
   }
   return $terminals
 }

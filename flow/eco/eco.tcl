@@ -245,6 +245,10 @@ if {[llength $changed_insts] || [llength $removed]} {
   global_route -end_incremental
   step_done global_route_end
 
+  # The trunk is held as special wiring while the router runs
+  source $::env(MRC_ROOT)/flow/eco/trunk_hold.tcl
+  mrc_trunk_hold $trunk_nets
+
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args
   step_done detailed_route
@@ -254,6 +258,7 @@ if {[llength $changed_insts] || [llength $removed]} {
     repair_antennas
     detailed_route {*}$route_args
   }
+  mrc_trunk_restore
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
   step_done antennas
 
