@@ -25,10 +25,13 @@ The RTL is frozen (`runs/rtl_freeze.rst`). Both levels are routed to GDS on
 the planned floorplan, with the clock trunk drawn on Metal4 and Metal5 before
 routing. The channel partition is signed off: the whole `signoff run` of run
 `be12_trunk_drawn` ends in `SIGNOFF PASS` with 31 checks
-(`runs/signoff_mrc_channel.rst`). The top is not yet signed off. Its whole
-sign-off run on `top12_trunk_drawn` was started, and
-`runs/signoff_mrc_top.rst` gives the verdict lines that it had printed when
-this revision was committed.
+(`runs/signoff_mrc_channel.rst`). The top is not yet signed off. The whole
+sign-off run of `top12_trunk_drawn` passed timing, LVS, IR drop, parasitics
+and the function checks, but failed `routing` on two Via4 cuts of the drawn
+trunk and left 15 pins over the slew limit (`runs/signoff_mrc_top.rst`). Its
+DRC check had not ended when this revision was committed. The drawing script
+is fixed for the cuts, and run `top13_drop_columns` repeats the top from
+global route with it.
 
 ## Targets and Measured Results
 
@@ -42,20 +45,22 @@ and `top12_trunk_drawn` (top) were built from the files of this revision, as
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | sign-off of `be12_trunk_drawn` and `top12_trunk_drawn` |
 | Setup slack, slow corner | at least 0 | +0.647 ns partition, +0.161 ns top | sign-off (`runs/signoff_mrc_*.rst`) |
 | Hold slack, all corners and modes | at least 0 | +0.085 ns partition, +0.058 ns top (shift, fast) | sign-off |
-| Flat setup and hold, whole hierarchy | at least 0 | setup +0.134 ns slow, hold +0.052 ns fast (shift) | `make check-flat` on `top10_signoff_fixes` with both levels' sign-off extraction, not yet run on `top12` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.744 ns (slow corner) | `make check-flat` on `top10_signoff_fixes` |
-| Clock skew, whole hierarchy | within 0.7 ns | 0.338 ns (shift, slow), 0.305 ns (func, slow) | `make check-flat` on `top10_signoff_fixes` |
+| Flat setup and hold, whole hierarchy | at least 0 | setup +0.161 ns slow, hold +0.042 ns fast (shift) | `make check-flat` on the sign-off extraction of `be12_trunk_drawn` and `top12_trunk_drawn` (`runs/checks_02_flat_on_signoff_extraction.rst`) |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.730 ns (slow corner) | `make check-flat`, same runs |
+| Clock skew, whole hierarchy | within 0.7 ns | 0.326 ns (shift, slow), 0.321 ns (func, slow) | `make check-flat`, same runs |
 | Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition, 29 nets top, none off the rule | `make check-trunk` on `be12_trunk_drawn`, `top12_trunk_drawn` |
 | Starting utilization | 52% | 51.88% partition, 51.92% top | outline stage (`runs/outlines.rst`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
-| Static IR drop | 3% in all (1.5% a level) | 0.20% partition | sign-off |
-| DRC, LVS | clean | clean partition | sign-off |
+| Static IR drop | 3% in all (1.5% a level) | 0.20% partition, passed at the top | sign-off |
+| DRC, LVS | clean | clean partition; top LVS clean, DRC not ended on `top12` | sign-off |
+| Routing rules | clean | clean partition; 2 Via4 cut shorts on `top12` | sign-off `routing` |
+| Slew | 0.8 ns data, Liberty limits | met in the partition; 15 pins over at the top, worst 1.064 ns | sign-off `electrical` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 22,141 partition, 46,029 top | synthesis (`runs/rtl_freeze.rst`) |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
 | Mutants | at least 85% (70% control) | 93.3% (95.0% control) partition | sign-off `mutants` |
 | Coverage | 90% lines and branches | 98.5% lines, 98.0% branches partition | sign-off `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition, 6 chains top (24,153 flops) | `make check-scan` on `be11_trunk_fanout` and `top10_signoff_fixes`, not yet run on `be12` and `top12` |
+| Scan shift through every chain | all pass | 4 chains partition (4,167 flops, 117 s) on `be12_trunk_drawn`; 6 chains top (24,153 flops) on `top10_signoff_fixes` | `make check-scan-channel`, `make check-scan-top` |
 
 ## Closed and Open
 
@@ -76,18 +81,22 @@ memories' address, data, write and enable registers are fixed at their pins
 
 Open:
 
-- The whole sign-off run of `top12_trunk_drawn` had not ended when this
-  revision was committed. The two rows of `signoff/pending` from
-  `top10_signoff_fixes` (NW.b1 and the frame memory slew) stay until it
-  ends, although the floorplan now removes both causes.
+- The top's sign-off: two Via4 cut shorts on `top12_trunk_drawn` (fixed in
+  the drawing script, `top13_drop_columns` not yet signed off), 15 pins over
+  the 0.8 ns slew limit at the slow corner (nine on one reset net behind
+  `fanout38859` at 1.064 ns), and DRC rule NW.b1, whose cause the floorplan
+  now removes but whose check had not ended. Each is a row of
+  `signoff/pending`.
 - The closing ECO stage (`flow/eco.mk`, `make eco-top`) is written but not
   part of `make signoff`. On `top10_signoff_fixes` it fixed the frame memory
   slew (0.633 to under 0.595 ns, one driver upsized), but its detailed route
   rewired two trunk nets, which sign-off's `parasitics` check then found
-  without parasitics. The stage must hold the trunk as the flow does before
-  it can be used.
-- `make check-flat` and `make check-scan` have not been run on the rebuilt
-  levels, and the flat figures above are those of `top10_signoff_fixes`.
+  without parasitics. It now holds the trunk as special wiring while it
+  routes (`flow/eco/trunk_hold.tcl`, a round trip that leaves the DEF
+  unchanged at both levels), and has not been run since.
+- The top's scan shift simulation (about 70 minutes in Icarus) has not been
+  run on the rebuilt top. It passed on `top10_signoff_fixes`, and the
+  partition's passes on `be12_trunk_drawn`.
 - Three mutants survive in the partition (two in `mrc_pingpong`, one in
   `mrc_finger`) and the bench has not been extended for them.
 - The flow's stages still load two corners, which mixes the `aclk` latency.
