@@ -40,4 +40,4 @@ be12_trunk_drawn,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,27341,uncommitt
 be13_trunk_repeat,mrc_channel,route,n/a,n/a,n/a,0,0,1132186,27341,0980add,backend_04_trunk_drawn.rst
 top12_trunk_drawn,mrc_top,grt,-0.046,-0.046,0.120,0,n/a,2832206,64482,4253ebf,top_02_trunk_and_memory_rows.rst
 top12_trunk_drawn,mrc_top,route,0.161,0.000,0.058,0,0,2832206,n/a,4253ebf,top_02_trunk_and_memory_rows.rst
-top13_drop_columns,mrc_top,route,n/a,n/a,n/a,0,0,2832206,n/a,76506e3,top_02_trunk_and_memory_rows.rst
+top13_drop_columns,mrc_top,route,n/a,n/a,n/a,0,2,2832206,n/a,76506e3,top_02_trunk_and_memory_rows.rst

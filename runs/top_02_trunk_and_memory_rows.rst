@@ -97,3 +97,28 @@ drops left the spine at the same point, each with its own Via4. The drawing
 script now keeps the drops of a net at least a track (0.48 um) apart. The
 partition's one trunk net is drawn exactly as before. ``top13_drop_columns``
 repeats the top from global route with that revision.
+
+``top13_drop_columns`` ran from the tree database of ``top12`` at six
+threads in place of eight. Detailed routing ended with 0 violations after
+one round of antenna repair (8 nets), and the trunk check passes, with the
+two nets of the cut shorts now dropping in separate columns.
+
+::
+
+   PASS clock_trunk.mrc_top.clktrunk_e_1_net 4 segments, 0 off Metal4 Metal5 at 2x width, rule CLOCK_TRUNK
+   PASS clock_trunk.mrc_top.clktrunk_w_1_net 3 segments, 0 off Metal4 Metal5 at 2x width, rule CLOCK_TRUNK
+   check_trunk.tcl: 0 failures
+
+A whole sign-off run of ``top13`` was not made. Only its ``routing`` check
+was started, and its result is given below if it ended before this record
+was committed.
+
+::
+
+   FAIL  routing      5 of 7 items passed, 242 s
+           fail rules/Metal_Spacing/Metal4: 2 in .../routing/violations.txt: clktrunk_e_1_net at 2951.280 459.480 um, clktrunk_w_1_net at 979.920 459.480 um
+
+The cut shorts are gone, but the two drops now stand one track apart, and
+0.08 um between two 0.40 um wires of one net breaks the Metal4 spacing. The
+drawing script now keeps a net's drops two tracks (0.96 um) apart. No run
+has used that revision yet.

@@ -318,7 +318,7 @@ proc mrc_trunk_terminals {net vias} {
   set terminals {}
   set owners [list [$net getName]]
   set columns {}
-  set separation [mrc_trunk_um 0.48]
+  set separation [mrc_trunk_um 0.96]
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
     set layer ""
@@ -356,9 +356,9 @@ proc mrc_trunk_terminals {net vias} {
     }
     # A point with room for a Metal4 drop across the rows on either side
     # comes first, since the grid's via stacks close the rails under its
-    # straps. Two drops of a net keep a track apart: in one column both
-    # would start with a Via4 at the same point of the spine, which the
-    # router's checker reads as a cut short.
+    # straps. Two drops of a net keep two tracks apart: in one column both
+    # would start with a Via4 at the same point of the spine (a cut short),
+    # and one track apart their 0.40 um wires break the Metal4 spacing.
     set found ""
     set column [mrc_trunk_um 8.0]
     set half [mrc_trunk_um 0.20]

@@ -29,9 +29,11 @@ routing. The channel partition is signed off: the whole `signoff run` of run
 sign-off run of `top12_trunk_drawn` passed timing, LVS, IR drop, parasitics
 and the function checks, but failed `routing` on two Via4 cuts of the drawn
 trunk and left 15 pins over the slew limit (`runs/signoff_mrc_top.rst`). Its
-DRC check had not ended when this revision was committed. The drawing script
-is fixed for the cuts, and run `top13_drop_columns` repeats the top from
-global route with it.
+DRC check had not ended when this revision was committed. Run
+`top13_drop_columns` repeated the top from global route with the drops a
+track apart: the cut shorts were gone, and two Metal4 spacing markers took
+their place on the same nets. The drawing script now keeps them two tracks
+apart, which no run has used yet (`runs/top_02_trunk_and_memory_rows.rst`).
 
 ## Targets and Measured Results
 
@@ -53,7 +55,7 @@ and `top12_trunk_drawn` (top) were built from the files of this revision, as
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
 | Static IR drop | 3% in all (1.5% a level) | 0.20% partition, passed at the top | sign-off |
 | DRC, LVS | clean | clean partition; top LVS clean, DRC not ended on `top12` | sign-off |
-| Routing rules | clean | clean partition; 2 Via4 cut shorts on `top12` | sign-off `routing` |
+| Routing rules | clean | clean partition; 2 Via4 cut shorts on `top12`, 2 Metal4 spacing markers on `top13_drop_columns` | sign-off `routing` |
 | Slew | 0.8 ns data, Liberty limits | met in the partition; 15 pins over at the top, worst 1.064 ns | sign-off `electrical` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 22,141 partition, 46,029 top | synthesis (`runs/rtl_freeze.rst`) |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
@@ -81,8 +83,9 @@ memories' address, data, write and enable registers are fixed at their pins
 
 Open:
 
-- The top's sign-off: two Via4 cut shorts on `top12_trunk_drawn` (fixed in
-  the drawing script, `top13_drop_columns` not yet signed off), 15 pins over
+- The top's sign-off: two Metal4 spacing markers between drops of one
+  trunk net on `top13_drop_columns` (two Via4 cut shorts on `top12`; the
+  script's fix for both has not been run), 15 pins over
   the 0.8 ns slew limit at the slow corner (nine on one reset net behind
   `fanout38859` at 1.064 ns), and DRC rule NW.b1, whose cause the floorplan
   now removes but whose check had not ended. Each is a row of
