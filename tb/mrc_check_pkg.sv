@@ -325,6 +325,15 @@ package mrc_check_pkg;
       return frames[key];
     endfunction
 
+    // Frame of the channel's run whose closing pulse has passed. Its spectrum and ray packets may
+    // come before the dumps that complete it in the model, since packets of different kinds leave in
+    // any order.
+    function bit frame_closed(int channel, int frame);
+      /*verilator no_inline_task*/
+      return run_state[channel] != 0 && 32 * frame >= run_start[channel] && 32 * frame + 31 <= run_stop[channel] &&
+             pulse_edges.size() > 32 * frame + 32;
+    endfunction
+
     // Bins that the tracker works on
     function bit tracker_input(frame_record record, output frame_bins_t powers);
       /*verilator no_inline_task*/
@@ -670,7 +679,9 @@ package mrc_check_pkg;
       for (int finger = 0; finger < NUM_FINGERS; finger++) for (int sum = 0; sum < 6; sum++) none[finger][sum] = 0;
       offset_known = (offset_now == offset_last[channel]) || commands[channel].size() == 0;
       while (model_epoch[channel] < epoch) begin
-        int missing;
+        int     missing;
+        longint first;
+        longint count;
         missing = model_epoch[channel];
         if (!epoch_first.exists(missing) && epoch_first.exists(missing - 1) && epoch_count.exists(missing - 1)) begin
           epoch_first[missing] = epoch_first[missing - 1] + epoch_count[missing - 1];
@@ -678,19 +689,24 @@ package mrc_check_pkg;
         if (!epoch_count.exists(missing) && epoch_first.exists(missing) && epoch_first.exists(missing + 1)) begin
           epoch_count[missing] = epoch_first[missing + 1] - epoch_first[missing];
         end
+        // Unknown boundaries stay out of the shared epoch table, which other channels trust
+        first = 0;
+        count = 0;
         if (!epoch_first.exists(missing) || !epoch_count.exists(missing)) begin
           if (!model_lost[channel]) note($sformatf("channel %0d: epoch %0d boundaries unknown, model stops", channel,
                                                   missing));
           model_lost[channel] = 1;
-          epoch_first[missing] = 0;
-          epoch_count[missing] = 0;
+        end
+        else begin
+          first = epoch_first[missing];
+          count = epoch_count[missing];
         end
         if (global_at(missing + 1).gctrl[0]) begin
           dump_missing[channel]++;
           if (strict) fail($sformatf("dump channel %0d epoch %0d missing", channel, missing));
         end
-        model_step(channel, missing, epoch_first[missing], epoch_count[missing], offset_last[channel], offset_known,
-                   0, none, predicted, sums, centre);
+        model_step(channel, missing, first, count, offset_last[channel], offset_known, 0, none, predicted, sums,
+                   centre);
       end
     endfunction
 
@@ -831,7 +847,7 @@ package mrc_check_pkg;
         fail($sformatf("spectrum packet of %0d words, header %h", words.size(), words[0]));
         return;
       end
-      record = frame_of(channel, frame, 0);
+      record = frame_of(channel, frame, frame_closed(channel, frame));
       if (record == null || 32 * frame < run_start[channel] || 32 * frame + 31 > run_stop[channel]) begin
         fail($sformatf("spectrum channel %0d frame %0d that the channel never completes", channel, frame));
         return;
@@ -873,7 +889,7 @@ package mrc_check_pkg;
         fail($sformatf("ray packet of %0d words, header %h", words.size(), words[0]));
         return;
       end
-      record = frame_of(channel, frame, 0);
+      record = frame_of(channel, frame, frame_closed(channel, frame));
       if (record == null || 32 * frame < run_start[channel] || 32 * frame + 31 > run_stop[channel]) begin
         fail($sformatf("ray channel %0d frame %0d that the channel never completes", channel, frame));
         return;

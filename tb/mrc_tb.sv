@@ -344,6 +344,10 @@ module mrc_tb;
   bit          trace_stream;
   int          spectrum_channel;
   int          spectrum_starts;
+  bit          ray_hold_armed;
+  bit          ray_hold_seen;
+  int          ray_hold_channel;
+  int          ray_hold_frame;
 
   // Nothing on the stream is judged before the first core reset, since the
   // registers start in any state.
@@ -351,6 +355,15 @@ module mrc_tb;
 
   always @(negedge clk) begin : stream_sink
     bit ready;
+
+    // Stall at the header of a ray packet of three or more words, so the packet stays in progress
+    if (ray_hold_armed && rst_n && reset_seen && m_axis_tvalid === 1'b1 && packet_words.size() == 0 &&
+        m_axis_tdata[63:60] == 4'(TYPE_RAY) && m_axis_tdata[57:55] >= 3'd2 &&
+        int'(m_axis_tdata[59:58]) == ray_hold_channel && int'(m_axis_tdata[47:32]) == ray_hold_frame) begin
+      stream_stall = 1;
+      ray_hold_armed = 0;
+      ray_hold_seen = 1;
+    end
     ready = !stream_stall && (random_below(100) < ready_percent);
     m_axis_tready = ready;
     if (!rst_n) reset_seen = 1;
@@ -1350,6 +1363,31 @@ module mrc_tb;
     epoch_auto = 0;
   endtask
 
+  // Epoch of one sample, closed by the next sample after a stretched period. The first pulse
+  // falls on an empty FIFO with the sample clock stopped, and the clock resumes for one sample
+  // just before the second pulse, which tags the sample after it.
+  task automatic one_sample_epoch(longint stretch_ps);
+    epoch_auto = 0;
+    while (sample_edges < last_pulse_edge + 66) @(negedge clk);
+    sample_clock_on = 0;
+    wait_cycles(150);
+    epoch_request = 1;
+    while (epoch_request) @(negedge clk);
+
+    // Pulses stay 64 sample periods apart, and sample edges stay 1 ps off the clk edges
+    #(64.0 * 61.09);
+    @(posedge clk);
+    #1.003;
+    sample_clock_on = 1;
+    @(posedge smp_clk);
+    sample_stretch_ps = stretch_ps;
+    #60.0;
+    epoch_request = 1;
+    while (epoch_request) @(negedge clk);
+    next_epoch_edge = sample_edges + epoch_length;
+    epoch_auto = 1;
+  endtask
+
   // ==========================================================================
   // Sustained workload
   // ==========================================================================
@@ -1555,15 +1593,25 @@ module mrc_tb;
     wait_pulses(48);
     ready_percent = 70;
 
-    phase("Frame 2 reports held while frame 3 is transformed");
-    while (pulse_count < 97) begin
+    // The tracker result of channel 0 frame 2 then waits for the held packet, the FFT waits for the
+    // tracker, and channel 3 still holds frame 2 in bank 0 when frame 3 fills bank 1. A long epoch
+    // after the frame 3 boundary lets the FFT release bank 0 before frame 4 writes it.
+    phase("Ray packet of channel 0 frame 1 held while frames 2 and 3 are transformed");
+    ray_hold_channel = 0;
+    ray_hold_frame = 1;
+    ray_hold_armed = 1;
+    while (!ray_hold_seen && pulse_count < 90) begin
       ready_percent = 50 + random_below(50);
       wait_cycles(200);
     end
-    wait_cycles(60);
-    stream_stall = 1;
-    wait_pulses(152);
+    if (!ray_hold_seen) scoreboard.fail("bench: no ray packet of channel 0 frame 1 with two or more peaks");
+    ray_hold_armed = 0;
+    wait_pulses(129);
+    next_epoch_edge = last_pulse_edge + 1200;
+    wait_cycles(300);
     stream_stall = 0;
+    ready_percent = 70;
+    wait_pulses(132);
     stop_epochs();
     ready_percent = 100;
     wait_cycles(20000);
@@ -1939,6 +1987,44 @@ module mrc_tb;
     end
     $display("BENCH: core reset sweep, %0d accesses answered SLVERR and %0d OKAY", slverr_outcomes, okay_outcomes);
     if (slverr_outcomes < 8 || okay_outcomes < 2) scoreboard.fail("bench: the sweep missed one of the outcomes");
+
+    // Every carrier word must be loaded before the epoch's first sample reaches its finger, also when
+    // the next flag follows 11 or 12 cycles later. The words stay the same in every epoch, so a finger
+    // that keeps the word of the previous epoch is still right.
+    phase("Epochs of one sample between gaps of the sample clock");
+    stop_epochs();
+    wait_cycles(100);
+    core_reset_alone(300.0);
+    wait_cycles(16);
+    for (int channel = 0; channel < 2; channel++) begin
+      channel_setup_t setup;
+      setup = make_setup(channel, 0, channel ? 8'h73 : 8'h62, 24'hFFFFFF, 0, 32, channel, 0.5);
+      for (int index = 1; index < 4; index++) setup.doppler[index] = '0;
+      load_channel(channel, setup);
+      arm_channel(channel);
+    end
+    signal_restart = 1;
+    start_epochs();
+    wait_pulses(3);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      one_sample_epoch(30000 + 8000 * attempt);
+      wait_pulses(pulse_count + 2);
+    end
+    stop_epochs();
+    wait_reported(4000);
+    scoreboard.finish(1);
+    begin
+      int single;
+      single = 0;
+      foreach (scoreboard.epoch_count[epoch]) if (scoreboard.epoch_count[epoch] == 1) single++;
+      if (single < 3 || scoreboard.dumps_checked < 16) begin
+        scoreboard.fail($sformatf("bench: %0d epochs of one sample, %0d dumps checked", single,
+                                  scoreboard.dumps_checked));
+      end
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      read_expect(channel_address(channel, DUMP_DROP_OFFSET), 32'(scoreboard.dump_missing[channel]), '1, OKAY);
+    end
     finish_run(0);
   endtask
 
@@ -2581,6 +2667,10 @@ module mrc_tb;
     packet_count = 0;
     spectrum_channel = 0;
     spectrum_starts = 0;
+    ray_hold_armed = 0;
+    ray_hold_seen = 0;
+    ray_hold_channel = 0;
+    ray_hold_frame = 0;
     response_delay_max = 2;
     axi_random_order = 1;
     axi_timeout = 400;
