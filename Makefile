@@ -272,11 +272,12 @@ include flow/eco.mk
 SIGNOFF_CORES ?= 6
 
 .PHONY: signoff signoff-channel signoff-top
+# Each level is signed off on its closing stage's database (flow/eco.mk).
 signoff-channel: $(BACKEND_STAMPS)/views
-	signoff run signoff/mrc_channel.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mrc_channel.toml -D results=$(ECO_CHANNEL_RESULTS) -j $(SIGNOFF_CORES)
 
-signoff-top: $(TOP_BACKEND_STAMPS)/final
-	signoff run signoff/mrc_top.toml -j $(SIGNOFF_CORES)
+signoff-top: $(ECO_TOP)
+	signoff run signoff/mrc_top.toml -D results=$(call ECO_RESULTS,mrc_top) -j $(SIGNOFF_CORES)
 
 signoff:
 	@status=0; \

@@ -12,6 +12,10 @@ BACKEND_STAMPS   := $(BACKEND)/stamps
 BACKEND_RESULTS  := $(BACKEND_WORK)/results/ihp-sg13g2/mrc_channel/base
 BACKEND_VIEWS    := $(BACKEND)/views/mrc_channel
 BACKEND_PICTURE  := $(BACKEND)/pictures/mrc_channel_route.png
+# Closing stage of the partition (flow/eco.mk), whose database the views read
+ECO_CHANNEL_WORK    := $(BACKEND)/eco
+ECO_CHANNEL         := $(ECO_CHANNEL_WORK)/stamps/eco
+ECO_CHANNEL_RESULTS := $(ECO_CHANNEL_WORK)/results/ihp-sg13g2/mrc_channel/eco
 BACKEND_SOURCE   ?= $(call RESULTS,mrc_channel)
 BACKEND_HOOKS    := flow/backend
 BACKEND_COMMON   := flow/common/setup.tcl flow/common/report.tcl flow/common/config.mk \
@@ -142,18 +146,19 @@ $(BACKEND_STAMPS)/final: $(BACKEND_STAMPS)/final.key
 # Hand-off views, one session a corner
 # ==============================================================================
 # build/backend/views/mrc_channel holds the GDS, the abstract LEF, the netlist,
-# and the Liberty, SPEF and SDC of each corner, under stable names.
+# and the Liberty, SPEF and SDC of each corner, under stable names. They are
+# written from the closing stage's database (flow/eco.mk), which the top reads.
 
-$(BACKEND_STAMPS)/views.key: $(BACKEND_STAMPS)/final FORCE
-	@$(KEY) $@ $(BACKEND_STAMPS)/final.key $(BACKEND_HOOKS)/views.tcl
+$(BACKEND_STAMPS)/views.key: $(ECO_CHANNEL) FORCE
+	@$(KEY) $@ $(ECO_CHANNEL).key $(BACKEND_HOOKS)/views.tcl
 
 $(BACKEND_STAMPS)/views: $(BACKEND_STAMPS)/views.key
 	mkdir -p $(BACKEND_VIEWS)
 	for corner in slow typ fast; do \
 	  $(BACKEND_ORFS) run RUN_SCRIPT=$(MRC_ROOT)/$(BACKEND_HOOKS)/views.tcl \
-	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner; \
+	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner MRC_VIEWS_SOURCE=$(ECO_CHANNEL_RESULTS)/6_final.odb; \
 	done
-	cp $(BACKEND_RESULTS)/6_final.gds $(BACKEND_VIEWS)/mrc_channel.gds
+	cp $(ECO_CHANNEL_RESULTS)/6_final.gds $(BACKEND_VIEWS)/mrc_channel.gds
 	touch $@
 
 # ==============================================================================
@@ -172,7 +177,7 @@ $(BACKEND_PICTURE): $(BACKEND_STAMPS)/final $(BACKEND_HOOKS)/picture.tcl
 
 .PHONY: backend-signoff
 backend-signoff: $(BACKEND_STAMPS)/views
-	signoff run signoff/mrc_channel.toml -j $(BACKEND_CORES) --out $(BACKEND)/so_channel
+	signoff run signoff/mrc_channel.toml -D results=$(ECO_CHANNEL_RESULTS) -j $(BACKEND_CORES) --out $(BACKEND)/so_channel
 
 # ==============================================================================
 # Targets

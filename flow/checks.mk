@@ -17,15 +17,16 @@ CHECK_PENDING       ?= $(MRC_ROOT)/signoff/pending
 # ==============================================================================
 # {role} and {corner} in a name stand for slow and slow_1p08V_125C, and so on.
 
-# Routed channel partition and its hand-off views
-CHECK_CHANNEL_DIR     ?= $(MRC_ROOT)/build/backend/flow/results/ihp-sg13g2/mrc_channel/base
+# Routed channel partition and its hand-off views, both after the closing
+# stage (flow/eco.mk), as signed off
+CHECK_CHANNEL_DIR     ?= $(ECO_CHANNEL_RESULTS)
 CHECK_CHANNEL_VIEWS   ?= $(MRC_ROOT)/build/backend/views/mrc_channel
 CHECK_CHANNEL_ODB     ?= $(CHECK_CHANNEL_DIR)/6_final.odb
 CHECK_CHANNEL_NETLIST ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel.v
 CHECK_CHANNEL_LIB     ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel_{role}.lib
 
 # Routed top level
-CHECK_TOP_DIR         ?= $(MRC_ROOT)/build/top/flow/results/ihp-sg13g2/mrc_top/base
+CHECK_TOP_DIR         ?= $(call ECO_RESULTS,mrc_top)
 CHECK_TOP_ODB         ?= $(CHECK_TOP_DIR)/6_final.odb
 CHECK_TOP_NETLIST     ?= $(CHECK_TOP_DIR)/6_final.v
 

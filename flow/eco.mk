@@ -1,23 +1,23 @@
 # ==============================================================================
-# eco.mk : closing repairs on each level's routed database
+# eco.mk : closing stage on each level's routed database
 # ==============================================================================
-# Included by the Makefile after flow/backend.mk and flow/top_backend.mk. The
-# stage reads a level's routed database with the parasitics that the level's
-# own sign-off run extracted, repairs what is left (flow/eco/eco.tcl), and
-# writes its own database, DEF, netlist, SPEF and GDS in a work folder of its
-# own, as the flow's variant eco. A level with nothing to fix is written
-# again unchanged.
+# Included by the Makefile after flow/backend.mk and flow/top_backend.mk. For
+# each level the stage
+#   1. extracts the routed database of the back end as sign-off does, with a
+#      parasitics-only run of the level's sign-off file (-D results=...),
+#   2. reads those parasitics and repairs what is left (flow/eco/eco.tcl),
+#   3. writes its own database, DEF, netlist, SPEF and GDS as the flow's
+#      variant eco, in the folder eco of the level's back-end build.
+# A level with nothing to fix is written again unchanged. Sign-off, the views
+# of the partition and the own checks read the stage's results.
 
-ECO            := $(MRC_ROOT)/build/eco
-ECO_STAMPS     := $(ECO)/stamps
 ECO_HOOKS      := flow/eco
 ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl $(ECO_HOOKS)/trunk_hold.tcl \
                   flow/common/trunk_route.tcl flow/common/setup.tcl \
                   flow/common/report.tcl flow/common/fastroute.tcl flow/common/config.mk \
                   flow/constraints/mrc_common.tcl
 ECO_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-ECO_RESULTS     = $(ECO)/$(1)/results/ihp-sg13g2/$(1)/eco
-ECO_PARASITICS  = $(MRC_ROOT)/build/signoff/$(1)/parasitics
+SIGNOFF_TOOL   := signoff=$(shell signoff --version 2>/dev/null | tr -c 'A-Za-z0-9.+\n' '_')
 
 # Four threads in every step, so that runs repeat exactly
 ECO_CORES      := 4
@@ -38,15 +38,23 @@ ECO_HOLD_CELL    := sg13g2_dlygate4sd1_1
 # ==============================================================================
 # Levels
 # ==============================================================================
+ECO_WORK_mrc_channel   := $(ECO_CHANNEL_WORK)
+ECO_WORK_mrc_top       := $(TOP_BACKEND)/eco
 ECO_SOURCE_mrc_channel := $(BACKEND_RESULTS)
 ECO_SOURCE_mrc_top     := $(TOP_BACKEND_RESULTS)
+ECO_FINAL_mrc_channel  := $(BACKEND_STAMPS)/final
+ECO_FINAL_mrc_top      := $(TOP_BACKEND_STAMPS)/final
 ECO_BUILD_mrc_channel  := $(BACKEND)
 ECO_BUILD_mrc_top      := $(BUILD)
 ECO_FILL_mrc_channel   := $(BACKEND_FILL_CELLS)
 ECO_FILL_mrc_top       := $(TOP_FILL_CELLS)
 
+ECO_RESULTS     = $(ECO_WORK_$(1))/results/ihp-sg13g2/$(1)/eco
+ECO_STAMPS      = $(ECO_WORK_$(1))/stamps
+ECO_PARASITICS  = $(ECO_WORK_$(1))/extraction/parasitics
+
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(MRC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(ECO)/$(1) FLOW_VARIANT=eco \
+  DESIGN_CONFIG=$(MRC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(ECO_WORK_$(1)) FLOW_VARIANT=eco \
   NUM_CORES=$(ECO_CORES) MRC_BUILD=$(ECO_BUILD_$(1)) SKIP_REPORT_METRICS=1 \
   FILL_CELLS="$(ECO_FILL_$(1))"
 
@@ -62,40 +70,58 @@ ECO_SETTINGS = CORNERS="slow typ fast" \
   MRC_ECO_HOLD_CELL=$(ECO_HOLD_CELL)
 
 # ==============================================================================
-# Inputs
+# Stage of one level: $(1) is mrc_channel or mrc_top
 # ==============================================================================
-# Checksums of the routed database and of the sign-off parasitics, rewritten
-# only when they change, so the key below stays cheap to compute. The stage
-# names no back-end target, since the parasitics come from the level's
-# sign-off run, which make signoff runs between the two.
-$(ECO_STAMPS)/%.inputs: FORCE
-	@mkdir -p $(ECO_STAMPS)
-	@md5sum $(ECO_SOURCE_$*)/6_final.odb $(ECO_SOURCE_$*)/6_final.sdc $(ECO_SOURCE_$*)/6_final.spef \
-	  $(foreach corner,$(ECO_CORNERS),$(call ECO_PARASITICS,$*)/$(corner).spef) \
-	  | sed 's| .*/| |' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco.mk: inputs of $* changed"; fi
+define ECO_LEVEL
 
-$(ECO_STAMPS)/%.key: $(ECO_STAMPS)/%.inputs FORCE
-	@$(KEY) $@ $< $(ECO_COMMON) flow/$*/config.mk flow/constraints/$*_func.sdc \
-	  slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) hold_margin=$(ECO_HOLD_MARGIN) \
-	  hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$*)" $(TOOLS)
+# Checksums of the routed database, rewritten only when they change, so the
+# keys below stay cheap to compute and follow content, not dates.
+$(call ECO_STAMPS,$(1))/inputs: $(ECO_FINAL_$(1)) FORCE
+	@mkdir -p $(call ECO_STAMPS,$(1))
+	@md5sum $(ECO_SOURCE_$(1))/6_final.odb $(ECO_SOURCE_$(1))/6_final.sdc \
+	  $(ECO_SOURCE_$(1))/6_final.spef $(ECO_SOURCE_$(1))/6_final.gds | sed 's| .*/| |' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco.mk: inputs of $(1) changed"; fi
 
-# ==============================================================================
+# Extraction of the routed database, as sign-off extracts it. The stamp holds
+# the checksum of each corner's SPEF without its date line.
+$(call ECO_STAMPS,$(1))/extraction.key: $(call ECO_STAMPS,$(1))/inputs FORCE
+	@$$(KEY) $$@ $$< signoff/$(1).toml signoff/$(1).limits.toml $(SIGNOFF_TOOL)
+
+$(call ECO_STAMPS,$(1))/extraction: $(call ECO_STAMPS,$(1))/extraction.key
+	signoff run signoff/$(1).toml --only parasitics -D results=$(ECO_SOURCE_$(1)) \
+	  --out $(ECO_WORK_$(1))/extraction -j $(ECO_CORES)
+	for corner in $(ECO_CORNERS); do \
+	  echo "$$$$(grep -v '^\*DATE' $(call ECO_PARASITICS,$(1))/$$$$corner.spef | md5sum | cut -d' ' -f1) $$$$corner.spef"; \
+	done > $$@.new
+	mv $$@.new $$@
+
 # Repairs, final report and GDS
-# ==============================================================================
-$(ECO_STAMPS)/%.eco: $(ECO_STAMPS)/%.key
-	rm -f $(call ECO_RESULTS,$*)/6_1_fill.odb $(call ECO_RESULTS,$*)/6_final.*
-	$(call ECO_ORFS,$*) $(call ECO_SETTINGS,$*) run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/eco.tcl \
+$(call ECO_STAMPS,$(1))/eco.key: $(call ECO_STAMPS,$(1))/extraction FORCE
+	@$$(KEY) $$@ $$< $(call ECO_STAMPS,$(1))/inputs $(ECO_COMMON) flow/$(1)/config.mk \
+	  flow/constraints/$(1)_func.sdc slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) \
+	  hold_margin=$(ECO_HOLD_MARGIN) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" $(TOOLS)
+
+$(call ECO_STAMPS,$(1))/eco: $(call ECO_STAMPS,$(1))/eco.key
+	mkdir -p $(call ECO_RESULTS,$(1))
+	rm -f $(call ECO_RESULTS,$(1))/6_1_fill.odb $(call ECO_RESULTS,$(1))/6_final.*
+	$(call ECO_ORFS,$(1)) $(call ECO_SETTINGS,$(1)) run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco
-	cp $(call ECO_RESULTS,$*)/6_1_fill.sdc $(call ECO_RESULTS,$*)/6_final.sdc
-	$(call ECO_ORFS,$*) do-6_report
-	$(call ECO_ORFS,$*) do-gds
-	touch $@
+	cp $(call ECO_RESULTS,$(1))/6_1_fill.sdc $(call ECO_RESULTS,$(1))/6_final.sdc
+	$(call ECO_ORFS,$(1)) do-6_report
+	$(call ECO_ORFS,$(1)) do-gds
+	touch $$@
+
+endef
+
+$(eval $(call ECO_LEVEL,mrc_channel))
+$(eval $(call ECO_LEVEL,mrc_top))
 
 # ==============================================================================
 # Targets
 # ==============================================================================
+ECO_TOP     := $(call ECO_STAMPS,mrc_top)/eco
+
 .PHONY: eco eco-channel eco-top
-eco-channel: $(ECO_STAMPS)/mrc_channel.eco
-eco-top: $(ECO_STAMPS)/mrc_top.eco
+eco-channel: $(ECO_CHANNEL)
+eco-top: $(ECO_TOP)
 eco: eco-channel eco-top

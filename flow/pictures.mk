@@ -17,13 +17,13 @@ PICTURES_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slo
 PICTURES_SRAM_LIB     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
 
 # Routed channel partition
-PICTURES_CHANNEL_ODB  ?= $(MRC_ROOT)/build/backend/flow/results/ihp-sg13g2/mrc_channel/base/6_final.odb
+PICTURES_CHANNEL_ODB  ?= $(ECO_CHANNEL_RESULTS)/6_final.odb
 PICTURES_CHANNEL_SPEF ?= $(MRC_ROOT)/build/signoff/mrc_channel/parasitics/slow_1p08V_125C.spef
 PICTURES_CHANNEL_SDC  := $(MRC_ROOT)/flow/constraints/mrc_channel_func.sdc
 PICTURES_CHANNEL_LIBS := $(PICTURES_STDCELL_LIB) $(call PICTURES_SRAM_LIB,RM_IHPSG13_1P_512x32_c2_bm_bist)
 
 # Routed top level, with the partition's slow view
-PICTURES_TOP_ODB      ?= $(MRC_ROOT)/build/top/flow/results/ihp-sg13g2/mrc_top/base/6_final.odb
+PICTURES_TOP_ODB      ?= $(call ECO_RESULTS,mrc_top)/6_final.odb
 PICTURES_TOP_SPEF     ?= $(MRC_ROOT)/build/signoff/mrc_top/parasitics/slow_1p08V_125C.spef
 PICTURES_TOP_SDC      := $(MRC_ROOT)/flow/constraints/mrc_top_func.sdc
 PICTURES_TOP_LIBS     := $(PICTURES_STDCELL_LIB) $(call PICTURES_SRAM_LIB,RM_IHPSG13_1P_512x64_c2_bm_bist) \

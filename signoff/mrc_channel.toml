@@ -2,11 +2,16 @@
 include = "signoff/mrc_channel.limits.toml"
 design  = "designs/mrc_channel.json"
 
-# Routed partition from the back end (flow/backend.mk)
+# Routed partition after the closing stage (flow/eco.mk). The stage reads
+# the parasitics that a parasitics-only run of this file extracts from the
+# back end's database, named by -D results=... (flow/eco.mk).
+[vars]
+results = "build/backend/eco/results/ihp-sg13g2/mrc_channel/eco"
+
 [files]
 synth = "build/backend/flow/results/ihp-sg13g2/mrc_channel/base/1_2_yosys.v"
-odb   = "build/backend/flow/results/ihp-sg13g2/mrc_channel/base/6_final.odb"
-gds   = "build/backend/flow/results/ihp-sg13g2/mrc_channel/base/6_final.gds"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # Scan flops and chains are stitched after global placement. The RTL declares
 # the scan ports, its outputs tied low.

@@ -24,11 +24,16 @@ lef  = "build/backend/views/mrc_channel/mrc_channel.lef"
 gds  = "build/backend/views/mrc_channel/mrc_channel.gds"
 lib  = { slow = "build/backend/views/mrc_channel/mrc_channel_slow.lib", typical = "build/backend/views/mrc_channel/mrc_channel_typ.lib", fast = "build/backend/views/mrc_channel/mrc_channel_fast.lib" }
 
-# Routed top from the back end (flow/top_backend.mk)
+# Routed top after the closing stage (flow/eco.mk). The stage reads the
+# parasitics that a parasitics-only run of this file extracts from the back
+# end's database, named by -D results=... (flow/eco.mk).
+[vars]
+results = "build/top/eco/results/ihp-sg13g2/mrc_top/eco"
+
 [files]
 synth = "build/top/flow/results/ihp-sg13g2/mrc_top/base/1_2_yosys.v"
-odb   = "build/top/flow/results/ihp-sg13g2/mrc_top/base/6_final.odb"
-gds   = "build/top/flow/results/ihp-sg13g2/mrc_top/base/6_final.gds"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # Scan flops, chains and lockup latches are added by the flow after
 # synthesis, and the chains are threaded through the partitions' scan ports.

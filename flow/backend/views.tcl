@@ -12,7 +12,8 @@ set corner [lindex $::env(CORNERS) 0]
 set views  $::env(MRC_VIEWS)
 set name   $::env(DESIGN_NAME)
 file mkdir $views
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The closing stage's database (flow/eco.mk)
+read_db $::env(MRC_VIEWS_SOURCE)
 
 # ------------------------------------------------------------------------------
 # Parasitics of the corner

@@ -96,8 +96,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 step_done global_route_start
 
-# Slew, capacitance and fanout
-repair_design -slew_margin $::env(MRC_ECO_SLEW_MARGIN) -cap_margin 0 -verbose
+# Slew, capacitance and fanout. A level that the sign-off extraction finds
+# within these limits is left as it is. Otherwise repair works inside the
+# slew limits by the margin, since rerouting a changed net moves its load.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+if {$electrical} {
+  repair_design -slew_margin $::env(MRC_ECO_SLEW_MARGIN) -cap_margin 0 -verbose
+} else {
+  puts "eco.tcl: no slew, capacitance or fanout violation, repair_design not run"
+}
 step_done repair_design
 
 # A pin still over its slew limit gets a stronger driver, one size a round
@@ -245,9 +253,10 @@ if {[llength $changed_insts] || [llength $removed]} {
   global_route -end_incremental
   step_done global_route_end
 
-  # The trunk is held as special wiring while the router runs
+  # The drawn trunk is held as special wiring while the router runs. Nets
+  # of the tree that carry the rule but were routed by the router are not.
   source $::env(MRC_ROOT)/flow/eco/trunk_hold.tcl
-  mrc_trunk_hold $trunk_nets
+  mrc_trunk_hold [mrc_trunk_drawn $trunk_nets]
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args

@@ -76,7 +76,36 @@ proc mrc_trunk_plan_of {net} {
   return [list $spine_y $terminals]
 }
 
-# Every net with the trunk rule becomes special wiring again
+# Nets drawn by trunk_route.tcl, known by its Via1 on a cell pin
+proc mrc_trunk_drawn {nets} {
+  set drawn {}
+  foreach net $nets {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set found 0
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    $iterator begin [$net getWire]
+    while {!$found && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] && [$shape getVia] ne "NULL" \
+            && [string match trunk_via1_* [[$shape getVia] getName]]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} {
+      lappend drawn $net
+    }
+  }
+  return $drawn
+}
+
+# Every drawn net becomes special wiring again
 proc mrc_trunk_hold {nets} {
   set vias [mrc_trunk_vias]
   set ::mrc_trunk_obstacles [dict create]
