@@ -175,6 +175,42 @@ foreach net $trunk_nets {
   }
 }
 
+# Two drops of a net keep two tracks apart (trunk_route.tcl). Where two cells
+# of one trunk net leave no such pair of columns, as two buffers stacked at
+# one x do, the cell that finds none moves along its row until the whole net
+# has its columns.
+foreach net $trunk_nets {
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    if {![catch {mrc_trunk_terminals $net $vias} message]} {
+      break
+    }
+    if {![regexp {no free access point on ([^ /]+)/} $message -> name]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    set site [[lindex [$block getRows] 0] getSite]
+    set found 0
+    for {set step 1} {$step <= 40 && !$found} {incr step} {
+      foreach sign {1 -1} {
+        $inst setLocation [expr {$x + $sign * $step * [$site getWidth]}] $y
+        if {![blocked_site $inst] && [column_free $inst $vias] \
+            && ![catch {mrc_trunk_terminals $net $vias}]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "route_pre.tcl: no place within 40 sites gives $name drop columns two tracks apart"
+    }
+    $inst setPlacementStatus FIRM
+    puts [format "route_pre.tcl: %s moved %.2f um along its row, clear of the drops of %s" \
+      $name [expr {([lindex [$inst getLocation] 0] - $x) / double($dbu)}] [$net getName]]
+  }
+}
+
 global_connect
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
