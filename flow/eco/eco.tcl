@@ -275,20 +275,17 @@ if {[llength $changed_insts] || [llength $removed]} {
   global_connect
   check_placement -verbose
   step_done fill
-
-  # Figures after, on the flow's own extraction of the routed result
-  mrc_eco_extract result
-  set figures_after [mrc_eco_figures after]
-  step_done figures_after
-} else {
-  set figures_after ""
 }
 
 # ------------------------------------------------------------------------------
 # Database of the closing stage
 # ------------------------------------------------------------------------------
 # Written as the flow's filled database, from which the flow's final report
-# writes the DEF, netlist and SPEF, and the GDS follows.
+# writes the DEF, netlist and SPEF, and the GDS follows. It is written ahead
+# of the extraction below, since extract_parasitics rewrites each net's wire
+# in its own order and drops the router's minimum-area patches: run
+# top14_eco_closing, written after it, read 9,879 Min_Area markers at
+# sign-off on nets that the stage never touched.
 # The hold on the trunk belongs to this session only
 foreach net $trunk_nets {
   unset_dont_touch [get_nets [$net getName]]
@@ -306,6 +303,15 @@ if {[llength $changed_insts] || [llength $removed]} {
 }
 file copy -force $::env(MRC_ECO_SOURCE_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
 step_done write
+
+# Figures after, on the flow's own extraction of the written result
+if {[llength $changed_insts] || [llength $removed]} {
+  mrc_eco_extract result
+  set figures_after [mrc_eco_figures after]
+  step_done figures_after
+} else {
+  set figures_after ""
+}
 
 # ------------------------------------------------------------------------------
 # Run record
