@@ -463,7 +463,8 @@ Prompt sum beyond 16 bits         The prompt word saturates.
 All twelve memories are single-port IHP macros behind the wrappers, with the
 BIST inputs inactive, ``A_DLY`` at 1 and ``A_BM`` at all ones. Their
 slow-corner clock-to-output is 6.42 to 6.56 ns, or 7.1 to 7.3 ns with the late
-derates, which leaves about 0.9 ns of the period before skew. Every read data
+derates (1.06 x 1.05), which leaves 8.695 - 0.26 - 7.30 = 1.14 ns of the period
+for the capture register's setup time and the skew. Every read data
 bus therefore goes straight into a register placed at the macro pins, and the
 macro's clock pin is driven from the same leaves as that register, with at
 most 0.3 ns of local skew. Read data is used one cycle after that register.
@@ -520,9 +521,11 @@ All levels   80,000    134,593
 ===========  ========  ========  ==================  =======================
 
 Both estimates are low by a factor of about 1.4 in the partition and 2.9 at
-the top. A finger takes about 2,190 cells, 332 of them flip-flops for its six
-running sums, their epoch capture, the prompt hold and the carrier phase and
-word, and the rest of the partition takes about 9,200. The FFT is about
+the top. In the sizing synthesis, made before the carry architecture was
+chosen by level, the partition held 26,707 cells at ``N = 8``. A finger took
+about 2,190 of them, 332 flip-flops for its six running sums, their epoch
+capture, the prompt hold and the carrier phase and word, and the rest of the
+partition about 9,200. The FFT is about
 21,000 of the top's cells, because the library has no full-adder cell and one
 butterfly a cycle needs eight 12 x 16 partial products. Every comb size from
 8 to 16 exceeds the plan, so the smallest is built. Scan then takes every
@@ -530,14 +533,95 @@ flip-flop from 49 to 64 um2, and the top's 46,029 synthesized cells became
 64,457 once scan, the clock tree, repair and antenna cells were added (run
 top10_signoff_fixes).
 
+8.3 Outline
+-----------
+
 Utilization is the standard-cell area of the netlist that the floorplan step
 reads, plus macro area, over the placeable core area. Both levels start at
-52%. At the top the placeable area is the core less the partition outlines and
-the channels. A 2:1 outline with 52% in both places leaves the partitions
-taller than they are wide, so they are made as near square as the two
-utilizations allow. From the measured areas the partition outline is
-945.60 x 1217.16 um and the top die 3921.60 x 1960.80 um, and both are
-frozen with the RTL.
+52%. At the top the placeable area is the strip below the partition row. The
+outline step (``flow/common/outline.tcl``) counts every flip-flop at the size
+of its scan twin and every tie load as a tie cell, since the floorplan step
+adds both before it measures. The areas at 52% are derived in the following
+table.
+
+=====================  ======================================  ================
+Item                   Arithmetic                              Result (um2)
+=====================  ======================================  ================
+partition, cells       netlist with scan twins and 227 ties    427,892
+partition, macros      2 x 416.64 x 191.34                     159,440
+partition core         (427,892 + 159,440) / 0.52              1,129,485
+strip, cells           netlist with scan twins and 5,702 ties  870,115
+strip, macros          4 x 784.48 x 191.34                     600,410
+strip                  (870,115 + 600,410) / 0.52              2,827,933
+=====================  ======================================  ================
+
+The partition core is ``w`` wide and 1,129,485 / ``w`` tall, with margins of
+4.80 and 3.78 um on each side. The row of four partitions and three 40 um
+channels is 4 (``w`` + 9.60) + 120 um wide, and the strip is 2,827,933 um2
+over that width tall. The die adds 9.60 um at each side and 7.56 um at the
+top and bottom. Setting the die width to twice its height gives
+``w`` = 934.33 um. Rounded to the 4.80 um width step and to whole 3.78 um rows,
+the partition core is 936.00 x 1,209.60 um (320 rows) and the outline
+945.60 x 1,217.16 um, at 51.88%. The row is 4 x 945.60 + 120 = 3,902.40 um,
+and the strip 2,827,933 / 3,902.40 = 724.67 um, rounded up to 192 rows
+(725.76 um), at 51.92%. The die is 3,902.40 + 19.20 = 3,921.60 um wide and
+1,960.80 um tall, exactly 2:1, and the rounding leaves 17.88 um of margin in
+height (7.56 um south, 10.32 um north). The floorplan check, which allows
+52% +- 1%, read 51.87% in the partition (run record Flow 06) and 51.92% in
+the strip (run record Flow 04). Both outlines are frozen with the RTL. The
+plan's estimates of 790 x 1,120 um and 3,300 x 1,650 um are replaced by them.
+
+The partition is 1,217.16 / 945.60 = 1.29 times as tall as it is wide, and
+the 2:1 die sets this. Square partitions of 1,129,485 um2 (a core side of
+1,062.8 um) would make the row 4,409.5 um wide, the die 2,214.3 um tall and
+the strip 1,128.9 um tall, which would hold its 1,470,525 um2 at 29.5%. The
+partitions are therefore as near square as the two targets allow.
+
+8.4 Channels
+------------
+
+The plain channels between partitions are 40 um wide, 10 um inside the limit
+of 50 um. No partition pin faces them, since every pin is on the south edge,
+and they hold no cells. Each holds one pair of TopMetal1 straps, 2.20 um
+wide and 10.0 um apart (14.4 um in all), centred, which leaves 12.8 um to each
+partition. Only there do the TopMetal2 straps over the partition row meet the
+strip's grid (run record Flow 04). The TopMetal1 pitch is a twenty-sixth of
+the partition repeat of 945.60 + 40 = 985.60 um (37.91 um), so the pair lines
+up in every channel.
+
+The register channel between the two buffer memories was planned at 60 um or
+more. With 16 rows (60.48 um) the trial global route overflowed on 117 edges
+at its west mouth, which carries every net of both memories, and with 20 rows
+(75.60 um) it had none (run record Flow 06). Each memory then stood one track
+(0.42 um) off its row boundary to clear the Metal1 rail (run record Back End
+03), so the channel is 75.60 + 2 x 0.42 = 76.44 um, 16.44 um over the plan.
+
+8.5 Memory Placement
+--------------------
+
+In the partition the fingers take a sample from the ``bc_`` pins in every
+slot, while the buffers take one prompt write per finger in each epoch and
+give 32 ``N`` = 256 reads a frame. The buffer stack therefore stands in the
+north-east corner, away from the ``bc_`` pins and on the side of the ``buf_``
+and ``dmp_`` pins, and the fingers fill the rest. The stack is 416.64 um wide
+and 2 x 191.34 + 76.44 = 459.12 um tall, and leaves 936.00 x 750.48 um below
+it and 519.36 um of the width beside it.
+
+At the top the frame memories are written by the FFT at the strip centre and
+read by the tracker, the stream and the AXI4-Lite slave, all in the logic
+band, so their pins face north into it. Each is centred under its partition,
+80.64 um from the partition's west edge on the site grid. The four take
+4 x 784.48 = 3,137.92 um of the 3,902.40 um row, which leaves
+945.60 + 40 - 784.48 = 201.12 um between neighbours and about 80 um at each
+end, against the plan's minimum of 20 um. The memory row takes 51 rows
+(192.78 um), so the logic band is 725.76 - 192.78 = 532.98 um tall, and the
+``clk`` pin at y = 209.16 um is 8.82 um above the row. Each memory's 75
+address, data, write and enable registers stand in the rows just beyond its
+read registers, so the long wire from the FFT ends at a register by the pins.
+Before that, a repair buffer 225 um away drove one data input to 0.633 ns of
+slew against the memory's limit of 0.595 ns (run top10_signoff_fixes). With
+the registers at the pins no memory input is driven by a buffer (run record
+Top 02, section 3).
 
 9 Clock Structure
 =================
@@ -558,6 +642,33 @@ corner, so trees are sized for the tighter figure. The Liberty fanout limit of
 8 binds clock buffers too. The top's own leaf trees are delayed to match the
 partition latency.
 
+Trunk repeaters stand every 500 um. At 300 um they brought the partition
+pins to 2.4 ns, over the trunk's 2.0 ns, and the clock's OCV on that length
+took about 0.45 ns from the long top paths. At 500 um the pins came to
+2.0 ns (run record Top 01, clock trunk, on placement parasitics).
+
+The budgets are set against the routed hierarchy in the following table.
+The flat figures come from ``make check-flat`` on the sign-off extraction of
+runs be12_trunk_drawn and top12_trunk_drawn (run record Checks 02, section
+3), at the slow corner, as late arrivals with the derates.
+
+================================  =======  ========  =======  ===============================
+Figure                            Budget   Measured  Margin   Source
+================================  =======  ========  =======  ===============================
+insertion delay, latest register  5.1 ns   2.730 ns  2.37 ns  Checks 02, section 3
+partition tree, latency           2.0 ns   1.014 ns  0.99 ns  Sign-Off Run of mrc_channel
+trunk to the partition pins       2.0 ns   1.72 ns   0.28 ns  2.730 - 1.014, an estimate
+skew across the hierarchy         0.7 ns   0.321 ns  0.38 ns  Checks 02, section 3
+partition's own skew              -        0.191 ns  -        Sign-Off Run of mrc_channel
+memory to read register skew      0.3 ns   0.04 ns   0.26 ns  Back End 01, partition, global
+                                                              route
+register clock slew, typical      150 ps   37.9 ps   112 ps   Sign-Off Run of mrc_channel
+================================  =======  ========  =======  ===============================
+
+The 1.1 ns kept for slew repeaters was not needed, so the whole insertion
+margin is 2.37 ns. The top's own registers read 38.6 ps of clock slew at the
+typical corner (Sign-Off Run of mrc_top, section 2).
+
 10 Power Grid
 =============
 
@@ -568,6 +679,28 @@ Metal5 grid over each frame memory, and joins each partition's TopMetal1 pins
 from TopMetal2. There is no core ring. The static drop limit of 3% is shared
 out as 1.5% inside the partition and 1.5% at the top, since the two drops add.
 At the slow corner's 1.08 V this is 16.2 mV for each level.
+
+The drops that the sign-off IR analysis measured are listed in the following
+table. It feeds each level from its straps at 1.2 V with the power of the
+testbench's workload, so the percentages are of 1.2 V, and the margin is
+taken in millivolts against the stricter 16.2 mV.
+
+===========  ===================  ===================  ========  ===============================
+Level        ``VDD`` drop         ``VSS`` drop         Margin    Source
+===========  ===================  ===================  ========  ===============================
+partition    2.37 mV (0.20%)      1.14 mV (0.09%)      13.8 mV   Sign-Off Run of mrc_channel,
+                                                                 run be12_trunk_drawn
+top          1.11 mV (0.09%)      1.12 mV (0.09%)      15.1 mV   Sign-Off Run of mrc_top,
+                                                                 section 2
+both         3.48 mV (0.29%)      2.26 mV (0.18%)      28.9 mV   sum of the two levels
+===========  ===================  ===================  ========  ===============================
+
+The millivolt figures are those of the Siracusa-MRC Integration Notes,
+section 5. The top's grid was sized by the flow's own IR report, which uses
+the flow's default activity. With TopMetal1 straps 75.8 um apart it read
+2.55% on ``VDD``, all at the west end of the strip, over the 1.5% share. With
+the straps at half that pitch it read 1.03%, against 0.11% in the sign-off
+analysis of the same run (run record Top 01, runs top08 and top09).
 
 11 Timing
 =========
@@ -597,8 +730,11 @@ Because the budgets count from the mean clock arrival, the chip's clock tree
 must deliver the clock of the logic outside each port at the block's mean
 insertion delay, which the integration notes give from the routed block. The
 block's insertion delay then takes nothing from a port budget. The registers
-on port paths are held within 0.3 ns of that mean, so the stream's output
-registers keep about 4.5 ns for their clock-to-output and output buffer.
+on port paths are held within 0.3 ns of that mean. The stream's output
+registers therefore keep 8.695 - 3.9 - 0.26 = 4.53 ns less their offset from
+the mean, at least 4.2 ns, for their clock-to-output and output buffer. The
+partition's port registers read 0.149 ns of skew (Sign-Off Run of
+mrc_channel).
 
 Each budget's minimum is 0 ns. The hard paths are the finger's one-cycle phase
 accumulate, the memory read into its pin register, the broadcast stages of at
