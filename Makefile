@@ -258,6 +258,7 @@ include flow/top_backend.mk
 include flow/checks.mk
 include flow/pictures.mk
 include flow/eco.mk
+include flow/views.mk
 
 # ==============================================================================
 # Sign-off of every level
@@ -284,7 +285,7 @@ signoff:
 	$(MAKE) --no-print-directory backend top-backend || status=1; \
 	$(MAKE) --no-print-directory signoff-channel || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	for target in check-channel check-top check-scan check-flat check-trunk xstate check-reset-assert; do \
+	for target in check-channel check-top check-scan check-flat check-trunk xstate check-reset-assert views check-views; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -1,0 +1,165 @@
+# ==============================================================================
+# views.mk : hand-off views of the partition and the whole block
+# ==============================================================================
+# Included by the Makefile after flow/eco.mk. Each level's views are written
+# from its closing stage's database and the extraction of its sign-off run,
+# into build/views/LEVEL. The databases and the extraction can be named on
+# the command line, for example
+#   make views VIEWS_STAGES= VIEWS_CHANNEL_DB=.../6_final VIEWS_TOP_DB=.../6_final
+# where a database is named by its path without the extension.
+
+VIEWS              ?= $(MRC_ROOT)/build/views
+VIEWS_COMMITTED    := $(MRC_ROOT)/views
+VIEWS_CHANNEL_DB   ?= $(ECO_CHANNEL_RESULTS)/6_final
+VIEWS_TOP_DB       ?= $(call ECO_RESULTS,mrc_top)/6_final
+VIEWS_CHANNEL_SPEF ?= $(MRC_ROOT)/build/signoff/mrc_channel/parasitics
+VIEWS_TOP_SPEF     ?= $(MRC_ROOT)/build/signoff/mrc_top/parasitics
+VIEWS_STAGES       ?= $(ECO_CHANNEL) $(ECO_TOP)
+VIEWS_HOOKS        := flow/views
+
+# Two threads a session, one corner a session
+VIEWS_OPENROAD     := nice openroad -threads 2 -no_init -exit
+
+VIEWS_LEVELS       := mrc_channel mrc_top
+VIEWS_CORNERS      := slow typ fast
+VIEWS_DB_mrc_channel   = $(VIEWS_CHANNEL_DB)
+VIEWS_DB_mrc_top       = $(VIEWS_TOP_DB)
+VIEWS_SPEF_mrc_channel = $(VIEWS_CHANNEL_SPEF)
+VIEWS_SPEF_mrc_top     = $(VIEWS_TOP_SPEF)
+
+# ==============================================================================
+# Libraries of each corner
+# ==============================================================================
+# Sign-off's corner names, those of the memories' views (whose fast corner is
+# characterized at -55 C), and the macros of each level. The top is modelled
+# with the partition's own hand-off view of the same corner.
+VIEWS_CELL_slow := slow_1p08V_125C
+VIEWS_CELL_typ  := typ_1p20V_25C
+VIEWS_CELL_fast := fast_1p32V_m40C
+VIEWS_SRAM_slow := slow_1p08V_125C
+VIEWS_SRAM_typ  := typ_1p20V_25C
+VIEWS_SRAM_fast := fast_1p32V_m55C
+
+VIEWS_SRAM_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+VIEWS_CELLS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(VIEWS_CELL_$(1)).lib
+VIEWS_LIBS_mrc_channel = $(call VIEWS_CELLS,$(1)) \
+  $(VIEWS_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_$(VIEWS_SRAM_$(1)).lib
+VIEWS_LIBS_mrc_top = $(call VIEWS_CELLS,$(1)) \
+  $(VIEWS_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(VIEWS_SRAM_$(1)).lib \
+  $(VIEWS)/mrc_channel/mrc_channel_$(1).lib
+
+# ==============================================================================
+# Views of one level: $(1) is mrc_channel or mrc_top
+# ==============================================================================
+# The SDC of each mode is kept with the files that it sources, in the folders
+# that its source lines name, so it reads as it did at sign-off with MRC_ROOT
+# set to the constraints folder.
+VIEWS_SDC_FILES = flow/constraints/$(1)_func.sdc flow/constraints/$(1)_shift.sdc \
+                  flow/constraints/mrc_common.tcl flow/common/setup.tcl
+
+VIEWS_STAMPS = $(VIEWS)/stamps
+
+# ------------------------------------------------------------------------------
+# Views of one level: $(1) is mrc_channel or mrc_top
+# ------------------------------------------------------------------------------
+# The level's views are rebuilt when the content of its inputs changes: the
+# checksums of the database, its GDS and netlist, and of each corner's
+# extraction without its date line, then the scripts, constraints, limits and
+# libraries. The whole set of the level is written in one step, each corner's
+# Liberty in a session of its own.
+define VIEWS_LEVEL
+
+$(VIEWS_STAMPS)/$(1).inputs: FORCE | $(VIEWS_STAGES)
+	@mkdir -p $(VIEWS_STAMPS)
+	@for file in $(VIEWS_DB_$(1)).odb $(VIEWS_DB_$(1)).gds $(VIEWS_DB_$(1)).v; do \
+	  test -f $$$$file || { echo "views.mk: $$$$file is missing" >&2; exit 1; }; \
+	  echo "$$$$(md5sum < $$$$file | cut -d' ' -f1) $$$$(basename $$$$file)"; \
+	done > $$@.new
+	@for corner in $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CELL_$(corner))); do \
+	  file=$(VIEWS_SPEF_$(1))/$$$$corner.spef; \
+	  test -f $$$$file || { echo "views.mk: $$$$file is missing; the level's sign-off run extracts it" >&2; exit 1; }; \
+	  echo "$$$$(grep -v '^\*DATE' $$$$file | md5sum | cut -d' ' -f1) $$$$corner.spef"; \
+	done >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views.mk: inputs of $(1) changed"; fi
+
+$(VIEWS_STAMPS)/$(1).key: $(VIEWS_STAMPS)/$(1).inputs $(VIEWS_UPSTREAM_$(1)) FORCE
+	@$$(KEY) $$@ $$< $(VIEWS_HOOKS)/abstract.tcl $(VIEWS_HOOKS)/timing.tcl \
+	  $(call VIEWS_SDC_FILES,$(1)) signoff/$(1).limits.toml \
+	  $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_LIBS_$(1),$(corner))) $(TOOLS)
+
+$(VIEWS_STAMPS)/$(1): $(VIEWS_STAMPS)/$(1).key
+	rm -rf $(VIEWS)/$(1)
+	mkdir -p $(VIEWS)/$(1)
+	cp $(VIEWS_DB_$(1)).gds $(VIEWS)/$(1)/$(1).gds
+	cp $(VIEWS_DB_$(1)).v $(VIEWS)/$(1)/$(1).v
+	cp signoff/$(1).limits.toml $(VIEWS)/$(1)/
+	for file in $(call VIEWS_SDC_FILES,$(1)); do \
+	  mkdir -p $(VIEWS)/$(1)/constraints/$$$$(dirname $$$$file); \
+	  cp $$$$file $(VIEWS)/$(1)/constraints/$$$$file; \
+	done
+	VIEWS_DESIGN=$(1) VIEWS_ODB=$(VIEWS_DB_$(1)).odb VIEWS_LEF=$(VIEWS)/$(1)/$(1).lef \
+	  VIEWS_PINS=$(VIEWS)/$(1)/$(1)_pins.csv \
+	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/abstract.tcl > $(VIEWS)/$(1)/$(1)_abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1)/$(1)_abstract.log; exit 1; }
+	$(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_CORNER,$(1),$(corner)))
+	touch $$@
+
+endef
+
+# One corner of one level, as a command of the level's step: $(1) level, $(2) corner
+define VIEWS_CORNER
+cp $(VIEWS_SPEF_$(1))/$(VIEWS_CELL_$(2)).spef $(VIEWS)/$(1)/$(1)_$(2).spef
+	VIEWS_DESIGN=$(1) VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_DB_$(1)).odb \
+	  VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_$(2).spef VIEWS_SDC=flow/constraints/$(1)_func.sdc \
+	  VIEWS_LIBS="$(call VIEWS_LIBS_$(1),$(2))" \
+	  VIEWS_LIB=$(VIEWS)/$(1)/$(1)_$(2).lib VIEWS_REPORT=$(VIEWS)/$(1)/$(1)_$(2).rpt \
+	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/timing.tcl > $(VIEWS)/$(1)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1)/$(1)_$(2).log; exit 1; }
+	
+endef
+
+# The top is modelled with the partition's views of the same run
+VIEWS_UPSTREAM_mrc_channel :=
+VIEWS_UPSTREAM_mrc_top     := $(VIEWS_STAMPS)/mrc_channel
+
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call VIEWS_LEVEL,$(level))))
+
+# ==============================================================================
+# Extraction ahead of the whole sign-off runs
+# ==============================================================================
+# The whole runs compare the committed views with the ones built from this
+# extraction ([[rebuilt]]), and extract the same parasitics again.
+VIEWS_EXTRACT = signoff run signoff/$(1).toml --only parasitics \
+  -D results=$(patsubst %/,%,$(dir $(VIEWS_DB_$(1)))) \
+  --out $(patsubst %/parasitics,%,$(VIEWS_SPEF_$(1))) -j 2
+
+.PHONY: views-extraction
+views-extraction: | $(VIEWS_STAGES)
+	$(call VIEWS_EXTRACT,mrc_channel)
+	$(call VIEWS_EXTRACT,mrc_top)
+
+# ==============================================================================
+# Targets
+# ==============================================================================
+# The top's folder also holds the netlist and the extraction of the partition
+# that it instantiates, so it stands alone. views-update copies the built LEF
+# and Liberty views into the committed folder.
+.PHONY: views views-channel views-top check-views views-update
+views-channel: $(VIEWS_STAMPS)/mrc_channel
+
+views-top: $(VIEWS_STAMPS)/mrc_top
+	cp $(VIEWS)/mrc_channel/mrc_channel.v $(VIEWS)/mrc_top/
+	for corner in $(VIEWS_CORNERS); do \
+	  cp $(VIEWS)/mrc_channel/mrc_channel_$$corner.spef $(VIEWS)/mrc_top/; \
+	done
+
+views: views-channel views-top
+
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS) --committed $(VIEWS_COMMITTED)
+
+views-update: views
+	mkdir -p $(addprefix $(VIEWS_COMMITTED)/,$(VIEWS_LEVELS))
+	for level in $(VIEWS_LEVELS); do \
+	  cp $(VIEWS)/$$level/$$level.lef $(VIEWS)/$$level/$${level}_*.lib $(VIEWS_COMMITTED)/$$level/; \
+	done
