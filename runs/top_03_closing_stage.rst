@@ -34,6 +34,14 @@ with the bench of section 6, which it passed.
    SIGNOFF PASS mrc_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
    figures: ... setup_slack_ns=0.64717 hold_slack_ns=0.084786 timed_endpoints=25452 ...
 
+After both runs, a ``make views`` that named the stages as prerequisites
+ran the partition's closing stage again, since its key follows the stage's
+script, which section 4 changed. It was stopped, and the stage was run to
+its end: it again found nothing to fix, and its DEF and netlist are
+byte-identical to the flow's, so the signed-off files were replaced by equal
+ones. The views were then written with the stages named as built
+(``VIEWS_STAGES=``).
+
 2. Top top14_eco_closing: Trunk Cells Apart
 -------------------------------------------
 
