@@ -263,32 +263,29 @@ include flow/views.mk
 # ==============================================================================
 # Sign-off of every level
 # ==============================================================================
-# Both levels are built to GDS, the partition is signed off first, since the
-# top's check of its levels reads that run, and the project's own checks
-# follow: floorplan and placement (utilization, channel width), scan shift,
-# flat timing with clock insertion and skew, the clock trunk, four-state
-# simulation and reset assertion. Every step runs, and the target fails at the end if one failed.
-# Flat timing reads the parasitics that the top's sign-off run extracts.
+# Both levels are built to GDS with their closing stages, each level's views
+# are written and checked ahead of its whole sign-off run, which compares the
+# committed views with them ([[rebuilt]]), the partition is signed off before
+# the top, since the top's check of its levels reads that run, and the
+# project's own checks follow: floorplan and placement (utilization, channel
+# width), scan shift, flat timing with clock insertion and skew, the clock
+# trunk, four-state simulation and reset assertion. flow/signoff.sh runs the
+# independent steps side by side; every step runs, and the target fails at
+# the end if one failed. A release runs make signoff SIGNOFF_FLAGS=--release.
 
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-channel signoff-top
 # Each level is signed off on its closing stage's database (flow/eco.mk).
 signoff-channel: $(BACKEND_STAMPS)/views
-	signoff run signoff/mrc_channel.toml -D results=$(ECO_CHANNEL_RESULTS) -j $(SIGNOFF_CORES)
+	signoff run signoff/mrc_channel.toml -D results=$(ECO_CHANNEL_RESULTS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: $(ECO_TOP)
-	signoff run signoff/mrc_top.toml -D results=$(call ECO_RESULTS,mrc_top) -j $(SIGNOFF_CORES)
+	signoff run signoff/mrc_top.toml -D results=$(call ECO_RESULTS,mrc_top) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory backend top-backend || status=1; \
-	$(MAKE) --no-print-directory signoff-channel || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	for target in check-channel check-top check-scan check-flat check-trunk xstate check-reset-assert views check-views; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	exit $$status
+	MAKE="$(MAKE)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash flow/signoff.sh
 
 .PHONY: clean-flow
 clean-flow:

@@ -195,12 +195,14 @@ with ``scan_en`` at 0 in test mode was not timed.
 ================
 
 ``make views`` writes the views of each level into ``build/views/LEVEL``
-from the closing stage's database (``flow/eco.mk``) and the extraction of
-the level's sign-off run. ``make views-extraction`` runs that extraction
-alone. The top's folder also holds the partition's netlist and extraction,
-so it stands alone. The LEF and Liberty views of both levels are committed
-under ``views/`` by ``make views-update``, and sign-off compares them with
-the rebuilt ones. ``make check-views`` checks that the whole set is present
+from the closing stage's database (``flow/eco.mk``) and its extraction by a
+parasitics-only run of the level's sign-off configuration, which ``make
+views-extraction`` writes into ``build/views/extraction/LEVEL``. The level's
+whole sign-off run extracts the same database again. The top's folder also
+holds the partition's netlist and extraction, so it stands alone. The LEF and Liberty views of both levels are committed
+under ``views/`` by ``make views-update``, and each level's sign-off run
+compares them with the rebuilt ones (``[[rebuilt]]``; Liberty figures within
+1% or 0.5 ps). ``make check-views`` checks that the whole set is present
 and that every view names exactly the ports of its level's RTL. The views
 are listed in the following table.
 

@@ -12,9 +12,13 @@ VIEWS              ?= $(MRC_ROOT)/build/views
 VIEWS_COMMITTED    := $(MRC_ROOT)/views
 VIEWS_CHANNEL_DB   ?= $(ECO_CHANNEL_RESULTS)/6_final
 VIEWS_TOP_DB       ?= $(call ECO_RESULTS,mrc_top)/6_final
-VIEWS_CHANNEL_SPEF ?= $(MRC_ROOT)/build/signoff/mrc_channel/parasitics
-VIEWS_TOP_SPEF     ?= $(MRC_ROOT)/build/signoff/mrc_top/parasitics
-VIEWS_STAGES       ?= $(ECO_CHANNEL) $(ECO_TOP)
+VIEWS_EXTRACTION   ?= $(VIEWS)/extraction
+VIEWS_CHANNEL_SPEF ?= $(VIEWS_EXTRACTION)/mrc_channel/parasitics
+VIEWS_TOP_SPEF     ?= $(VIEWS_EXTRACTION)/mrc_top/parasitics
+# Each level's views wait for its own closing stage; VIEWS_STAGES= drops that
+VIEWS_STAGES       ?= closing
+VIEWS_STAGE_mrc_channel = $(if $(VIEWS_STAGES),$(ECO_CHANNEL))
+VIEWS_STAGE_mrc_top     = $(if $(VIEWS_STAGES),$(ECO_TOP))
 VIEWS_HOOKS        := flow/views
 
 # Two threads a session, one corner a session
@@ -69,7 +73,7 @@ VIEWS_STAMPS = $(VIEWS)/stamps
 # Liberty in a session of its own.
 define VIEWS_LEVEL
 
-$(VIEWS_STAMPS)/$(1).inputs: FORCE | $(VIEWS_STAGES)
+$(VIEWS_STAMPS)/$(1).inputs: FORCE | $$(VIEWS_STAGE_$(1))
 	@mkdir -p $(VIEWS_STAMPS)
 	@for file in $(VIEWS_DB_$(1)).odb $(VIEWS_DB_$(1)).gds $(VIEWS_DB_$(1)).v; do \
 	  test -f $$$$file || { echo "views.mk: $$$$file is missing" >&2; exit 1; }; \
@@ -127,16 +131,22 @@ $(foreach level,$(VIEWS_LEVELS),$(eval $(call VIEWS_LEVEL,$(level))))
 # ==============================================================================
 # Extraction ahead of the whole sign-off runs
 # ==============================================================================
-# The whole runs compare the committed views with the ones built from this
-# extraction ([[rebuilt]]), and extract the same parasitics again.
+# A parasitics-only run of the sign-off tool on the level's final database
+# gives the views their parasitics, in a folder of its own, so that the views
+# exist before the whole run that compares them with the committed ones
+# ([[rebuilt]]). The whole run extracts the same database again.
 VIEWS_EXTRACT = signoff run signoff/$(1).toml --only parasitics \
   -D results=$(patsubst %/,%,$(dir $(VIEWS_DB_$(1)))) \
   --out $(patsubst %/parasitics,%,$(VIEWS_SPEF_$(1))) -j 2
 
-.PHONY: views-extraction
-views-extraction: | $(VIEWS_STAGES)
+.PHONY: views-extraction views-extraction-channel views-extraction-top
+views-extraction-channel: | $(VIEWS_STAGE_mrc_channel)
 	$(call VIEWS_EXTRACT,mrc_channel)
+
+views-extraction-top: | $(VIEWS_STAGE_mrc_top)
 	$(call VIEWS_EXTRACT,mrc_top)
+
+views-extraction: views-extraction-channel views-extraction-top
 
 # ==============================================================================
 # Targets

@@ -94,3 +94,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_stale_response.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The committed abstract and timing views (make views-update) equal the ones
+# that make views writes from this run's database and its extraction
+# (flow/views.mk); Liberty figures may differ by 1% or 0.5 ps.
+[[rebuilt]]
+committed = "views/mrc_channel/mrc_channel.lef"
+built     = "build/views/mrc_channel/mrc_channel.lef"
+
+[[rebuilt]]
+committed = "views/mrc_channel/mrc_channel_*.lib"
+built     = "build/views/mrc_channel/mrc_channel_*.lib"

@@ -171,3 +171,17 @@ from   = ["u_smp_fifo.storage"]
 to     = ["u_bcast.read_sample"]
 modes  = ["func"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The committed abstract and timing views (make views-update) equal the ones
+# that make views writes from this run's database and its extraction
+# (flow/views.mk); Liberty figures may differ by 1% or 0.5 ps.
+[[rebuilt]]
+committed = "views/mrc_top/mrc_top.lef"
+built     = "build/views/mrc_top/mrc_top.lef"
+
+[[rebuilt]]
+committed = "views/mrc_top/mrc_top_*.lib"
+built     = "build/views/mrc_top/mrc_top_*.lib"

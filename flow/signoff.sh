@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff.sh : every level to GDS, its views, its sign-off run and the checks
+# ==============================================================================
+# Run by make signoff from the project's root, with MAKE set. Steps that do
+# not depend on each other run side by side, within the machine's 15 cores:
+#
+#   1  both syntheses side by side, then the channel to GDS and its closing
+#      stage (6 threads), beside the RTL checks (four-state, reset assertion)
+#   2  the channel's extraction and views, its whole sign-off run (6 jobs),
+#      its routed checks, beside the top to GDS and its closing stage
+#      (8 threads)
+#   3  the top's extraction and views, and the check of every view
+#   4  the top's whole sign-off run (10 jobs), after the channel's, since the
+#      top's levels check reads that run; beside it the top's routed checks
+#      and flat timing, which reads the top's extraction of step 3 (the same
+#      parasitics-only run of the sign-off tool on the same database)
+#
+# Every step runs whatever an earlier one gave, each writes its log under
+# build/logs/signoff, and the script fails at the end if one failed. Each
+# step's wall time is printed and kept in build/logs/signoff/steps.txt.
+# SIGNOFF_FLAGS (make signoff SIGNOFF_FLAGS=--release) is passed to both
+# whole runs.
+
+set -u
+cd "$(dirname "$0")/.."
+MAKE=${MAKE:-make}
+LOGS=build/logs/signoff
+mkdir -p "$LOGS"
+: > "$LOGS/steps.txt"
+failed=()
+
+# step NAME TARGET... : one make call, its log, its wall time and its status
+step() {
+  local name=$1; shift
+  local start=$SECONDS status=0
+  echo "signoff.sh: $name started $(date -u '+%H:%M:%S')"
+  $MAKE --no-print-directory "$@" > "$LOGS/$name.log" 2>&1 || status=$?
+  local line
+  line=$(printf '%-26s %6d s  exit %d  (%s)' "$name" $((SECONDS - start)) $status "$*")
+  echo "signoff.sh: $line"
+  echo "$line" >> "$LOGS/steps.txt"
+  return $status
+}
+
+# side NAME... : wait for the named background steps and note each failure
+declare -A pids=()
+run_bg() { local name=$1; shift; ( step "$name" "$@" ) & pids[$name]=$!; }
+side() {
+  local name
+  for name in "$@"; do
+    wait "${pids[$name]}" || failed+=("$name")
+    unset "pids[$name]"
+  done
+}
+fg() { step "$@" || failed+=("$1"); }
+
+# ------------------------------------------------------------------------------
+# 1  Channel to GDS, top synthesis, RTL checks
+# ------------------------------------------------------------------------------
+run_bg rtl-checks xstate check-reset-assert
+fg synthesis -j2 synth-channel synth-top
+fg channel-backend backend
+
+# ------------------------------------------------------------------------------
+# 2  Channel views and sign-off, beside the top to GDS
+# ------------------------------------------------------------------------------
+run_bg top-backend top-backend eco-top
+channel_side() {
+  local status=0
+  step channel-views views-extraction-channel views-channel || status=1
+  step channel-signoff signoff-channel "SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}" || status=1
+  step channel-checks check-channel check-scan-channel check-trunk-channel || status=1
+  return $status
+}
+( channel_side ) & pids[channel]=$!
+side channel top-backend
+
+# ------------------------------------------------------------------------------
+# 3  Top views and the check of every view
+# ------------------------------------------------------------------------------
+fg top-views views-extraction-top views
+fg check-views check-views
+
+# ------------------------------------------------------------------------------
+# 4  Top sign-off beside its checks and flat timing
+# ------------------------------------------------------------------------------
+run_bg top-signoff signoff-top "SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}" SIGNOFF_CORES=10
+top_side() {
+  local status=0
+  step top-checks check-top check-trunk-top || status=1
+  step flat check-flat \
+    "CHECK_FLAT_TOP_NETLIST=$PWD/build/views/extraction/mrc_top/layout/final.v" \
+    "CHECK_FLAT_TOP_SPEF=$PWD/build/views/extraction/mrc_top/parasitics/{corner}.spef" || status=1
+  step top-scan check-scan-top || status=1
+  return $status
+}
+( top_side ) & pids[top]=$!
+side top top-signoff
+side rtl-checks
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+echo "signoff.sh: wall time $SECONDS s"
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "signoff.sh: FAIL in ${failed[*]} (logs in $LOGS)"
+  exit 1
+fi
+echo "signoff.sh: every step passed"
