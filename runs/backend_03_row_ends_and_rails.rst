@@ -80,4 +80,4 @@ global route guide off Metal4 and Metal5 (``clknet_7_124_0_clk``).
 
 With both changes, run ``be11_trunk_fanout`` kept eight loads at most on
 every clock buffer, and its whole sign-off run passed every check
-(``runs/signoff_mrc_channel.rst``).
+(run record Sign-Off Run of mrc_channel).

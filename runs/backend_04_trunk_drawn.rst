@@ -40,7 +40,7 @@ any other routed net.
 At the top the ``clk`` pin moved to Metal5 (0.40 by 1.20 um, west edge), and
 a trunk cell whose pins lie under a TopMetal1 strap moves along its row
 until a Metal4 drop clears the strap's via stacks (run ``top12``, section 3
-of ``runs/top_02_trunk_and_memory_rows.rst``).
+of run record Top 02).
 
 3. Results
 ----------

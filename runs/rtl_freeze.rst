@@ -10,7 +10,8 @@ The folder's tree object at that commit is
 HEAD:rtl`` gives the same value while the freeze holds.
 
 The comb size is ``NUM_FINGERS = 8`` (``rtl/mrc_pkg.sv``), the smallest
-that the specification allows, as ``runs/sizing.rst`` explains.
+that the specification allows, as run record Comb Size From the First
+Synthesis explains.
 
 2. Cell Counts
 --------------

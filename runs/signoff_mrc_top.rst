@@ -56,7 +56,7 @@ The failed and open items were the following.
    fail slew/func/slow_1p08V_125C: 15 pins over; worst place33478/A 1.064 ns (at most 0.8), place33388/A 1.064 ns (at most 0.8)
 
 The cut shorts come from two drops of one trunk net that left the spine at
-one point (``runs/top_02_trunk_and_memory_rows.rst``). The slew misses are
+one point (run record Top 02). The slew misses are
 new with this placement: nine pins of one reset net behind ``fanout38859``,
 which also reaches ``u_chan3/rst_n``, at 1.06 ns, and six other pins at 0.82
 to 0.84 ns. The frame memory input of ``top10_signoff_fixes`` is not among

@@ -28,7 +28,7 @@ placement, not from the router.
 --------
 
 - ``clk`` is placed on Metal5 at the trunk's width (0.40 by 1.20 um), and the
-  trunk is drawn before routing (``runs/backend_04_trunk_drawn.rst``). At
+  trunk is drawn before routing (run record Back End 04). At
   the top, ``route_pre.tcl`` first moves any trunk cell whose pins lie under
   a TopMetal1 strap along its row, since the strap's via stacks close every
   rail crossing to a Metal4 drop there. Ten cells moved by 0.48 to 3.36 um.

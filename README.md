@@ -68,7 +68,7 @@ with one difference that changes nothing (run record Top 03, section 2).
 ## Closed and Open
 
 Closed: the function against the reference model at both levels, the plan
-review's findings (`doc/design_review.rst`), scan stitched by location with
+review's findings (Siracusa-MRC Plan Review), scan stitched by location with
 lockup latches at the partition scan inputs, the RTL freeze, the clock
 trunk rule at both levels, rule NW.b1 at the frame memories, the frame
 memory inputs at their pins, and the closing stage in `make signoff`.
@@ -137,8 +137,9 @@ minutes in Icarus.
 The RTL is frozen at commit dedc15f, with `NUM_FINGERS = 8`, and 22,141
 synthesized cells in the partition and 46,029 at the top (134,593 in all).
 A later RTL change needs a reason from a report, a review finding or a
-failing test (`runs/rtl_freeze.rst`). The die and core outlines that the 52%
-utilization gives are recorded in `runs/outlines.rst`.
+failing test (run record RTL Freeze). The die and core outlines that the 52%
+utilization gives are recorded in run record Outlines at 52% Starting
+Utilization.
 
 ## Contents
 
