@@ -85,7 +85,7 @@ BACKEND_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # with the outline that the channel settings read, so the flow's own folder is
 # never written. The stamp holds the database's checksum for the next key.
 
-$(BACKEND_STAMPS)/import: $(BACKEND_SOURCE)/3_place.odb
+$(BACKEND_STAMPS)/import: $(STAMPS)/mrc_channel.place $(BACKEND_SOURCE)/3_place.odb
 	mkdir -p $(BACKEND_RESULTS) $(BACKEND)/outline $(BACKEND_STAMPS)
 	cp $(BACKEND_SOURCE)/3_place.odb $(BACKEND_SOURCE)/3_place.sdc $(BACKEND_SOURCE)/1_2_yosys.v \
 	  $(BACKEND_SOURCE)/1_2_yosys.sdc $(BACKEND_RESULTS)/
