@@ -85,12 +85,18 @@ BACKEND_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # with the outline that the channel settings read, so the flow's own folder is
 # never written. The stamp holds the database's checksum for the next key.
 
-$(BACKEND_STAMPS)/import: $(STAMPS)/mrc_channel.place $(BACKEND_SOURCE)/3_place.odb
-	mkdir -p $(BACKEND_RESULTS) $(BACKEND)/outline $(BACKEND_STAMPS)
-	cp $(BACKEND_SOURCE)/3_place.odb $(BACKEND_SOURCE)/3_place.sdc $(BACKEND_SOURCE)/1_2_yosys.v \
-	  $(BACKEND_SOURCE)/1_2_yosys.sdc $(BACKEND_RESULTS)/
-	cp $(BUILD)/outline/mrc_channel.mk $(BACKEND)/outline/
-	md5sum $(BACKEND_RESULTS)/3_place.odb $(BACKEND_RESULTS)/1_2_yosys.v | cut -d' ' -f1 > $@
+# The source is read after its placement stage has run, not named as a
+# prerequisite: make keeps a folder's listing from before the stage, and
+# would find no rule for a database that the stage has just written.
+$(BACKEND_STAMPS)/import: $(STAMPS)/mrc_channel.place FORCE
+	@mkdir -p $(BACKEND_RESULTS) $(BACKEND)/outline $(BACKEND_STAMPS)
+	@tmp=$$(mktemp $@.XXXXXX); \
+	md5sum $(BACKEND_SOURCE)/3_place.odb $(BACKEND_SOURCE)/1_2_yosys.v | cut -d' ' -f1 > $$tmp; \
+	if cmp -s $$tmp $@; then rm $$tmp; else \
+	  echo "backend.mk: placed partition changed, imported"; \
+	  cp $(BACKEND_SOURCE)/3_place.odb $(BACKEND_SOURCE)/3_place.sdc $(BACKEND_SOURCE)/1_2_yosys.v \
+	    $(BACKEND_SOURCE)/1_2_yosys.sdc $(BACKEND_RESULTS)/ && \
+	  cp $(BUILD)/outline/mrc_channel.mk $(BACKEND)/outline/ && mv $$tmp $@; fi
 
 # ==============================================================================
 # Clock tree, with setup and hold repair

@@ -75,12 +75,14 @@ ECO_SETTINGS = CORNERS="slow typ fast" \
 define ECO_LEVEL
 
 # Checksums of the routed database, rewritten only when they change, so the
-# keys below stay cheap to compute and follow content, not dates.
+# keys below stay cheap to compute and follow content, not dates. Each call
+# writes a file of its own first, since two makes may read the stage at once.
 $(call ECO_STAMPS,$(1))/inputs: $(ECO_FINAL_$(1)) FORCE
 	@mkdir -p $(call ECO_STAMPS,$(1))
-	@md5sum $(ECO_SOURCE_$(1))/6_final.odb $(ECO_SOURCE_$(1))/6_final.sdc \
-	  $(ECO_SOURCE_$(1))/6_final.spef $(ECO_SOURCE_$(1))/6_final.gds | sed 's| .*/| |' > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco.mk: inputs of $(1) changed"; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); \
+	md5sum $(ECO_SOURCE_$(1))/6_final.odb $(ECO_SOURCE_$(1))/6_final.sdc \
+	  $(ECO_SOURCE_$(1))/6_final.spef $(ECO_SOURCE_$(1))/6_final.gds | sed 's| .*/| |' > $$$$tmp; \
+	if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; echo "eco.mk: inputs of $(1) changed"; fi
 
 # Extraction of the routed database, as sign-off extracts it. The stamp holds
 # the checksum of each corner's SPEF without its date line.

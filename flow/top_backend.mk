@@ -67,11 +67,17 @@ TOP_BACKEND_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Import of the placed top
 # ==============================================================================
 
-$(TOP_BACKEND_STAMPS)/import: $(STAMPS)/mrc_top.place $(TOP_BACKEND_SOURCE)/3_place.odb
-	mkdir -p $(TOP_BACKEND_RESULTS) $(TOP_BACKEND_STAMPS)
-	cp $(TOP_BACKEND_SOURCE)/3_place.odb $(TOP_BACKEND_SOURCE)/3_place.sdc $(TOP_BACKEND_SOURCE)/1_2_yosys.v \
-	  $(TOP_BACKEND_SOURCE)/1_2_yosys.sdc $(TOP_BACKEND_RESULTS)/
-	md5sum $(TOP_BACKEND_RESULTS)/3_place.odb $(TOP_BACKEND_RESULTS)/1_2_yosys.v | cut -d' ' -f1 > $@
+# The source is read after its placement stage has run, not named as a
+# prerequisite: make keeps a folder's listing from before the stage, and
+# would find no rule for a database that the stage has just written.
+$(TOP_BACKEND_STAMPS)/import: $(STAMPS)/mrc_top.place FORCE
+	@mkdir -p $(TOP_BACKEND_RESULTS) $(TOP_BACKEND_STAMPS)
+	@tmp=$$(mktemp $@.XXXXXX); \
+	md5sum $(TOP_BACKEND_SOURCE)/3_place.odb $(TOP_BACKEND_SOURCE)/1_2_yosys.v | cut -d' ' -f1 > $$tmp; \
+	if cmp -s $$tmp $@; then rm $$tmp; else \
+	  echo "top_backend.mk: placed top changed, imported"; \
+	  cp $(TOP_BACKEND_SOURCE)/3_place.odb $(TOP_BACKEND_SOURCE)/3_place.sdc $(TOP_BACKEND_SOURCE)/1_2_yosys.v \
+	    $(TOP_BACKEND_SOURCE)/1_2_yosys.sdc $(TOP_BACKEND_RESULTS)/ && mv $$tmp $@; fi
 
 # ==============================================================================
 # Trunk, leaf trees, balance and repair
