@@ -8,9 +8,12 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-from the closing stage's databases of runs ``be14_trunk_repeat``
-(partition) and ``top14_eco_closing`` (top), unless another source is named. Positions are
-in um from the block's lower left corner, in the orientation R0.
+in the release 1.0 build (run ``release_1_0``), from the closing stage's
+databases, unless another source is named. Those databases are identical
+to the ones of runs ``be14_trunk_repeat`` (partition) and
+``top14_eco_closing`` (top), which the figures were first read from.
+Positions are in um from the block's lower left corner, in the orientation
+R0.
 
 1 Outline and Pins
 ==================
@@ -166,9 +169,9 @@ leaves 2.71% and 2.82% of the block's limit unused.
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured on run ``top14_eco_closing``
-(``make check-scan-top``), the same as in run record Checks 01: Scan Shift,
-Flat Timing and Clock Trunk, section 1.
+shift simulation of the routed top measured in the release 1.0 build
+(``make check-scan-top``), the same as on run ``top14_eco_closing`` and in
+run record Checks 01: Scan Shift, Flat Timing and Clock Trunk, section 1.
 Each ``clk`` chain runs through the top's own part and then through the
 matching chain of every partition, with a lockup latch at each partition's
 scan input, which adds no shift.
