@@ -5,9 +5,9 @@
 # at the west, 40 um apart. Each frame memory lies below its partition, flush
 # with the south edge, mirrored (MX) so that its pins face north into the
 # logic band. The channels between partitions hold no cells, and the memory
-# row keeps no cells beside the memories either: its gaps are about 55 um wide
-# with no pins on their edges, so cells there could only reach the band through
-# a narrow slot. Both are hard placement blockages.
+# row keeps no cells beside the memories either: its gaps are 201 um wide
+# with no pins on their edges, so cells there would sit away from every pin
+# that they serve. Both are hard placement blockages.
 
 set partition_master mrc_channel
 set memory_master    RM_IHPSG13_1P_512x64_c2_bm_bist
