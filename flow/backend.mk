@@ -71,6 +71,7 @@ BACKEND_SETTINGS  = MRC_BUILD=$(BACKEND) \
   HOLD_SLACK_MARGIN=$(BACKEND_HOLD_MARGIN) \
   PRE_GLOBAL_ROUTE_TCL=$(MRC_ROOT)/$(BACKEND_HOOKS)/route_pre.tcl \
   POST_GLOBAL_ROUTE_TCL=$(MRC_ROOT)/$(BACKEND_HOOKS)/route_post.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(MRC_ROOT)/flow/common/route_detail_pre.tcl \
   POST_DETAIL_ROUTE_TCL=$(MRC_ROOT)/flow/common/route_detail_post.tcl \
   FILL_CELLS="$(BACKEND_FILL_CELLS)"
 
@@ -129,7 +130,8 @@ $(BACKEND_STAMPS)/grt: $(BACKEND_STAMPS)/grt.key
 # ==============================================================================
 
 $(BACKEND_STAMPS)/route.key: $(BACKEND_STAMPS)/grt FORCE
-	@$(KEY) $@ $(BACKEND_STAMPS)/grt.key flow/common/route_detail_post.tcl
+	@$(KEY) $@ $(BACKEND_STAMPS)/grt.key flow/common/route_detail_pre.tcl flow/common/route_detail_post.tcl \
+	  flow/common/antenna_margin.tcl
 
 $(BACKEND_STAMPS)/route: $(BACKEND_STAMPS)/route.key
 	$(BACKEND_ORFS) do-5_2_route
@@ -156,7 +158,8 @@ $(BACKEND_STAMPS)/final: $(BACKEND_STAMPS)/final.key
 # written from the closing stage's database (flow/eco.mk), which the top reads.
 
 $(BACKEND_STAMPS)/views.key: $(ECO_CHANNEL) FORCE
-	@$(KEY) $@ $(ECO_CHANNEL).key $(BACKEND_HOOKS)/views.tcl
+	@$(KEY) $@ $(ECO_CHANNEL).key $(BACKEND_HOOKS)/views.tcl flow/common/antenna_lef.tcl \
+	  flow/common/timing_model.tcl scripts/liberty_checks.py scripts/liberty_sort.py
 
 $(BACKEND_STAMPS)/views: $(BACKEND_STAMPS)/views.key
 	mkdir -p $(BACKEND_VIEWS)

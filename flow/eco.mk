@@ -15,7 +15,7 @@ ECO_HOOKS      := flow/eco
 ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl $(ECO_HOOKS)/trunk_hold.tcl \
                   flow/common/trunk_route.tcl flow/common/setup.tcl \
                   flow/common/report.tcl flow/common/fastroute.tcl flow/common/config.mk \
-                  flow/constraints/mrc_common.tcl
+                  flow/constraints/mrc_common.tcl flow/common/antenna_margin.tcl
 ECO_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SIGNOFF_TOOL   := signoff=$(shell signoff --version 2>/dev/null | tr -c 'A-Za-z0-9.+\n' '_')
 

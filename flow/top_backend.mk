@@ -56,6 +56,7 @@ TOP_BACKEND_SETTINGS = \
   HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
   PRE_GLOBAL_ROUTE_TCL=$(MRC_ROOT)/$(TOP_HOOKS)/route_pre.tcl \
   POST_GLOBAL_ROUTE_TCL=$(MRC_ROOT)/$(TOP_HOOKS)/route_post.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(MRC_ROOT)/flow/common/route_detail_pre.tcl \
   POST_DETAIL_ROUTE_TCL=$(MRC_ROOT)/flow/common/route_detail_post.tcl \
   FILL_CELLS="$(TOP_FILL_CELLS)"
 
@@ -110,7 +111,8 @@ $(TOP_BACKEND_STAMPS)/grt: $(TOP_BACKEND_STAMPS)/grt.key
 # ==============================================================================
 
 $(TOP_BACKEND_STAMPS)/route.key: $(TOP_BACKEND_STAMPS)/grt FORCE
-	@$(KEY) $@ $(TOP_BACKEND_STAMPS)/grt.key flow/common/route_detail_post.tcl
+	@$(KEY) $@ $(TOP_BACKEND_STAMPS)/grt.key flow/common/route_detail_pre.tcl flow/common/route_detail_post.tcl \
+	  flow/common/antenna_margin.tcl
 
 $(TOP_BACKEND_STAMPS)/route: $(TOP_BACKEND_STAMPS)/route.key
 	$(TOP_BACKEND_ORFS) do-5_2_route

@@ -263,10 +263,13 @@ if {[llength $changed_insts] || [llength $removed]} {
   step_done detailed_route
 
   # Rerouted long nets can break the antenna rule again
+  source $::env(MRC_ROOT)/flow/common/antenna_margin.tcl
+  mrc_antenna_margin_set
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
   }
+  mrc_antenna_margin_restore
   mrc_trunk_restore
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
   step_done antennas

@@ -1,0 +1,94 @@
+# ==============================================================================
+# antenna.mk : strict antenna check of both levels' GDS
+# ==============================================================================
+# Included by the Makefile after flow/views.mk. The kit's antenna deck lets a
+# driver or diode that only a higher metal joins protect the gate on the
+# layers below. The stricter copy of the closing notes (section ihp-sg13g2)
+# counts it only from the layer that joins it, and is written at run time into
+# build/antenna. Each level's check reads its closing stage's GDS and database
+# in place, as checks.mk does, and fails when the deck does not run, its report
+# can't be read, or a ratio exceeds the kit's limit. The deck reruns only when
+# the GDS, the deck or KLayout changes; the report is made on every call.
+
+ANTENNA           := $(MRC_ROOT)/build/antenna
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK      := $(ANTENNA)/strict.drc
+ANTENNA_TIMEOUT   ?= 5400
+ANTENNA_TOOL      := klayout=$(shell klayout -v 2>/dev/null | tr -c 'A-Za-z0-9.+\n' '_')
+
+# The deck sets its threads for tiled runs only, and its deep run kept to one
+# core with two threads given, so it is given one.
+ANTENNA_THREADS   := 1
+
+# A ratio up to 220 against the kit's 200 may stand (closing notes), and is
+# reported apart from the worse ones. The check fails above 200.
+ANTENNA_TOLERANCE := 220
+
+ANTENNA_RESULTS_mrc_channel ?= $(ECO_CHANNEL_RESULTS)
+ANTENNA_RESULTS_mrc_top     ?= $(call ECO_RESULTS,mrc_top)
+ANTENNA_BLOCKS_mrc_channel  :=
+ANTENNA_BLOCKS_mrc_top       = --partition mrc_channel=$(ANTENNA_RESULTS_mrc_channel)/6_final.odb
+
+# ==============================================================================
+# Strict deck
+# ==============================================================================
+# Each of the three edits must take exactly once, so a changed kit deck stops
+# the check instead of running unedited.
+$(ANTENNA_DECK): FORCE
+	@mkdir -p $(ANTENNA)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $(ANTENNA_KIT_DECKS)/antenna.drc > $@.new
+	@for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' \
+	    "script_dir = '$(ANTENNA_KIT_DECKS)'"; do \
+	  test "$$(grep -cF "$$edit" $@.new)" = 1 || { echo "antenna.mk: the kit's antenna deck no longer takes the edit $$edit" >&2; exit 1; }; \
+	done
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "antenna.mk: strict deck written"; fi
+
+# ==============================================================================
+# Check of one level: $(1) is mrc_channel or mrc_top
+# ==============================================================================
+define ANTENNA_LEVEL
+
+# Checksum of the GDS, rewritten only when it changes
+$(ANTENNA)/$(1)/inputs: FORCE
+	@mkdir -p $(ANTENNA)/$(1)
+	@test -f $(ANTENNA_RESULTS_$(1))/6_final.gds || { echo "antenna.mk: $(ANTENNA_RESULTS_$(1))/6_final.gds is missing" >&2; exit 1; }
+	@md5sum $(ANTENNA_RESULTS_$(1))/6_final.gds | sed 's| .*/| |' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "antenna.mk: GDS of $(1) changed"; fi
+
+$(ANTENNA)/$(1)/deck.key: $(ANTENNA)/$(1)/inputs $(ANTENNA_DECK) FORCE
+	@$$(KEY) $$@ $$< $(ANTENNA_DECK) threads=$(ANTENNA_THREADS) $(ANTENNA_TOOL)
+
+# The report is written under another name and kept only from a whole run
+$(ANTENNA)/$(1)/antenna.lyrdb: $(ANTENNA)/$(1)/deck.key
+	rm -f $$@ $$@.new
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_RESULTS_$(1))/6_final.gds \
+	  -rd topcell=$(1) -rd report=$$@.new -rd threads=$(ANTENNA_THREADS) -rd log=$(ANTENNA)/$(1)/deck.log \
+	  > $(ANTENNA)/$(1)/deck.out 2>&1 || { tail -20 $(ANTENNA)/$(1)/deck.out; exit 1; }
+	@! grep -i -E '^ERROR|error:' $(ANTENNA)/$(1)/deck.out
+	test -s $$@.new
+	mv $$@.new $$@
+
+.PHONY: check-antenna-$(1)
+check-antenna-$(1): $(ANTENNA)/$(1)/antenna.lyrdb
+	openroad -python -exit scripts/antenna_report.py --level $(1) --lyrdb $$< \
+	  --gds $(ANTENNA_RESULTS_$(1))/6_final.gds --odb $(ANTENNA_RESULTS_$(1))/6_final.odb \
+	  $(ANTENNA_BLOCKS_$(1)) --tolerance $(ANTENNA_TOLERANCE) --out $(ANTENNA)/$(1)
+
+endef
+
+$(foreach level,mrc_channel mrc_top,$(eval $(call ANTENNA_LEVEL,$(level))))
+
+# ==============================================================================
+# Targets
+# ==============================================================================
+# Both levels, the second whatever the first gives
+.PHONY: check-antenna check-antenna-channel check-antenna-top
+check-antenna-channel: check-antenna-mrc_channel
+check-antenna-top: check-antenna-mrc_top
+
+check-antenna:
+	status=0; \
+	$(MAKE) --no-print-directory check-antenna-mrc_channel || status=1; \
+	$(MAKE) --no-print-directory check-antenna-mrc_top || status=1; \
+	exit $$status
