@@ -3,8 +3,8 @@
 # ==============================================================================
 # Included by the Makefile after flow/eco.mk. Each level's views are written
 # from its closing stage's database and the extraction of its sign-off run,
-# into build/views/LEVEL. The databases and the extraction can be named on
-# the command line, for example
+# into build/views/LEVEL, with a Liberty view for each mode and corner. The
+# databases and the extraction can be named on the command line, for example
 #   make views VIEWS_STAGES= VIEWS_CHANNEL_DB=.../6_final VIEWS_TOP_DB=.../6_final
 # where a database is named by its path without the extension.
 
@@ -21,22 +21,30 @@ VIEWS_STAGE_mrc_channel = $(if $(VIEWS_STAGES),$(ECO_CHANNEL))
 VIEWS_STAGE_mrc_top     = $(if $(VIEWS_STAGES),$(ECO_TOP))
 VIEWS_HOOKS        := flow/views
 
-# Two threads a session, one corner a session
+# Two threads a session, one mode and corner a session
 VIEWS_OPENROAD     := nice openroad -threads 2 -no_init -exit
 
 VIEWS_LEVELS       := mrc_channel mrc_top
+VIEWS_MODES        := func shift
 VIEWS_CORNERS      := slow typ fast
 VIEWS_DB_mrc_channel   = $(VIEWS_CHANNEL_DB)
 VIEWS_DB_mrc_top       = $(VIEWS_TOP_DB)
 VIEWS_SPEF_mrc_channel = $(VIEWS_CHANNEL_SPEF)
 VIEWS_SPEF_mrc_top     = $(VIEWS_TOP_SPEF)
 
+# Liberty view of a level, mode and corner: LEVEL_CORNER in functional mode,
+# LEVEL_MODE_CORNER in any other, so that LEVEL_*.lib takes every mode
+VIEWS_SUFFIX_func  :=
+VIEWS_SUFFIX_shift := _shift
+VIEWS_NAME          = $(1)$(VIEWS_SUFFIX_$(2))_$(3)
+
 # ==============================================================================
-# Libraries of each corner
+# Libraries of each corner and mode
 # ==============================================================================
 # Sign-off's corner names, those of the memories' views (whose fast corner is
-# characterized at -55 C), and the macros of each level. The top is modelled
-# with the partition's own hand-off view of the same corner.
+# characterized at -55 C), and the macros of each level: $(1) corner, $(2)
+# mode. The top is modelled with the partition's own hand-off view of the same
+# corner and mode.
 VIEWS_CELL_slow := slow_1p08V_125C
 VIEWS_CELL_typ  := typ_1p20V_25C
 VIEWS_CELL_fast := fast_1p32V_m40C
@@ -50,7 +58,7 @@ VIEWS_LIBS_mrc_channel = $(call VIEWS_CELLS,$(1)) \
   $(VIEWS_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_$(VIEWS_SRAM_$(1)).lib
 VIEWS_LIBS_mrc_top = $(call VIEWS_CELLS,$(1)) \
   $(VIEWS_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(VIEWS_SRAM_$(1)).lib \
-  $(VIEWS)/mrc_channel/mrc_channel_$(1).lib
+  $(VIEWS)/mrc_channel/$(call VIEWS_NAME,mrc_channel,$(2),$(1)).lib
 
 # ==============================================================================
 # Views of one level: $(1) is mrc_channel or mrc_top
@@ -69,8 +77,8 @@ VIEWS_STAMPS = $(VIEWS)/stamps
 # The level's views are rebuilt when the content of its inputs changes: the
 # checksums of the database, its GDS and netlist, and of each corner's
 # extraction without its date line, then the scripts, constraints, limits and
-# libraries. The whole set of the level is written in one step, each corner's
-# Liberty in a session of its own.
+# libraries. The whole set of the level is written in one step, the Liberty of
+# each mode and corner in a session of its own.
 define VIEWS_LEVEL
 
 $(VIEWS_STAMPS)/$(1).inputs: FORCE | $$(VIEWS_STAGE_$(1))
@@ -87,9 +95,12 @@ $(VIEWS_STAMPS)/$(1).inputs: FORCE | $$(VIEWS_STAGE_$(1))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views.mk: inputs of $(1) changed"; fi
 
 $(VIEWS_STAMPS)/$(1).key: $(VIEWS_STAMPS)/$(1).inputs $(VIEWS_UPSTREAM_$(1)) FORCE
-	@$$(KEY) $$@ $$< $(VIEWS_HOOKS)/abstract.tcl $(VIEWS_HOOKS)/timing.tcl \
+	@$$(KEY) $$@ $$< $(VIEWS_HOOKS)/abstract.tcl $(VIEWS_HOOKS)/timing.tcl scripts/liberty_sort.py \
+	  scripts/liberty_checks.py flow/common/timing_model.tcl \
+	  flow/common/antenna_lef.tcl $(VIEWS_UPSTREAM_FILES_$(1)) \
 	  $(call VIEWS_SDC_FILES,$(1)) signoff/$(1).limits.toml \
-	  $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_LIBS_$(1),$(corner))) $(TOOLS)
+	  $(sort $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(call VIEWS_LIBS_$(1),$(corner),$(mode))))) \
+	  $(TOOLS)
 
 $(VIEWS_STAMPS)/$(1): $(VIEWS_STAMPS)/$(1).key
 	rm -rf $(VIEWS)/$(1)
@@ -110,21 +121,31 @@ $(VIEWS_STAMPS)/$(1): $(VIEWS_STAMPS)/$(1).key
 
 endef
 
-# One corner of one level, as a command of the level's step: $(1) level, $(2) corner
+# One corner of one level, as commands of the level's step: $(1) level, $(2)
+# corner. The modes share the corner's extraction.
 define VIEWS_CORNER
 cp $(VIEWS_SPEF_$(1))/$(VIEWS_CELL_$(2)).spef $(VIEWS)/$(1)/$(1)_$(2).spef
-	VIEWS_DESIGN=$(1) VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_DB_$(1)).odb \
-	  VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_$(2).spef VIEWS_SDC=flow/constraints/$(1)_func.sdc \
-	  VIEWS_LIBS="$(call VIEWS_LIBS_$(1),$(2))" \
-	  VIEWS_LIB=$(VIEWS)/$(1)/$(1)_$(2).lib VIEWS_REPORT=$(VIEWS)/$(1)/$(1)_$(2).rpt \
-	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/timing.tcl > $(VIEWS)/$(1)/$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(VIEWS)/$(1)/$(1)_$(2).log; exit 1; }
+	$(foreach mode,$(VIEWS_MODES),$(call VIEWS_SESSION,$(1),$(mode),$(2),$(VIEWS)/$(1)/$(call VIEWS_NAME,$(1),$(mode),$(2))))
+endef
+
+# One mode and corner of one level: $(1) level, $(2) mode, $(3) corner, $(4)
+# path of the view without its extension
+define VIEWS_SESSION
+VIEWS_DESIGN=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_ODB=$(VIEWS_DB_$(1)).odb \
+	  VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_$(3).spef VIEWS_SDC=flow/constraints/$(1)_$(2).sdc \
+	  VIEWS_LIBS="$(call VIEWS_LIBS_$(1),$(3),$(2))" \
+	  VIEWS_LIB=$(4).lib VIEWS_REPORT=$(4).rpt \
+	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/timing.tcl > $(4).log 2>&1 \
+	  || { tail -20 $(4).log; exit 1; }
 	
 endef
 
-# The top is modelled with the partition's views of the same run
-VIEWS_UPSTREAM_mrc_channel :=
-VIEWS_UPSTREAM_mrc_top     := $(VIEWS_STAMPS)/mrc_channel
+# The top is modelled with the partition's views of the same run, and its
+# abstract takes the antenna figures of the partition's pins from its LEF
+VIEWS_UPSTREAM_mrc_channel       :=
+VIEWS_UPSTREAM_mrc_top           := $(VIEWS_STAMPS)/mrc_channel
+VIEWS_UPSTREAM_FILES_mrc_channel :=
+VIEWS_UPSTREAM_FILES_mrc_top     := $(VIEWS)/mrc_channel/mrc_channel.lef
 
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call VIEWS_LEVEL,$(level))))
 

@@ -50,14 +50,6 @@ names  = ["lockup_*"]
 reason = "each core chain changes clock branch at every partition scan input, and the latch holds the shifted bit for half a cycle"
 
 # ------------------------------------------------------------------------------
-# Partition arcs
-# ------------------------------------------------------------------------------
-# The partition's timing views carry the grade's derates of their corner, and
-# the SDC holds their arcs at 1.0 (flow/common/setup.tcl).
-[timing]
-depth_derates = "the partition's timing views already carry the grade's derates of their corner, so the top holds the arcs of mrc_channel at 1.0 instead of derating them a second time"
-
-# ------------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ------------------------------------------------------------------------------
 # The AXI clock phase comes from the chip clock generator with the epoch's

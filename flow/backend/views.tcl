@@ -51,9 +51,11 @@ write_sdc -no_timestamp $views/${name}_$corner.sdc
 # ------------------------------------------------------------------------------
 # Timing view
 # ------------------------------------------------------------------------------
-# The view counts from the partition's clock pin
+# The view counts from the partition's clock pin. Its delay arcs are nominal
+# and its timing checks derated (flow/common/timing_model.tcl).
+source $::env(MRC_ROOT)/flow/common/timing_model.tcl
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+mrc_write_timing_model ${name}_$corner $name $views/${name}_$corner.lib
 
 # Figures of the corner
 set figures [open $views/${name}_$corner.rpt w]
@@ -92,6 +94,8 @@ report_checks -path_delay min -group_path_count 3 -digits 3 >> $views/${name}_$c
 # ------------------------------------------------------------------------------
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
+  source $::env(MRC_ROOT)/flow/common/antenna_lef.tcl
+  mrc_antenna_lef $views/$name.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/$name.v
 }
 puts "views.tcl: $corner views of $name in $views"

@@ -78,16 +78,9 @@ proc mrc_set_derates {roles} {
   set_timing_derate -late  -data  -net_delay  $late
   set_timing_derate -late  -clock -cell_delay $clock_cell_late
   set_timing_derate -late  -clock -net_delay  $clock_net_late
-
-  # Hardened partitions
-  # Each partition's timing views carry the grade's derates of their corner,
-  # so their arcs are held at 1.0 to avoid derating them twice.
-  set views [get_lib_cells -quiet */mrc_channel]
-  if {[llength $views]} {
-    set_timing_derate -early -cell_delay 1.0 $views
-    set_timing_derate -late  -cell_delay 1.0 $views
-  }
-  puts "setup.tcl: corners $roles, late derates data cell $cell_late net $late, clock cell $clock_cell_late net $clock_net_late, [llength $views] partition views at 1.0"
+  set ::mrc_derates [dict create early $early data_cell $cell_late data_net $late \
+    clock_cell $clock_cell_late clock_net $clock_net_late]
+  puts "setup.tcl: corners $roles, late derates data cell $cell_late net $late, clock cell $clock_cell_late net $clock_net_late"
 }
 
 # ------------------------------------------------------------------------------

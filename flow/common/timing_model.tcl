@@ -1,0 +1,66 @@
+# ==============================================================================
+# timing_model.tcl : timing model with derated timing checks
+# ==============================================================================
+# write_timing_model sets the session's derates aside while it builds a model,
+# so every arc comes out nominal. The model is therefore written twice, once
+# as it is and once with every arc annotated at its derated delay. The delay
+# arcs are taken from the first, so that the chip derates them as its own
+# cells, and the timing checks from the second, so that they carry the
+# derates of the block's internal paths, which no chip derate can reach.
+
+proc mrc_write_timing_model {library cell output} {
+  set nominal $output.nominal
+  set derated $output.derated
+  write_timing_model -library_name $library -cell_name $cell $nominal
+
+  # Derated delay of every arc
+  # Arcs inside the clock network take the clock derates. A register's clock
+  # to output arc launches data and takes the data derates, as in OpenSTA.
+  set derates $::mrc_derates
+  set setup   [sta::worst_slack -max]
+  set hold    [sta::worst_slack -min]
+  set scene   [sta::cmd_scene]
+  set checks  {setup hold recovery removal width period skew nochange}
+  set arcs    0
+  set pins    [concat [get_pins -hierarchical *] [lmap port [get_ports *] {sta::get_port_pin $port}]]
+  foreach pin $pins {
+    set kind [expr {[sta::is_clock $pin] ? "clock" : "data"}]
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        set role [$edge role]
+        if {$role in $checks} {
+          continue
+        }
+        set path [expr {$role in {"Reg Clk to Q" "Latch En to Q"} ? "data" : $kind}]
+        set late [dict get $derates ${path}_[expr {$role eq "wire" ? "net" : "cell"}]]
+        foreach arc [$edge timing_arcs] {
+          set max [$edge arc_delay $arc $scene max]
+          set min [$edge arc_delay $arc $scene min]
+          sta::set_arc_delay $edge $arc $scene max [expr {$max * $late}]
+          sta::set_arc_delay $edge $arc $scene min [expr {$min * [dict get $derates early]}]
+          incr arcs
+        }
+      }
+      $edges finish
+    }
+  }
+  puts "timing_model.tcl: $arcs arcs annotated at their derated delays"
+
+  # The annotated arcs alone must give the derated slack, to 0.1 ps
+  set_timing_derate -early 1.0
+  set_timing_derate -late  1.0
+  foreach {name before after} [list setup $setup [sta::worst_slack -max] hold $hold [sta::worst_slack -min]] {
+    if {abs($after - $before) > 1e-4} {
+      error [format "timing_model.tcl: annotated %s slack %.4f ns against %.4f ns derated" $name $after $before]
+    }
+  }
+  write_timing_model -library_name $library -cell_name $cell $derated
+  sta::remove_delay_slew_annotations
+  mrc_set_derates [mrc_corner_roles]
+
+  # Nominal delays, derated checks
+  puts [exec python3 $::env(MRC_ROOT)/scripts/liberty_checks.py $nominal $derated $output]
+  file delete $nominal $derated
+}
