@@ -95,7 +95,8 @@ $(VIEWS_STAMPS)/$(1).inputs: FORCE | $$(VIEWS_STAGE_$(1))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views.mk: inputs of $(1) changed"; fi
 
 $(VIEWS_STAMPS)/$(1).key: $(VIEWS_STAMPS)/$(1).inputs $(VIEWS_UPSTREAM_$(1)) FORCE
-	@$$(KEY) $$@ $$< $(VIEWS_HOOKS)/abstract.tcl $(VIEWS_HOOKS)/timing.tcl scripts/liberty_sort.py \
+	@$$(KEY) $$@ $$< $(VIEWS_HOOKS)/abstract.tcl $(VIEWS_HOOKS)/timing.tcl $(VIEWS_HOOKS)/port_slews.tcl \
+	  scripts/liberty_sort.py \
 	  scripts/liberty_checks.py flow/common/timing_model.tcl \
 	  flow/common/antenna_lef.tcl $(VIEWS_UPSTREAM_FILES_$(1)) \
 	  $(call VIEWS_SDC_FILES,$(1)) signoff/$(1).limits.toml \
@@ -125,6 +126,11 @@ endef
 # corner. The modes share the corner's extraction.
 define VIEWS_CORNER
 cp $(VIEWS_SPEF_$(1))/$(VIEWS_CELL_$(2)).spef $(VIEWS)/$(1)/$(1)_$(2).spef
+	VIEWS_CORNER=$(2) VIEWS_ODB=$(VIEWS_DB_$(1)).odb VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_$(2).spef \
+	  VIEWS_SDC=flow/constraints/$(1)_func.sdc VIEWS_LIBS="$(call VIEWS_LIBS_$(1),$(2),func)" \
+	  VIEWS_SLEWS=$(VIEWS)/$(1)/$(1)_$(2).slews \
+	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/port_slews.tcl > $(VIEWS)/$(1)/$(1)_$(2)_slews.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1)/$(1)_$(2)_slews.log; exit 1; }
 	$(foreach mode,$(VIEWS_MODES),$(call VIEWS_SESSION,$(1),$(mode),$(2),$(VIEWS)/$(1)/$(call VIEWS_NAME,$(1),$(mode),$(2))))
 endef
 
@@ -134,7 +140,7 @@ define VIEWS_SESSION
 VIEWS_DESIGN=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_ODB=$(VIEWS_DB_$(1)).odb \
 	  VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_$(3).spef VIEWS_SDC=flow/constraints/$(1)_$(2).sdc \
 	  VIEWS_LIBS="$(call VIEWS_LIBS_$(1),$(3),$(2))" \
-	  VIEWS_LIB=$(4).lib VIEWS_REPORT=$(4).rpt \
+	  VIEWS_LIB=$(4).lib VIEWS_REPORT=$(4).rpt VIEWS_SLEWS=$(VIEWS)/$(1)/$(1)_$(3).slews \
 	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/timing.tcl > $(4).log 2>&1 \
 	  || { tail -20 $(4).log; exit 1; }
 	

@@ -28,24 +28,21 @@ write_spef $views/${name}_$corner.spef
 read_spef $views/${name}_$corner.spef
 
 # ------------------------------------------------------------------------------
-# Constraints without a driver on the clock port
+# Constraints without port drivers and loads
 # ------------------------------------------------------------------------------
-# write_timing_model counts the clock port's driving cell into every arc, so
-# the SDC's port environment is applied to the other inputs only.
+# write_timing_model counts a port's driving cell into every arc from it, and
+# the SDC's output load into every output's table on top of the top's own
+# load, so the SDC's port environment is skipped while it is read.
 rename set_driving_cell mrc_set_driving_cell
-proc set_driving_cell {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ne "clk"} {
-      lappend ports $port
-    }
-  }
-  mrc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+rename set_load mrc_set_load
+proc set_driving_cell {args} {}
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(MRC_BACKEND_SDC)
 rename set_driving_cell ""
+rename set_load ""
 rename mrc_set_driving_cell set_driving_cell
+rename mrc_set_load set_load
 write_sdc -no_timestamp $views/${name}_$corner.sdc
 
 # ------------------------------------------------------------------------------

@@ -36,20 +36,39 @@ sta::set_path_divider /
 # Constraints of the mode without port drivers
 # ------------------------------------------------------------------------------
 # write_timing_model counts a port's driving cell into every arc from it, and
-# the chip drives the ports with cells of its own. The SDC's set_driving_cell
-# is therefore skipped while it is read, and nothing else is changed.
+# the SDC's output load into every output's table on top of the chip's own
+# load. The SDC's set_driving_cell and set_load are therefore skipped while it
+# is read, and each input takes the transition that the driver gives instead
+# (flow/views/port_slews.tcl), since the model's checks hold no table of input
+# transition.
 rename set_driving_cell views_set_driving_cell
+rename set_load views_set_load
 proc set_driving_cell {args} {}
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 rename set_driving_cell ""
+rename set_load ""
 rename views_set_driving_cell set_driving_cell
+rename views_set_load set_load
+
+set channel [open $::env(VIEWS_SLEWS) r]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] name max_rise max_fall min_rise min_fall
+  set port [get_ports $name]
+  set_input_transition -max -rise $max_rise $port
+  set_input_transition -max -fall $max_fall $port
+  set_input_transition -min -rise $min_rise $port
+  set_input_transition -min -fall $min_fall $port
+}
+close $channel
 
 # ------------------------------------------------------------------------------
 # Figures of the mode and corner
 # ------------------------------------------------------------------------------
-# Slack and the mean clock arrival at the registers, from an ideal edge at the
-# clock pin
+# Slack without the port drivers and loads, and the mean clock arrival at the
+# registers from an edge at the clock pin with the driver's transition
 set figures [open $report w]
 puts $figures "design $design"
 puts $figures "mode $mode"
