@@ -259,6 +259,7 @@ include flow/checks.mk
 include flow/pictures.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/handoff.mk
 include flow/antenna.mk
 
 # ==============================================================================
