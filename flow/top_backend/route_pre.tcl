@@ -19,12 +19,14 @@ file delete {*}[glob -nocomplain [file join $::env(REPORTS_DIR) congestion*.rpt]
 # ------------------------------------------------------------------------------
 # Antenna cells at the partition edges
 # ------------------------------------------------------------------------------
-# The partition's abstract states no antenna areas, so the router cannot see
-# the gates behind its inputs, nor the long wires that its outputs drive into
-# the top's gates. Each partition input and each gate that a partition output
-# drives gets an antenna diode beside its pin. The clock pin is left out: its
-# net is part of the drawn trunk, 0.4 um of Metal4 and Metal5 over two rows
-# from a buffer, and has no room for a diode under its via stack.
+# The partition's abstract gives the gate area behind each input and the
+# diffusion behind each output, but a top gate that a partition output drives
+# over Metal2 or Metal3 reaches that diffusion only at the Metal4 pin. Each
+# such gate gets an antenna diode beside its pin, and so does each partition
+# input, which leaves margin for the partition's own wires behind it. The
+# clock pin is left out: its net is part of the drawn trunk, 0.4 um of Metal4
+# and Metal5 over two rows from a buffer, and has no room for a diode under
+# its via stack.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -221,7 +223,73 @@ puts "route_pre.tcl: $diodes antenna cells at partition inputs and at gates driv
 # ------------------------------------------------------------------------------
 # Clock trunk
 # ------------------------------------------------------------------------------
-mrc_trunk_route $trunk_nets
+# Where legalization has set a trunk driver so that no spine reaches its
+# drops past the grid and the nets drawn before it, the driver moves along its
+# row, a site at a time in both directions, and the whole trunk is drawn again.
+proc clear_trunk {nets} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    set property [odb::dbStringProperty_find $net mrc_trunk_plan]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+  }
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set offsets {}
+for {set step 1} {$step <= 20} {incr step} {
+  lappend offsets $step [expr {-$step}]
+}
+set tried [dict create]
+while {[catch {mrc_trunk_route $trunk_nets} message]} {
+  if {![regexp {no free spine within .* of (\S+), last blocked} $message -> name]} {
+    error $message
+  }
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "route_pre.tcl: $name has no driver to move: $message"
+  }
+  clear_trunk $trunk_nets
+  mrc_trunk_obstacles
+
+  set driver_name [$driver getName]
+  if {![dict exists $tried $driver_name]} {
+    dict set tried $driver_name [list [lindex [$driver getLocation] 0] 0]
+  }
+  lassign [dict get $tried $driver_name] x0 index
+  lassign [$driver getLocation] x y
+  $driver setPlacementStatus PLACED
+  set found 0
+  while {$index < [llength $offsets] && !$found} {
+    $driver setLocation [expr {$x0 + [lindex $offsets $index] * $site_width}] $y
+    incr index
+    if {![blocked_site $driver] && [column_free $driver $vias] && ![catch {mrc_trunk_terminals $net $vias}]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "route_pre.tcl: no place within 20 sites gives $name a spine: $message"
+  }
+  dict set tried $driver_name [list $x0 $index]
+  $driver setPlacementStatus FIRM
+  puts [format "route_pre.tcl: %s moved %.2f um along its row, for a spine of %s" \
+    $driver_name [expr {([lindex [$driver getLocation] 0] - $x0) / double($dbu)}] $name]
+  detailed_placement
+  check_placement -verbose
+}
 
 # ------------------------------------------------------------------------------
 # Memory input hold
