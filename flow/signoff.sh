@@ -8,13 +8,15 @@
 #   1  both syntheses side by side, then the channel to GDS and its closing
 #      stage (6 threads), beside the RTL checks (four-state, reset assertion)
 #   2  the channel's extraction and views, its whole sign-off run (6 jobs),
-#      its routed checks, beside the top to GDS and its closing stage
-#      (8 threads)
+#      its routed checks and strict antenna check, beside the top to GDS and
+#      its closing stage (8 threads)
 #   3  the top's extraction and views, and the check of every view
 #   4  the top's whole sign-off run (10 jobs), after the channel's, since the
-#      top's levels check reads that run; beside it the top's routed checks
-#      and flat timing, which reads the top's extraction of step 3 (the same
-#      parasitics-only run of the sign-off tool on the same database)
+#      top's levels check reads that run; beside it the top's routed checks,
+#      its strict antenna check, and flat timing, which reads the top's
+#      extraction of step 3 (the same parasitics-only run of the sign-off tool
+#      on the same database); once both runs are done, the plain sessions of
+#      the hand-off folders against their figures
 #
 # Every step runs whatever an earlier one gave, each writes its log under
 # build/logs/signoff, and the script fails at the end if one failed. Each
@@ -71,6 +73,7 @@ channel_side() {
   step channel-views views-extraction-channel views-channel || status=1
   step channel-signoff signoff-channel "SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}" || status=1
   step channel-checks check-channel check-scan-channel check-trunk-channel || status=1
+  step channel-antenna check-antenna-channel || status=1
   return $status
 }
 ( channel_side ) & pids[channel]=$!
@@ -96,8 +99,10 @@ top_side() {
   return $status
 }
 ( top_side ) & pids[top]=$!
-side top top-signoff
-side rtl-checks
+run_bg top-antenna check-antenna-top
+side top-signoff
+fg handoff check-handoff
+side top top-antenna rtl-checks
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -192,8 +192,13 @@ views-top: $(VIEWS_STAMPS)/mrc_top
 
 views: views-channel views-top
 
+# The set of views and their ports, then each timing view against its level's
+# netlist (flow/handoff.mk), the second whatever the first gives
 check-views:
-	python3 scripts/check_views.py --views $(VIEWS) --committed $(VIEWS_COMMITTED)
+	status=0; \
+	python3 scripts/check_views.py --views $(VIEWS) --committed $(VIEWS_COMMITTED) || status=1; \
+	$(MAKE) --no-print-directory check-view-timing || status=1; \
+	exit $$status
 
 views-update: views
 	mkdir -p $(addprefix $(VIEWS_COMMITTED)/,$(VIEWS_LEVELS))
