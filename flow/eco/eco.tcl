@@ -99,8 +99,29 @@ step_done global_route_start
 # Slew, capacitance and fanout. A level that the sign-off extraction finds
 # within these limits is left as it is. Otherwise repair works inside the
 # slew limits by the margin, since rerouting a changed net moves its load.
+# Fanout counts no antenna diode, as sign-off counts it: the router's repair
+# puts diodes on nets that already drive eight gates.
+proc mrc_eco_fanout_violations {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > $::mrc_grade(fanout)} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+  + [mrc_eco_fanout_violations]}]
 if {$electrical} {
   repair_design -slew_margin $::env(MRC_ECO_SLEW_MARGIN) -cap_margin 0 -verbose
 } else {

@@ -12,7 +12,8 @@ set ::mrc_eco_roles   {slow slow typ typical fast fast}
 # ------------------------------------------------------------------------------
 # Electrical checks
 # ------------------------------------------------------------------------------
-# Rows of report_check_types: pin, limit, value, slack, and VIOLATED on a miss
+# Rows of report_check_types: pin, limit, value, slack, and VIOLATED on a miss.
+# The fanout rows of a violator carry no slack.
 proc mrc_eco_check_rows {kind corner violators} {
   set file [file join $::env(OBJECTS_DIR) eco_checks.rpt]
   if {$violators} {
@@ -23,7 +24,7 @@ proc mrc_eco_check_rows {kind corner violators} {
   set channel [open $file r]
   set rows {}
   foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(\(VIOLATED\))?} $line -> pin limit value slack flag]} {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(?:\s+(-?[0-9.]+))?\s*(\(VIOLATED\))?\s*$} $line -> pin limit value slack flag]} {
       lappend rows [list $pin $limit $value $slack [expr {$flag ne ""}]]
     }
   }
