@@ -63,9 +63,8 @@ VIEWS_LIBS_mrc_top = $(call VIEWS_CELLS,$(1)) \
 # ==============================================================================
 # Views of one level: $(1) is mrc_channel or mrc_top
 # ==============================================================================
-# The SDC of each mode is kept with the files that it sources, in the folders
-# that its source lines name, so it reads as it did at sign-off with MRC_ROOT
-# set to the constraints folder.
+# The constraints that the timing views are written from. The hand-off folder
+# holds the standalone SDC of each mode instead (flow/handoff.mk).
 VIEWS_SDC_FILES = flow/constraints/$(1)_func.sdc flow/constraints/$(1)_shift.sdc \
                   flow/constraints/mrc_common.tcl flow/common/setup.tcl
 
@@ -109,10 +108,6 @@ $(VIEWS_STAMPS)/$(1): $(VIEWS_STAMPS)/$(1).key
 	cp $(VIEWS_DB_$(1)).gds $(VIEWS)/$(1)/$(1).gds
 	cp $(VIEWS_DB_$(1)).v $(VIEWS)/$(1)/$(1).v
 	cp signoff/$(1).limits.toml $(VIEWS)/$(1)/
-	for file in $(call VIEWS_SDC_FILES,$(1)); do \
-	  mkdir -p $(VIEWS)/$(1)/constraints/$$$$(dirname $$$$file); \
-	  cp $$$$file $(VIEWS)/$(1)/constraints/$$$$file; \
-	done
 	VIEWS_DESIGN=$(1) VIEWS_ODB=$(VIEWS_DB_$(1)).odb VIEWS_LEF=$(VIEWS)/$(1)/$(1).lef \
 	  VIEWS_PINS=$(VIEWS)/$(1)/$(1)_pins.csv \
 	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/abstract.tcl > $(VIEWS)/$(1)/$(1)_abstract.log 2>&1 \

@@ -18,8 +18,7 @@ CORNERS = ["slow", "typ", "fast"]
 # Liberty views by mode, named LEVEL_CORNER in functional mode
 MODES = {"func": "", "shift": "_shift"}
 SUPPLIES = {"VDD", "VSS"}
-SDC_FILES = ["flow/constraints/{level}_func.sdc", "flow/constraints/{level}_shift.sdc",
-             "flow/constraints/mrc_common.tcl", "flow/common/setup.tcl"]
+SDC_FILES = ["{level}_func.sdc", "{level}_shift.sdc"]
 
 
 # ------------------------------------------------------------------------------
@@ -210,13 +209,6 @@ def same_ports(reader, path, level, expected, *extra):
     return check
 
 
-def present(path):
-    def check():
-        if not path.is_file() or path.stat().st_size == 0:
-            raise ValueError("missing or empty")
-    return check
-
-
 def limits(path):
     def check():
         with path.open("rb") as handle:
@@ -256,11 +248,8 @@ def main():
                 tally.item(f"{view}.lib", same_ports(liberty_ports, folder / f"{view}.lib", level, expected))
             tally.item(f"{name}.spef", same_ports(spef_ports, folder / f"{name}.spef", level, expected))
         for sdc in SDC_FILES:
-            path = folder / "constraints" / sdc.format(level=level)
-            if path.suffix == ".sdc":
-                tally.item(f"{level} {path.name}", lambda path=path, level=level: f"{sdc_patterns(path, ports[level])} port patterns")
-            else:
-                tally.item(f"{level} {path.name}", present(path))
+            path = folder / sdc.format(level=level)
+            tally.item(path.name, lambda path=path, level=level: f"{sdc_patterns(path, ports[level])} port patterns")
         tally.item(f"{level}.limits.toml", limits(folder / f"{level}.limits.toml"))
 
         # Committed abstract and timing views
