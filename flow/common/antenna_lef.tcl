@@ -10,7 +10,8 @@
 # ------------------------------------------------------------------------------
 # The partition's test_mode, and the address bits below the word, the
 # protection bits and the write strobes of the AXI4-Lite slave. A listed pin
-# gets no figures, and stops the session if its net reaches a cell.
+# gets the partial metal area of its own shape alone, and stops the session if
+# its net reaches a cell.
 set ::mrc_antenna_unconnected {
   mrc_channel {test_mode}
   mrc_top     {s_axi_awaddr[0] s_axi_awaddr[1] s_axi_araddr[0] s_axi_araddr[1]
@@ -284,20 +285,18 @@ proc mrc_antenna_lef {lef {hand_off {}} {table {}}} {
     if {$name in $unconnected} {
       if {[llength [$net getITerms]] || $through} {
         lappend errors "$name: listed as unconnected, but its net [$net getName] reaches [llength [$net getITerms]] cell pins"
-      } else {
-        puts "antenna_lef.tcl: $name is unconnected inside the level and gets no figures"
+        continue
       }
-      continue
-    }
-    if {![llength [$net getITerms]] && !$through} {
+      puts "antenna_lef.tcl: $name is unconnected inside the level and gets its pin metal only"
+    } elseif {![llength [$net getITerms]] && !$through} {
       lappend errors "$name: its net [$net getName] reaches nothing"
       continue
     }
-    if {$gate == 0 && $diff == 0} {
+    if {$name ni $unconnected && $gate == 0 && $diff == 0} {
       lappend errors "$name: its net [$net getName] reaches no gate and no diffusion"
       continue
     }
-    if {!$through && $direction eq "input" && $gate == 0} {
+    if {$name ni $unconnected && !$through && $direction eq "input" && $gate == 0} {
       lappend errors "$name: input whose net [$net getName] reaches no gate"
       continue
     }
