@@ -24,7 +24,7 @@ proc mrc_eco_check_rows {kind corner violators} {
   set channel [open $file r]
   set rows {}
   foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(?:\s+(-?[0-9.]+))?\s*(\(VIOLATED\))?\s*$} $line -> pin limit value slack flag]} {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(?:\s+(-?[0-9.]+))?\s*(\(VIOLATED\))?} $line -> pin limit value slack flag]} {
       lappend rows [list $pin $limit $value $slack [expr {$flag ne ""}]]
     }
   }
