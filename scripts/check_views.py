@@ -161,16 +161,20 @@ def gds_ports(path, level, netlists):
 def sdc_patterns(path, ports):
     """Every port pattern that the SDC names must match a port of the RTL."""
     text = path.read_text()
-    patterns = re.findall(r"get_ports\s+(?:-quiet\s+)?\{?([\w*]+(?:\[\d+\])?)", text)
+    patterns = []
+    for braced, single in re.findall(r"get_ports\s+(?:-quiet\s+)?(?:\{([^}]*)\}|([\w*]+(?:\[[\d*]+\])?))", text):
+        patterns += braced.split() if braced else [single]
     for group in re.findall(r"mrc_(?:input|output)_budget\s+\S+\s+\S+\s+\S+\s+\{([^}]*)\}", text):
         patterns += group.split()
     for group in re.findall(r"mrc_ports\s+\w+\s+\{([^}$]*)\}", text):
         patterns += group.split()
     if not patterns:
         raise ValueError("no port named")
+    # A bus index in a pattern is literal, not a set of characters
     bases = {port.split("[")[0] for port in ports}
+    literal = {pattern: re.sub(r"\[(\d+|\*)\]", r"[[]\1[]]", pattern) for pattern in patterns}
     unmatched = [pattern for pattern in patterns
-                 if not fnmatch.filter(ports, pattern) and not fnmatch.filter(bases, pattern)]
+                 if not fnmatch.filter(ports, literal[pattern]) and not fnmatch.filter(bases, literal[pattern])]
     if unmatched:
         raise ValueError(f"patterns that match no RTL port: {', '.join(sorted(set(unmatched)))}")
     return len(set(patterns))
