@@ -8,12 +8,9 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in the release 1.0 build (run ``release_1_0``), from the closing stage's
-databases, unless another source is named. Those databases are identical
-to the ones of runs ``be14_trunk_repeat`` (partition) and
-``top14_eco_closing`` (top), which the figures were first read from.
-Positions are in um from the block's lower left corner, in the orientation
-R0.
+in run ``hand01_rebuild`` (run record Hand-Off 01), from the closing stage's
+databases, unless another source is named. Positions are in um from the
+block's lower left corner, in the orientation R0.
 
 1 Outline and Pins
 ==================
@@ -66,8 +63,7 @@ Port                    Dir     Side  Layer   y (um)
 ======================  ======  ====  ======  ===================
 
 West pins lie at x = 0.60 and east pins at x = 3921.00. The abstract LEF
-carries no antenna figures, so the chip's antenna check does not see the
-gates behind the block's inputs.
+gives each signal pin its antenna figures (section 7.1).
 
 2 Keep-Outs and Blocked Layers
 ==============================
@@ -103,17 +99,18 @@ AXI4-Lite master, the stream's receiver and the timebase that long after the
 block's ``clk`` pin, and the sample source's clock that long after the
 ``smp_clk`` pin. In the chip's tree, the ``clk`` pin is a sink with this
 insertion delay of its own. The mean arrivals are listed in the following
-table, in ns from an ideal edge at the pin, as the views' timing sessions
-report them (``build/views/mrc_top/mrc_top_CORNER.rpt``). The last row
-drives ``clk`` from a ``sg13g2_buf_4``, as sign-off does.
+table, in ns from an edge at the pin with the transition that a
+``sg13g2_buf_4`` gives it, as the views' timing sessions report them
+(``build/views/mrc_top/mrc_top_CORNER.rpt``). The last row adds the
+driver's own delay, as sign-off counts it.
 
 =================================  ======  =======  ======
 Clock, registers                   Slow    Typical  Fast
 =================================  ======  =======  ======
-``clk``, core registers            2.339   1.462    1.034
-``aclk``, AXI4-Lite registers      2.202   1.383    0.975
-``smp_clk``, sample FIFO           0.492   0.318    0.227
-``clk`` with a buf_4 driver        2.393   1.494    1.053
+``clk``, core registers            2.369   1.478    1.043
+``aclk``, AXI4-Lite registers      2.277   1.428    1.003
+``smp_clk``, sample FIFO           0.562   0.354    0.244
+``clk`` with a buf_4 driver        2.391   1.493    1.053
 =================================  ======  =======  ======
 
 The insertion delay stays within the specification's 5.1 ns, and the
@@ -169,9 +166,9 @@ leaves 2.71% and 2.82% of the block's limit unused.
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in the release 1.0 build
-(``make check-scan-top``), the same as on run ``top14_eco_closing`` and in
-run record Checks 01: Scan Shift, Flat Timing and Clock Trunk, section 1.
+shift simulation of the routed top measured in run ``hand01_rebuild``
+(``make check-scan-top``), the same as in release 1.0 and in run record
+Checks 01: Scan Shift, Flat Timing and Clock Trunk, section 1.
 Each ``clk`` chain runs through the top's own part and then through the
 matching chain of every partition, with a lockup latch at each partition's
 scan input, which adds no shift.
@@ -202,38 +199,179 @@ from the closing stage's database (``flow/eco.mk``) and its extraction by a
 parasitics-only run of the level's sign-off configuration, which ``make
 views-extraction`` writes into ``build/views/extraction/LEVEL``. The level's
 whole sign-off run extracts the same database again. The top's folder also
-holds the partition's netlist and extraction, so it stands alone. The LEF and Liberty views of both levels are committed
-under ``views/`` by ``make views-update``, and each level's sign-off run
-compares them with the rebuilt ones (``[[rebuilt]]``; Liberty figures within
-1% or 0.5 ps). ``make check-views`` checks that the whole set is present
-and that every view names exactly the ports of its level's RTL. The views
-are listed in the following table.
+holds the partition's netlist and extraction, so it stands alone. The LEF and
+Liberty views of both levels are committed under ``views/`` by ``make
+views-update``, and each level's sign-off run compares them with the rebuilt
+ones (``[[rebuilt]]``; Liberty figures within 1% or 0.5 ps). ``make
+check-views`` checks that the whole set is present, that every view names
+exactly the ports of its level's RTL, and that each timing view times as its
+level's netlist does (section 7.4). The views are listed in the following
+table.
 
-==========  =========================  ==========================================  ==========================================
-View        Files                      How it is made                              What is checked
-==========  =========================  ==========================================  ==========================================
-GDS         ``LEVEL.gds``              stream-out of the routed database, with     one top cell, pin labels, a layout for
-                                       the partition and memory layouts merged     every cell of the netlists, and DRC and
+==========  ===========================  ========================================  ========================================
+View        Files                        How it is made                            What is checked
+==========  ===========================  ========================================  ========================================
+GDS         ``LEVEL.gds``                stream-out of the routed database, with   one top cell, pin labels, a layout for
+                                         the partition and memory layouts merged   every cell of the netlists, and DRC and
                                                                                    LVS by sign-off
-LEF         ``LEVEL.lef``              ``write_abstract_lef`` with every used      pins, ``VDD`` and ``VSS``, obstructions;
-                                       layer blocked                               no antenna figures
-Liberty     ``LEVEL_CORNER.lib``       ``write_timing_model``, one corner a        pin names; not checked against the layout
-                                       session, sign-off extraction, functional
-                                       SDC without ``set_driving_cell``
-Netlist     ``LEVEL.v``                routed database, with scan                  ports and the four partition instances
-SPEF        ``LEVEL_CORNER.spef``      sign-off extraction of each corner          design name and ports
-SDC         ``constraints/``           mode SDC files with the files they source   every port name matches a port
-Limits      ``LEVEL.limits.toml``      the frozen limits of the level              read as TOML
-==========  =========================  ==========================================  ==========================================
+LEF         ``LEVEL.lef``                ``write_abstract_lef`` with every used    pins, ``VDD`` and ``VSS``,
+                                         layer blocked, and the antenna figures    obstructions, antenna figures on every
+                                         of each signal pin (section 7.1)          signal pin
+Liberty     ``LEVEL_CORNER.lib``,        ``write_timing_model``, one mode and      pin names, and each port's slack
+            ``LEVEL_shift_CORNER.lib``   corner a session, sign-off extraction     against the netlist (section 7.4)
+                                         (section 7.2)
+SDC         ``LEVEL_func.sdc``,          the mode's constraints as sign-off        every port pattern matches a port, and
+            ``LEVEL_shift.sdc``          reads them, written out plain (section    the netlist times as at sign-off
+                                         7.3)                                      (section 7.3)
+Netlist     ``LEVEL.v``                  routed database, with scan                ports and the four partition instances
+SPEF        ``LEVEL_CORNER.spef``        sign-off extraction of each corner        design name and ports
+Limits      ``LEVEL.limits.toml``        the frozen limits of the level            read as TOML
+==========  ===========================  ========================================  ========================================
 
-The Liberty arcs include each corner's derates from the SDC (5% OCV, 6% late
-on cells at the slow corner, 4% late on capture clocks at the fast corner),
-so the chip should not derate the block again. The shift mode is not
-modelled, since the functional SDC holds ``test_mode`` and ``scan_en`` at 0.
-The supply pins appear in the Liberty as plain pins with no timing. The SDC
-files read the port budgets against the mean clock arrival through sign-off's
-``/opt/signoff/sdc.tcl``, so they read as signed off only with that file in
-place and ``MRC_ROOT`` set to the ``constraints`` folder.
+7.1 Antenna Figures
+-------------------
 
-On the databases of these notes, the whole sign-off run of each level is
-recorded in run record Top 03, sections 1 and 5.
+Each signal pin of both abstracts carries the antenna figures of what lies
+behind it inside the level, from the routed database and the kit's cell LEF
+(``flow/common/antenna_lef.tcl``). An input states the gate area that its net
+reaches (``ANTENNAGATEAREA``), an output the diffusion area of its driver
+(``ANTENNADIFFAREA``), both on the pin's layer, and every pin the partial
+metal area of its net on the pin's layer and each layer below, counted only
+where that metal reaches the pin through those layers. An input that reaches
+no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
+address, protection and strobe bits) states the metal of its pin alone. The
+ranges are listed in the following table, from the views of run
+``hand01_rebuild``. The partial metal is summed over the layers of each pin.
+
+=================  =====  ================  ================  ====================
+Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
+=================  =====  ================  ================  ====================
+top inputs         103    0.109 to 1.451    2.015 on 4 pins   0.48 to 123.6
+top outputs        113    none              0.299 to 0.709    2.41 to 48.3
+partition inputs   78     0.109 to 1.451    none              0.48 to 16.6
+partition outputs  138    none              0.707 to 0.709    0.52 to 17.0
+=================  =====  ================  ================  ====================
+
+The partial metal area is for the chip's antenna checker. OpenROAD's checker
+reads only the gate and diffusion areas of a block pin.
+
+7.2 Timing Views and Derates
+----------------------------
+
+Each level has a Liberty view for each mode and corner. The functional view
+is written from the functional SDC, the shift view from the scan shift SDC,
+each in a session of its own. The cell keeps the level's name in both, and
+the library is named as the file, so the chip swaps libraries by mode. The
+model is written without the SDC's port driving cells and output loads, and
+each input is held at the transition that its driving cell (``sg13g2_buf_4``)
+gives, since the model's timing checks hold no table of input transition.
+
+``write_timing_model`` sets the session's derates aside, so every arc comes
+out nominal. The views therefore follow one convention, which the header of
+every view states. The delay arcs (clock to output and combinational) are
+the nominal delays of the corner, and the chip derates them with its own
+cell derates, as it derates its own cells. The timing checks (setup, hold,
+recovery and removal) already carry the grade's derates of the paths inside
+the block: the model is written a second time with every arc annotated at
+its derated delay, the annotated session must reproduce the derated worst
+slack to 0.1 ps, and the checks are taken from that model
+(``flow/common/timing_model.tcl``). The chip applies no ``cell_check``
+derate to the block, and no derate of its own is held off the block's arcs.
+The project's own top reads the partition's views in the same way.
+
+7.3 Constraints
+---------------
+
+The hand-off folder of each level holds one SDC for each mode,
+``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, which a plain OpenSTA session
+reads with nothing but the kit's and the memories' Liberty and the folder
+itself. ``make handoff-sdc``, part of each level's views step, writes them
+from the project's constraints as sign-off reads them on the closing stage's
+database, one session a corner, and assembles one file a mode
+(``flow/handoff/constraints.tcl``, ``scripts/handoff_sdc.py``). Each file
+holds the clocks and the generated ``aclk``, the uncertainty, the case
+analysis of the mode, every exception under the reason that the project's SDC
+gives it, and then one block for each corner with the derates, the
+capacitance limits at 80% of each used cell's Liberty limit, and the port
+budgets. The reader sets ``mrc_corner`` to ``slow``, ``typ`` or ``fast``
+before reading the file, which stops with an error otherwise. The
+capacitance limits are set on each library cell through OpenSTA's ``cell``
+method (``[[get_lib_cells */NAME] cell]``), since OpenSTA ignores a limit on
+a pin; another timer needs its own form of these lines.
+
+The port budgets count from the mean clock arrival at the registers. The
+files give each as a plain number, the budget plus the late arrival of the
+reference register for ``-max`` and its early arrival for ``-min``, with the
+arrival and the database that it was measured on in a comment beside it.
+They are therefore true only of the layout of this release.
+
+``make check-handoff`` times each level from its hand-off folder alone, in
+one ``sta`` session a mode and corner, and compares the worst setup and hold
+slack, and the worst slack at every port, with the level's sign-off run. The
+figures of run ``hand01_rebuild`` are listed in the following table, in ns.
+
+===========  =====  =======  ============  ============  ===========  ===========
+Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
+                                           sign-off                   sign-off
+===========  =====  =======  ============  ============  ===========  ===========
+partition    func   slow     0.647         0.647         0.307        0.307
+partition    func   typ      2.498         2.498         0.196        0.196
+partition    func   fast     3.067         3.067         0.085        0.085
+partition    shift  slow     26.904        26.905        0.307        0.307
+partition    shift  typ      28.103        28.103        0.196        0.196
+partition    shift  fast     28.672        28.672        0.085        0.085
+top          func   slow     0.206         0.206         0.256        0.256
+top          func   typ      2.400         1.201         0.198        0.198
+top          func   fast     2.372         1.387         0.086        0.086
+top          shift  slow     6.702         6.702         0.171        0.171
+top          shift  typ      7.547         7.547         0.152        0.152
+top          shift  fast     7.958         7.958         0.044        0.044
+===========  =====  =======  ============  ============  ===========  ===========
+
+Every figure agrees within 0.1 ps but the top's functional setup at the
+typical and fast corners, where the plain session reads 1.199 ns and
+0.985 ns more. Sign-off's worst path there runs from ``aresetn`` to
+``s_axi_wready`` under the resets' ``set_max_delay``, and OpenSTA leaves the
+clock arrival at an output delay's reference pin out of such a path, while
+the plain number keeps it. The same cause moves the ports of the resets and
+the AXI4-Lite handshake outputs, and the hand-off netlists, which leave out
+the antenna diodes, move five of the top's ports by up to 8 ps at the slow
+corner. These rows are explained in ``flow/handoff/differences.tsv``, which
+the check reads. In functional mode at the top, ``check_setup`` warns of the
+three resets, which have no input delay and are bounded by ``set_max_delay``
+alone, and of the first stages of two reset synchronizers. A copy of the
+partition's folder with one budget line dropped (``rst_n``) fails the check.
+
+7.4 Timing Views Against the Netlist
+------------------------------------
+
+``make check-view-timing``, part of ``make check-views``, times one instance
+of each Liberty view under the hand-off SDC's clocks and port budgets, with
+the SDC's derates applied to the view's delay arcs, and compares the worst
+setup and hold slack at every port with the plain session of the same level,
+mode and corner. It fails where a port differs by more than 20 ps. The
+largest differences of run ``hand01_rebuild`` are listed in the following
+table, in ps, view minus netlist, with the number of port checks beyond
+20 ps.
+
+===========  =====  ======  =====================  =====================  =====================
+Level        Mode   Ports   Slow                   Typical                Fast
+===========  =====  ======  =====================  =====================  =====================
+partition    func   213     -27.5 setup, 31        -12.5 setup, 0         +9.9 setup, 0
+partition    shift  213     -27.5 setup, 31        -12.5 setup, 0         +9.9 setup, 0
+top          func   209     -28.4 setup, 5         -14.2 hold, 0          +43.9 setup, 70
+top          shift  212     -28.4 setup, 6         -14.2 hold, 0          +43.9 setup, 110
+===========  =====  ======  =====================  =====================  =====================
+
+The check fails, and is listed as a miss in the README. Hold agrees within
+20.5 ps everywhere. Setup at the slow corner reads up to 28 ps worse in the
+view, since the model's delay arcs take the cell derate (1.113) on the
+wires inside the block, which the netlist derates by 1.05. Setup at the
+fast corner reads up to 44 ps better in the view at the top, since the
+chip's data derate (1.05) falls on the launch clock path inside the block,
+which the netlist derates as a clock (1.092); that corner's worst setup
+slack is 1.39 ns. In functional mode the top's view has no arc at the 106
+timed AXI4-Lite ports, since ``write_timing_model`` relates arcs only to a
+clock on a port and ``aclk`` is generated inside the block (212 checks timed
+on one side only). The chip times the AXI4-Lite interface from the hand-off
+netlist and ``mrc_top_func.sdc``, where ``aclk`` is defined.

@@ -46,3 +46,5 @@ top14_eco_closing,mrc_top,grt,-0.046,-0.046,0.120,0,n/a,2832206,64482,d26ce63,to
 top14_eco_closing,mrc_top,route,0.161,0.000,0.059,0,0,2832206,n/a,d26ce63,top_03_closing_stage.rst
 release_1_0,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,27341,dddf01a,release_1_0.rst
 release_1_0,mrc_top,route,0.161,0.000,0.059,0,0,2832206,n/a,dddf01a,release_1_0.rst
+hand01_rebuild,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,uncommitted,handoff_01_views_and_antenna.rst
+hand01_rebuild,mrc_top,route,0.206,0.000,0.044,0,0,2832206,n/a,uncommitted,handoff_01_views_and_antenna.rst

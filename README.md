@@ -10,13 +10,22 @@ holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
 Release 1.0 is built from commit dddf01a. One `make signoff
-SIGNOFF_FLAGS=--release`, run on a clean checkout with an empty `build/`,
-rebuilt both levels to GDS with their closing stages, wrote and checked the
-hand-off views, and ran the release run of `signoff` at each level. Both
-runs ended in `SIGNOFF PASS`, and every check of the project's own passed.
-Later commits change only documents, run records and pictures. Run record Release 1.0
-gives the wall time of each stage, the verdict lines, and each figure below
-set against the rebuild's.
+SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
+empty `build/`, rebuilt both levels to GDS with their closing stages, wrote
+and checked the hand-off views, and ran the release run of `signoff` at each
+level. Both runs ended in `SIGNOFF PASS`, and every check of the project's
+own passed (run record Release 1.0). The same command on a checkout of
+dddf01a rebuilds it.
+
+Since then the hand-off set has been made to stand alone and the antenna
+repair tightened (run record Hand-Off 01): antenna figures on every pin of
+both abstracts, a strict antenna check of both GDS, timing views of both
+modes with derated timing checks, and one standalone SDC for each level and
+mode with plain timing sessions that prove it. The router's antenna repair
+now works to 95% of the kit's ratios, which added diodes at both levels, so
+both layouts were rebuilt (run `hand01_rebuild`). That rebuild ran stage by
+stage from the release 1.0 build. Release 1.0.1, built from an empty
+`build/` on the commit that states it, has not been made yet.
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
@@ -30,24 +39,23 @@ setup path of the slow corner, and `runs/mrc_channel_clock.png` and
 
 ## Targets and Measured Results
 
-The following table compares the targets with the figures of the release
-1.0 build (run `release_1_0`, commit dddf01a). The rebuilt partition and top
-are identical to runs `be14_trunk_repeat` and `top14_eco_closing`, whose
-figures these were before (run record Release 1.0, section 4).
+The following table compares the targets with the figures of run
+`hand01_rebuild`, the rebuild after release 1.0 (run record Hand-Off 01).
+Run record Release 1.0 gives the release's own figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.647 ns partition, +0.161 ns top | release runs, `slack` |
-| Hold slack, all corners and modes | at least 0 | +0.085 ns partition, +0.059 ns top (shift, fast) | release runs, `slack` |
-| Flat setup and hold, whole hierarchy | at least 0 | setup +0.161 ns slow, hold +0.042 ns fast (shift) | `make check-flat` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.729 ns (slow corner, latest register) | `make check-flat` |
-| Clock skew, whole hierarchy | within 0.7 ns | 0.326 ns (shift, slow), 0.321 ns (func, slow) | `make check-flat` |
+| Setup slack, slow corner | at least 0 | +0.647 ns partition, +0.206 ns top | release runs of `signoff`, `slack` |
+| Hold slack, all corners and modes | at least 0 | +0.085 ns partition, +0.044 ns top (shift, fast) | release runs of `signoff`, `slack` |
+| Flat setup and hold, whole hierarchy | at least 0 | setup +0.206 ns slow, hold +0.027 ns fast (shift) | `make check-flat` |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.705 ns (slow corner, latest register) | `make check-flat` |
+| Clock skew, whole hierarchy | within 0.7 ns | 0.375 ns (shift, slow), 0.321 ns (func, slow) | `make check-flat` |
 | Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition, 29 nets top | `make check-trunk` |
 | Starting utilization | 52% | 51.87% partition, 51.92% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
 | Static IR drop | 3% in all (1.5% a level) | 0.20% partition, 0.09% top | release runs, `ir` |
-| Power on the workload test, typical corner | none set | 36.5 mW partition, 205.5 mW top | release runs, `power` |
+| Power on the workload test, typical corner | none set | 36.5 mW partition, 205.3 mW top | release runs of `signoff`, `power` |
 | DRC, LVS, routing rules | clean | clean at both levels | release runs, `drc`, `lvs`, `routing` |
 | Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 22,141 partition, 46,029 top | synthesis |
@@ -56,15 +64,21 @@ figures these were before (run record Release 1.0, section 4).
 | Mutants | at least 85% (70% control) | 100% partition, 93.3% top (95% control at both) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches partition; 99.3% lines, 99.2% branches top | release runs, `coverage` |
 | Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops) | `make check-scan` |
-| Hand-off views | every view of the plan, ports as the RTL | 43 items; committed LEF and Liberty equal the rebuilt ones | `make check-views`, release runs, `rebuilt` |
+| Hand-off views | every view of the plan, ports as the RTL | 51 items; committed LEF and Liberty equal the rebuilt ones | `scripts/check_views.py` in `make check-views`, release runs of `signoff`, `rebuilt` |
+| Timing views against their netlists | within 20 ps at every port | missed: up to 28 ps at the slow corner, 44 ps at the fast corner (top), no arcs at the AXI4-Lite ports in the top's functional view | `make check-view-timing` in `make check-views` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.0 to 1.2 ns better, explained | `make check-handoff` |
+| Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
 
 ## Signed Off and Open
 
-Signed off: both levels, by the release runs of `signoff` on the closing
-stage's databases of the release 1.0 build. `signoff/pending` is empty.
+Signed off: release 1.0 at both levels, by the release runs of `signoff`
+on the closing stage's databases of its build, and the rebuild
+`hand01_rebuild` at both levels, by release runs of `signoff` on its own
+databases (`SIGNOFF PASS`, 32 and 33 checks). `signoff/pending` is empty.
 The release runs' `drc` leaves out the kit's extra rules for a design of
-over 10,000 cells; a `signoff run --only drc` on the same databases ran all
-862 rules and passed at both levels. No run checked density.
+over 10,000 cells; for release 1.0 a `signoff run --only drc` on the same
+databases ran all 862 rules and passed at both levels, and for the rebuild
+no run did. No run checked density.
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
 with lockup latches at the partition scan inputs, the RTL freeze, the clock
@@ -87,14 +101,39 @@ Open, and weaknesses found:
   finger far from the centre keeps the previous word; the RTL is frozen and
   the bench uses fixed words there (run record Top 03, section 6).
 - The flow's stages still load two corners, which mixes the `aclk` latency.
-  The final figures come from sign-off, one corner a session.
-- The hand-off SDC sources sign-off's own constraint procedures, the
-  abstract LEF carries no antenna figures, and the Liberty views include the
-  derates. Scan capture is not timed.
-- A comment in the top's memory placement script gives the gaps between the
-  frame memories as about 55 um; they are 201 um. The script is part of the
-  floorplan's key, so the comment was left for the next change there.
-- The review pictures need ImageMagick's `magick` command.
+  The final figures come from sign-off, one corner a session. Scan capture
+  is not timed.
+- `make check-views` fails on the check of each timing view against its
+  netlist (`make check-view-timing`; Siracusa-MRC Integration Notes,
+  section 7.4). Setup at the slow corner differs by up to 28 ps, the view
+  the more pessimistic, since the model's delay arcs take the cell derate on
+  the wires inside the block. Setup at the fast corner differs by up to
+  44 ps at the top, the view the more optimistic, since the chip's data
+  derate (1.05) falls on the launch clock path inside the block, where the
+  grade's clock derate is 1.092. The top's functional view has no arcs for
+  the AXI4-Lite ports on `aclk`, which `write_timing_model` cannot
+  relate to a clock on a port; the chip times that interface from the
+  hand-off netlist and SDC.
+- The top's sign-off reads the partition's back-end views, written from the
+  flow's own extraction without the modes' case analysis, and not the
+  hand-off views of the partition.
+- The closing stage's reroute left 42 clock nets of the partition open the
+  one time it changed the partition (run record Hand-Off 01, section 5). In
+  the rebuild it changed nothing there. The router's handling of clock nets
+  that carry the trunk rule but are not drawn is not fixed.
+- The hand-off netlists leave out the antenna diodes that the extraction
+  keeps, which moves five of the top's ports by up to 8 ps in the plain
+  sessions (`flow/handoff/differences.tsv`).
+- The top's `rtl` check is not a full proof: 172 of 24,054 compare points,
+  the partial products of the shared FFT's complex multiplier (`mrc_fft`,
+  `part_a_high` to `part_d_low`), rest on 20,000 random cycles.
+- The strict antenna check marks only ratios over the kit's limit, so the
+  worst ratio below it is not known at either level.
+- The trunk's retry in the top's global route (a driver moved for a free
+  spine) was written for a layout that the rebuild replaced, and has not
+  run on a failing case.
+- The review pictures need ImageMagick's `magick` command, and show the
+  release 1.0 layout.
 
 ## Tools
 
@@ -121,7 +160,9 @@ line `N passed, N failed`.
 | `make top-backend` | the top's clock tree, routing, fill, GDS, one-corner figures and picture, under `build/top/` |
 | `make pictures-channel`, `make pictures-top` | the review pictures of each routed level, trunk and worst setup path, under `build/pictures/` |
 | `make eco-channel`, `make eco-top` | the closing stage of a routed level: its sign-off extraction and the repairs on it, under `build/backend/eco/` and `build/top/eco/` |
-| `make views-extraction`, `make views`, `make check-views`, `make views-update` | the parasitics-only sign-off extraction that the views read, the hand-off views of both levels under `build/views/`, their check against the RTL ports, and the copy of the LEF and Liberty views into `views/` |
+| `make views-extraction`, `make views`, `make check-views`, `make views-update` | the parasitics-only sign-off extraction that the views read, the hand-off views of both levels under `build/views/` (with the standalone SDC of each mode, `make handoff-sdc`), their check against the RTL ports and of each timing view against its netlist (`make check-view-timing`), and the copy of the LEF and Liberty views into `views/` |
+| `make check-handoff` | each level timed from its hand-off folder alone in `sta`, one session a mode and corner, against its sign-off run |
+| `make check-antenna` | the kit's antenna deck with the credit for a driver that only a higher metal joins removed, on the partition's and the merged top's GDS, by net kind |
 | `make check-channel`, `make check-top` | the project's placement and floorplan checks |
 | `make check-scan`, `make check-flat`, `make check-trunk` | scan shift simulation, flat timing with clock insertion and skew, and the trunk check, on the routed levels |
 | `make check-reset-assert`, `make xstate` | reset assertion on a clock edge and four-state simulation, on the RTL |
@@ -154,4 +195,4 @@ Utilization.
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, plan review and integration notes |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
-| `views/` | LEF and Liberty hand-off views of both levels, generated by `make views-update` from the signed-off databases |
+| `views/` | LEF and Liberty hand-off views of both levels, generated by `make views`, copied by `make views-update` |
