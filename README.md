@@ -170,9 +170,12 @@ line `N passed, N failed`.
 
 `build/` is the only output folder, and every stage reruns when the content
 of its inputs changes. On this machine's 15 cores, `make signoff` from an
-empty `build/` took 3 h 19 min (run record Release 1.0). The top's back end
-and closing stage (71 min) and its scan shift simulation in Icarus (69 min)
-take most of it.
+empty `build/` took 3 h 19 min for release 1.0 (run record Release 1.0).
+The top's back end and closing stage (71 min then, 80 min in the rebuild)
+and its scan shift simulation in Icarus (69 to 76 min) take most of it. The
+steps added since (the hand-off SDC sessions, about 10 min a level inside
+the views step, and the strict antenna check, 26 min at the top) have not
+yet run inside one `make signoff`.
 
 ## RTL Freeze
 
