@@ -24,6 +24,15 @@ ANTENNA_THREADS   := 1
 # reported apart from the worse ones. The check fails above 200.
 ANTENNA_TOLERANCE := 220
 
+# The margin report runs a copy of the strict deck with the ratio limits
+# without a diode halved, so that it marks every net at half the kit's limit
+# or more, and holds them to the kit's limits (report-antenna-margin).
+ANTENNA_MARGIN_DECK := $(ANTENNA)/margin.drc
+ANTENNA_KIT_METAL   := 200
+ANTENNA_KIT_VIA     := 20
+ANTENNA_MARGIN_METAL := 100.0
+ANTENNA_MARGIN_VIA   := 10.0
+
 ANTENNA_RESULTS_mrc_channel ?= $(ECO_CHANNEL_RESULTS)
 ANTENNA_RESULTS_mrc_top     ?= $(call ECO_RESULTS,mrc_top)
 ANTENNA_BLOCKS_mrc_channel  :=
@@ -44,6 +53,22 @@ $(ANTENNA_DECK): FORCE
 	done
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "antenna.mk: strict deck written"; fi
 
+# The kit's limits must be the ones of the report's verdict, and each of the
+# two edits must take exactly once
+$(ANTENNA_MARGIN_DECK): $(ANTENNA_DECK) FORCE
+	@for rule in Ant_b:$(ANTENNA_KIT_METAL) Ant_d:$(ANTENNA_KIT_VIA); do \
+	  value=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['drc_rules'][sys.argv[2]])" \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json $${rule%%:*}) || exit 1; \
+	  python3 -c "import sys; sys.exit(float(sys.argv[1]) != float(sys.argv[2]))" $$value $${rule#*:} || \
+	    { echo "antenna.mk: the kit gives $${rule%%:*} = $$value, not $${rule#*:}" >&2; exit 1; }; \
+	done
+	@sed -e "s/^ant_b_ratio = drc_rules\['Ant_b'\].to_f *$$/ant_b_ratio = $(ANTENNA_MARGIN_METAL)/" \
+	  -e "s/^ant_d_ratio = drc_rules\['Ant_d'\].to_f *$$/ant_d_ratio = $(ANTENNA_MARGIN_VIA)/" $< > $@.new
+	@for edit in "ant_b_ratio = $(ANTENNA_MARGIN_METAL)" "ant_d_ratio = $(ANTENNA_MARGIN_VIA)"; do \
+	  test "$$(grep -cxF "$$edit" $@.new)" = 1 || { echo "antenna.mk: the strict deck no longer takes the edit $$edit" >&2; exit 1; }; \
+	done
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "antenna.mk: margin deck written"; fi
+
 # ==============================================================================
 # Check of one level: $(1) is mrc_channel or mrc_top
 # ==============================================================================
@@ -59,6 +84,9 @@ $(ANTENNA)/$(1)/inputs: FORCE
 $(ANTENNA)/$(1)/deck.key: $(ANTENNA)/$(1)/inputs $(ANTENNA_DECK) FORCE
 	@$$(KEY) $$@ $$< $(ANTENNA_DECK) threads=$(ANTENNA_THREADS) $(ANTENNA_TOOL)
 
+$(ANTENNA)/$(1)/margin.key: $(ANTENNA)/$(1)/inputs $(ANTENNA_MARGIN_DECK) FORCE
+	@$$(KEY) $$@ $$< $(ANTENNA_MARGIN_DECK) threads=$(ANTENNA_THREADS) $(ANTENNA_TOOL)
+
 # The report is written under another name and kept only from a whole run
 $(ANTENNA)/$(1)/antenna.lyrdb: $(ANTENNA)/$(1)/deck.key
 	rm -f $$@ $$@.new
@@ -68,6 +96,23 @@ $(ANTENNA)/$(1)/antenna.lyrdb: $(ANTENNA)/$(1)/deck.key
 	@! grep -i -E '^ERROR|error:' $(ANTENNA)/$(1)/deck.out
 	test -s $$@.new
 	mv $$@.new $$@
+
+$(ANTENNA)/$(1)/margin/antenna.lyrdb: $(ANTENNA)/$(1)/margin.key
+	mkdir -p $(ANTENNA)/$(1)/margin
+	rm -f $$@ $$@.new
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_MARGIN_DECK) -rd input=$(ANTENNA_RESULTS_$(1))/6_final.gds \
+	  -rd topcell=$(1) -rd report=$$@.new -rd threads=$(ANTENNA_THREADS) -rd log=$(ANTENNA)/$(1)/margin/deck.log \
+	  > $(ANTENNA)/$(1)/margin/deck.out 2>&1 || { tail -20 $(ANTENNA)/$(1)/margin/deck.out; exit 1; }
+	@! grep -i -E '^ERROR|error:' $(ANTENNA)/$(1)/margin/deck.out
+	test -s $$@.new
+	mv $$@.new $$@
+
+.PHONY: report-antenna-margin-$(1)
+report-antenna-margin-$(1): $(ANTENNA)/$(1)/margin/antenna.lyrdb
+	openroad -python -exit scripts/antenna_report.py --level $(1) --lyrdb $$< \
+	  --gds $(ANTENNA_RESULTS_$(1))/6_final.gds --odb $(ANTENNA_RESULTS_$(1))/6_final.odb \
+	  $(ANTENNA_BLOCKS_$(1)) --tolerance $(ANTENNA_TOLERANCE) \
+	  --kit-metal $(ANTENNA_KIT_METAL) --kit-via $(ANTENNA_KIT_VIA) --out $(ANTENNA)/$(1)/margin
 
 .PHONY: check-antenna-$(1)
 check-antenna-$(1): $(ANTENNA)/$(1)/antenna.lyrdb
@@ -91,4 +136,13 @@ check-antenna:
 	status=0; \
 	$(MAKE) --no-print-directory check-antenna-mrc_channel || status=1; \
 	$(MAKE) --no-print-directory check-antenna-mrc_top || status=1; \
+	exit $$status
+
+# The worst ratios below the kit's limits, by net kind, at both levels: not
+# part of make signoff, and about 25 minutes at one thread
+.PHONY: report-antenna-margin
+report-antenna-margin:
+	status=0; \
+	$(MAKE) --no-print-directory report-antenna-margin-mrc_channel || status=1; \
+	$(MAKE) --no-print-directory report-antenna-margin-mrc_top || status=1; \
 	exit $$status

@@ -436,6 +436,10 @@ def main():
     parser.add_argument("--partition", action="append", default=[], metavar="MASTER=ODB")
     parser.add_argument("--trunk-rule", default="CLOCK_TRUNK")
     parser.add_argument("--tolerance", type=float, default=220.0)
+    # A deck run with lowered limits marks the nets below the kit's limits as
+    # well; the kit's limits then decide the verdict in place of the deck's.
+    parser.add_argument("--kit-metal", type=float, help="the kit's limit on metal, for a lowered deck")
+    parser.add_argument("--kit-via", type=float, help="the kit's limit on vias, for a lowered deck")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -471,6 +475,8 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     rows = sorted(nets.values(), key=lambda entry: -(entry["ratio"] or math.inf))
+    if args.kit_metal is not None or args.kit_via is not None:
+        kit_limits(rows, args.kit_metal, args.kit_via)
     with open(args.out / "antenna.csv", "w", newline="") as table:
         writer = csv.writer(table)
         writer.writerow(["level", "net", "kind", "inside", "first_layer", "rules", "ratio", "limit",
@@ -485,11 +491,15 @@ def main():
                              " ".join(entry["loads"][:8]) + (" ..." if len(entry["loads"]) > 8 else ""),
                              "" if entry["score"] is None else f"{entry['score']:.3f}"])
 
+    lowered = args.kit_metal is not None or args.kit_via is not None
     lines = [f"Strict antenna check of {args.level}",
              f"Report {args.lyrdb}, {len(markers)} markers on {len(nets)} nets",
              f"GDS {args.gds}, with the layouts of {', '.join(merged) if merged else 'no macros'}",
-             f"Limit {limits['Ant.b_Metal1']:g} on metal and {limits['Ant.d_Via1']:g} on vias (kit), "
-             f"tolerance {args.tolerance:g} on metal",
+             (f"Deck limit {limits['Ant.b_Metal1']:g} on metal and {limits['Ant.d_Via1']:g} on vias "
+              f"(lowered), kit limit {args.kit_metal:g} on metal and {args.kit_via:g} on vias, "
+              if lowered else
+              f"Limit {limits['Ant.b_Metal1']:g} on metal and {limits['Ant.d_Via1']:g} on vias (kit), ")
+             + f"tolerance {args.tolerance:g} on metal",
              "",
              f"{'Kind':<18} {'Nets':>5} {'Worst':>8}  Net"]
     for kind in KINDS:
@@ -511,7 +521,8 @@ def main():
 
     failed = False
     for marker in unresolved:
-        print(f"antenna_report.py: no net found under the {marker['rule']} marker at "
+        ratio = "" if marker["ratio"] is None else f" (ratio {marker['ratio']:.2f})"
+        print(f"antenna_report.py: no net found under the {marker['rule']} marker{ratio} at "
               f"({marker['x']:.3f}, {marker['y']:.3f}) in {marker['cell']}"
               + (f", the closest gives {marker['match']:.3f} of its ratio" if marker["match"] else ""),
               file=sys.stderr)
@@ -525,12 +536,25 @@ def main():
     return 1 if failed else 0
 
 
+# With a lowered deck, each metal or via rule is held to the kit's limit
+def kit_limits(rows, metal, via):
+    if metal is None or via is None:
+        raise ReportError("a lowered deck needs both --kit-metal and --kit-via")
+    for entry in rows:
+        if entry["limit"] is None:
+            continue
+        if entry["layer"] in METALS:
+            entry["limit"] = metal
+        elif entry["layer"] in VIAS:
+            entry["limit"] = via
+
+
 # The tolerance of the closing notes holds for the metal rules only
 def verdict(entry, tolerance):
     if entry["ratio"] is None:
         return "broken rule"
     if entry["ratio"] <= entry["limit"]:
-        return "at the limit"
+        return f"within {entry['limit']:g}"
     if entry["layer"] in METALS and entry["ratio"] <= tolerance:
         return f"over {entry['limit']:g}, within {tolerance:g}"
     return f"over {entry['limit']:g}" + (f" and {tolerance:g}" if entry["layer"] in METALS else "")
