@@ -8,8 +8,10 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in run ``hand01_rebuild`` (run record Hand-Off 01), from the closing stage's
-databases, unless another source is named. Positions are in um from the
+in the release 1.0.1 build (run ``release_1_0_1``, run record Release
+1.0.1), from the closing stage's databases, unless another source is named.
+Run ``hand01_rebuild`` (run record Hand-Off 01) gave the same views and
+figures. Positions are in um from the
 block's lower left corner, in the orientation R0.
 
 1 Outline and Pins
@@ -166,7 +168,7 @@ leaves 2.71% and 2.82% of the block's limit unused.
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in run ``hand01_rebuild``
+shift simulation of the routed top measured in run ``release_1_0_1``
 (``make check-scan-top``), the same as in release 1.0 and in run record
 Checks 01: Scan Shift, Flat Timing and Clock Trunk, section 1.
 Each ``clk`` chain runs through the top's own part and then through the
@@ -241,7 +243,7 @@ where that metal reaches the pin through those layers. An input that reaches
 no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
 address, protection and strobe bits) states the metal of its pin alone. The
 ranges are listed in the following table, from the views of run
-``hand01_rebuild``. The partial metal is summed over the layers of each pin.
+``release_1_0_1``. The partial metal is summed over the layers of each pin.
 
 =================  =====  ================  ================  ====================
 Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
@@ -308,7 +310,7 @@ They are therefore true only of the layout of this release.
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
-figures of run ``hand01_rebuild`` are listed in the following table, in ns.
+figures of run ``release_1_0_1`` are listed in the following table, in ns.
 
 ===========  =====  =======  ============  ============  ===========  ===========
 Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
@@ -350,7 +352,7 @@ of each Liberty view under the hand-off SDC's clocks and port budgets, with
 the SDC's derates applied to the view's delay arcs, and compares the worst
 setup and hold slack at every port with the plain session of the same level,
 mode and corner. It fails where a port differs by more than 20 ps. The
-largest differences of run ``hand01_rebuild`` are listed in the following
+largest differences of run ``release_1_0_1`` are listed in the following
 table, in ps, view minus netlist, with the number of port checks beyond
 20 ps.
 

@@ -48,3 +48,5 @@ release_1_0,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,27341,dddf01a,releas
 release_1_0,mrc_top,route,0.161,0.000,0.059,0,0,2832206,n/a,dddf01a,release_1_0.rst
 hand01_rebuild,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,uncommitted,handoff_01_views_and_antenna.rst
 hand01_rebuild,mrc_top,route,0.206,0.000,0.044,0,0,2832206,n/a,uncommitted,handoff_01_views_and_antenna.rst
+release_1_0_1,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,250fd3f,release_1_0_1.rst
+release_1_0_1,mrc_top,route,0.206,0.000,0.044,0,0,2832206,n/a,250fd3f,release_1_0_1.rst

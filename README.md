@@ -9,27 +9,39 @@ and collects 32 ms of prompt dumps in two 512x32 SRAMs. The top (`mrc_top`)
 holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
-Release 1.0 is built from commit dddf01a. One `make signoff
+Release 1.0.1 is built from commit 250fd3f. One `make signoff
 SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
 empty `build/`, rebuilt both levels to GDS with their closing stages, wrote
-and checked the hand-off views, and ran the release run of `signoff` at each
-level. Both runs ended in `SIGNOFF PASS`, and every check of the project's
-own passed (run record Release 1.0). The same command on a checkout of
-dddf01a rebuilds it.
+the hand-off views and standalone SDC of both levels and checked them, ran
+the release run of `signoff` at each level, and ran the project's own
+checks. Both runs ended in `SIGNOFF PASS` (32 and 33 checks). Every check of
+the project's own passed but one, the check of each timing view against its
+netlist, which is listed below as a miss (run record Release 1.0.1). The
+same command on a checkout of 250fd3f rebuilds it. Release 1.0 is built the
+same way from commit dddf01a (run record Release 1.0); the RTL of both is
+the same.
 
-Since then the hand-off set has been made to stand alone and the antenna
-repair tightened (run record Hand-Off 01): antenna figures on every pin of
-both abstracts, a strict antenna check of both GDS, timing views of both
-modes with derated timing checks, and one standalone SDC for each level and
-mode with plain timing sessions that prove it. The router's antenna repair
-now works to 95% of the kit's ratios, which added diodes at both levels, so
-both layouts were rebuilt (run `hand01_rebuild`). That rebuild ran stage by
-stage from the release 1.0 build. Release 1.0.1, built from an empty
-`build/` on the commit that states it, has not been made yet.
+Release 1.0.1 changes the hand-off set and the antenna repair of release 1.0
+(run record Hand-Off 01):
+
+- antenna figures on every signal pin of both abstracts, and a strict
+  antenna check of both GDS (`make check-antenna`);
+- the router's and the closing stage's antenna repair at 95% of the kit's
+  ratios, which added 4 diodes to the partition and 33 to the top, whose
+  layout was placed and routed again;
+- timing views of both modes at each corner, with nominal delay arcs and
+  derated timing checks, no port driver or load inside the model, and a
+  stated derate convention; every view's timing groups in a fixed order, so
+  that a rebuild gives the same files;
+- one standalone SDC for each level and mode in the hand-off folder, in
+  place of the copy of the project's constraint files, and a plain timing
+  session of each hand-off folder against sign-off (`make check-handoff`);
+- a check of each timing view against its netlist (`make check-view-timing`,
+  part of `make check-views`), which fails.
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of the release 1.0 build, after its
+The picture shows the routed top level of the release 1.0.1 build, after its
 closing stage (`make pictures-top`): the four partitions along the north
 edge, the logic band with the placed cells, the four frame memories along
 the south edge, and the `clk` trunk in green from the pin on the west edge
@@ -39,9 +51,11 @@ setup path of the slow corner, and `runs/mrc_channel_clock.png` and
 
 ## Targets and Measured Results
 
-The following table compares the targets with the figures of run
-`hand01_rebuild`, the rebuild after release 1.0 (run record Hand-Off 01).
-Run record Release 1.0 gives the release's own figures.
+The following table compares the targets with the figures of release 1.0.1
+(run `release_1_0_1`, run record Release 1.0.1). Run `hand01_rebuild` (run
+record Hand-Off 01), built stage by stage from the release 1.0 build, gave the
+same layouts and figures. Run record Release 1.0.1, section 7, sets each
+figure against release 1.0's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -71,14 +85,14 @@ Run record Release 1.0 gives the release's own figures.
 
 ## Signed Off and Open
 
-Signed off: release 1.0 at both levels, by the release runs of `signoff`
-on the closing stage's databases of its build, and the rebuild
-`hand01_rebuild` at both levels, by release runs of `signoff` on its own
-databases (`SIGNOFF PASS`, 32 and 33 checks). `signoff/pending` is empty.
-The release runs' `drc` leaves out the kit's extra rules for a design of
-over 10,000 cells; for release 1.0 a `signoff run --only drc` on the same
-databases ran all 862 rules and passed at both levels, and for the rebuild
-no run did. No run checked density.
+Signed off: release 1.0.1 at both levels, by the release runs of `signoff`
+on the closing stage's databases of its build (`SIGNOFF PASS`, 32 and 33
+checks), as release 1.0 and the rebuild `hand01_rebuild` were before it.
+`signoff/pending` is empty. The release runs' `drc` leaves out the kit's
+extra rules for a design of over 10,000 cells; a `signoff run --only drc`
+without `--release` on the same databases ran all 862 rules and
+passed at both levels (run record Release 1.0.1, section 6). No release
+run checks density, and a run that did failed (see below).
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
 with lockup latches at the partition scan inputs, the RTL freeze, the clock
@@ -94,9 +108,10 @@ Open, and weaknesses found:
 - Mutants survive that no stimulus within the specification shows at the
   ports: at the partition one control mutant (91), seen only at the
   partition's idle read data, and at the top two lost resets (8, 16) and one
-  control mutant (104). The top's release run set mutant 29 (a running sum
-  never reset) aside by the sign-off tool's own rule, without proof, where
-  the whole run before it counted it as a survivor; it stays listed here. A
+  control mutant (104). Mutant 29 (a running sum never reset), which a
+  whole run before release 1.0 counted as a survivor and release 1.0's run
+  set aside without proof, was proved equivalent by the tool in release
+  1.0.1's run; it stays listed here. A
   carrier word takes 18 cycles to load, so in an epoch of one sample a
   finger far from the centre keeps the previous word; the RTL is frozen and
   the bench uses fixed words there (run record Top 03, section 6).
@@ -127,13 +142,22 @@ Open, and weaknesses found:
 - The top's `rtl` check is not a full proof: 172 of 24,054 compare points,
   the partial products of the shared FFT's complex multiplier (`mrc_fft`,
   `part_a_high` to `part_d_low`), rest on 20,000 random cycles.
-- The strict antenna check marks only ratios over the kit's limit, so the
-  worst ratio below it is not known at either level.
+- The strict antenna check marks only ratios over the kit's limit. With
+  the limits halved (`make report-antenna-margin`, written after release
+  1.0.1), the worst ratios of release 1.0.1 are 190.46 in the partition and
+  190.12 among the top's own nets, 95% of the limit, where the router's
+  repair stops (run record Release 1.0.1, section 6). That report fails at
+  both levels, since it cannot name the net under 16 markers of the
+  partition and 104 of the top, all below 143.
+- The flow draws no fill shapes. A `signoff run --only drc` with the kit's
+  density rules on release 1.0.1's partition failed 12 of them: global
+  density of Activ (34.5%) and Metal1 to Metal5 (8.0% to 27.7%) under their
+  minimum of 35%, TopMetal1 and TopMetal2 under 25%, and the 800 um window
+  coverage of Metal2 to Metal5. At the top it failed 13, the same and
+  Metal1's window coverage (run record Release 1.0.1, section 6).
 - The trunk's retry in the top's global route (a driver moved for a free
   spine) was written for a layout that the rebuild replaced, and has not
   run on a failing case.
-- The review pictures need ImageMagick's `magick` command, and show the
-  release 1.0 layout.
 
 ## Tools
 
@@ -163,6 +187,7 @@ line `N passed, N failed`.
 | `make views-extraction`, `make views`, `make check-views`, `make views-update` | the parasitics-only sign-off extraction that the views read, the hand-off views of both levels under `build/views/` (with the standalone SDC of each mode, `make handoff-sdc`), their check against the RTL ports and of each timing view against its netlist (`make check-view-timing`), and the copy of the LEF and Liberty views into `views/` |
 | `make check-handoff` | each level timed from its hand-off folder alone in `sta`, one session a mode and corner, against its sign-off run |
 | `make check-antenna` | the kit's antenna deck with the credit for a driver that only a higher metal joins removed, on the partition's and the merged top's GDS, by net kind |
+| `make report-antenna-margin` | the same deck with the limits without a diode halved, so that it lists each net from half the kit's limit up, held to the kit's limits; not part of `make signoff` (about 25 min at one thread) |
 | `make check-channel`, `make check-top` | the project's placement and floorplan checks |
 | `make check-scan`, `make check-flat`, `make check-trunk` | scan shift simulation, flat timing with clock insertion and skew, and the trunk check, on the routed levels |
 | `make check-reset-assert`, `make xstate` | reset assertion on a clock edge and four-state simulation, on the RTL |
@@ -170,12 +195,11 @@ line `N passed, N failed`.
 
 `build/` is the only output folder, and every stage reruns when the content
 of its inputs changes. On this machine's 15 cores, `make signoff` from an
-empty `build/` took 3 h 19 min for release 1.0 (run record Release 1.0).
-The top's back end and closing stage (71 min then, 80 min in the rebuild)
-and its scan shift simulation in Icarus (69 to 76 min) take most of it. The
-steps added since (the hand-off SDC sessions, about 10 min a level inside
-the views step, and the strict antenna check, 26 min at the top) have not
-yet run inside one `make signoff`.
+empty `build/` took 3 h 21 min for release 1.0.1 (run record Release 1.0.1),
+against 3 h 19 min for release 1.0. The top's back end and closing stage
+(64 min), its views with the hand-off SDC (23 min) and its scan shift
+simulation in Icarus (66 min) take most of it. The target fails at the
+end while `make check-views` fails (see above), after every step has run.
 
 ## RTL Freeze
 
