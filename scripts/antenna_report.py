@@ -2,11 +2,12 @@
 # ==============================================================================
 # antenna_report.py : strict antenna markers of one level by net
 # ==============================================================================
-# Run with openroad -python, which provides odb. A marker is found on its net
-# through the cell under it in the routed database, and the cell pin whose net
-# gives the marker's ratios on each metal layer. Exit status 1 when the report
-# can't be read, the GDS lacks a macro's layout, a marker has no net, or a
-# ratio exceeds the kit's limit.
+# Run with openroad -python, which provides odb and klayout.db. Each marker of
+# the deck is a gate or diode shape of its net. Its net is the one on the cell
+# pin that this shape joins in the cell's own layout in the GDS, placed as the
+# routed database places the instance. Exit status 1 when the report can't be
+# read, the GDS lacks a macro's layout, a marker has no net, or a ratio exceeds
+# the kit's limit.
 
 import argparse
 import csv
@@ -22,9 +23,14 @@ import odb
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 
-# Ratio properties of the deck: one layer alone, and summed from the bottom
-LAYER_RATIO = dict(zip(METALS, ["m1_ratio", "m2_ratio", "m3_ratio", "m4_ratio", "m5_ratio",
-                                "tm1_ratio", "tm2_ratio"]))
+# GDS layers of the deck, each conductor joined to the next
+ACTIVE = (1, 0)
+CONDUCTORS = {"GatPoly": (5, 0), "Cont": (6, 0), "Metal1": (8, 0), "Via1": (19, 0), "Metal2": (10, 0),
+              "Via2": (29, 0), "Metal3": (30, 0), "Via3": (49, 0), "Metal4": (50, 0), "Via4": (66, 0),
+              "Metal5": (67, 0), "TopVia1": (125, 0), "TopMetal1": (126, 0), "TopVia2": (133, 0),
+              "TopMetal2": (134, 0)}
+
+# Cumulative ratio properties of the deck
 SUM_RATIO = dict(zip(METALS, ["m1_ratio", "sum_m1_m2", "sum_m1_m3", "sum_m1_m4", "sum_m1_m5",
                               "sum_m1_tm1", "sum_m1_tm2"]))
 SUM_RATIO.update(zip(VIAS, ["sum_v1", "sum_v1_v2", "sum_v1_v3", "sum_v1_v4", "sum_v1_tv1",
@@ -37,11 +43,12 @@ RULES = (["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
 
 KINDS = ["trunk", "partition input", "partition output", "other", "memory"]
 
-# A net is taken for a marker only if the ratio counted on it is this close
-MATCH = 0.02
-
 
 class ReportError(Exception):
+    pass
+
+
+class NoNet(Exception):
     pass
 
 
@@ -82,13 +89,19 @@ def read_markers(path, level):
         for value in values.findall("value"):
             text = (value.text or "").strip()
             ratio = re.fullmatch(r"\[#(\w+)\] float: (\S+)", text)
-            shape = re.fullmatch(r"(polygon|box): \((.*)\)", text)
+            shape = re.fullmatch(r"(polygon|box): \(([-0-9.,;/]+)\)", text)
             if ratio:
                 ratios[ratio.group(1)] = float(ratio.group(2))
             elif shape:
-                for pair in re.split(r"[;/]", shape.group(2)):
+                if points:
+                    raise ReportError(f"{path}: item {index} has more than one shape")
+                # The hull only: a gate or diode shape has no hole
+                for pair in shape.group(2).split("/")[0].split(";"):
                     x, y = pair.split(",")
                     points.append((float(x), float(y)))
+                if shape.group(1) == "box":
+                    (left, bottom), (right, top) = points
+                    points = [(left, bottom), (left, top), (right, top), (right, bottom)]
             else:
                 raise ReportError(f"{path}: item {index} has an unread value {text!r}")
         if not points:
@@ -102,44 +115,107 @@ def read_markers(path, level):
         columns = [x for x, _ in points]
         rows = [y for _, y in points]
         markers.append({"rule": rule, "layer": layer, "ratio": ratio, "limit": limits[rule],
-                        "cell": item.findtext("cell") or "",
-                        "x": (min(columns) + max(columns)) / 2, "y": (min(rows) + max(rows)) / 2,
-                        "ratios": ratios})
+                        "cell": item.findtext("cell") or "", "points": points,
+                        "x": (min(columns) + max(columns)) / 2, "y": (min(rows) + max(rows)) / 2})
     return markers, limits
 
 
 # ------------------------------------------------------------------------------
-# Macro layouts in the GDS
+# Cell layouts in the GDS
 # ------------------------------------------------------------------------------
-# Each hard macro of the database must have its own layout in the GDS, with
-# active area, and not an empty abstract.
-def check_merged(gds, level, block):
-    layout = kdb.Layout()
-    try:
-        layout.read(str(gds))
-    except RuntimeError as error:
-        raise ReportError(f"{gds}: {error}")
-    top = layout.cell(level)
-    if top is None:
-        raise ReportError(f"{gds}: no cell {level}")
-    active = layout.find_layer(1, 0)
-    masters = sorted({inst.getMaster().getName() for inst in block.getInsts()
-                      if inst.getMaster().isBlock()})
-    merged = []
-    for name in masters:
-        cell = layout.cell(name)
+class Layouts:
+    def __init__(self, gds, level):
+        self.gds = gds
+        self.layout = kdb.Layout()
+        try:
+            self.layout.read(str(gds))
+        except RuntimeError as error:
+            raise ReportError(f"{gds}: {error}")
+        if self.layout.cell(level) is None:
+            raise ReportError(f"{gds}: no cell {level}")
+        self.devices = {}
+
+    # Each hard macro of the database must have its own layout in the GDS, with
+    # active area, and not an empty abstract
+    def check_merged(self, block):
+        active = self.layout.find_layer(*ACTIVE)
+        masters = sorted({inst.getMaster().getName() for inst in block.getInsts()
+                          if inst.getMaster().isBlock()})
+        merged = []
+        for name in masters:
+            cell = self.layout.cell(name)
+            if cell is None:
+                raise ReportError(f"{self.gds}: no layout of {name}")
+            shapes = 0
+            if active is not None:
+                iterator = cell.begin_shapes_rec(active)
+                while not iterator.at_end() and shapes < 1000:
+                    shapes += 1
+                    iterator.next()
+            if shapes < 1000:
+                raise ReportError(f"{self.gds}: {name} has {shapes} shapes of active area, an abstract only")
+            merged.append(name)
+        return merged
+
+    def region(self, cell, layer):
+        index = self.layout.find_layer(*layer)
+        return kdb.Region() if index is None else kdb.Region(cell.begin_shapes_rec(index))
+
+    # Gate and diffusion shapes of a master that join a signal pin, with the
+    # deck's connections, in the master's coordinates: [(shapes, pin names)].
+    # The layout is extracted flat: the smaller memory took 10 minutes
+    # hierarchically and 30 seconds flat. A memory is traced only for a marker
+    # on no standard cell's shape, and the larger one takes over 3 minutes.
+    def device_pins(self, master):
+        name = master.getName()
+        if name in self.devices:
+            return self.devices[name]
+        cell = self.layout.cell(name)
         if cell is None:
-            raise ReportError(f"{gds}: no layout of {name}")
-        shapes = 0
-        if active is not None:
-            iterator = cell.begin_shapes_rec(active)
-            while not iterator.at_end() and shapes < 1000:
-                shapes += 1
-                iterator.next()
-        if shapes < 1000:
-            raise ReportError(f"{gds}: {name} has {shapes} shapes of active area, an abstract only")
-        merged.append(name)
-    return merged
+            raise ReportError(f"{self.gds}: no layout of {name}")
+
+        # Connectivity of the cell alone
+        extractor = kdb.LayoutToNetlist(name, self.layout.dbu)
+        active = self.region(cell, ACTIVE)
+        conductors = {label: self.region(cell, layer) for label, layer in CONDUCTORS.items()}
+        gate = conductors["GatPoly"] & active
+        diffusion = active - conductors["GatPoly"]
+        extractor.register(gate, "gate")
+        extractor.register(diffusion, "diffusion")
+        for label, region in conductors.items():
+            extractor.register(region, label)
+        labels = list(CONDUCTORS)
+        for lower, upper in zip(labels, labels[1:]):
+            extractor.connect(conductors[lower])
+            extractor.connect(conductors[lower], conductors[upper])
+        extractor.connect(conductors[labels[-1]])
+        extractor.connect(gate, conductors["GatPoly"])
+        extractor.connect(diffusion, conductors["Cont"])
+        extractor.extract_netlist()
+
+        # Nets at the signal pins of the database's master
+        scale = 1 / (master.getDb().getTech().getDbUnitsPerMicron() * self.layout.dbu)
+        pins = {}
+        for mterm in master.getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in mterm.getMPins():
+                for box in mpin.getGeometry():
+                    layer = box.getTechLayer().getName() if box.getTechLayer() else ""
+                    if layer not in METALS:
+                        continue
+                    centre = kdb.Point(round((box.xMin() + box.xMax()) / 2 * scale),
+                                       round((box.yMin() + box.yMax()) / 2 * scale))
+                    net = extractor.probe_net(conductors[layer], centre)
+                    if net is not None:
+                        pins.setdefault(net.cluster_id, (net, set()))[1].add(mterm.getName())
+        found = []
+        for net, names in pins.values():
+            shapes = extractor.shapes_of_net(net, gate, True) + extractor.shapes_of_net(net, diffusion, True)
+            if not shapes.is_empty():
+                found.append((shapes, sorted(names)))
+        self.devices[name] = found
+        return found
 
 
 # ------------------------------------------------------------------------------
@@ -159,9 +235,6 @@ class Level:
             for column in range(box.xMin() // self.BIN, box.xMax() // self.BIN + 1):
                 for row in range(box.yMin() // self.BIN, box.yMax() // self.BIN + 1):
                     self.bins.setdefault((column, row), []).append(inst)
-        self.net_shapes = {}
-        self.gates = {}
-        self.diffusions = {}
 
     def instances_at(self, x, y):
         found = []
@@ -171,130 +244,11 @@ class Level:
                 found.append(inst)
         return found
 
-    # Metal of a net: {layer, box, via, pin} for each wire segment, metal end of
-    # a via (the two ends of a via share its number) and cell pin shape
-    def shapes(self, net):
-        if net.getName() in self.net_shapes:
-            return self.net_shapes[net.getName()]
-        found = []
-        wire = net.getWire()
-        if wire is not None:
-            paths, path, step = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
-            paths.begin(wire)
-            vias = 0
-            while paths.getNextPath(path):
-                while paths.getNextShape(step):
-                    shape = step.shape
-                    if not shape.isVia():
-                        layer = shape.getTechLayer().getName()
-                        if layer in METALS:
-                            found.append((METALS.index(layer), (shape.xMin(), shape.yMin(),
-                                                                 shape.xMax(), shape.yMax()), None, None))
-                        continue
-                    vias += 1
-                    via = shape.getTechVia() or shape.getVia()
-                    x, y = step.point.getX(), step.point.getY()
-                    for box in via.getBoxes():
-                        layer = box.getTechLayer().getName()
-                        if layer in METALS:
-                            found.append((METALS.index(layer), (x + box.xMin(), y + box.yMin(),
-                                                                 x + box.xMax(), y + box.yMax()), vias, None))
-        for iterm in net.getITerms():
-            if iterm.getInst().getMaster().isBlock():
-                continue
-            transform = iterm.getInst().getTransform()
-            for mpin in iterm.getMTerm().getMPins():
-                for box in mpin.getGeometry():
-                    layer = box.getTechLayer().getName()
-                    if layer in METALS:
-                        corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
-                        for corner in corners:
-                            transform.apply(corner)
-                        columns = sorted(corner.getX() for corner in corners)
-                        rows = sorted(corner.getY() for corner in corners)
-                        found.append((METALS.index(layer), (columns[0], rows[0], columns[1], rows[1]),
-                                      None, iterm.getId()))
-            self.gates[iterm.getId()] = gate_area(iterm.getMTerm())
-            self.diffusions[iterm.getId()] = diffusion_area(iterm.getMTerm())
-        self.net_shapes[net.getName()] = found
-        return found
-
-    # Ratio on each metal layer of the gate behind one pin, as the deck counts
-    # it: the layer's metal over the gate area that the layers up to it join,
-    # or none where they join a diffusion of over 0.16 um2
-    def ratios(self, net, target):
-        shapes = self.shapes(net)
-        result = {}
-        for stage in range(len(METALS)):
-            chosen = [shape for shape in shapes if shape[0] <= stage]
-            parent = list(range(len(chosen)))
-
-            def root(index):
-                while parent[index] != index:
-                    parent[index] = parent[parent[index]]
-                    index = parent[index]
-                return index
-
-            def join(first, second):
-                parent[root(first)] = root(second)
-
-            by_via = {}
-            for index, (layer, box, via, _) in enumerate(chosen):
-                if via is not None:
-                    if via in by_via:
-                        join(index, by_via[via])
-                    by_via[via] = index
-            for layer in range(stage + 1):
-                order = sorted((index for index, shape in enumerate(chosen) if shape[0] == layer),
-                               key=lambda index: chosen[index][1][0])
-                active = []
-                for index in order:
-                    box = chosen[index][1]
-                    active = [other for other in active if chosen[other][1][2] >= box[0]]
-                    for other in active:
-                        near = chosen[other][1]
-                        if near[1] <= box[3] and box[1] <= near[3]:
-                            join(index, other)
-                    active.append(index)
-            seeds = {root(index) for index, shape in enumerate(chosen) if shape[3] == target.getId()}
-            if not seeds:
-                result[METALS[stage]] = 0.0
-                continue
-            members = [index for index in range(len(chosen)) if root(index) in seeds]
-            gates = {chosen[index][3] for index in members if chosen[index][3] is not None}
-            gate = sum(self.gates[iterm] for iterm in gates)
-            if sum(self.diffusions[iterm] for iterm in gates) > 0.16:
-                result[METALS[stage]] = 0.0
-                continue
-            area = union_area([chosen[index][1] for index in members if chosen[index][0] == stage])
-            result[METALS[stage]] = area / self.dbu ** 2 / gate if gate else 0.0
-        return result
-
-
-def union_area(boxes):
-    edges = sorted({edge for box in boxes for edge in (box[0], box[2])})
-    area = 0
-    for left, right in zip(edges, edges[1:]):
-        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
-        top = None
-        for low, high in spans:
-            if top is None or low > top:
-                area += (right - left) * (high - low)
-                top = high
-            elif high > top:
-                area += (right - left) * (high - top)
-                top = high
-    return area
-
 
 def gate_area(mterm):
     if mterm.getIoType() != "INPUT" or not mterm.hasDefaultAntennaModel():
         return 0.0
     return max((area for area, _ in mterm.getDefaultAntennaModel().getGateArea()), default=0.0)
-
-
-def diffusion_area(mterm):
-    return max((area for area, _ in mterm.getDiffArea()), default=0.0)
 
 
 def net_gate_area(net):
@@ -326,29 +280,50 @@ def loads(net):
 # ------------------------------------------------------------------------------
 # Net of a marker
 # ------------------------------------------------------------------------------
-# Among the gate pins of the cells under the marker, the one whose ratios on
-# the metal layers, counted as the deck counts them, come closest to the
-# marker's. The match is the computed cumulative ratio over the marker's.
-def closest_net(level, cells, marker):
-    best = None
-    for inst in cells:
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.getSigType() in ("POWER", "GROUND") or gate_area(iterm.getMTerm()) == 0:
-                continue
-            ratios = level.ratios(net, iterm)
-            score = sum(abs(math.log((ratios[layer] + 1) / (marker["ratios"].get(LAYER_RATIO[layer], 0.0) + 1)))
-                        for layer in METALS)
-            if best is None or score < best[1]:
-                best = (net, score, ratios)
-    if best is None:
-        return None, None
-    net, score, ratios = best
-    match = None
-    if marker["layer"] in METALS:
-        computed = sum(ratios[layer] for layer in METALS[:METALS.index(marker["layer"]) + 1])
-        match = computed / marker["ratio"] if marker["ratio"] else None
-    return net, match
+# Instance pins whose gate or diffusion the marker's shape overlaps, in the
+# layout of the cell under it, and the partitions under it. Points are in um
+# in the level's frame.
+def pins_under(level, layouts, points, partitions):
+    shape = [(round(x * level.dbu), round(y * level.dbu)) for x, y in points]
+    columns = [x for x, _ in shape]
+    rows = [y for _, y in shape]
+    found = level.instances_at((min(columns) + max(columns)) // 2, (min(rows) + max(rows)) // 2)
+    scale = 1 / (level.dbu * layouts.layout.dbu)
+    cells = [inst for inst in found if not inst.getMaster().isBlock()]
+    macros = [inst for inst in found
+              if inst.getMaster().isBlock() and inst.getMaster().getName() not in partitions]
+    for group in (cells, macros):
+        pins = []
+        for inst in group:
+            transform = inst.getTransform()
+            transform.invert()
+            corners = []
+            for x, y in shape:
+                point = odb.Point(x, y)
+                transform.apply(point)
+                corners.append(kdb.Point(round(point.getX() * scale), round(point.getY() * scale)))
+            local = kdb.Region(kdb.Polygon(corners))
+            for shapes, names in layouts.device_pins(inst.getMaster()):
+                if not shapes.overlapping(local).is_empty():
+                    pins += [inst.findITerm(name) for name in names]
+        if pins:
+            return pins, []
+    return [], [inst for inst in found if inst.getMaster().getName() in partitions]
+
+
+# The one net on the pins under a marker
+def pin_net(pins):
+    nets = {}
+    for iterm in pins:
+        name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+        if iterm.getNet() is None:
+            raise NoNet(f"pin {name} under it has no net")
+        nets.setdefault(iterm.getNet().getName(), (iterm.getNet(), name))
+    if not nets:
+        raise NoNet("no gate or diffusion of a cell pin under it")
+    if len(nets) > 1:
+        raise NoNet(f"it joins the nets {', '.join(sorted(nets))}")
+    return next(iter(nets.values()))
 
 
 # At the partition level, its own pins take the places of the partitions'
@@ -366,62 +341,56 @@ def kind_of(net, trunk_rule, partitions):
 
 
 # The deck runs on the hierarchy: a marker whose net stays inside the
-# partition at its layer is reported once, in the partition's own cell.
-def resolve(marker, level, top, partitions, trunk_rule):
+# partition, or inside a memory, at its layer is reported once, in that cell.
+# Only a net of a memory's own layout is of the memory kind.
+def resolve(marker, level, layouts, top, partitions, memories, trunk_rule):
+    if marker["cell"] in memories:
+        return {"net": "-", "inside": marker["cell"], "kind": "memory", "pin": "",
+                "gate": 0.0, "drivers": [], "loads": []}
     if marker["cell"] in partitions:
         inner = partitions[marker["cell"]]
         copies = [inst.getName() for inst in level.block.getInsts()
                   if inst.getMaster().getName() == marker["cell"]]
-        found = resolve(dict(marker, cell=marker["cell"]), inner, marker["cell"], {}, trunk_rule)
-        if found is not None:
-            found["net"] = f"{marker['cell']}/{found['net']}"
-            found["inside"] = f"{marker['cell']}, in {len(copies)} instances"
+        found = resolve(marker, inner, layouts, marker["cell"], {}, memories, trunk_rule)
+        found["net"] = f"{marker['cell']}/{found['net']}"
+        found["pin"] = f"{marker['cell']}/{found['pin']}" if found["pin"] else ""
+        found["inside"] = f"{marker['cell']}, in {len(copies)} instances"
         return found
     if marker["cell"] != top:
-        masters = {inst.getMaster().getName() for inst in level.block.getInsts() if inst.getMaster().isBlock()}
-        if marker["cell"] in masters:
-            return {"net": "-", "inside": marker["cell"], "kind": "memory", "score": None,
-                    "gate": 0.0, "drivers": [], "loads": []}
-        return None
-    x = round(marker["x"] * level.dbu)
-    y = round(marker["y"] * level.dbu)
-    found = level.instances_at(x, y)
-    cells = [inst for inst in found if not inst.getMaster().isBlock()]
-    blocks = [inst for inst in found if inst.getMaster().isBlock()]
-    if cells:
-        net, score = closest_net(level, cells, marker)
-        if net is None:
-            return None
+        raise NoNet(f"{marker['cell']} is neither the level, a partition nor a memory")
+
+    # A cell or memory of the level
+    pins, blocks = pins_under(level, layouts, marker["points"], partitions)
+    if pins:
+        net, pin = pin_net(pins)
         return {"net": net.getName(), "inside": "", "kind": kind_of(net, trunk_rule, set(partitions)),
-                "score": score, "gate": net_gate_area(net), "drivers": drivers(net), "loads": loads(net)}
-    for inst in blocks:
-        master = inst.getMaster().getName()
-        if master not in partitions:
-            return {"net": "-", "inside": inst.getName(), "kind": "memory", "score": None,
-                    "gate": 0.0, "drivers": [], "loads": []}
-        inner = partitions[master]
-        transform = inst.getTransform()
-        transform.invert()
-        point = odb.Point(x, y)
+                "pin": pin, "gate": net_gate_area(net), "drivers": drivers(net), "loads": loads(net)}
+
+    # A cell inside a partition, on a net that leaves it
+    if len(blocks) != 1:
+        raise NoNet("no gate or diffusion of a cell pin under it")
+    inst = blocks[0]
+    inner = partitions[inst.getMaster().getName()]
+    transform = inst.getTransform()
+    transform.invert()
+    points = []
+    for x, y in marker["points"]:
+        point = odb.Point(round(x * level.dbu), round(y * level.dbu))
         transform.apply(point)
-        local = dict(marker, x=point.getX() / inner.dbu, y=point.getY() / inner.dbu)
-        cells = [cell for cell in inner.instances_at(point.getX(), point.getY())
-                 if not cell.getMaster().isBlock()]
-        net, score = closest_net(inner, cells, local)
-        if net is None:
-            return None
-        result = {"net": net.getName(), "inside": inst.getName(), "kind": kind_of(net, trunk_rule, set()),
-                  "score": score, "gate": net_gate_area(net),
-                  "drivers": [f"{inst.getName()}/{pin}" for pin in drivers(net)],
-                  "loads": [f"{inst.getName()}/{pin}" for pin in loads(net)]}
-        for bterm in net.getBTerms():
-            outer = inst.findITerm(bterm.getName()).getNet()
-            if outer is not None:
-                result["net"] = outer.getName()
-                result["drivers"] = drivers(outer)
-                result["inside"] = f"{inst.getName()}: {net.getName()}"
-        return result
-    return None
+        points.append((point.getX() / inner.dbu, point.getY() / inner.dbu))
+    pins, _ = pins_under(inner, layouts, points, {})
+    net, pin = pin_net(pins)
+    result = {"net": net.getName(), "inside": inst.getName(), "kind": kind_of(net, trunk_rule, set()),
+              "pin": f"{inst.getName()}/{pin}", "gate": net_gate_area(net),
+              "drivers": [f"{inst.getName()}/{driver}" for driver in drivers(net)],
+              "loads": [f"{inst.getName()}/{load}" for load in loads(net)]}
+    for bterm in net.getBTerms():
+        outer = inst.findITerm(bterm.getName()).getNet()
+        if outer is not None:
+            result["net"] = outer.getName()
+            result["drivers"] = drivers(outer)
+            result["inside"] = f"{inst.getName()}: {net.getName()}"
+    return result
 
 
 # ------------------------------------------------------------------------------
@@ -449,15 +418,26 @@ def main():
     for entry in args.partition:
         master, path = entry.split("=", 1)
         partitions[master] = Level(path)
-    merged = check_merged(args.gds, args.level, level.block)
+    layouts = Layouts(args.gds, args.level)
+    merged = layouts.check_merged(level.block)
+    memories = {inst.getMaster().getName() for source in [level, *partitions.values()]
+                for inst in source.block.getInsts() if inst.getMaster().isBlock()} - set(partitions)
 
-    # Markers by net
+    # Markers by net, one search for each shape
     nets = {}
     unresolved = []
+    searched = {}
     for marker in markers:
-        found = resolve(marker, level, args.level, partitions, args.trunk_rule)
-        if found is None or (found["score"] is not None and abs(found["score"] - 1) > MATCH):
-            unresolved.append(dict(marker, match=found and found["score"]))
+        shape = (marker["cell"], tuple(marker["points"]))
+        if shape not in searched:
+            try:
+                searched[shape] = resolve(marker, level, layouts, args.level, partitions, memories,
+                                          args.trunk_rule)
+            except NoNet as reason:
+                searched[shape] = reason
+        found = searched[shape]
+        if isinstance(found, NoNet):
+            unresolved.append(dict(marker, reason=str(found)))
             continue
         key = (found["inside"], found["net"])
         entry = nets.setdefault(key, dict(found, rules=[], ratio=None, limit=None, layer="",
@@ -470,6 +450,7 @@ def main():
             entry["layer"] = marker["layer"]
         if marker["ratio"] is not None and (entry["ratio"] is None or marker["ratio"] > entry["ratio"]):
             entry["ratio"], entry["limit"] = marker["ratio"], marker["limit"]
+            entry["x"], entry["y"], entry["pin"] = marker["x"], marker["y"], found["pin"]
         if marker["ratio"] is None:
             entry["limit"] = marker["limit"]
 
@@ -480,7 +461,7 @@ def main():
     with open(args.out / "antenna.csv", "w", newline="") as table:
         writer = csv.writer(table)
         writer.writerow(["level", "net", "kind", "inside", "first_layer", "rules", "ratio", "limit",
-                         "verdict", "x_um", "y_um", "gate_um2", "drivers", "loads", "match"])
+                         "verdict", "x_um", "y_um", "gate_um2", "drivers", "loads", "gate_pin"])
         for entry in rows:
             writer.writerow([args.level, entry["net"], entry["kind"], entry["inside"], entry["layer"],
                              " ".join(entry["rules"]),
@@ -489,7 +470,7 @@ def main():
                              verdict(entry, args.tolerance), f"{entry['x']:.3f}", f"{entry['y']:.3f}",
                              f"{entry['gate']:.4f}", " ".join(entry["drivers"]),
                              " ".join(entry["loads"][:8]) + (" ..." if len(entry["loads"]) > 8 else ""),
-                             "" if entry["score"] is None else f"{entry['score']:.3f}"])
+                             entry["pin"]])
 
     lowered = args.kit_metal is not None or args.kit_via is not None
     lines = [f"Strict antenna check of {args.level}",
@@ -507,14 +488,14 @@ def main():
         worst = max(chosen, key=lambda entry: entry["ratio"] or 0, default=None)
         lines.append(f"{kind:<18} {len(chosen):>5} "
                      f"{(worst['ratio'] or 0) if worst else 0:>8.2f}  {worst['net'] if worst else '-'}")
-    lines += ["", f"{'Net':<40} {'Kind':<17} {'Layer':<9} {'Ratio':>8} {'Match':>6}  Verdict"]
+    lines += ["", f"{'Net':<40} {'Kind':<17} {'Layer':<9} {'Ratio':>8}  Verdict"]
     for entry in rows:
         ratio = "-" if entry["ratio"] is None else f"{entry['ratio']:.2f}"
-        match = "-" if entry["score"] is None else f"{entry['score']:.3f}"
-        lines.append(f"{entry['net']:<40} {entry['kind']:<17} {entry['layer']:<9} {ratio:>8} {match:>6}  "
+        lines.append(f"{entry['net']:<40} {entry['kind']:<17} {entry['layer']:<9} {ratio:>8}  "
                      f"{verdict(entry, args.tolerance)}")
         inside = f" in {entry['inside']}" if entry["inside"] else ""
-        lines.append(f"    at ({entry['x']:.3f}, {entry['y']:.3f}){inside}, driven by "
+        on = f" on {entry['pin']}" if entry["pin"] else ""
+        lines.append(f"    at ({entry['x']:.3f}, {entry['y']:.3f}){on}{inside}, driven by "
                      f"{', '.join(entry['drivers']) or 'nothing'}, {len(entry['loads'])} gate pins")
     (args.out / "antenna.rpt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -523,8 +504,7 @@ def main():
     for marker in unresolved:
         ratio = "" if marker["ratio"] is None else f" (ratio {marker['ratio']:.2f})"
         print(f"antenna_report.py: no net found under the {marker['rule']} marker{ratio} at "
-              f"({marker['x']:.3f}, {marker['y']:.3f}) in {marker['cell']}"
-              + (f", the closest gives {marker['match']:.3f} of its ratio" if marker["match"] else ""),
+              f"({marker['x']:.3f}, {marker['y']:.3f}) in {marker['cell']}: {marker['reason']}",
               file=sys.stderr)
         failed = True
     for entry in rows:
