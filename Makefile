@@ -124,10 +124,10 @@ $(STAMPS)/mrc_channel.abstract: $(STAMPS)/mrc_channel.abstract.key
 # Top level
 # ==============================================================================
 # The partitions are placed as the routed channel's hand-off views, which
-# flow/backend.mk writes. Its folders are named here, ahead of its inclusion.
+# flow/views.mk writes. Its folders are named here, ahead of its inclusion.
 
-CHANNEL_VIEWS       := $(MRC_ROOT)/build/backend/views/mrc_channel
-CHANNEL_VIEWS_STAMP := $(MRC_ROOT)/build/backend/stamps/views
+CHANNEL_VIEWS       := $(MRC_ROOT)/build/views/mrc_channel
+CHANNEL_VIEWS_STAMP := $(MRC_ROOT)/build/views/stamps/mrc_channel
 TOP_GLOBAL          := $(GLOBAL) flow/mrc_top/global_place_post.tcl
 
 $(STAMPS)/mrc_top.floorplan.key: $(STAMPS)/outline $(CHANNEL_VIEWS_STAMP) FORCE
@@ -135,7 +135,8 @@ $(STAMPS)/mrc_top.floorplan.key: $(STAMPS)/outline $(CHANNEL_VIEWS_STAMP) FORCE
 	  $(CHANNEL_VIEWS)/mrc_channel.lef $(CHANNEL_VIEWS)/mrc_channel_slow.lib \
 	  $(CHANNEL_VIEWS)/mrc_channel_typ.lib $(CHANNEL_VIEWS)/mrc_channel_fast.lib \
 	  flow/mrc_top/config.mk flow/mrc_top/pins.tcl flow/mrc_top/macros.tcl \
-	  flow/mrc_top/memory_registers.tcl flow/mrc_top/pdn.tcl flow/constraints/mrc_top_func.sdc $(TOOLS)
+	  flow/mrc_top/memory_registers.tcl flow/mrc_top/pdn.tcl flow/constraints/mrc_top_func.sdc \
+  flow/constraints/mrc_blocks.tcl $(TOOLS)
 
 $(STAMPS)/mrc_top.floorplan: $(STAMPS)/mrc_top.floorplan.key
 	cp flow/constraints/mrc_top_func.sdc $(TOP)/1_2_yosys.sdc
@@ -280,7 +281,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-channel signoff-top
 # Each level is signed off on its closing stage's database (flow/eco.mk).
-signoff-channel: $(BACKEND_STAMPS)/views
+signoff-channel: $(VIEWS_STAMPS)/mrc_channel
 	signoff run signoff/mrc_channel.toml -D results=$(ECO_CHANNEL_RESULTS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: $(ECO_TOP)

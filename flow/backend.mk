@@ -10,7 +10,6 @@ BACKEND          := $(MRC_ROOT)/build/backend
 BACKEND_WORK     := $(BACKEND)/flow
 BACKEND_STAMPS   := $(BACKEND)/stamps
 BACKEND_RESULTS  := $(BACKEND_WORK)/results/ihp-sg13g2/mrc_channel/base
-BACKEND_VIEWS    := $(BACKEND)/views/mrc_channel
 BACKEND_PICTURE  := $(BACKEND)/pictures/mrc_channel_route.png
 # Closing stage of the partition (flow/eco.mk), whose database the views read
 ECO_CHANNEL_WORK    := $(BACKEND)/eco
@@ -62,7 +61,6 @@ BACKEND_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 BACKEND_SETTINGS  = MRC_BUILD=$(BACKEND) \
   MRC_BACKEND_SDC=$(MRC_ROOT)/flow/constraints/mrc_channel_func.sdc \
-  MRC_VIEWS=$(BACKEND_VIEWS) \
   PRE_CTS_TCL=$(MRC_ROOT)/$(BACKEND_HOOKS)/cts_pre.tcl \
   POST_CTS_TCL=$(MRC_ROOT)/$(BACKEND_HOOKS)/cts_post.tcl \
   SKIP_CTS_REPAIR_TIMING=1 \
@@ -151,26 +149,6 @@ $(BACKEND_STAMPS)/final: $(BACKEND_STAMPS)/final.key
 	touch $@
 
 # ==============================================================================
-# Hand-off views, one session a corner
-# ==============================================================================
-# build/backend/views/mrc_channel holds the GDS, the abstract LEF, the netlist,
-# and the Liberty, SPEF and SDC of each corner, under stable names. They are
-# written from the closing stage's database (flow/eco.mk), which the top reads.
-
-$(BACKEND_STAMPS)/views.key: $(ECO_CHANNEL) FORCE
-	@$(KEY) $@ $(ECO_CHANNEL).key $(BACKEND_HOOKS)/views.tcl flow/common/antenna_lef.tcl \
-	  flow/common/timing_model.tcl scripts/liberty_checks.py scripts/liberty_sort.py
-
-$(BACKEND_STAMPS)/views: $(BACKEND_STAMPS)/views.key
-	mkdir -p $(BACKEND_VIEWS)
-	for corner in slow typ fast; do \
-	  $(BACKEND_ORFS) run RUN_SCRIPT=$(MRC_ROOT)/$(BACKEND_HOOKS)/views.tcl \
-	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner MRC_VIEWS_SOURCE=$(ECO_CHANNEL_RESULTS)/6_final.odb; \
-	done
-	cp $(ECO_CHANNEL_RESULTS)/6_final.gds $(BACKEND_VIEWS)/mrc_channel.gds
-	touch $@
-
-# ==============================================================================
 # Layout picture
 # ==============================================================================
 
@@ -185,18 +163,17 @@ $(BACKEND_PICTURE): $(BACKEND_STAMPS)/final $(BACKEND_HOOKS)/picture.tcl
 # ==============================================================================
 
 .PHONY: backend-signoff
-backend-signoff: $(BACKEND_STAMPS)/views
+backend-signoff: $(ECO_CHANNEL)
 	signoff run signoff/mrc_channel.toml -D results=$(ECO_CHANNEL_RESULTS) -j $(BACKEND_CORES) --out $(BACKEND)/so_channel
 
 # ==============================================================================
 # Targets
 # ==============================================================================
 
-.PHONY: backend backend-cts backend-grt backend-route backend-final backend-views backend-picture
+.PHONY: backend backend-cts backend-grt backend-route backend-final backend-picture
 backend-cts: $(BACKEND_STAMPS)/cts
 backend-grt: $(BACKEND_STAMPS)/grt
 backend-route: $(BACKEND_STAMPS)/route
 backend-final: $(BACKEND_STAMPS)/final
-backend-views: $(BACKEND_STAMPS)/views
 backend-picture: $(BACKEND_PICTURE)
-backend: backend-views backend-picture
+backend: views-channel backend-picture

@@ -20,7 +20,7 @@ CHECK_PENDING       ?= $(MRC_ROOT)/signoff/pending
 # Routed channel partition and its hand-off views, both after the closing
 # stage (flow/eco.mk), as signed off
 CHECK_CHANNEL_DIR     ?= $(ECO_CHANNEL_RESULTS)
-CHECK_CHANNEL_VIEWS   ?= $(MRC_ROOT)/build/backend/views/mrc_channel
+CHECK_CHANNEL_VIEWS   ?= $(MRC_ROOT)/build/views/mrc_channel
 CHECK_CHANNEL_ODB     ?= $(CHECK_CHANNEL_DIR)/6_final.odb
 CHECK_CHANNEL_NETLIST ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel.v
 CHECK_CHANNEL_LIB     ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel_{role}.lib

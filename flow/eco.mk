@@ -17,6 +17,8 @@ ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl $(ECO_HOOKS)/tru
                   flow/common/report.tcl flow/common/fastroute.tcl flow/common/config.mk \
                   flow/constraints/mrc_common.tcl flow/common/antenna_margin.tcl
 ECO_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+ECO_SOURCES_mrc_channel :=
+ECO_SOURCES_mrc_top     := flow/constraints/mrc_blocks.tcl
 SIGNOFF_TOOL   := signoff=$(shell signoff --version 2>/dev/null | tr -c 'A-Za-z0-9.+\n' '_')
 
 # Four threads in every step, so that runs repeat exactly
@@ -100,7 +102,7 @@ $(call ECO_STAMPS,$(1))/extraction: $(call ECO_STAMPS,$(1))/extraction.key
 # Repairs, final report and GDS
 $(call ECO_STAMPS,$(1))/eco.key: $(call ECO_STAMPS,$(1))/extraction FORCE
 	@$$(KEY) $$@ $$< $(call ECO_STAMPS,$(1))/inputs $(ECO_COMMON) flow/$(1)/config.mk \
-	  flow/constraints/$(1)_func.sdc slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) \
+	  flow/constraints/$(1)_func.sdc $(ECO_SOURCES_$(1)) slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) \
 	  hold_margin=$(ECO_HOLD_MARGIN) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" $(TOOLS)
 
 $(call ECO_STAMPS,$(1))/eco: $(call ECO_STAMPS,$(1))/eco.key

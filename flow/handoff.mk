@@ -52,7 +52,8 @@ HANDOFF_LIBS_mrc_top = $(call VIEWS_CELLS,$(1)) \
 # source, the libraries and the scripts. The SDC files are assembled again
 # whenever one is missing, since the views step empties the folder.
 HANDOFF_SOURCES = flow/constraints/$(1)_func.sdc flow/constraints/$(1)_shift.sdc \
-                  flow/constraints/mrc_common.tcl flow/common/setup.tcl /opt/signoff/sdc.tcl
+                  flow/constraints/mrc_common.tcl flow/constraints/mrc_blocks.tcl flow/common/setup.tcl \
+                  /opt/signoff/sdc.tcl
 HANDOFF_WORK    = $(HANDOFF)/constraints/$(1)
 
 define HANDOFF_LEVEL

@@ -27,7 +27,7 @@ PICTURES_TOP_ODB      ?= $(call ECO_RESULTS,mrc_top)/6_final.odb
 PICTURES_TOP_SPEF     ?= $(MRC_ROOT)/build/signoff/mrc_top/parasitics/slow_1p08V_125C.spef
 PICTURES_TOP_SDC      := $(MRC_ROOT)/flow/constraints/mrc_top_func.sdc
 PICTURES_TOP_LIBS     := $(PICTURES_STDCELL_LIB) $(call PICTURES_SRAM_LIB,RM_IHPSG13_1P_512x64_c2_bm_bist) \
-                         $(MRC_ROOT)/build/backend/views/mrc_channel/mrc_channel_slow.lib
+                         $(MRC_ROOT)/build/views/mrc_channel/mrc_channel_slow.lib
 
 # ==============================================================================
 # Drawing

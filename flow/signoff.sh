@@ -5,11 +5,12 @@
 # Run by make signoff from the project's root, with MAKE set. Steps that do
 # not depend on each other run side by side, within the machine's 15 cores:
 #
-#   1  both syntheses side by side, then the channel to GDS and its closing
-#      stage (6 threads), beside the RTL checks (four-state, reset assertion)
-#   2  the channel's extraction and views, its whole sign-off run (6 jobs),
-#      its routed checks and strict antenna check, beside the top to GDS and
-#      its closing stage (8 threads)
+#   1  both syntheses side by side, then the channel to GDS, its closing
+#      stage (6 threads), its extraction and hand-off views, beside the RTL
+#      checks (four-state, reset assertion)
+#   2  the channel's whole sign-off run (6 jobs), its routed checks and strict
+#      antenna check, beside the top to GDS and its closing stage (8 threads),
+#      which reads the channel's hand-off views
 #   3  the top's extraction and views, and the check of every view
 #   4  the top's whole sign-off run (10 jobs), after the channel's, since the
 #      top's levels check reads that run; beside it the top's routed checks,
@@ -63,14 +64,14 @@ fg() { step "$@" || failed+=("$1"); }
 run_bg rtl-checks xstate check-reset-assert
 fg synthesis -j2 synth-channel synth-top
 fg channel-backend backend
+fg channel-views views-extraction-channel views-channel
 
 # ------------------------------------------------------------------------------
-# 2  Channel views and sign-off, beside the top to GDS
+# 2  Channel sign-off, beside the top to GDS
 # ------------------------------------------------------------------------------
 run_bg top-backend top-backend eco-top
 channel_side() {
   local status=0
-  step channel-views views-extraction-channel views-channel || status=1
   step channel-signoff signoff-channel "SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}" || status=1
   step channel-checks check-channel check-scan-channel check-trunk-channel || status=1
   step channel-antenna check-antenna-channel || status=1
@@ -110,6 +111,8 @@ side top top-antenna rtl-checks
 echo "signoff.sh: wall time $SECONDS s"
 if [ ${#failed[@]} -ne 0 ]; then
   echo "signoff.sh: FAIL in ${failed[*]} (logs in $LOGS)"
+  echo "signoff.sh: own checks listed as open in signoff/pending:"
+  awk 'NF && $1 !~ /^#/ && $1 !~ /:/ { print "  " $0 }' signoff/pending
   exit 1
 fi
 echo "signoff.sh: every step passed"

@@ -15,8 +15,8 @@ TOP_BACKEND_SOURCE   ?= $(call RESULTS,mrc_top)
 TOP_HOOKS            := flow/top_backend
 TOP_BACKEND_COMMON   := flow/common/setup.tcl flow/common/report.tcl flow/common/config.mk \
                         flow/mrc_top/config.mk flow/constraints/mrc_top_func.sdc \
-                        flow/constraints/mrc_common.tcl flow/backend/clock_report.tcl \
-                        $(TOP_HOOKS)/clock_figures.tcl
+                        flow/constraints/mrc_common.tcl flow/constraints/mrc_blocks.tcl \
+                        flow/backend/clock_report.tcl $(TOP_HOOKS)/clock_figures.tcl
 
 # Eight threads in every stage, so that runs repeat exactly
 TOP_BACKEND_CORES    := 8

@@ -66,7 +66,7 @@ VIEWS_LIBS_mrc_top = $(call VIEWS_CELLS,$(1)) \
 # The constraints that the timing views are written from. The hand-off folder
 # holds the standalone SDC of each mode instead (flow/handoff.mk).
 VIEWS_SDC_FILES = flow/constraints/$(1)_func.sdc flow/constraints/$(1)_shift.sdc \
-                  flow/constraints/mrc_common.tcl flow/common/setup.tcl
+                  flow/constraints/mrc_common.tcl flow/constraints/mrc_blocks.tcl flow/common/setup.tcl
 
 VIEWS_STAMPS = $(VIEWS)/stamps
 
@@ -80,7 +80,15 @@ VIEWS_STAMPS = $(VIEWS)/stamps
 # each mode and corner in a session of its own.
 define VIEWS_LEVEL
 
-$(VIEWS_STAMPS)/$(1).inputs: FORCE | $$(VIEWS_STAGE_$(1))
+$(VIEWS_STAMPS)/$(1).extraction.key: FORCE | $$(VIEWS_STAGE_$(1))
+	@mkdir -p $(VIEWS_STAMPS)
+	@$$(KEY) $$@ $(VIEWS_DB_$(1)).odb signoff/$(1).toml signoff/$(1).limits.toml $(SIGNOFF_TOOL)
+
+$(VIEWS_STAMPS)/$(1).extraction: $(VIEWS_STAMPS)/$(1).extraction.key
+	$$(call VIEWS_EXTRACT,$(1))
+	touch $$@
+
+$(VIEWS_STAMPS)/$(1).inputs: $(VIEWS_STAMPS)/$(1).extraction FORCE | $$(VIEWS_STAGE_$(1))
 	@mkdir -p $(VIEWS_STAMPS)
 	@for file in $(VIEWS_DB_$(1)).odb $(VIEWS_DB_$(1)).gds $(VIEWS_DB_$(1)).v; do \
 	  test -f $$$$file || { echo "views.mk: $$$$file is missing" >&2; exit 1; }; \
@@ -94,7 +102,8 @@ $(VIEWS_STAMPS)/$(1).inputs: FORCE | $$(VIEWS_STAGE_$(1))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views.mk: inputs of $(1) changed"; fi
 
 $(VIEWS_STAMPS)/$(1).key: $(VIEWS_STAMPS)/$(1).inputs $(VIEWS_UPSTREAM_$(1)) FORCE
-	@$$(KEY) $$@ $$< $(VIEWS_HOOKS)/abstract.tcl $(VIEWS_HOOKS)/timing.tcl $(VIEWS_HOOKS)/port_slews.tcl \
+	@$$(KEY) $$@ $$< $(VIEWS_HOOKS)/abstract.tcl $(VIEWS_HOOKS)/netlists.tcl $(VIEWS_HOOKS)/timing.tcl \
+	  $(VIEWS_HOOKS)/port_slews.tcl \
 	  scripts/liberty_sort.py \
 	  scripts/liberty_checks.py flow/common/timing_model.tcl \
 	  flow/common/antenna_lef.tcl $(VIEWS_UPSTREAM_FILES_$(1)) \
@@ -106,8 +115,11 @@ $(VIEWS_STAMPS)/$(1): $(VIEWS_STAMPS)/$(1).key
 	rm -rf $(VIEWS)/$(1)
 	mkdir -p $(VIEWS)/$(1)
 	cp $(VIEWS_DB_$(1)).gds $(VIEWS)/$(1)/$(1).gds
-	cp $(VIEWS_DB_$(1)).v $(VIEWS)/$(1)/$(1).v
 	cp signoff/$(1).limits.toml $(VIEWS)/$(1)/
+	VIEWS_DESIGN=$(1) VIEWS_ODB=$(VIEWS_DB_$(1)).odb VIEWS_NETLIST=$(VIEWS)/$(1)/$(1).v \
+	  VIEWS_POWER_NETLIST=$(VIEWS)/$(1)/$(1)_power.v VIEWS_INSTANCES=$(VIEWS)/$(1)/$(1)_instances.tsv \
+	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/netlists.tcl > $(VIEWS)/$(1)/$(1)_netlists.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1)/$(1)_netlists.log; exit 1; }
 	VIEWS_DESIGN=$(1) VIEWS_ODB=$(VIEWS_DB_$(1)).odb VIEWS_LEF=$(VIEWS)/$(1)/$(1).lef \
 	  VIEWS_PINS=$(VIEWS)/$(1)/$(1)_pins.csv \
 	  $(VIEWS_OPENROAD) $(VIEWS_HOOKS)/abstract.tcl > $(VIEWS)/$(1)/$(1)_abstract.log 2>&1 \
@@ -156,31 +168,30 @@ $(foreach level,$(VIEWS_LEVELS),$(eval $(call VIEWS_LEVEL,$(level))))
 # A parasitics-only run of the sign-off tool on the level's final database
 # gives the views their parasitics, in a folder of its own, so that the views
 # exist before the whole run that compares them with the committed ones
-# ([[rebuilt]]). The whole run extracts the same database again.
+# ([[rebuilt]]). The whole run extracts the same database again. The run is
+# repeated when the database or the level's configuration changes (the rule
+# in the views of one level).
 VIEWS_EXTRACT = signoff run signoff/$(1).toml --only parasitics \
   -D results=$(patsubst %/,%,$(dir $(VIEWS_DB_$(1)))) \
   --out $(patsubst %/parasitics,%,$(VIEWS_SPEF_$(1))) -j 2
 
 .PHONY: views-extraction views-extraction-channel views-extraction-top
-views-extraction-channel: | $(VIEWS_STAGE_mrc_channel)
-	$(call VIEWS_EXTRACT,mrc_channel)
-
-views-extraction-top: | $(VIEWS_STAGE_mrc_top)
-	$(call VIEWS_EXTRACT,mrc_top)
+views-extraction-channel: $(VIEWS_STAMPS)/mrc_channel.extraction
+views-extraction-top: $(VIEWS_STAMPS)/mrc_top.extraction
 
 views-extraction: views-extraction-channel views-extraction-top
 
 # ==============================================================================
 # Targets
 # ==============================================================================
-# The top's folder also holds the netlist and the extraction of the partition
+# The top's folder also holds the netlists and the extraction of the partition
 # that it instantiates, so it stands alone. views-update copies the built LEF
 # and Liberty views into the committed folder.
 .PHONY: views views-channel views-top check-views views-update
 views-channel: $(VIEWS_STAMPS)/mrc_channel
 
 views-top: $(VIEWS_STAMPS)/mrc_top
-	cp $(VIEWS)/mrc_channel/mrc_channel.v $(VIEWS)/mrc_top/
+	cp $(VIEWS)/mrc_channel/mrc_channel.v $(VIEWS)/mrc_channel/mrc_channel_power.v $(VIEWS)/mrc_top/
 	for corner in $(VIEWS_CORNERS); do \
 	  cp $(VIEWS)/mrc_channel/mrc_channel_$$corner.spef $(VIEWS)/mrc_top/; \
 	done

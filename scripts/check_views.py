@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_views.py : hand-off views complete and naming the RTL ports
+# check_views.py : hand-off views complete, their ports and instances
 # ==============================================================================
 # Every check that cannot read its file fails. Exit status 1 on any failure.
+# The netlists' instances are held to the views step's count of the database
+# (LEVEL_instances.tsv) and to the instances that each extraction names.
 
 import argparse
 import fnmatch
+import functools
 import re
 import sys
 import tomllib
+from collections import Counter
 from pathlib import Path
 
 import klayout.db as kdb
@@ -110,6 +114,13 @@ def netlist_ports(path, level):
     return ports
 
 
+def power_netlist_ports(path, level):
+    ports = netlist_ports(path, level)
+    if not SUPPLIES <= ports:
+        raise ValueError(f"supply ports {sorted(SUPPLIES - ports)} missing")
+    return ports - SUPPLIES
+
+
 def spef_ports(path, level):
     names, ports, section = {}, set(), ""
     with path.open() as spef:
@@ -181,6 +192,159 @@ def sdc_patterns(path, ports):
 
 
 # ------------------------------------------------------------------------------
+# Instances of the netlists and extractions
+# ------------------------------------------------------------------------------
+# A statement ends at a semicolon outside an escaped name, and an escaped
+# name runs from its backslash to the next blank.
+STATEMENT = re.compile(r"(?:\\\S+\s|[^;\\])*;")
+INSTANCE = re.compile(r"([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*)\)", re.S)
+CONNECTION = re.compile(r"\.\s*(?:\\\S+\s|\w+)\s*\(\s*([^()]*?)\s*\)")
+DECLARATIONS = {"input", "output", "inout", "wire", "assign"}
+
+
+def plain_name(name):
+    return name.strip().removeprefix("\\")
+
+
+@functools.cache
+def netlist_instances(path, level):
+    """Every instance of the level's one module: its master and the nets on its pins."""
+    text = path.read_text()
+    if len(re.findall(r"^\s*module\b", text, re.M)) != 1:
+        raise ValueError("not one module")
+    module = re.search(rf"^module\s+{level}\s*\(", text, re.M)
+    end = text.rfind("endmodule")
+    if not module or end < module.start() or text[end:].strip() != "endmodule":
+        raise ValueError(f"no module {level} ending in endmodule")
+    cells = {}
+    position = module.start()
+    for match in STATEMENT.finditer(text, module.start(), end):
+        if text[position:match.start()].strip():
+            raise ValueError(f"unread text {text[position:match.start()][:60]!r}")
+        position = match.end()
+        statement = match.group(0)[:-1].strip()
+        if not statement:
+            raise ValueError("empty statement")
+        keyword = statement.split(None, 1)[0]
+        if keyword == "module" and match.start() == module.start() or keyword in DECLARATIONS:
+            continue
+        found = INSTANCE.fullmatch(statement)
+        if not found:
+            raise ValueError(f"unread statement {statement[:60]!r}")
+        name = plain_name(found.group(2))
+        if name in cells:
+            raise ValueError(f"instance {name} twice")
+        cells[name] = (found.group(1), frozenset(plain_name(net) for net in CONNECTION.findall(found.group(3))))
+    if text[position:end].strip():
+        raise ValueError(f"unread text {text[position:end][:60]!r}")
+    return cells
+
+
+@functools.cache
+def spef_instances(path):
+    """Every instance whose pins the extraction names, with its master."""
+    names, cells, delimiter, in_map = {}, {}, ":", False
+    with path.open() as spef:
+        for number, line in enumerate(spef, 1):
+            if not line.startswith("*"):
+                continue
+            fields = line.split()
+            if fields[:1] == ["*DELIMITER"]:
+                delimiter = fields[1]
+            elif fields[:1] == ["*NAME_MAP"]:
+                in_map = True
+            elif in_map and len(fields) == 2 and fields[0][1:].isdigit():
+                names[fields[0]] = fields[1]
+            elif fields[:1] == ["*I"]:
+                instance, _, pin = fields[1].rpartition(delimiter) if len(fields) >= 3 else ("", "", "")
+                if not instance or not pin:
+                    raise ValueError(f"{path.name}:{number}: unread line {line.strip()!r}")
+                name = names.get(instance, instance).replace("\\", "")
+                master = fields[fields.index("*D") + 1] if "*D" in fields[:-1] else None
+                if cells.setdefault(name, master) != master:
+                    raise ValueError(f"{path.name}:{number}: {name} is {master} and {cells[name]}")
+            else:
+                in_map = False
+    if not cells:
+        raise ValueError("no instance named")
+    return cells
+
+
+def instance_table(path):
+    """The views step's count of the database's instances by master."""
+    lines = path.read_text().splitlines()
+    if lines[:1] != ["master\tclass\ttiming\tinstances"]:
+        raise ValueError(f"{path.name} has no header line")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[2] not in ("yes", "no") or not fields[3].isdigit():
+            raise ValueError(f"{path.name}:{number}: unread line {line!r}")
+        rows[fields[0]] = (fields[2] == "yes", int(fields[3]))
+    if not rows:
+        raise ValueError(f"{path.name} lists no master")
+    return rows
+
+
+def differing(found, expected, what):
+    """Names whose master or count differs, as a message, empty if none."""
+    names = sorted(name for name in found.keys() | expected.keys() if found.get(name) != expected.get(name))
+    shown = "; ".join(f"{name} {found.get(name, 'none')} against {expected.get(name, 'none')}"
+                      for name in names[:6])
+    return f"{what} differ in {len(names)}: {shown}" if names else ""
+
+
+def power_netlist(path, table, level):
+    """Every instance of the database, by master, each on VDD and VSS."""
+    def check():
+        cells = netlist_instances(path, level)
+        counts = Counter(master for master, _ in cells.values())
+        expected = {master: count for master, (_, count) in instance_table(table).items()}
+        message = differing(counts, expected, "master counts (netlist against database)")
+        if message:
+            raise ValueError(message)
+        unpowered = sorted(name for name, (_, nets) in cells.items() if not SUPPLIES <= nets)
+        if unpowered:
+            raise ValueError(f"{len(unpowered)} instances not on VDD and VSS ({', '.join(unpowered[:6])})")
+        return f"{len(cells)} instances, as the database"
+    return check
+
+
+def timing_netlist(path, power, table, level):
+    """The power netlist's instances of masters with timing, on no supply."""
+    def check():
+        rows = instance_table(table)
+        cells = netlist_instances(path, level)
+        whole = netlist_instances(power, level)
+        unknown = sorted({master for master, _ in whole.values()} - rows.keys())
+        if unknown:
+            raise ValueError(f"masters not in {table.name}: {', '.join(unknown[:6])}")
+        expected = {name: master for name, (master, _) in whole.items() if rows[master][0]}
+        message = differing({name: master for name, (master, _) in cells.items()}, expected,
+                            "instances (timing netlist against power netlist)")
+        if message:
+            raise ValueError(message)
+        supplied = sorted(name for name, (_, nets) in cells.items() if nets & SUPPLIES)
+        if supplied:
+            raise ValueError(f"{len(supplied)} instances on a supply net ({', '.join(supplied[:6])})")
+        return f"{len(cells)} instances"
+    return check
+
+
+def netlist_against_spef(path, spef, level):
+    """The same instances, and masters, as the extraction names."""
+    def check():
+        cells = {name: master for name, (master, _) in netlist_instances(path, level).items()}
+        named = spef_instances(spef)
+        expected = {name: named[name] or cells.get(name) for name in named}
+        message = differing(cells, expected, f"instances (netlist against {spef.name})")
+        if message:
+            raise ValueError(message)
+        return f"{len(cells)} instances"
+    return check
+
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 class Tally:
@@ -240,17 +404,24 @@ def main():
     for level in LEVELS:
         folder = arguments.views / level
         expected = ports[level]
-        netlists = [folder / f"{level}.v"] + ([folder / "mrc_channel.v"] if level == "mrc_top" else [])
+        netlist, power, table = folder / f"{level}.v", folder / f"{level}_power.v", folder / f"{level}_instances.tsv"
+        netlists = [netlist, power]
+        if level == "mrc_top":
+            netlists += [folder / "mrc_channel.v", folder / "mrc_channel_power.v"]
 
         tally.item(f"{level}.gds", same_ports(gds_ports, folder / f"{level}.gds", level, expected, netlists))
         tally.item(f"{level}.lef", same_ports(lef_ports, folder / f"{level}.lef", level, expected))
-        tally.item(f"{level}.v", same_ports(netlist_ports, folder / f"{level}.v", level, expected))
+        tally.item(f"{level}.v", same_ports(netlist_ports, netlist, level, expected))
+        tally.item(f"{level}_power.v", same_ports(power_netlist_ports, power, level, expected))
+        tally.item(f"{level}_power.v instances", power_netlist(power, table, level))
+        tally.item(f"{level}.v instances", timing_netlist(netlist, power, table, level))
         for corner in CORNERS:
             name = f"{level}_{corner}"
             for suffix in MODES.values():
                 view = f"{level}{suffix}_{corner}"
                 tally.item(f"{view}.lib", same_ports(liberty_ports, folder / f"{view}.lib", level, expected))
             tally.item(f"{name}.spef", same_ports(spef_ports, folder / f"{name}.spef", level, expected))
+            tally.item(f"{level}.v against {name}.spef", netlist_against_spef(netlist, folder / f"{name}.spef", level))
         for sdc in SDC_FILES:
             path = folder / sdc.format(level=level)
             tally.item(path.name, lambda path=path, level=level: f"{sdc_patterns(path, ports[level])} port patterns")
@@ -264,13 +435,22 @@ def main():
                 view = f"{level}{suffix}_{corner}"
                 tally.item(f"committed {view}.lib", same_ports(liberty_ports, committed / f"{view}.lib", level, expected))
 
-    # The partition that the top instantiates, with its netlist and extraction
+    # The partition that the top instantiates, with its netlists and extraction
     folder = arguments.views / "mrc_top"
     tally.item("mrc_top instances", lambda: instances(folder / "mrc_top.v"))
+    tally.item("mrc_top_power.v partitions", lambda: instances(folder / "mrc_top_power.v"))
     tally.item("mrc_top mrc_channel.v", same_ports(netlist_ports, folder / "mrc_channel.v", "mrc_channel", ports["mrc_channel"]))
+    tally.item("mrc_top mrc_channel_power.v",
+               same_ports(power_netlist_ports, folder / "mrc_channel_power.v", "mrc_channel", ports["mrc_channel"]))
+    table = arguments.views / "mrc_channel" / "mrc_channel_instances.tsv"
+    tally.item("mrc_top mrc_channel_power.v instances", power_netlist(folder / "mrc_channel_power.v", table, "mrc_channel"))
+    tally.item("mrc_top mrc_channel.v instances",
+               timing_netlist(folder / "mrc_channel.v", folder / "mrc_channel_power.v", table, "mrc_channel"))
     for corner in CORNERS:
-        tally.item(f"mrc_top mrc_channel_{corner}.spef",
-                   same_ports(spef_ports, folder / f"mrc_channel_{corner}.spef", "mrc_channel", ports["mrc_channel"]))
+        spef = folder / f"mrc_channel_{corner}.spef"
+        tally.item(f"mrc_top mrc_channel_{corner}.spef", same_ports(spef_ports, spef, "mrc_channel", ports["mrc_channel"]))
+        tally.item(f"mrc_top mrc_channel.v against mrc_channel_{corner}.spef",
+                   netlist_against_spef(folder / "mrc_channel.v", spef, "mrc_channel"))
 
     print(f"check_views: {tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed else 0

@@ -383,8 +383,8 @@ def assemble(level, mode, work, root, database):
         out.append("  # Derates")
         out += ["  " + line for line in derates]
         if data["cell_derate"]:
-            out += comment("The partition's timing views carry this corner's derates in their "
-                           "arcs, so the views are held at 1.0.", "  ")
+            out += comment("The partition's timing view gives the late derate of its delay arcs in "
+                           "its header, which replaces the late cell derate on its cell.", "  ")
             for cell, flags, factor in data["cell_derate"]:
                 out.append(f"  set_timing_derate {flags} {factor} [get_lib_cells */{cell}]")
         out.append("")

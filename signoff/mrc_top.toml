@@ -16,13 +16,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The hardened partition, from its routed database (flow/backend.mk). Each
-# timing view was written in a session with its corner alone.
+# The hardened partition, by the hand-off views that make views writes and
+# the partition's run compares with the committed ones (flow/views.mk). Each
+# timing view was written in a session with its mode and corner alone. The
+# functional views serve both modes, since the two modes' views hold the same
+# arcs.
 [[macro]]
 name = "mrc_channel"
-lef  = "build/backend/views/mrc_channel/mrc_channel.lef"
-gds  = "build/backend/views/mrc_channel/mrc_channel.gds"
-lib  = { slow = "build/backend/views/mrc_channel/mrc_channel_slow.lib", typical = "build/backend/views/mrc_channel/mrc_channel_typ.lib", fast = "build/backend/views/mrc_channel/mrc_channel_fast.lib" }
+lef  = "build/views/mrc_channel/mrc_channel.lef"
+gds  = "build/views/mrc_channel/mrc_channel.gds"
+lib  = { slow = "build/views/mrc_channel/mrc_channel_slow.lib", typical = "build/views/mrc_channel/mrc_channel_typ.lib", fast = "build/views/mrc_channel/mrc_channel_fast.lib" }
 
 # Routed top after the closing stage (flow/eco.mk). The stage reads the
 # parasitics that a parasitics-only run of this file extracts from the back

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [expr {[info exists ::env(MRC_ROOT)] ? $::env(MRC_ROOT) : "."}] flow/constraints/mrc_common.tcl]
+source [file join [expr {[info exists ::env(MRC_ROOT)] ? $::env(MRC_ROOT) : "."}] flow/constraints/mrc_blocks.tcl]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -36,6 +37,7 @@ if {![mrc_in_flow]} {
 # ------------------------------------------------------------------------------
 mrc_port_environment
 mrc_apply_grade
+mrc_block_view_derates
 
 # ------------------------------------------------------------------------------
 # Interfaces

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [expr {[info exists ::env(MRC_ROOT)] ? $::env(MRC_ROOT) : "."}] flow/constraints/mrc_common.tcl]
+source [file join [expr {[info exists ::env(MRC_ROOT)] ? $::env(MRC_ROOT) : "."}] flow/constraints/mrc_blocks.tcl]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -26,6 +27,7 @@ set_case_analysis 1 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 mrc_port_environment
 mrc_apply_grade
+mrc_block_view_derates
 
 # ------------------------------------------------------------------------------
 # Scan data

@@ -84,11 +84,10 @@ foreach command {set_input_delay set_output_delay} {
   } $command]
 }
 
-# write_timing_model ties each check and clock-to-output arc to the port pins
-# of its clock. aclk is generated on the clock gate's output inside the top,
-# so the top's view holds no arc for the ports on aclk. Here aclk becomes a
-# virtual clock with the generated clock's waveform, so that its budgets
-# read, and its ports have no path in the view.
+# aclk is generated on the clock gate's output inside the top, which the view
+# replaces. Here it becomes a virtual clock with the generated clock's
+# waveform, so that its budgets read, and its ports are timed by the view's
+# arcs on clk under the multicycle paths below.
 rename create_generated_clock view_create_generated_clock
 proc create_generated_clock {args} {
   sta::parse_key_args create_generated_clock args keys {-name -source -edges} flags {}
@@ -113,7 +112,9 @@ proc create_generated_clock {args} {
   }
   lassign $times rise fall next
   create_clock -name $keys(-name) -period [expr {$next - $rise}] -waveform [list $rise $fall]
+  lappend ::generated $keys(-name) [get_name $master] [expr {round(($next - $rise) / $period)}]
 }
+set generated {}
 
 rename set_propagated_clock view_set_propagated_clock
 proc set_propagated_clock {objects} {
@@ -127,9 +128,32 @@ proc set_propagated_clock {objects} {
 set mrc_corner $::env(HANDOFF_CORNER)
 read_sdc $::env(HANDOFF_SDC)
 
-# The SDC's derates apply to the view's delay arcs as to the kit's cells, and
-# its timing checks carry the derates of the paths inside, by the views'
-# convention
+# ------------------------------------------------------------------------------
+# Views' convention
+# ------------------------------------------------------------------------------
+# The SDC's early derate applies to the view's delay arcs as to the kit's
+# cells, and the late derate that the view's header gives replaces the SDC's.
+# Its timing checks carry the derates of the paths inside.
+set channel [open $::env(HANDOFF_VIEW) r]
+set header [read $channel 8192]
+close $channel
+if {![regexp -line {^\s*late_delay_derate\s+([0-9.]+)\s*$} $header -> late_derate]} {
+  error "view.tcl: $::env(HANDOFF_VIEW) gives no late_delay_derate"
+}
+set_timing_derate -late -cell_delay $late_derate $view
+
+# A clock generated inside is virtual here, and the view relates its ports'
+# arcs to its master. The header's multicycle paths let the master's edges
+# stand for the generated clock's.
+foreach {name master divide} $generated {
+  view_set_multicycle_path -setup -end $divide -from [get_clocks $name] -to [get_clocks $master]
+  view_set_multicycle_path -hold -end [expr {$divide - 1}] -from [get_clocks $name] -to [get_clocks $master]
+  view_set_multicycle_path -setup -start $divide -from [get_clocks $master] -to [get_clocks $name]
+  view_set_multicycle_path -hold -start [expr {$divide - 1}] -from [get_clocks $master] -to [get_clocks $name]
+}
+if {[llength $generated] && [string first "generated inside" $header] < 0} {
+  error "view.tcl: $::env(HANDOFF_VIEW) does not state how its generated clocks are timed"
+}
 # ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------

@@ -14,9 +14,12 @@ export SYNTH_BLACKBOXES = mrc_channel
 # ------------------------------------------------------------------------------
 # Frame memories and the hardened channel partition
 # ------------------------------------------------------------------------------
-# The partition's views come from its routed database, one corner a session.
+# The partition's hand-off views, written from its closing stage's database
+# and sign-off extraction, one mode and corner a session (flow/views.mk). The
+# functional views serve both modes, since the partition's views of the two
+# modes hold the same arcs.
 export FRAME_SRAM      = RM_IHPSG13_1P_512x64_c2_bm_bist
-export CHANNEL_VIEWS   = $(MRC_ROOT)/build/backend/views/mrc_channel
+export CHANNEL_VIEWS   = $(MRC_ROOT)/build/views/mrc_channel
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(FRAME_SRAM).lef $(CHANNEL_VIEWS)/mrc_channel.lef
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(FRAME_SRAM).gds $(CHANNEL_VIEWS)/mrc_channel.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(FRAME_SRAM)_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/mrc_channel_slow.lib

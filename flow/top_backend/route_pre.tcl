@@ -226,6 +226,8 @@ puts "route_pre.tcl: $diodes antenna cells at partition inputs and at gates driv
 # Where legalization has set a trunk driver so that no spine reaches its
 # drops past the grid and the nets drawn before it, the driver moves along its
 # row, a site at a time in both directions, and the whole trunk is drawn again.
+# A trunk cell whose pin a net drawn before it leaves without an access point
+# moves in the same way.
 proc clear_trunk {nets} {
   foreach net $nets {
     foreach swire [$net getSWires] {
@@ -249,18 +251,22 @@ for {set step 1} {$step <= 20} {incr step} {
 }
 set tried [dict create]
 while {[catch {mrc_trunk_route $trunk_nets} message]} {
-  if {![regexp {no free spine within .* of (\S+), last blocked} $message -> name]} {
+  set driver ""
+  if {[regexp {no free spine within .* of (\S+), last blocked} $message -> name]} {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  } elseif {[regexp {no free access point on ([^ /]+)/\S+ of (\S+), last blocked} $message -> cell name]} {
+    set net [$block findNet $name]
+    set driver [$block findInst $cell]
+  } else {
     error $message
   }
-  set net [$block findNet $name]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} {
-    error "route_pre.tcl: $name has no driver to move: $message"
+  if {$driver eq "" || $driver eq "NULL" || [[$driver getMaster] isBlock]} {
+    error "route_pre.tcl: $name has no cell to move: $message"
   }
   clear_trunk $trunk_nets
   mrc_trunk_obstacles
@@ -285,7 +291,7 @@ while {[catch {mrc_trunk_route $trunk_nets} message]} {
   }
   dict set tried $driver_name [list $x0 $index]
   $driver setPlacementStatus FIRM
-  puts [format "route_pre.tcl: %s moved %.2f um along its row, for a spine of %s" \
+  puts [format "route_pre.tcl: %s moved %.2f um along its row, for a spine or access point of %s" \
     $driver_name [expr {([lindex [$driver getLocation] 0] - $x0) / double($dbu)}] $name]
   detailed_placement
   check_placement -verbose
