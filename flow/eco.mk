@@ -19,6 +19,11 @@ ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl $(ECO_HOOKS)/tru
 ECO_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ECO_SOURCES_mrc_channel :=
 ECO_SOURCES_mrc_top     := flow/constraints/mrc_blocks.tcl
+# Modes besides the functional one whose hold misses at the fast corner the
+# closing stage mends: the top's scan shift, whose AXI4-Lite inputs take the
+# clock through the AXI clock gate and count from clk's mean arrival
+ECO_HOLD_MODES_mrc_channel :=
+ECO_HOLD_MODES_mrc_top     := shift
 SIGNOFF_TOOL   := signoff=$(shell signoff --version 2>/dev/null | tr -c 'A-Za-z0-9.+\n' '_')
 
 # Four threads in every step, so that runs repeat exactly
@@ -69,7 +74,8 @@ ECO_SETTINGS = CORNERS="slow typ fast" \
   MRC_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   MRC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   MRC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  MRC_ECO_HOLD_CELL=$(ECO_HOLD_CELL)
+  MRC_ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+  MRC_ECO_HOLD_TARGETS=$(call ECO_STAMPS,$(1))/hold_targets
 
 # ==============================================================================
 # Stage of one level: $(1) is mrc_channel or mrc_top
@@ -99,9 +105,21 @@ $(call ECO_STAMPS,$(1))/extraction: $(call ECO_STAMPS,$(1))/extraction.key
 	done > $$@.new
 	mv $$@.new $$@
 
+# Hold misses of the other modes, which the repairs below mend as well
+$(call ECO_STAMPS,$(1))/hold_targets: $(call ECO_STAMPS,$(1))/extraction $(ECO_HOOKS)/hold_targets.tcl \
+  $(foreach mode,$(ECO_HOLD_MODES_$(1)),flow/constraints/$(1)_$(mode).sdc)
+	rm -f $$@.new
+	touch $$@.new
+	$(foreach mode,$(ECO_HOLD_MODES_$(1)),$(call ECO_ORFS,$(1)) CORNERS=fast \
+	  MRC_ECO_SOURCE=$(ECO_SOURCE_$(1))/6_final.odb MRC_ECO_PARASITICS=$(call ECO_PARASITICS,$(1)) \
+	  MRC_ECO_MODE_SDC=$(MRC_ROOT)/flow/constraints/$(1)_$(mode).sdc MRC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  MRC_ECO_HOLD_TARGETS=$$@.$(mode) run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/hold_targets.tcl \
+	  RUN_LOG_NAME_STEM=6_hold_targets_$(mode) && cat $$@.$(mode) >> $$@.new && ) true
+	mv $$@.new $$@
+
 # Repairs, final report and GDS
-$(call ECO_STAMPS,$(1))/eco.key: $(call ECO_STAMPS,$(1))/extraction FORCE
-	@$$(KEY) $$@ $$< $(call ECO_STAMPS,$(1))/inputs $(ECO_COMMON) flow/$(1)/config.mk \
+$(call ECO_STAMPS,$(1))/eco.key: $(call ECO_STAMPS,$(1))/extraction $(call ECO_STAMPS,$(1))/hold_targets FORCE
+	@$$(KEY) $$@ $$< $(call ECO_STAMPS,$(1))/inputs $(if $(ECO_HOLD_MODES_$(1)),$(call ECO_STAMPS,$(1))/hold_targets $(ECO_HOOKS)/hold_targets.tcl) $(ECO_COMMON) flow/$(1)/config.mk \
 	  flow/constraints/$(1)_func.sdc $(ECO_SOURCES_$(1)) slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) \
 	  hold_margin=$(ECO_HOLD_MARGIN) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" $(TOOLS)
 

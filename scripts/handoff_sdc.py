@@ -381,7 +381,12 @@ def assemble(level, mode, work, root, database):
         out.append(f"if {{$::mrc_corner eq \"{corner}\"}} {{")
         out.append("")
         out.append("  # Derates")
-        out += ["  " + line for line in derates]
+        # write_sdc names the library cell by its corner's library; the line of
+        # the facts names it in any library, so it replaces write_sdc's
+        noted = {cell for cell, _, _ in data["cell_derate"]}
+        out += ["  " + line for line in derates
+                if not re.search(r"\[get_lib_cells \{[^/}]+/(" + "|".join(map(re.escape, noted)) + r")\}\]$", line)
+                or not noted]
         if data["cell_derate"]:
             out += comment("The partition's timing view gives the late derate of its delay arcs in "
                            "its header, which replaces the late cell derate on its cell.", "  ")

@@ -167,6 +167,7 @@ step_done repair_setup
 mrc_set_derates fast
 set hold_cells {}
 set hold_left {}
+set buffered {}
 for {set round 0} {$round < 4} {incr round} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
@@ -187,8 +188,31 @@ for {set round 0} {$round < 4} {incr round} {
     set cell [insert_buffer -buffer_cell $::env(MRC_ECO_HOLD_CELL) -load_pins [list $pin] \
       -location $location -buffer_name eco_hold -net_name eco_hold_net]
     lappend hold_cells "[get_full_name $cell] ahead of $name, [format %.3f $slack] ns"
+    lappend buffered $name
   }
 }
+
+# Hold misses of the other modes at the fast corner (hold_targets.tcl), one
+# delay cell each unless the rounds above gave the pin one
+set channel [open $::env(MRC_ECO_HOLD_TARGETS) r]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name slack
+  if {$name in $buffered} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    lappend hold_left "$name $slack ns in another mode, a port"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set cell [insert_buffer -buffer_cell $::env(MRC_ECO_HOLD_CELL) -load_pins [list $pin] \
+    -location $location -buffer_name eco_hold -net_name eco_hold_net]
+  lappend hold_cells "[get_full_name $cell] ahead of $name, $slack ns in another mode"
+  lappend buffered $name
+}
+close $channel
 mrc_set_derates [mrc_corner_roles]
 step_done repair_hold
 
