@@ -11,7 +11,10 @@ The figures below come from the hand-off views that ``make views`` wrote
 in the release 1.0.1 build (run ``release_1_0_1``, run record Release
 1.0.1), from the closing stage's databases, unless another source is named.
 Run ``hand01_rebuild`` (run record Hand-Off 01) gave the same views and
-figures. Positions are in um from the
+figures. Run ``hand02`` (run record Hand-Off 02) placed and routed the top
+again on the partition's hand-off views. Sections 7.2 and 7.4 give its
+figures, and the other figures of the top will be measured again on the
+next release. Positions are in um from the
 block's lower left corner, in the orientation R0.
 
 1 Outline and Pins
@@ -201,7 +204,7 @@ from the closing stage's database (``flow/eco.mk``) and its extraction by a
 parasitics-only run of the level's sign-off configuration, which ``make
 views-extraction`` writes into ``build/views/extraction/LEVEL``. The level's
 whole sign-off run extracts the same database again. The top's folder also
-holds the partition's netlist and extraction, so it stands alone. The LEF and
+holds the partition's netlists and extraction, so it stands alone. The LEF and
 Liberty views of both levels are committed under ``views/`` by ``make
 views-update``, and each level's sign-off run compares them with the rebuilt
 ones (``[[rebuilt]]``; Liberty figures within 1% or 0.5 ps). ``make
@@ -225,7 +228,14 @@ Liberty     ``LEVEL_CORNER.lib``,        ``write_timing_model``, one mode and   
 SDC         ``LEVEL_func.sdc``,          the mode's constraints as sign-off        every port pattern matches a port, and
             ``LEVEL_shift.sdc``          reads them, written out plain (section    the netlist times as at sign-off
                                          7.3)                                      (section 7.3)
-Netlist     ``LEVEL.v``                  routed database, with scan                ports and the four partition instances
+Netlist     ``LEVEL.v``                  routed database, with scan, every         ports, the four partition instances,
+                                         instance with a signal pin (antenna       the power netlist's instances of those
+                                         diodes included), no supply pins          masters, and the instances that each
+                                                                                   SPEF names
+PG netlist  ``LEVEL_power.v``,           routed database, every instance (fill     ports with ``VDD`` and ``VSS``, every
+            ``LEVEL_instances.tsv``      and diodes included) with its supply      instance on both, and the count of each
+                                         pins, and the database's count of         master against the database's
+                                         instances by master
 SPEF        ``LEVEL_CORNER.spef``        sign-off extraction of each corner        design name and ports
 Limits      ``LEVEL.limits.toml``        the frozen limits of the level            read as TOML
 ==========  ===========================  ========================================  ========================================
@@ -270,16 +280,56 @@ gives, since the model's timing checks hold no table of input transition.
 
 ``write_timing_model`` sets the session's derates aside, so every arc comes
 out nominal. The views therefore follow one convention, which the header of
-every view states. The delay arcs (clock to output and combinational) are
-the nominal delays of the corner, and the chip derates them with its own
-cell derates, as it derates its own cells. The timing checks (setup, hold,
-recovery and removal) already carry the grade's derates of the paths inside
-the block: the model is written a second time with every arc annotated at
-its derated delay, the annotated session must reproduce the derated worst
-slack to 0.1 ps, and the checks are taken from that model
-(``flow/common/timing_model.tcl``). The chip applies no ``cell_check``
-derate to the block, and no derate of its own is held off the block's arcs.
-The project's own top reads the partition's views in the same way.
+every view states, and which a reader that loads one Liberty file a corner
+can follow (the project's own top and its sign-off among them):
+
+- The delay arcs (clock to output and combinational) are the nominal delays
+  of the corner.
+- The reader derates them early with its own early cell derate (0.95 in this
+  grade). Every early derate inside the block is 0.95 as well, so this gives
+  the early delays exactly.
+- The reader derates them late by the view's own factor, given in its header
+  as ``late_delay_derate``, in place of its own late cell derate, on the
+  view's library cell alone
+  (``set_timing_derate -late -cell_delay FACTOR [get_lib_cells LIB/LEVEL]``).
+- The timing checks (setup, hold, recovery and removal) already carry the
+  grade's derates of the paths inside the block. The reader applies no
+  ``cell_check`` derate to the block.
+
+The timing checks come from a second model, written with every arc annotated
+at its derated delay. The annotated session must reproduce the derated worst
+slack to 0.1 ps (``flow/common/timing_model.tcl``). The late factor is the
+one that brings each nominal delay arc closest to its annotated one, the
+largest difference being least (``scripts/liberty_checks.py``). A single
+factor is needed because the block derates clock and data, cells and wires
+apart (for example 1.113 on slow cells, 1.05 on wires, and 1.092 on the fast
+corner's clock path), while a Liberty arc takes one derate. The factors of
+run ``hand02`` are listed in the following table, with the largest
+difference that remains between an annotated arc and its factored nominal
+arc.
+
+=================  ====================  ====================  ====================
+Level, mode        Slow                  Typical               Fast
+=================  ====================  ====================  ====================
+partition, both    1.1117 (11.2 ps)      1.0512 (2.3 ps)       1.0706 (5.7 ps)
+top, functional    1.1108 (14.4 ps)      1.0510 (3.1 ps)       1.0720 (19.6 ps)
+top, scan shift    1.1108 (14.4 ps)      1.0510 (3.1 ps)       1.0768 (13.7 ps)
+=================  ====================  ====================  ====================
+
+The project's top reads the partition's functional views in both modes, since
+the partition's views of the two modes hold the same arcs. Its SDC sets each
+partition view's factor on the view's cell (``flow/constraints/mrc_blocks.tcl``),
+and its hand-off SDC holds the factor of each corner as a plain number.
+
+``write_timing_model`` relates arcs only to a clock on a port. The top's
+``aclk`` is generated inside, so its registers are taken on ``clk`` through
+the clock gate while the top's views are written, and the views relate the
+AXI4-Lite ports' arcs to ``clk``. ``aclk`` rises on every second rising edge
+of ``clk`` (section 3), so the chip times those ports against its fabric
+clock with a multicycle path of 2 for setup and 1 for hold, on the end
+clock's edges for the inputs (fabric clock to ``clk``) and on the start
+clock's edges for the outputs (``clk`` to fabric clock). The header of each
+top view states the same.
 
 7.3 Constraints
 ---------------
@@ -336,12 +386,11 @@ typical and fast corners, where the plain session reads 1.199 ns and
 ``s_axi_wready`` under the resets' ``set_max_delay``, and OpenSTA leaves the
 clock arrival at an output delay's reference pin out of such a path, while
 the plain number keeps it. The same cause moves the ports of the resets and
-the AXI4-Lite handshake outputs, and the hand-off netlists, which leave out
-the antenna diodes, move five of the top's ports by up to 8 ps at the slow
-corner. These rows are explained in ``flow/handoff/differences.tsv``, which
-the check reads. In functional mode at the top, ``check_setup`` warns of the
-three resets, which have no input delay and are bounded by ``set_max_delay``
-alone, and of the first stages of two reset synchronizers. A copy of the
+the AXI4-Lite handshake outputs. These rows are explained in
+``flow/handoff/differences.tsv``, which the check reads. In functional mode
+at the top, ``check_setup`` warns of the three resets, which have no input
+delay and are bounded by ``set_max_delay`` alone, and of the first stages of
+two reset synchronizers. A copy of the
 partition's folder with one budget line dropped (``rst_n``) fails the check.
 
 7.4 Timing Views Against the Netlist
@@ -349,31 +398,104 @@ partition's folder with one budget line dropped (``rst_n``) fails the check.
 
 ``make check-view-timing``, part of ``make check-views``, times one instance
 of each Liberty view under the hand-off SDC's clocks and port budgets, with
-the SDC's derates applied to the view's delay arcs, and compares the worst
-setup and hold slack at every port with the plain session of the same level,
-mode and corner. It fails where a port differs by more than 20 ps. The
-largest differences of run ``release_1_0_1`` are listed in the following
-table, in ps, view minus netlist, with the number of port checks beyond
-20 ps.
+the SDC's early derate and the view's own late derate on the view's delay
+arcs, and compares the worst setup and hold slack at every port with the
+plain session of the same level, mode and corner. ``aclk`` is a virtual
+clock of the generated waveform there, and the AXI4-Lite ports are timed
+with the multicycle paths of section 7.2. The check fails where a port
+differs by more than 20 ps. The largest differences of run ``hand02`` are
+listed in the following table, in ps, view minus netlist, with the number of
+port checks beyond 20 ps.
 
 ===========  =====  ======  =====================  =====================  =====================
 Level        Mode   Ports   Slow                   Typical                Fast
 ===========  =====  ======  =====================  =====================  =====================
-partition    func   213     -27.5 setup, 31        -12.5 setup, 0         +9.9 setup, 0
-partition    shift  213     -27.5 setup, 31        -12.5 setup, 0         +9.9 setup, 0
-top          func   209     -28.4 setup, 5         -14.2 hold, 0          +43.9 setup, 70
-top          shift  212     -28.4 setup, 6         -14.2 hold, 0          +43.9 setup, 110
+partition    func   213     -22.8 setup, 10        -12.2 setup, 0         -15.6 setup, 0
+partition    shift  213     -22.8 setup, 10        -12.2 setup, 0         -15.6 setup, 0
+top          func   209     +5565.9 setup, 222     +6676.0 setup, 212     +7191.6 setup, 213
+top          shift  212     -21.7 setup, 10        -19.4 setup, 0         -23.3 setup, 1
 ===========  =====  ======  =====================  =====================  =====================
 
-The check fails, and is listed as a miss in the README. Hold agrees within
-20.5 ps everywhere. Setup at the slow corner reads up to 28 ps worse in the
-view, since the model's delay arcs take the cell derate (1.113) on the
-wires inside the block, which the netlist derates by 1.05. Setup at the
-fast corner reads up to 44 ps better in the view at the top, since the
-chip's data derate (1.05) falls on the launch clock path inside the block,
-which the netlist derates as a clock (1.092); that corner's worst setup
-slack is 1.39 ns. In functional mode the top's view has no arc at the 106
-timed AXI4-Lite ports, since ``write_timing_model`` relates arcs only to a
-clock on a port and ``aclk`` is generated inside the block (212 checks timed
-on one side only). The chip times the AXI4-Lite interface from the hand-off
-netlist and ``mrc_top_func.sdc``, where ``aclk`` is defined.
+The check fails, and stands in ``signoff/pending``. Outside the top's
+AXI4-Lite ports, the view reads every port about 11 ps apart from the
+netlist in the same direction (inputs better in setup, outputs worse), since
+the view's ``clk`` pin is one lumped capacitance where the netlist's driver
+sees the resistance of the trunk's first wire, and the single late derate
+leaves up to 11 ps on the memory read paths of the partition. In functional
+mode, the 106 AXI4-Lite ports read 275 to 296 ps pessimistic at the slow
+corner and 113 to 120 ps at the others. The hand-off budgets on ``aclk``
+take back the credit that the netlist gives for the spread of ``aclk``'s
+arrivals at the clock gate (0.28 ns at the slow corner), and the view has
+no such common path. The handshake outputs (``s_axi_arready`` and the
+others) read up to 7.2 ns apart in setup, since the netlist's worst path
+there is the reset's ``set_max_delay`` path from ``aresetn``, which the view
+has no arc for. The chip times those reset paths from the hand-off netlist
+and SDC.
+
+8 Fill and Density
+==================
+
+The layouts of both levels hold no fill shapes, and the kit's density rules
+fail on both (run record Release 1.0.1, section 6). The global densities are
+listed in the following table, in percent, against the kit's minimum.
+
+===========  =====  ======  ======  ======  ======  ======  =========  =========
+Level        Activ  Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
+===========  =====  ======  ======  ======  ======  ======  =========  =========
+minimum      35     35      35      35      35      35      25         25
+partition    34.48  27.66   12.66   14.20   12.00   8.01    5.78       0.00
+top          32.87  26.56   12.78   15.50   12.12   10.53   7.84       10.35
+===========  =====  ======  ======  ======  ======  ======  =========  =========
+
+The chip's fill step fills both levels. It runs on the chip's merged GDS,
+after the block's layout is placed in it, and fills inside the block's
+outline as it does elsewhere, so one fill meets the density rules of the
+chip's windows across the block's edge. The block's abstract blocks every
+layer, which keeps the chip's routing out; the fill step must read the GDS,
+not the abstract. Fill may be placed as follows:
+
+=====================  ==========================================================
+Layers                 Inside the block
+=====================  ==========================================================
+Activ, GatPoly         between cells only where the kit's fill cells
+                       (``sg13g2_fill_1`` to ``sg13g2_fill_8``) stand, and in the
+                       channels between the partitions
+Metal1                 wherever the cells and rails leave room
+Metal2 to Metal5       anywhere outside the keep-outs below
+TopMetal1, TopMetal2   between the supply straps, outside the keep-outs below
+=====================  ==========================================================
+
+The keep-outs are the following:
+
+- The ``clk`` trunk of both levels, on Metal4 and Metal5 at twice the
+  minimum width (every net with the trunk rule, from the ``clk`` pin to each
+  partition's ``clk`` pin and to the first buffers in each partition): no
+  fill on Metal3 to TopMetal1 within 2.0 um of a trunk wire, so that the
+  trunk's capacitance and the skew between the partitions stay as timed.
+- The memories (the four frame memories at the top and two buffer memories
+  in each partition): no fill over a memory's outline on any layer up to
+  Metal4, since its layout is complete.
+- The signal pins on the block's west and east edges and the partitions'
+  pins inside the top: no fill within 2.0 um of a pin on its own layer.
+
+Fill adds capacitance to every wire near it, and so takes timing margin.
+This was estimated from the hand-off folders of release 1.0.1, in plain
+``sta`` sessions (``flow/handoff/plain.tcl``) with every capacitance of the
+sign-off extraction raised by 10% and by 5%, which stands in for floating
+fill on every routed layer. No fill was drawn, extracted or timed. The worst
+slacks are listed in the following table, in ns.
+
+===================================  =========  =======  =======
+Level, check                         Extracted  +5%      +10%
+===================================  =========  =======  =======
+partition, setup, slow               0.647      0.536    0.424
+partition, hold, fast                0.085      0.082    0.079
+top, setup, slow                     0.206      0.044    -0.117
+top, hold, fast (scan shift)         0.044      0.033    0.022
+===================================  =========  =======  =======
+
+The top's setup at the slow corner is the first to fail. Its margin covers
+about 6% of added wire capacitance, so the chip's fill must be sparse near
+the block's signal wires (for example with a spacing of at least twice the
+minimum from any signal wire), and the block must be timed again with the
+fill's extraction before the chip is signed off.

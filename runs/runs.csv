@@ -50,3 +50,5 @@ hand01_rebuild,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,uncommitted,h
 hand01_rebuild,mrc_top,route,0.206,0.000,0.044,0,0,2832206,n/a,uncommitted,handoff_01_views_and_antenna.rst
 release_1_0_1,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,250fd3f,release_1_0_1.rst
 release_1_0_1,mrc_top,route,0.206,0.000,0.044,0,0,2832206,n/a,250fd3f,release_1_0_1.rst
+hand02,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,659199b,handoff_02_views_and_top.rst
+hand02,mrc_top,route,0.380,0.000,0.000,0,30,2832206,n/a,659199b,handoff_02_views_and_top.rst

@@ -202,6 +202,24 @@ proc mrc_trunk_pin_rects {iterm} {
   return $rects
 }
 
+# The middle of a range on the manufacturing grid, or none if the range
+# holds no grid point. An off-grid middle left a drop of the top's trunk off
+# the 5 nm grid, which both DRC and the router's checker mark.
+proc mrc_trunk_middle {low high} {
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {$grid <= 0} {
+    set grid 1
+  }
+  set middle [expr {(($low + $high) / 2) / $grid * $grid}]
+  if {$middle < $low} {
+    incr middle $grid
+  }
+  if {$middle > $high} {
+    return {}
+  }
+  return [list $middle]
+}
+
 # Points where a via stack fits on a cell pin, nearest the pin's centre and
 # on the routing grid where the pin allows, as {x y via1}
 proc mrc_trunk_access {iterm vias} {
@@ -233,11 +251,11 @@ proc mrc_trunk_access {iterm vias} {
       if {$low_x > $high_x || $low_y > $high_y} {
         continue
       }
-      set xs [list [expr {($low_x + $high_x) / 2}]]
+      set xs [mrc_trunk_middle $low_x $high_x]
       for {set x [expr {(($low_x + $pitch_x - 1) / $pitch_x) * $pitch_x}]} {$x <= $high_x} {incr x $pitch_x} {
         lappend xs $x
       }
-      set ys [list [expr {($low_y + $high_y) / 2}]]
+      set ys [mrc_trunk_middle $low_y $high_y]
       for {set y [expr {(($low_y + $pitch_y - 1) / $pitch_y) * $pitch_y}]} {$y <= $high_y} {incr y $pitch_y} {
         lappend ys $y
       }

@@ -16,28 +16,35 @@ the hand-off views and standalone SDC of both levels and checked them, ran
 the release run of `signoff` at each level, and ran the project's own
 checks. Both runs ended in `SIGNOFF PASS` (32 and 33 checks). Every check of
 the project's own passed but one, the check of each timing view against its
-netlist, which is listed below as a miss (run record Release 1.0.1). The
-same command on a checkout of 250fd3f rebuilds it. Release 1.0 is built the
-same way from commit dddf01a (run record Release 1.0); the RTL of both is
-the same.
+netlist (run record Release 1.0.1). The same command on a checkout of
+250fd3f rebuilds it. Release 1.0 is built the same way from commit dddf01a
+(run record Release 1.0); the RTL of both is the same.
 
-Release 1.0.1 changes the hand-off set and the antenna repair of release 1.0
-(run record Hand-Off 01):
+Main has moved on from release 1.0.1 in its hand-off set and in what the top
+reads (run record Hand-Off 02). Release 1.0.2 has not been built yet; the
+figures below are release 1.0.1's unless a row names run `hand02`.
 
-- antenna figures on every signal pin of both abstracts, and a strict
-  antenna check of both GDS (`make check-antenna`);
-- the router's and the closing stage's antenna repair at 95% of the kit's
-  ratios, which added 4 diodes to the partition and 33 to the top, whose
-  layout was placed and routed again;
-- timing views of both modes at each corner, with nominal delay arcs and
-  derated timing checks, no port driver or load inside the model, and a
-  stated derate convention; every view's timing groups in a fixed order, so
-  that a rebuild gives the same files;
-- one standalone SDC for each level and mode in the hand-off folder, in
-  place of the copy of the project's constraint files, and a plain timing
-  session of each hand-off folder against sign-off (`make check-handoff`);
-- a check of each timing view against its netlist (`make check-view-timing`,
-  part of `make check-views`), which fails.
+- Timing views follow one convention that a reader with one Liberty file a
+  corner can use: nominal delay arcs, derated timing checks, and a late
+  derate of the view's own in its header (Siracusa-MRC Integration Notes,
+  section 7.2). The top's views relate the AXI4-Lite ports' arcs to `clk`.
+- The top's flow and its sign-off read the partition's hand-off views
+  (`build/views/mrc_channel`), and the top was placed, routed and closed
+  again on them (run `hand02`). The back-end folder's own views are gone.
+- Each level's hand-off folder holds a timing netlist with the antenna
+  diodes, and a power netlist with every instance and its supply pins for
+  the chip's LVS, both held to the database by `make check-views`.
+- `make report-antenna-margin` names every marker's net from the layout.
+- The integration notes give the fill plan (section 8).
+- The top's closing stage also mends the scan shift mode's hold misses at
+  the fast corner.
+
+Run `hand02` is not signed off at the top. Its sign-off run passed 30
+checks, `slack` among them (setup 0.380 ns, hold 0.0003 ns), and failed
+`routing` and `drc` on one drop of the clock trunk off the 5 nm grid. The
+trunk router now rounds that point onto the grid, which has not yet run, and
+both checks stand in `signoff/pending` (run record Hand-Off 02, section 4).
+The partition's run on its unchanged layout passed (32 checks).
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
@@ -78,8 +85,8 @@ figure against release 1.0's.
 | Mutants | at least 85% (70% control) | 100% partition, 93.3% top (95% control at both) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches partition; 99.3% lines, 99.2% branches top | release runs, `coverage` |
 | Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops) | `make check-scan` |
-| Hand-off views | every view of the plan, ports as the RTL | 51 items; committed LEF and Liberty equal the rebuilt ones | `scripts/check_views.py` in `make check-views`, release runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | missed: up to 28 ps at the slow corner, 44 ps at the fast corner (top), no arcs at the AXI4-Lite ports in the top's functional view | `make check-view-timing` in `make check-views` |
+| Hand-off views | every view of the plan, ports as the RTL | 70 items (run `hand02`), netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
+| Timing views against their netlists | within 20 ps at every port | missed (run `hand02`): partition up to -22.8 ps at the slow corner (10 port checks), top up to -23.3 ps outside the AXI4-Lite ports (11); the AXI4-Lite ports 0.28 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path | `make check-view-timing` in `make check-views`; `signoff/pending` |
 | Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.0 to 1.2 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
 
@@ -88,7 +95,9 @@ figure against release 1.0's.
 Signed off: release 1.0.1 at both levels, by the release runs of `signoff`
 on the closing stage's databases of its build (`SIGNOFF PASS`, 32 and 33
 checks), as release 1.0 and the rebuild `hand01_rebuild` were before it.
-`signoff/pending` is empty. The release runs' `drc` leaves out the kit's
+`signoff/pending` holds the project's own check `check-view-timing` and
+two rows of the top's `routing` and `drc` checks from run `hand02` (see
+below); none has a `tool:` reason. The release runs' `drc` leaves out the kit's
 extra rules for a design of over 10,000 cells; a `signoff run --only drc`
 without `--release` on the same databases ran all 862 rules and
 passed at both levels (run record Release 1.0.1, section 6). No release
@@ -118,46 +127,50 @@ Open, and weaknesses found:
 - The flow's stages still load two corners, which mixes the `aclk` latency.
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
-- `make check-views` fails on the check of each timing view against its
-  netlist (`make check-view-timing`; Siracusa-MRC Integration Notes,
-  section 7.4). Setup at the slow corner differs by up to 28 ps, the view
-  the more pessimistic, since the model's delay arcs take the cell derate on
-  the wires inside the block. Setup at the fast corner differs by up to
-  44 ps at the top, the view the more optimistic, since the chip's data
-  derate (1.05) falls on the launch clock path inside the block, where the
-  grade's clock derate is 1.092. The top's functional view has no arcs for
-  the AXI4-Lite ports on `aclk`, which `write_timing_model` cannot
-  relate to a clock on a port; the chip times that interface from the
-  hand-off netlist and SDC.
-- The top's sign-off reads the partition's back-end views, written from the
-  flow's own extraction without the modes' case analysis, and not the
-  hand-off views of the partition.
+- `make check-view-timing` fails, and stands in `signoff/pending`
+  (Siracusa-MRC Integration Notes, section 7.4; run record Hand-Off 02,
+  section 5). Outside the top's AXI4-Lite ports, up to 23.3 ps remain at
+  the slow and fast corners (21 port checks in all), from the lumped `clk`
+  pin capacitance (about 11 ps on every port) and the one late derate of
+  each view. The 106 AXI4-Lite ports read 0.28 ns pessimistic at the slow
+  corner, since the hand-off budgets on `aclk` carry back a credit of the
+  netlist that the view has no path for, and the handshake outputs are
+  apart by the reset's `set_max_delay` path, which the view has no arc for.
 - The closing stage's reroute left 42 clock nets of the partition open the
   one time it changed the partition (run record Hand-Off 01, section 5). In
   the rebuild it changed nothing there. The router's handling of clock nets
   that carry the trunk rule but are not drawn is not fixed.
-- The hand-off netlists leave out the antenna diodes that the extraction
-  keeps, which moves five of the top's ports by up to 8 ps in the plain
-  sessions (`flow/handoff/differences.tsv`).
 - The top's `rtl` check is not a full proof: 172 of 24,054 compare points,
   the partial products of the shared FFT's complex multiplier (`mrc_fft`,
   `part_a_high` to `part_d_low`), rest on 20,000 random cycles.
 - The strict antenna check marks only ratios over the kit's limit. With
-  the limits halved (`make report-antenna-margin`, written after release
-  1.0.1), the worst ratios of release 1.0.1 are 190.46 in the partition and
-  190.12 among the top's own nets, 95% of the limit, where the router's
-  repair stops (run record Release 1.0.1, section 6). That report fails at
-  both levels, since it cannot name the net under 16 markers of the
-  partition and 104 of the top, all below 143.
+  the limits halved (`make report-antenna-margin`), the worst ratios of
+  release 1.0.1 are 190.46 in the partition and 190.12 among the top's own
+  nets, 95% of the limit, where the router's repair stops (run record
+  Release 1.0.1, section 6). The report names every marker's net from the
+  layout and passes at both levels on release 1.0.1's layouts (run record
+  Hand-Off 02, section 3). On run `hand02` it passed at both levels, with
+  818 markers on 60 nets in the partition and 3,628 on 281 at the top,
+  every one named; the worst of the top's own nets is 190.07 (`net36175`).
 - The flow draws no fill shapes. A `signoff run --only drc` with the kit's
   density rules on release 1.0.1's partition failed 12 of them: global
   density of Activ (34.5%) and Metal1 to Metal5 (8.0% to 27.7%) under their
   minimum of 35%, TopMetal1 and TopMetal2 under 25%, and the 800 um window
   coverage of Metal2 to Metal5. At the top it failed 13, the same and
-  Metal1's window coverage (run record Release 1.0.1, section 6).
-- The trunk's retry in the top's global route (a driver moved for a free
-  spine) was written for a layout that the rebuild replaced, and has not
-  run on a failing case.
+  Metal1's window coverage (run record Release 1.0.1, section 6). The chip's
+  fill step fills both levels, under the keep-outs of the integration notes,
+  section 8. With every extracted capacitance raised by 10% as a stand-in
+  for fill, release 1.0.1's top missed setup by 0.117 ns at the slow corner
+  (0.044 ns left at 5%); no fill was drawn or extracted.
+- Run `hand02`'s top fails sign-off on one trunk drop off the 5 nm grid
+  (`routing` and `drc`), whose fix in the trunk router has not run; its
+  scan shift hold at the fast corner passes by 0.3 ps, since the closing
+  stage repairs to a margin of 0 ns with one small delay cell.
+- The trunk's retry in the top's global route moved a driver for a free
+  spine, and now also a cell that a net drawn before it leaves without an
+  access point. Run `hand02` took both (run record Hand-Off 02, section 4).
+  Each retry moves one cell a site at a time and draws the whole trunk
+  again, so a layout that needs many can take long.
 
 ## Tools
 
@@ -179,15 +192,15 @@ line `N passed, N failed`.
 | Command | Result |
 |---|---|
 | `make signoff` | both levels rebuilt to GDS and through the closing stage, each level's views and their check, the whole sign-off run of each level, the partition first, and the project's own checks, independent steps side by side (`flow/signoff.sh`; step times in `build/logs/signoff/`); `SIGNOFF_FLAGS=--release` makes both runs release runs |
-| `make place` | both levels synthesized, floorplanned and placed, under `build/flow/` (the top's placement reads the routed partition's views) |
-| `make backend` | the partition's clock tree, routing, fill, GDS, views and picture, under `build/backend/` |
+| `make place` | both levels synthesized, floorplanned and placed, under `build/flow/` (the top's placement reads the routed partition's hand-off views) |
+| `make backend` | the partition's clock tree, routing, fill, GDS, closing stage and picture, under `build/backend/`, and its hand-off views |
 | `make top-backend` | the top's clock tree, routing, fill, GDS, one-corner figures and picture, under `build/top/` |
 | `make pictures-channel`, `make pictures-top` | the review pictures of each routed level, trunk and worst setup path, under `build/pictures/` |
 | `make eco-channel`, `make eco-top` | the closing stage of a routed level: its sign-off extraction and the repairs on it, under `build/backend/eco/` and `build/top/eco/` |
-| `make views-extraction`, `make views`, `make check-views`, `make views-update` | the parasitics-only sign-off extraction that the views read, the hand-off views of both levels under `build/views/` (with the standalone SDC of each mode, `make handoff-sdc`), their check against the RTL ports and of each timing view against its netlist (`make check-view-timing`), and the copy of the LEF and Liberty views into `views/` |
+| `make views-extraction`, `make views`, `make check-views`, `make views-update` | the parasitics-only sign-off extraction that the views read, the hand-off views of both levels under `build/views/` (with the standalone SDC of each mode, `make handoff-sdc`, and the timing and power netlists), their check against the RTL ports and the database, and of each timing view against its netlist (`make check-view-timing`), and the copy of the LEF and Liberty views into `views/` |
 | `make check-handoff` | each level timed from its hand-off folder alone in `sta`, one session a mode and corner, against its sign-off run |
 | `make check-antenna` | the kit's antenna deck with the credit for a driver that only a higher metal joins removed, on the partition's and the merged top's GDS, by net kind |
-| `make report-antenna-margin` | the same deck with the limits without a diode halved, so that it lists each net from half the kit's limit up, held to the kit's limits; not part of `make signoff` (about 25 min at one thread) |
+| `make report-antenna-margin` | the same deck with the limits without a diode halved, so that it lists each net from half the kit's limit up, each marker's net named from the layout, held to the kit's limits; not part of `make signoff` (about 25 min at one thread) |
 | `make check-channel`, `make check-top` | the project's placement and floorplan checks |
 | `make check-scan`, `make check-flat`, `make check-trunk` | scan shift simulation, flat timing with clock insertion and skew, and the trunk check, on the routed levels |
 | `make check-reset-assert`, `make xstate` | reset assertion on a clock edge and four-state simulation, on the RTL |
@@ -198,8 +211,17 @@ of its inputs changes. On this machine's 15 cores, `make signoff` from an
 empty `build/` took 3 h 21 min for release 1.0.1 (run record Release 1.0.1),
 against 3 h 19 min for release 1.0. The top's back end and closing stage
 (64 min), its views with the hand-off SDC (23 min) and its scan shift
-simulation in Icarus (66 min) take most of it. The target fails at the
-end while `make check-views` fails (see above), after every step has run.
+simulation in Icarus (66 min) take most of it.
+
+`make signoff` exits 0 when every step passes. When a step fails, it runs
+every other step, lists the failed steps and the rows of `signoff/pending`
+under keys without a colon (the project's own checks that are known to
+fail, each with its figure and cause), and exits 1, which make reports as
+exit status 2. On main it exits so for `check-view-timing`, the one such
+row, which `make check-views` runs, and would for the top's sign-off run
+while its two rows stand. `signoff` itself takes a row without a colon as
+the project's own, in a release run too. A row is removed once its check
+passes.
 
 ## RTL Freeze
 
