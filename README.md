@@ -48,13 +48,14 @@ The partition's run on its unchanged layout passed (32 checks).
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of the release 1.0.1 build, after its
-closing stage (`make pictures-top`): the four partitions along the north
+The picture shows the routed top level of run `hand02`, after its closing
+stage (`make pictures-top`): the four partitions along the north
 edge, the logic band with the placed cells, the four frame memories along
 the south edge, and the `clk` trunk in green from the pin on the west edge
 to each partition's clock pin. `runs/mrc_top_path.png` draws the worst
 setup path of the slow corner, and `runs/mrc_channel_clock.png` and
-`runs/mrc_channel_path.png` do the same for the partition.
+`runs/mrc_channel_path.png` do the same for the partition (release 1.0.1,
+whose layout is the same).
 
 ## Targets and Measured Results
 
