@@ -39,12 +39,12 @@ figures below are release 1.0.1's unless a row names run `hand02`.
 - The top's closing stage also mends the scan shift mode's hold misses at
   the fast corner.
 
-Run `hand02` is not signed off at the top. Its sign-off run passed 30
-checks, `slack` among them (setup 0.380 ns, hold 0.0003 ns), and failed
-`routing` and `drc` on one drop of the clock trunk off the 5 nm grid. The
-trunk router now rounds that point onto the grid, which has not yet run, and
-both checks stand in `signoff/pending` (run record Hand-Off 02, section 4).
-The partition's run on its unchanged layout passed (32 checks).
+Run `hand02`'s top failed sign-off on one drop of the clock trunk off the
+5 nm grid (`routing` and `drc`). The trunk router now rounds that point
+onto the grid. Run `hand03` routed the top again with it from global route:
+no wire or via of the routed top lies off the grid, and the top's sign-off
+run found nothing under the two rows of `routing` and `drc`, which are gone
+from `signoff/pending` (run record Release 1.0.2 gives the run).
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
@@ -96,9 +96,8 @@ figure against release 1.0's.
 Signed off: release 1.0.1 at both levels, by the release runs of `signoff`
 on the closing stage's databases of its build (`SIGNOFF PASS`, 32 and 33
 checks), as release 1.0 and the rebuild `hand01_rebuild` were before it.
-`signoff/pending` holds the project's own check `check-view-timing` and
-two rows of the top's `routing` and `drc` checks from run `hand02` (see
-below); none has a `tool:` reason. The release runs' `drc` leaves out the kit's
+`signoff/pending` holds the project's own check `check-view-timing`
+alone; it has no `tool:` reason. The release runs' `drc` leaves out the kit's
 extra rules for a design of over 10,000 cells; a `signoff run --only drc`
 without `--release` on the same databases ran all 862 rules and
 passed at both levels (run record Release 1.0.1, section 6). No release
@@ -163,10 +162,8 @@ Open, and weaknesses found:
   section 8. With every extracted capacitance raised by 10% as a stand-in
   for fill, release 1.0.1's top missed setup by 0.117 ns at the slow corner
   (0.044 ns left at 5%); no fill was drawn or extracted.
-- Run `hand02`'s top fails sign-off on one trunk drop off the 5 nm grid
-  (`routing` and `drc`), whose fix in the trunk router has not run; its
-  scan shift hold at the fast corner passes by 0.3 ps, since the closing
-  stage repairs to a margin of 0 ns with one small delay cell.
+- The top's scan shift hold at the fast corner passes by 0.3 ps, since
+  the closing stage repairs to a margin of 0 ns with one small delay cell.
 - The trunk's retry in the top's global route moved a driver for a free
   spine, and now also a cell that a net drawn before it leaves without an
   access point. Run `hand02` took both (run record Hand-Off 02, section 4).
@@ -219,8 +216,7 @@ every other step, lists the failed steps and the rows of `signoff/pending`
 under keys without a colon (the project's own checks that are known to
 fail, each with its figure and cause), and exits 1, which make reports as
 exit status 2. On main it exits so for `check-view-timing`, the one such
-row, which `make check-views` runs, and would for the top's sign-off run
-while its two rows stand. `signoff` itself takes a row without a colon as
+row, which `make check-views` runs. `signoff` itself takes a row without a colon as
 the project's own, in a release run too. A row is removed once its check
 passes.
 
