@@ -22,6 +22,10 @@ SHELL       := /usr/bin/env bash
 .DEFAULT_GOAL := place
 
 KEY      := tclsh $(MRC_ROOT)/scripts/stage_key.tcl
+# The steps of make signoff run side by side and bring the same stamps up to
+# date, so each make process writes its temporary stamp files under its own
+# process id (two steps once removed each other's file and one step failed)
+MRC_MAKE_PID := $(shell echo $$PPID)
 ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(MRC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 RESULTS   = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base

@@ -78,8 +78,8 @@ define ANTENNA_LEVEL
 $(ANTENNA)/$(1)/inputs: FORCE
 	@mkdir -p $(ANTENNA)/$(1)
 	@test -f $(ANTENNA_RESULTS_$(1))/6_final.gds || { echo "antenna.mk: $(ANTENNA_RESULTS_$(1))/6_final.gds is missing" >&2; exit 1; }
-	@md5sum $(ANTENNA_RESULTS_$(1))/6_final.gds | sed 's| .*/| |' > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "antenna.mk: GDS of $(1) changed"; fi
+	@md5sum $(ANTENNA_RESULTS_$(1))/6_final.gds | sed 's| .*/| |' > $$@.$(MRC_MAKE_PID).new
+	@if cmp -s $$@.$(MRC_MAKE_PID).new $$@; then rm $$@.$(MRC_MAKE_PID).new; else mv $$@.$(MRC_MAKE_PID).new $$@; echo "antenna.mk: GDS of $(1) changed"; fi
 
 $(ANTENNA)/$(1)/deck.key: $(ANTENNA)/$(1)/inputs $(ANTENNA_DECK) FORCE
 	@$$(KEY) $$@ $$< $(ANTENNA_DECK) threads=$(ANTENNA_THREADS) $(ANTENNA_TOOL)

@@ -62,13 +62,13 @@ $(HANDOFF_STAMPS)/$(1).inputs: $(VIEWS_STAMPS)/$(1) FORCE
 	@mkdir -p $(HANDOFF_STAMPS)
 	@file=$(VIEWS_DB_$(1)).odb; \
 	  test -f $$$$file || { echo "handoff.mk: $$$$file is missing" >&2; exit 1; }; \
-	  echo "$$$$(md5sum < $$$$file | cut -d' ' -f1) $$$$(basename $$$$file)" > $$@.new
+	  echo "$$$$(md5sum < $$$$file | cut -d' ' -f1) $$$$(basename $$$$file)" > $$@.$(MRC_MAKE_PID).new
 	@for corner in $(HANDOFF_CORNERS); do \
 	  file=$(VIEWS)/$(1)/$(1)_$$$$corner.spef; \
 	  test -f $$$$file || { echo "handoff.mk: $$$$file is missing" >&2; exit 1; }; \
 	  echo "$$$$(grep -v '^\*DATE' $$$$file | md5sum | cut -d' ' -f1) $$$$(basename $$$$file)"; \
-	done >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "handoff.mk: inputs of $(1) changed"; fi
+	done >> $$@.$(MRC_MAKE_PID).new
+	@if cmp -s $$@.$(MRC_MAKE_PID).new $$@; then rm $$@.$(MRC_MAKE_PID).new; else mv $$@.$(MRC_MAKE_PID).new $$@; echo "handoff.mk: inputs of $(1) changed"; fi
 
 $(HANDOFF_STAMPS)/$(1).key: $(HANDOFF_STAMPS)/$(1).inputs FORCE
 	@$$(KEY) $$@ $$< $(HANDOFF_HOOKS)/constraints.tcl $(call HANDOFF_SOURCES,$(1)) \

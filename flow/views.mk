@@ -93,13 +93,13 @@ $(VIEWS_STAMPS)/$(1).inputs: $(VIEWS_STAMPS)/$(1).extraction FORCE | $$(VIEWS_ST
 	@for file in $(VIEWS_DB_$(1)).odb $(VIEWS_DB_$(1)).gds $(VIEWS_DB_$(1)).v; do \
 	  test -f $$$$file || { echo "views.mk: $$$$file is missing" >&2; exit 1; }; \
 	  echo "$$$$(md5sum < $$$$file | cut -d' ' -f1) $$$$(basename $$$$file)"; \
-	done > $$@.new
+	done > $$@.$(MRC_MAKE_PID).new
 	@for corner in $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CELL_$(corner))); do \
 	  file=$(VIEWS_SPEF_$(1))/$$$$corner.spef; \
 	  test -f $$$$file || { echo "views.mk: $$$$file is missing; the level's sign-off run extracts it" >&2; exit 1; }; \
 	  echo "$$$$(grep -v '^\*DATE' $$$$file | md5sum | cut -d' ' -f1) $$$$corner.spef"; \
-	done >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views.mk: inputs of $(1) changed"; fi
+	done >> $$@.$(MRC_MAKE_PID).new
+	@if cmp -s $$@.$(MRC_MAKE_PID).new $$@; then rm $$@.$(MRC_MAKE_PID).new; else mv $$@.$(MRC_MAKE_PID).new $$@; echo "views.mk: inputs of $(1) changed"; fi
 
 $(VIEWS_STAMPS)/$(1).key: $(VIEWS_STAMPS)/$(1).inputs $(VIEWS_UPSTREAM_$(1)) FORCE
 	@$$(KEY) $$@ $$< $(VIEWS_HOOKS)/abstract.tcl $(VIEWS_HOOKS)/netlists.tcl $(VIEWS_HOOKS)/timing.tcl \

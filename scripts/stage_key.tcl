@@ -32,9 +32,13 @@ if {[file exists $key_file]} {
 }
 if {$old ne $key} {
   file mkdir [file dirname $key_file]
-  set channel [open $key_file w]
+  # Written under a name of this process and renamed, so that a make step
+  # running beside it never reads a key file half written
+  set temporary $key_file.[pid].new
+  set channel [open $temporary w]
   puts $channel $key
   puts $channel [join $lines \n]
   close $channel
+  file rename -force $temporary $key_file
   puts "stage_key.tcl: [file tail $key_file] changed"
 }
