@@ -8,13 +8,9 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in the release 1.0.1 build (run ``release_1_0_1``, run record Release
-1.0.1), from the closing stage's databases, unless another source is named.
-Run ``hand01_rebuild`` (run record Hand-Off 01) gave the same views and
-figures. Run ``hand02`` (run record Hand-Off 02) placed and routed the top
-again on the partition's hand-off views. Sections 7.2 and 7.4 give its
-figures, and the other figures of the top will be measured again on the
-next release. Positions are in um from the
+in the release 1.0.2 build (run ``release_1_0_2``, run record Release
+1.0.2), from the closing stage's databases, unless another source is named.
+Positions are in um from the
 block's lower left corner, in the orientation R0.
 
 1 Outline and Pins
@@ -112,10 +108,10 @@ driver's own delay, as sign-off counts it.
 =================================  ======  =======  ======
 Clock, registers                   Slow    Typical  Fast
 =================================  ======  =======  ======
-``clk``, core registers            2.369   1.478    1.043
-``aclk``, AXI4-Lite registers      2.277   1.428    1.003
-``smp_clk``, sample FIFO           0.562   0.354    0.244
-``clk`` with a buf_4 driver        2.391   1.493    1.053
+``clk``, core registers            2.423   1.514    1.065
+``aclk``, AXI4-Lite registers      2.484   1.561    1.098
+``smp_clk``, sample FIFO           0.577   0.364    0.253
+``clk`` with a buf_4 driver        2.445   1.529    1.075
 =================================  ======  =======  ======
 
 The insertion delay stays within the specification's 5.1 ns, and the
@@ -171,8 +167,8 @@ leaves 2.71% and 2.82% of the block's limit unused.
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in run ``release_1_0_1``
-(``make check-scan-top``), the same as in release 1.0 and in run record
+shift simulation of the routed top measured in run ``release_1_0_2``
+(``make check-scan-top``), the same as in releases 1.0 and 1.0.1 and in run record
 Checks 01: Scan Shift, Flat Timing and Clock Trunk, section 1.
 Each ``clk`` chain runs through the top's own part and then through the
 matching chain of every partition, with a lockup latch at each partition's
@@ -253,13 +249,13 @@ where that metal reaches the pin through those layers. An input that reaches
 no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
 address, protection and strobe bits) states the metal of its pin alone. The
 ranges are listed in the following table, from the views of run
-``release_1_0_1``. The partial metal is summed over the layers of each pin.
+``release_1_0_2``. The partial metal is summed over the layers of each pin.
 
 =================  =====  ================  ================  ====================
 Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
 =================  =====  ================  ================  ====================
-top inputs         103    0.109 to 1.451    2.015 on 4 pins   0.48 to 123.6
-top outputs        113    none              0.299 to 0.709    2.41 to 48.3
+top inputs         103    0.109 to 1.451    2.015 on 1 pin    0.48 to 36.5
+top outputs        113    none              0.299 to 0.709    2.41 to 48.6
 partition inputs   78     0.109 to 1.451    none              0.48 to 16.6
 partition outputs  138    none              0.707 to 0.709    0.52 to 17.0
 =================  =====  ================  ================  ====================
@@ -304,7 +300,7 @@ largest difference being least (``scripts/liberty_checks.py``). A single
 factor is needed because the block derates clock and data, cells and wires
 apart (for example 1.113 on slow cells, 1.05 on wires, and 1.092 on the fast
 corner's clock path), while a Liberty arc takes one derate. The factors of
-run ``hand02`` are listed in the following table, with the largest
+run ``release_1_0_2`` are listed in the following table, with the largest
 difference that remains between an annotated arc and its factored nominal
 arc.
 
@@ -312,8 +308,8 @@ arc.
 Level, mode        Slow                  Typical               Fast
 =================  ====================  ====================  ====================
 partition, both    1.1117 (11.2 ps)      1.0512 (2.3 ps)       1.0706 (5.7 ps)
-top, functional    1.1108 (14.4 ps)      1.0510 (3.1 ps)       1.0720 (19.6 ps)
-top, scan shift    1.1108 (14.4 ps)      1.0510 (3.1 ps)       1.0768 (13.7 ps)
+top, functional    1.1107 (14.6 ps)      1.0510 (3.1 ps)       1.0720 (19.8 ps)
+top, scan shift    1.1107 (14.6 ps)      1.0510 (3.1 ps)       1.0767 (13.8 ps)
 =================  ====================  ====================  ====================
 
 The project's top reads the partition's functional views in both modes, since
@@ -360,7 +356,7 @@ They are therefore true only of the layout of this release.
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
-figures of run ``release_1_0_1`` are listed in the following table, in ns.
+figures of run ``release_1_0_2`` are listed in the following table, in ns.
 
 ===========  =====  =======  ============  ============  ===========  ===========
 Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
@@ -372,17 +368,17 @@ partition    func   fast     3.067         3.067         0.085        0.085
 partition    shift  slow     26.904        26.905        0.307        0.307
 partition    shift  typ      28.103        28.103        0.196        0.196
 partition    shift  fast     28.672        28.672        0.085        0.085
-top          func   slow     0.206         0.206         0.256        0.256
-top          func   typ      2.400         1.201         0.198        0.198
-top          func   fast     2.372         1.387         0.086        0.086
-top          shift  slow     6.702         6.702         0.171        0.171
-top          shift  typ      7.547         7.547         0.152        0.152
-top          shift  fast     7.958         7.958         0.044        0.044
+top          func   slow     0.415         0.415         0.287        0.287
+top          func   typ      2.416         1.202         0.210        0.210
+top          func   fast     2.460         1.389         0.086        0.086
+top          shift  slow     6.507         6.507         0.142        0.142
+top          shift  typ      7.434         7.434         0.122        0.122
+top          shift  fast     7.890         7.890         0.006        0.006
 ===========  =====  =======  ============  ============  ===========  ===========
 
 Every figure agrees within 0.1 ps but the top's functional setup at the
-typical and fast corners, where the plain session reads 1.199 ns and
-0.985 ns more. Sign-off's worst path there runs from ``aresetn`` to
+typical and fast corners, where the plain session reads 1.214 ns and
+1.071 ns more. Sign-off's worst path there runs from ``aresetn`` to
 ``s_axi_wready`` under the resets' ``set_max_delay``, and OpenSTA leaves the
 clock arrival at an output delay's reference pin out of such a path, while
 the plain number keeps it. The same cause moves the ports of the resets and
@@ -403,7 +399,7 @@ arcs, and compares the worst setup and hold slack at every port with the
 plain session of the same level, mode and corner. ``aclk`` is a virtual
 clock of the generated waveform there, and the AXI4-Lite ports are timed
 with the multicycle paths of section 7.2. The check fails where a port
-differs by more than 20 ps. The largest differences of run ``hand02`` are
+differs by more than 20 ps. The largest differences of run ``release_1_0_2`` are
 listed in the following table, in ps, view minus netlist, with the number of
 port checks beyond 20 ps.
 
@@ -412,8 +408,8 @@ Level        Mode   Ports   Slow                   Typical                Fast
 ===========  =====  ======  =====================  =====================  =====================
 partition    func   213     -22.8 setup, 10        -12.2 setup, 0         -15.6 setup, 0
 partition    shift  213     -22.8 setup, 10        -12.2 setup, 0         -15.6 setup, 0
-top          func   209     +5565.9 setup, 222     +6676.0 setup, 212     +7191.6 setup, 213
-top          shift  212     -21.7 setup, 10        -19.4 setup, 0         -23.3 setup, 1
+top          func   209     +5585.4 setup, 222     +6685.9 setup, 212     +7195.2 setup, 213
+top          shift  212     -21.5 setup, 10        -19.4 setup, 0         -23.2 setup, 1
 ===========  =====  ======  =====================  =====================  =====================
 
 The check fails, and stands in ``signoff/pending``. Outside the top's
@@ -422,8 +418,8 @@ netlist in the same direction (inputs better in setup, outputs worse), since
 the view's ``clk`` pin is one lumped capacitance where the netlist's driver
 sees the resistance of the trunk's first wire, and the single late derate
 leaves up to 11 ps on the memory read paths of the partition. In functional
-mode, the 106 AXI4-Lite ports read 275 to 296 ps pessimistic at the slow
-corner and 113 to 120 ps at the others. The hand-off budgets on ``aclk``
+mode, the AXI4-Lite ports other than the handshake outputs read 279 to
+286 ps pessimistic at the slow corner and 98 to 119 ps at the others. The hand-off budgets on ``aclk``
 take back the credit that the netlist gives for the spread of ``aclk``'s
 arrivals at the clock gate (0.28 ns at the slow corner), and the view has
 no such common path. The handshake outputs (``s_axi_arready`` and the

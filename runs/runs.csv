@@ -52,3 +52,7 @@ release_1_0_1,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,250fd3f,releas
 release_1_0_1,mrc_top,route,0.206,0.000,0.044,0,0,2832206,n/a,250fd3f,release_1_0_1.rst
 hand02,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,659199b,handoff_02_views_and_top.rst
 hand02,mrc_top,route,0.380,0.000,0.000,0,30,2832206,n/a,659199b,handoff_02_views_and_top.rst
+hand03,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,7b04f49,release_1_0_2.rst
+hand03,mrc_top,route,0.380,0.000,0.000,0,n/a,2832206,n/a,7b04f49,release_1_0_2.rst
+release_1_0_2,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,5d4f6f2,release_1_0_2.rst
+release_1_0_2,mrc_top,route,0.415,0.000,0.006,0,0,2832206,n/a,5d4f6f2,release_1_0_2.rst

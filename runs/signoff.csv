@@ -15,16 +15,16 @@ mrc_channel,timed_endpoints,25452
 mrc_channel,wire_length_um,1.21032e+06
 mrc_top,bench_frame_epochs,32
 mrc_top,bench_sample_cycles,7
-mrc_top,cell_area_um2,1.02042e+06
+mrc_top,cell_area_um2,1.02053e+06
 mrc_top,core_area_um2,7.58205e+06
 mrc_top,die_area_um2,7.68947e+06
 mrc_top,excepted_endpoints,98
 mrc_top,exceptions,17
-mrc_top,hold_slack_ns,0.000312
+mrc_top,hold_slack_ns,0.00634
 mrc_top,max_delays_ns,8.695
 mrc_top,period_ns,8.695
-mrc_top,power_mw,205.431
-mrc_top,setup_slack_ns,0.380266
+mrc_top,power_mw,205.42
+mrc_top,setup_slack_ns,0.414595
 mrc_top,synth_cells,46029
 mrc_top,timed_endpoints,34032
-mrc_top,wire_length_um,4.03115e+06
+mrc_top,wire_length_um,4.03062e+06

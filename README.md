@@ -9,20 +9,30 @@ and collects 32 ms of prompt dumps in two 512x32 SRAMs. The top (`mrc_top`)
 holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
-Release 1.0.1 is built from commit 250fd3f. One `make signoff
+Release 1.0.2 is built from commit 5d4f6f2. One `make signoff
 SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
 empty `build/`, rebuilt both levels to GDS with their closing stages, wrote
-the hand-off views and standalone SDC of both levels and checked them, ran
-the release run of `signoff` at each level, and ran the project's own
-checks. Both runs ended in `SIGNOFF PASS` (32 and 33 checks). Every check of
-the project's own passed but one, the check of each timing view against its
-netlist (run record Release 1.0.1). The same command on a checkout of
-250fd3f rebuilds it. Release 1.0 is built the same way from commit dddf01a
-(run record Release 1.0); the RTL of both is the same.
+the hand-off views, the standalone SDC and the timing and power netlists of
+both levels and checked them, ran the release run of `signoff` at each
+level, and ran the project's own checks. The partition's run ended in
+`SIGNOFF PASS` (32 checks). The top's ended in `SIGNOFF FAIL` on `rebuilt`
+alone (32 passed): the committed top views were those of a run whose
+placement this build did not repeat (see Open). Of the project's own
+checks, the check of each timing view against its netlist failed, as
+listed in `signoff/pending`, and two steps were stopped by a race inside
+`make signoff`; both passed when run again after the build. `make signoff`
+exited with status 2 (run record Release 1.0.2). The same command on a
+checkout of 5d4f6f2 rebuilds it, with the top in either of two placements.
+Since 5d4f6f2, main holds the top views of the release build, its
+figures in `runs/signoff.csv` and the fix of that race; no whole build has
+run on them yet.
 
-Main has moved on from release 1.0.1 in its hand-off set and in what the top
-reads (run record Hand-Off 02). Release 1.0.2 has not been built yet; the
-figures below are release 1.0.1's unless a row names run `hand02`.
+Release 1.0.1 is built the same way from commit 250fd3f (run record Release
+1.0.1), and release 1.0 from commit dddf01a (run record Release 1.0): check
+out the commit, link or empty `build/`, and run `make signoff
+SIGNOFF_FLAGS=--release`. The RTL of all three is the same.
+
+Changes since release 1.0.1 (run records Hand-Off 02 and Release 1.0.2):
 
 - Timing views follow one convention that a reader with one Liberty file a
   corner can use: nominal delay arcs, derated timing checks, and a late
@@ -30,55 +40,51 @@ figures below are release 1.0.1's unless a row names run `hand02`.
   section 7.2). The top's views relate the AXI4-Lite ports' arcs to `clk`.
 - The top's flow and its sign-off read the partition's hand-off views
   (`build/views/mrc_channel`), and the top was placed, routed and closed
-  again on them (run `hand02`). The back-end folder's own views are gone.
+  again on them. The back-end folder's own views are gone.
 - Each level's hand-off folder holds a timing netlist with the antenna
   diodes, and a power netlist with every instance and its supply pins for
   the chip's LVS, both held to the database by `make check-views`.
 - `make report-antenna-margin` names every marker's net from the layout.
 - The integration notes give the fill plan (section 8).
 - The top's closing stage also mends the scan shift mode's hold misses at
-  the fast corner.
-
-Run `hand02`'s top failed sign-off on one drop of the clock trunk off the
-5 nm grid (`routing` and `drc`). The trunk router now rounds that point
-onto the grid. Run `hand03` routed the top again with it from global route:
-no wire or via of the routed top lies off the grid, and the top's sign-off
-run found nothing under the two rows of `routing` and `drc`, which are gone
-from `signoff/pending` (run record Release 1.0.2 gives the run).
+  the fast corner, and the trunk router puts the middle of a pin's range on
+  the manufacturing grid.
+- The project's own checks that fail stand in `signoff/pending` under keys
+  without a colon, and `make signoff` lists them when it fails.
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of run `hand02`, after its closing
-stage (`make pictures-top`): the four partitions along the north
-edge, the logic band with the placed cells, the four frame memories along
+The picture shows the routed top level of release 1.0.2, after its closing
+stage (`make pictures-top`, drawn on the release build): the four
+partitions along the north edge, the logic band with the placed cells, the four frame memories along
 the south edge, and the `clk` trunk in green from the pin on the west edge
 to each partition's clock pin. `runs/mrc_top_path.png` draws the worst
 setup path of the slow corner, and `runs/mrc_channel_clock.png` and
 `runs/mrc_channel_path.png` do the same for the partition (release 1.0.1,
-whose layout is the same).
+whose partition layout is the same).
 
 ## Targets and Measured Results
 
-The following table compares the targets with the figures of release 1.0.1
-(run `release_1_0_1`, run record Release 1.0.1). Run `hand01_rebuild` (run
-record Hand-Off 01), built stage by stage from the release 1.0 build, gave the
-same layouts and figures. Run record Release 1.0.1, section 7, sets each
-figure against release 1.0's.
+The following table compares the targets with the figures of release 1.0.2
+(run `release_1_0_2`, run record Release 1.0.2), whose top is not signed
+off (`rebuilt` failed). Run record Release 1.0.2, section 9, sets each
+figure against release 1.0.1's, and run record Release 1.0.1, section 7,
+release 1.0.1's against release 1.0's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.647 ns partition, +0.206 ns top | release runs of `signoff`, `slack` |
-| Hold slack, all corners and modes | at least 0 | +0.085 ns partition, +0.044 ns top (shift, fast) | release runs of `signoff`, `slack` |
-| Flat setup and hold, whole hierarchy | at least 0 | setup +0.206 ns slow, hold +0.027 ns fast (shift) | `make check-flat` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.705 ns (slow corner, latest register) | `make check-flat` |
-| Clock skew, whole hierarchy | within 0.7 ns | 0.375 ns (shift, slow), 0.321 ns (func, slow) | `make check-flat` |
-| Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition, 29 nets top | `make check-trunk` |
+| Setup slack, slow corner | at least 0 | +0.647 ns partition, +0.415 ns top | release runs of `signoff`, `slack` |
+| Hold slack, all corners and modes | at least 0 | +0.085 ns partition, +0.006 ns top (shift, fast) | release runs of `signoff`, `slack` |
+| Flat setup and hold, whole hierarchy | at least 0 | setup +0.415 ns slow, hold +0.014 ns fast (shift) | `make check-flat` |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.999 ns (slow corner, latest register) | `make check-flat` |
+| Clock skew, whole hierarchy | within 0.7 ns | 0.556 ns (func and shift, slow) | `make check-flat` |
+| Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition, 28 nets top (check rerun after the build) | `make check-trunk` |
 | Starting utilization | 52% | 51.87% partition, 51.92% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
 | Static IR drop | 3% in all (1.5% a level) | 0.20% partition, 0.09% top | release runs, `ir` |
-| Power on the workload test, typical corner | none set | 36.5 mW partition, 205.3 mW top | release runs of `signoff`, `power` |
-| DRC, LVS, routing rules | clean | clean at both levels | release runs, `drc`, `lvs`, `routing` |
+| Power on the workload test, typical corner | none set | 36.5 mW partition, 205.4 mW top | release runs of `signoff`, `power` |
+| DRC, LVS, routing rules | clean | clean at both levels, without the kit's extra rules (run record Release 1.0.2, section 6) | release runs, `drc`, `lvs`, `routing` |
 | Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 22,141 partition, 46,029 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
@@ -86,22 +92,26 @@ figure against release 1.0's.
 | Mutants | at least 85% (70% control) | 100% partition, 93.3% top (95% control at both) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches partition; 99.3% lines, 99.2% branches top | release runs, `coverage` |
 | Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops) | `make check-scan` |
-| Hand-off views | every view of the plan, ports as the RTL | 70 items (run `hand02`), netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | missed (run `hand02`): partition up to -22.8 ps at the slow corner (10 port checks), top up to -23.3 ps outside the AXI4-Lite ports (11); the AXI4-Lite ports 0.28 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path | `make check-view-timing` in `make check-views`; `signoff/pending` |
-| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.0 to 1.2 ns better, explained | `make check-handoff` |
+| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at the partition, not at the top (its placement is not repeatable; the committed top views are now release 1.0.2's) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
+| Timing views against their netlists | within 20 ps at every port | missed: partition up to -22.8 ps at the slow corner (10 port checks), top up to -23.2 ps outside the AXI4-Lite ports (11); the AXI4-Lite ports 0.28 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path | `make check-view-timing` in `make check-views`; `signoff/pending` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions (rerun after the build, section 3 of its record); the top's functional setup at typical and fast reads 1.1 to 1.2 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
 
 ## Signed Off and Open
 
-Signed off: release 1.0.1 at both levels, by the release runs of `signoff`
-on the closing stage's databases of its build (`SIGNOFF PASS`, 32 and 33
-checks), as release 1.0 and the rebuild `hand01_rebuild` were before it.
-`signoff/pending` holds the project's own check `check-view-timing`
-alone; it has no `tool:` reason. The release runs' `drc` leaves out the kit's
-extra rules for a design of over 10,000 cells; a `signoff run --only drc`
-without `--release` on the same databases ran all 862 rules and
-passed at both levels (run record Release 1.0.1, section 6). No release
-run checks density, and a run that did failed (see below).
+Signed off: release 1.0.2's partition, by its release run (`SIGNOFF
+PASS`, 32 checks), and release 1.0.1 at both levels (32 and 33 checks), as
+release 1.0 and the rebuild `hand01_rebuild` were before it. Release
+1.0.2's top is not signed off: its release run passed 32 checks and failed
+`rebuilt`, since this build placed the top otherwise than the run whose
+views were committed (run record Release 1.0.2, sections 2 and 6).
+`signoff/pending` holds that check (`mrc_top:rebuilt`) and the project's
+own check `check-view-timing`; neither has a `tool:` reason. The release
+runs' `drc` leaves out the kit's extra rules for a design of over 10,000
+cells. A `signoff run` without `--release` ran all 862 rules on release
+1.0.1's layouts and on run `hand03`'s top, and they passed; they did not run
+on release 1.0.2's top. No release run checks density, and a run that did
+failed (see below).
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
 with lockup latches at the partition scan inputs, the RTL freeze, the clock
@@ -128,11 +138,11 @@ Open, and weaknesses found:
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
 - `make check-view-timing` fails, and stands in `signoff/pending`
-  (Siracusa-MRC Integration Notes, section 7.4; run record Hand-Off 02,
-  section 5). Outside the top's AXI4-Lite ports, up to 23.3 ps remain at
+  (Siracusa-MRC Integration Notes, section 7.4; run record Release 1.0.2,
+  section 5). Outside the top's AXI4-Lite ports, up to 23.2 ps remain at
   the slow and fast corners (21 port checks in all), from the lumped `clk`
   pin capacitance (about 11 ps on every port) and the one late derate of
-  each view. The 106 AXI4-Lite ports read 0.28 ns pessimistic at the slow
+  each view. The AXI4-Lite ports read 0.28 ns pessimistic at the slow
   corner, since the hand-off budgets on `aclk` carry back a credit of the
   netlist that the view has no path for, and the handshake outputs are
   apart by the reset's `set_max_delay` path, which the view has no arc for.
@@ -144,14 +154,13 @@ Open, and weaknesses found:
   the partial products of the shared FFT's complex multiplier (`mrc_fft`,
   `part_a_high` to `part_d_low`), rest on 20,000 random cycles.
 - The strict antenna check marks only ratios over the kit's limit. With
-  the limits halved (`make report-antenna-margin`), the worst ratios of
-  release 1.0.1 are 190.46 in the partition and 190.12 among the top's own
-  nets, 95% of the limit, where the router's repair stops (run record
-  Release 1.0.1, section 6). The report names every marker's net from the
-  layout and passes at both levels on release 1.0.1's layouts (run record
-  Hand-Off 02, section 3). On run `hand02` it passed at both levels, with
-  818 markers on 60 nets in the partition and 3,628 on 281 at the top,
-  every one named; the worst of the top's own nets is 190.07 (`net36175`).
+  the limits halved (`make report-antenna-margin`, not part of `make
+  signoff`), the worst ratios are 190.46 in the partition and 190.07 among
+  the top's own nets (`net36175`), 95% of the limit, where the router's
+  repair stops. The report named every marker's net from the layout and
+  passed at both levels: 818 markers on 60 nets in the partition and 3,628
+  on 281 at the top (run `hand03`, whose layout is release 1.0.2's; run
+  record Release 1.0.2, section 7).
 - The flow draws no fill shapes. A `signoff run --only drc` with the kit's
   density rules on release 1.0.1's partition failed 12 of them: global
   density of Activ (34.5%) and Metal1 to Metal5 (8.0% to 27.7%) under their
@@ -162,11 +171,27 @@ Open, and weaknesses found:
   section 8. With every extracted capacitance raised by 10% as a stand-in
   for fill, release 1.0.1's top missed setup by 0.117 ns at the slow corner
   (0.044 ns left at 5%); no fill was drawn or extracted.
-- The top's scan shift hold at the fast corner passes by 0.3 ps, since
-  the closing stage repairs to a margin of 0 ns with one small delay cell.
+- The top's placement is not repeatable. In `flow/common/place_repair.tcl`,
+  the placer's `optimize_mirroring` breaks a tie on one cell (`_73808_`,
+  `MX` or `R180`) by an order that follows the process's memory layout, so
+  the build's environment decides between two tops from the same commit
+  (run record Release 1.0.2, section 6). Release 1.0.2 took the other one
+  than run `hand03`, whose views had been committed, and failed `rebuilt`.
+  The committed top views are now release 1.0.2's. The fix changes both
+  levels' layouts and needs a new release.
+- The side-by-side steps of `make signoff` raced on a shared stamp file in
+  release 1.0.2: the top's own checks stopped before they ran, and the
+  partition's hand-off SDC was removed, so `check-handoff` failed at the
+  partition. Both passed when run again after the build. Main now names
+  each temporary stamp file after its make process and writes key files
+  by rename; that has not run in a whole build.
+- The top's scan shift hold at the fast corner passes by 6 ps, since the
+  closing stage repairs to a margin of 0 ns, one delay cell an endpoint.
 - The trunk's retry in the top's global route moved a driver for a free
   spine, and now also a cell that a net drawn before it leaves without an
-  access point. Run `hand02` took both (run record Hand-Off 02, section 4).
+  access point. Run `hand02` took both (run record Hand-Off 02, section 4),
+  and release 1.0.2's top took three retries (run record Release 1.0.2,
+  section 6).
   Each retry moves one cell a site at a time and draws the whole trunk
   again, so a layout that needs many can take long.
 
@@ -206,19 +231,23 @@ line `N passed, N failed`.
 
 `build/` is the only output folder, and every stage reruns when the content
 of its inputs changes. On this machine's 15 cores, `make signoff` from an
-empty `build/` took 3 h 21 min for release 1.0.1 (run record Release 1.0.1),
-against 3 h 19 min for release 1.0. The top's back end and closing stage
-(64 min), its views with the hand-off SDC (23 min) and its scan shift
-simulation in Icarus (66 min) take most of it.
+empty `build/` took 3 h 20 min for release 1.0.2 (run record Release 1.0.2),
+against 3 h 21 min for release 1.0.1 and 3 h 19 min for release 1.0. The
+partition's back end with its views (40 min), the top's back end and
+closing stage (66 min), its views with the hand-off SDC (28 min) and its
+scan shift simulation in Icarus (52 min) take most of it.
 
 `make signoff` exits 0 when every step passes. When a step fails, it runs
 every other step, lists the failed steps and the rows of `signoff/pending`
 under keys without a colon (the project's own checks that are known to
 fail, each with its figure and cause), and exits 1, which make reports as
 exit status 2. On main it exits so for `check-view-timing`, the one such
-row, which `make check-views` runs. `signoff` itself takes a row without a colon as
-the project's own, in a release run too. A row is removed once its check
-passes.
+row, which `make check-views` runs, and for the top's sign-off run while
+its `rebuilt` check fails (row `mrc_top:rebuilt`). `signoff` itself takes a
+row without a colon as the project's own and skips it, in a release run
+too, while a release run leaves no item of its own checks open. A
+row is removed once its check passes. Release 1.0.2's build exited with
+status 2 for four steps (run record Release 1.0.2, section 4).
 
 ## RTL Freeze
 
