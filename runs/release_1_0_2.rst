@@ -181,7 +181,8 @@ register and skew 0.556 ns (functional and shift, slow).
 -------------------------------
 
 ``signoff/pending`` holds one row at this commit, under the key
-``check-view-timing``, with its figures and cause (section 5). ``signoff``
+``check-view-timing``, with its figures and cause (section 5); main adds
+``mrc_top:rebuilt`` after the build (section 10). ``signoff``
 takes a row whose key has no colon as the project's own and skips it, in a
 release run too: neither release run listed it, and neither treated it as
 open. The two rows of the top's ``routing`` and ``drc`` checks that run
@@ -323,9 +324,11 @@ partition views, so the top did not find the partition's GDS judged:
 partitions at nothing (59.6 mW in place of 205.4), and ``drc`` read the
 partition's layout flat, where the kit's 512x32 memory inside it has
 Metal1 pin shapes 1 nm off the 5 nm grid (``metal1_pin_Offgrid``, 4,096
-markers, all in ``RM_IHPSG13_1P_BLDRV``); a memory is a black box only at
-the level that places it. The kit's extra rules, which this run also ran
-(the check ended 7,208 s into the run, of eight jobs), marked nothing. The recorded power was set back
+markers over the four partitions; the shapes under the markers that were
+looked at lie in the memory's cell ``RM_IHPSG13_1P_BLDRV``); a memory is a
+black box only at the level that places it. The kit's extra rules, which this run also ran
+(the check ended 7,208 s into the run, of eight jobs), marked nothing.
+The recorded power was set back
 to 205.431 mW, and the partition's run was repeated and passed. This build
 signed off the partition first, and its top run found the partition's GDS
 judged (section 2).
@@ -337,11 +340,14 @@ detailed placement gave the same database as the ``hand02`` build that
 mirrored 24,752 instances here and 24,751 there. Run again on this
 build's ``3_5_place_dp.odb``, the step gave 24,751 each time in a shell
 with the session's environment and 24,752 each time with the cleared
-environment of this build, and again 24,752 with the session's
-environment and one more variable. The two results differ in one cell,
+environment of this build, and 24,752 in the session's environment when
+the step also wrote two DEF files and read one more variable. The two results differ in one cell,
 ``_73808_`` at (2016.000, 412.020) um, ``MX`` in one and ``R180`` in the
-other: a tie in the mirroring pass, broken by an order that follows the
-process's memory layout. From there the top's clock tree, routing and
+other, and the pass reports 3,574,858.3 um of wire length after it
+against 3,574,854.3 um. The pass thus gives two answers from one input,
+depending on the process's environment alone, which points to an order
+that follows the memory layout; the cause inside the placer was not
+traced. From there the top's clock tree, routing and
 closing stage differ, and so do the top's hand-off LEF (partial metal
 areas on a few pins) and views. The partition's layout and views came out
 the same as ``hand03``'s, as they did in release 1.0.1.
@@ -477,11 +483,13 @@ The partition is signed off by its release run. The top is not, and
 and listed in the README:
 
 - The top's placement is not repeatable: the placer's mirroring pass
-  breaks a tie on one cell by an order that follows the process's memory
-  layout, so the same commit can give two tops (section 6). The committed
-  top views are now this build's; a build in another environment may give
-  the other top, and ``rebuilt`` then fails again. Fixing the tie changes
-  the layout of both levels and needs a new release.
+  orients one cell by the process's environment alone, so the same commit
+  can give two tops (section 6). The committed top views are now this
+  build's; a build in another environment may give the other top, and
+  ``rebuilt`` then fails again. A fix (for example leaving out the second
+  mirroring pass, which gains 1.3% of wire length at the top and 1.8% at
+  the partition) changes the layout of both levels and needs a new
+  release.
 - ``make signoff`` ran its side-by-side steps into a race on a shared stamp
   file, which stopped the top's own checks and removed the partition's
   hand-off SDC (section 3). The fix in main has not run in a whole build.

@@ -172,9 +172,10 @@ Open, and weaknesses found:
   for fill, release 1.0.1's top missed setup by 0.117 ns at the slow corner
   (0.044 ns left at 5%); no fill was drawn or extracted.
 - The top's placement is not repeatable. In `flow/common/place_repair.tcl`,
-  the placer's `optimize_mirroring` breaks a tie on one cell (`_73808_`,
-  `MX` or `R180`) by an order that follows the process's memory layout, so
-  the build's environment decides between two tops from the same commit
+  the placer's `optimize_mirroring` mirrors one cell (`_73808_`) `MX` or
+  `R180` by the process's environment alone, seemingly by an order that
+  follows the memory layout (not traced inside the placer), so the build's
+  environment decides between two tops from the same commit
   (run record Release 1.0.2, section 6). Release 1.0.2 took the other one
   than run `hand03`, whose views had been committed, and failed `rebuilt`.
   The committed top views are now release 1.0.2's. The fix changes both
