@@ -20,7 +20,12 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.05 \
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-optimize_mirroring
+# No second mirroring pass here. The placer's mirroring pass, run on the
+# repaired placement, chose MX or R180 for one cell of the top by the
+# process's environment alone (run record Release 1.0.2, section 6), so two
+# builds of one commit gave two tops. The placement legalized here keeps
+# the orientations of the detailed placement step, whose mirroring pass
+# gave the same result in every environment tried.
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
