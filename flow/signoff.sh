@@ -11,13 +11,15 @@
 #   2  the channel's whole sign-off run (6 jobs), its routed checks and strict
 #      antenna check, beside the top to GDS and its closing stage (8 threads),
 #      which reads the channel's hand-off views
-#   3  the top's extraction and views, and the check of every view
+#   3  the top's extraction and views, and the check of every view; beside
+#      them the top's scan shift simulation and strict antenna check, which
+#      read only the routed top and the channel's hand-off netlist
 #   4  the top's whole sign-off run (10 jobs), after the channel's, since the
-#      top's levels check reads that run; beside it the top's routed checks,
-#      its strict antenna check, and flat timing, which reads the top's
-#      extraction of step 3 (the same parasitics-only run of the sign-off tool
-#      on the same database); once both runs are done, the plain sessions of
-#      the hand-off folders against their figures
+#      top's levels check reads that run; beside it the top's routed checks
+#      and flat timing, which reads the top's extraction of step 3 (the same
+#      parasitics-only run of the sign-off tool on the same database); once
+#      the sign-off run is done, the plain sessions of the hand-off folders
+#      against their figures
 #
 # Every step runs whatever an earlier one gave, each writes its log under
 # build/logs/signoff, and the script fails at the end if one failed. Each
@@ -81,8 +83,14 @@ channel_side() {
 side channel top-backend
 
 # ------------------------------------------------------------------------------
-# 3  Top views and the check of every view
+# 3  Top views and the check of every view, beside the scan shift simulation
+#    and the strict antenna check of the routed top
 # ------------------------------------------------------------------------------
+# The scan simulation, the longest check (52 min in release 1.0.2), starts
+# here rather than after the views, as it reads neither them nor the
+# extraction.
+run_bg top-scan check-scan-top
+run_bg top-antenna check-antenna-top
 fg top-views views-extraction-top views
 fg check-views check-views
 
@@ -96,14 +104,12 @@ top_side() {
   step flat check-flat \
     "CHECK_FLAT_TOP_NETLIST=$PWD/build/views/extraction/mrc_top/layout/final.v" \
     "CHECK_FLAT_TOP_SPEF=$PWD/build/views/extraction/mrc_top/parasitics/{corner}.spef" || status=1
-  step top-scan check-scan-top || status=1
   return $status
 }
 ( top_side ) & pids[top]=$!
-run_bg top-antenna check-antenna-top
 side top-signoff
 fg handoff check-handoff
-side top top-antenna rtl-checks
+side top top-scan top-antenna rtl-checks
 
 # ------------------------------------------------------------------------------
 # Verdict
