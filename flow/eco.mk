@@ -33,11 +33,19 @@ ECO_CORES      := 4
 # Repair margins
 # ==============================================================================
 # repair_design works 10% inside the slew limits, since rerouting a changed
-# net moves its extracted load. Setup and hold are repaired to their limits,
-# as the sign-off parasitics are read.
+# net moves its extracted load. Setup is repaired to its limit, as the
+# sign-off parasitics are read, and so is the partition's hold. The top's
+# hold is repaired to 20 ps: sign-off times the top with the partition's
+# Liberty views, the flat check with the partitions' netlists, and the two
+# put the ports' budgets and the partition's clock pin apart by up to about
+# 20 ps (Siracusa-MRC Integration Notes, section 7.4). Repaired to 0 ns, run
+# repeat01's top kept 1.7 ps in scan shift mode at the fast corner in
+# sign-off and missed by 4 ps in the flat check, at two AXI4-Lite inputs
+# (run record Flow 07, section 5).
 ECO_SLEW_MARGIN  := 10
 ECO_SETUP_MARGIN := 0.0
-ECO_HOLD_MARGIN  := 0.0
+ECO_HOLD_MARGIN_mrc_channel := 0.0
+ECO_HOLD_MARGIN_mrc_top     := 0.02
 
 # Delay cell for hold, added one at a time ahead of a failing endpoint
 ECO_HOLD_CELL    := sg13g2_dlygate4sd1_1
@@ -73,7 +81,7 @@ ECO_SETTINGS = CORNERS="slow typ fast" \
   MRC_ECO_SDC=$(MRC_ROOT)/flow/constraints/$(1)_func.sdc \
   MRC_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   MRC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  MRC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  MRC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
   MRC_ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
   MRC_ECO_HOLD_TARGETS=$(call ECO_STAMPS,$(1))/hold_targets
 
@@ -106,13 +114,17 @@ $(call ECO_STAMPS,$(1))/extraction: $(call ECO_STAMPS,$(1))/extraction.key
 	mv $$@.new $$@
 
 # Hold misses of the other modes, which the repairs below mend as well
-$(call ECO_STAMPS,$(1))/hold_targets: $(call ECO_STAMPS,$(1))/extraction $(ECO_HOOKS)/hold_targets.tcl \
-  $(foreach mode,$(ECO_HOLD_MODES_$(1)),flow/constraints/$(1)_$(mode).sdc)
+$(call ECO_STAMPS,$(1))/hold_targets.key: $(call ECO_STAMPS,$(1))/extraction FORCE
+	@$$(KEY) $$@ $$< $(ECO_HOOKS)/hold_targets.tcl \
+	  $(foreach mode,$(ECO_HOLD_MODES_$(1)),flow/constraints/$(1)_$(mode).sdc) \
+	  hold_margin=$(ECO_HOLD_MARGIN_$(1)) $(TOOLS)
+
+$(call ECO_STAMPS,$(1))/hold_targets: $(call ECO_STAMPS,$(1))/hold_targets.key
 	rm -f $$@.new
 	touch $$@.new
 	$(foreach mode,$(ECO_HOLD_MODES_$(1)),$(call ECO_ORFS,$(1)) CORNERS=fast \
 	  MRC_ECO_SOURCE=$(ECO_SOURCE_$(1))/6_final.odb MRC_ECO_PARASITICS=$(call ECO_PARASITICS,$(1)) \
-	  MRC_ECO_MODE_SDC=$(MRC_ROOT)/flow/constraints/$(1)_$(mode).sdc MRC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  MRC_ECO_MODE_SDC=$(MRC_ROOT)/flow/constraints/$(1)_$(mode).sdc MRC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
 	  MRC_ECO_HOLD_TARGETS=$$@.$(mode) run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/hold_targets.tcl \
 	  RUN_LOG_NAME_STEM=6_hold_targets_$(mode) && cat $$@.$(mode) >> $$@.new && ) true
 	mv $$@.new $$@
@@ -121,7 +133,7 @@ $(call ECO_STAMPS,$(1))/hold_targets: $(call ECO_STAMPS,$(1))/extraction $(ECO_H
 $(call ECO_STAMPS,$(1))/eco.key: $(call ECO_STAMPS,$(1))/extraction $(call ECO_STAMPS,$(1))/hold_targets FORCE
 	@$$(KEY) $$@ $$< $(call ECO_STAMPS,$(1))/inputs $(if $(ECO_HOLD_MODES_$(1)),$(call ECO_STAMPS,$(1))/hold_targets $(ECO_HOOKS)/hold_targets.tcl) $(ECO_COMMON) flow/$(1)/config.mk \
 	  flow/constraints/$(1)_func.sdc $(ECO_SOURCES_$(1)) slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) \
-	  hold_margin=$(ECO_HOLD_MARGIN) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" $(TOOLS)
+	  hold_margin=$(ECO_HOLD_MARGIN_$(1)) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" $(TOOLS)
 
 $(call ECO_STAMPS,$(1))/eco: $(call ECO_STAMPS,$(1))/eco.key
 	mkdir -p $(call ECO_RESULTS,$(1))
