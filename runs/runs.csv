@@ -56,3 +56,6 @@ hand03,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,7b04f49,release_1_0_2
 hand03,mrc_top,route,0.380,0.000,0.000,0,n/a,2832206,n/a,7b04f49,release_1_0_2.rst
 release_1_0_2,mrc_channel,route,0.647,0.000,0.085,0,0,1132186,n/a,5d4f6f2,release_1_0_2.rst
 release_1_0_2,mrc_top,route,0.415,0.000,0.006,0,0,2832206,n/a,5d4f6f2,release_1_0_2.rst
+repeat01,mrc_channel,route,0.680,0.000,0.067,0,0,1132186,n/a,976355d,flow_07_repeatable_placement.rst
+repeat01,mrc_top,route,0.256,0.000,0.002,0,0,2832206,n/a,976355d,flow_07_repeatable_placement.rst
+repeat03,mrc_top,route,0.256,0.000,0.020,n/a,n/a,2832206,n/a,bb45d46,flow_07_repeatable_placement.rst

@@ -1,30 +1,30 @@
 name,figure,value
 mrc_channel,bench_frame_epochs,32
 mrc_channel,bench_sample_cycles,7
-mrc_channel,cell_area_um2,482745
+mrc_channel,cell_area_um2,482503
 mrc_channel,core_area_um2,1.13219e+06
 mrc_channel,die_area_um2,1.15095e+06
 mrc_channel,excepted_endpoints,0
 mrc_channel,exceptions,4
-mrc_channel,hold_slack_ns,0.084786
+mrc_channel,hold_slack_ns,0.067016
 mrc_channel,period_ns,8.695
-mrc_channel,power_mw,36.462
-mrc_channel,setup_slack_ns,0.647167
+mrc_channel,power_mw,36.4286
+mrc_channel,setup_slack_ns,0.679701
 mrc_channel,synth_cells,22141
 mrc_channel,timed_endpoints,25452
-mrc_channel,wire_length_um,1.21032e+06
+mrc_channel,wire_length_um,1.20922e+06
 mrc_top,bench_frame_epochs,32
 mrc_top,bench_sample_cycles,7
-mrc_top,cell_area_um2,1.02053e+06
+mrc_top,cell_area_um2,1.02001e+06
 mrc_top,core_area_um2,7.58205e+06
 mrc_top,die_area_um2,7.68947e+06
-mrc_top,excepted_endpoints,98
+mrc_top,excepted_endpoints,100
 mrc_top,exceptions,17
-mrc_top,hold_slack_ns,0.00634
+mrc_top,hold_slack_ns,0.020322
 mrc_top,max_delays_ns,8.695
 mrc_top,period_ns,8.695
-mrc_top,power_mw,205.42
-mrc_top,setup_slack_ns,0.414595
+mrc_top,power_mw,205.208
+mrc_top,setup_slack_ns,0.256081
 mrc_top,synth_cells,46029
-mrc_top,timed_endpoints,34032
-mrc_top,wire_length_um,4.03062e+06
+mrc_top,timed_endpoints,34033
+mrc_top,wire_length_um,4.03961e+06

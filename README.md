@@ -23,9 +23,20 @@ listed in `signoff/pending`, and two steps were stopped by a race inside
 `make signoff`; both passed when run again after the build. `make signoff`
 exited with status 2 (run record Release 1.0.2). The same command on a
 checkout of 5d4f6f2 rebuilds it, with the top in either of two placements.
-Since 5d4f6f2, main holds the top views of the release build, its
-figures in `runs/signoff.csv` and the fix of that race; no whole build has
-run on them yet.
+
+Since 5d4f6f2, main fixes that race, its placement step no longer runs
+the placer's second mirroring pass, which had made the top's placement
+depend on the build's environment, and the top's closing stage repairs
+hold to 20 ps. Two builds of the changed placement, one as a release is
+built (run `repeat01`) and one in a shell's full environment at another
+path (run `repeat02`), wrote the same layouts and hand-off views at both
+levels. The top's closing stage then ran again on run `repeat02`'s build
+with the new margin (run `repeat03`). The committed views, the figures in
+`runs/signoff.csv` and the top's pictures are those of run `repeat03`,
+whose partition is the same as run `repeat01`'s; a release run of
+`signoff` on that partition passed, `rebuilt` included (run record Flow
+07). No release has been
+built from them yet.
 
 Release 1.0.1 is built the same way from commit 250fd3f (run record Release
 1.0.1), and release 1.0 from commit dddf01a (run record Release 1.0): check
@@ -54,14 +65,14 @@ Changes since release 1.0.1 (run records Hand-Off 02 and Release 1.0.2):
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of release 1.0.2, after its closing
-stage (`make pictures-top`, drawn on the release build): the four
-partitions along the north edge, the logic band with the placed cells, the four frame memories along
-the south edge, and the `clk` trunk in green from the pin on the west edge
-to each partition's clock pin. `runs/mrc_top_path.png` draws the worst
-setup path of the slow corner, and `runs/mrc_channel_clock.png` and
-`runs/mrc_channel_path.png` do the same for the partition (release 1.0.1,
-whose partition layout is the same).
+The picture shows the routed top level of run `repeat03` (run record Flow
+07), after its closing stage (`make pictures-top`, drawn on that build):
+the four partitions along the north edge, the logic band with the placed
+cells, the four frame memories along the south edge, and the `clk` trunk in
+green from the pin on the west edge to each partition's clock pin.
+`runs/mrc_top_path.png` draws the worst setup path of the slow corner, and
+`runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the same
+for the partition of run `repeat01`.
 
 ## Targets and Measured Results
 
@@ -92,7 +103,7 @@ release 1.0.1's against release 1.0's.
 | Mutants | at least 85% (70% control) | 100% partition, 93.3% top (95% control at both) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches partition; 99.3% lines, 99.2% branches top | release runs, `coverage` |
 | Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops) | `make check-scan` |
-| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at the partition, not at the top (its placement is not repeatable; the committed top views are now release 1.0.2's) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
+| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at the partition, not at the top (its placement was not repeatable); the committed views are now those of runs `repeat01` (partition) and `repeat03` (top), whose placement repeats (run record Flow 07) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
 | Timing views against their netlists | within 20 ps at every port | missed: partition up to -22.8 ps at the slow corner (10 port checks), top up to -23.2 ps outside the AXI4-Lite ports (11); the AXI4-Lite ports 0.28 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path | `make check-view-timing` in `make check-views`; `signoff/pending` |
 | Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions (rerun after the build, section 3 of its record); the top's functional setup at typical and fast reads 1.1 to 1.2 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
@@ -105,8 +116,9 @@ release 1.0 and the rebuild `hand01_rebuild` were before it. Release
 1.0.2's top is not signed off: its release run passed 32 checks and failed
 `rebuilt`, since this build placed the top otherwise than the run whose
 views were committed (run record Release 1.0.2, sections 2 and 6).
-`signoff/pending` holds that check (`mrc_top:rebuilt`) and the project's
-own check `check-view-timing`; neither has a `tool:` reason. The release
+`signoff/pending` held that check (`mrc_top:rebuilt`) until main took
+the views of runs `repeat01` and `repeat03`, and holds the project's own check
+`check-view-timing`; neither has a `tool:` reason. The release
 runs' `drc` leaves out the kit's extra rules for a design of over 10,000
 cells. A `signoff run` without `--release` ran all 862 rules on release
 1.0.1's layouts and on run `hand03`'s top, and they passed; they did not run
@@ -171,23 +183,25 @@ Open, and weaknesses found:
   section 8. With every extracted capacitance raised by 10% as a stand-in
   for fill, release 1.0.1's top missed setup by 0.117 ns at the slow corner
   (0.044 ns left at 5%); no fill was drawn or extracted.
-- The top's placement is not repeatable. In `flow/common/place_repair.tcl`,
-  the placer's `optimize_mirroring` mirrors one cell (`_73808_`) `MX` or
-  `R180` by the process's environment alone, seemingly by an order that
-  follows the memory layout (not traced inside the placer), so the build's
-  environment decides between two tops from the same commit
-  (run record Release 1.0.2, section 6). Release 1.0.2 took the other one
-  than run `hand03`, whose views had been committed, and failed `rebuilt`.
-  The committed top views are now release 1.0.2's. The fix changes both
-  levels' layouts and needs a new release.
+- The top's placement was not repeatable in release 1.0.2: the placer's
+  second mirroring pass in `flow/common/place_repair.tcl` mirrored one cell
+  (`_73808_`) `MX` or `R180` by the process's environment alone (run
+  record Release 1.0.2, section 6). Main no longer runs that pass, and two
+  builds in different environments wrote the same layouts and views (run
+  record Flow 07); no release run has compared them with the committed
+  views yet. The cause inside the placer was not traced.
 - The side-by-side steps of `make signoff` raced on a shared stamp file in
   release 1.0.2: the top's own checks stopped before they ran, and the
   partition's hand-off SDC was removed, so `check-handoff` failed at the
   partition. Both passed when run again after the build. Main now names
   each temporary stamp file after its make process and writes key files
-  by rename; that has not run in a whole build.
-- The top's scan shift hold at the fast corner passes by 6 ps, since the
-  closing stage repairs to a margin of 0 ns, one delay cell an endpoint.
+  by rename. In run `repeat01`, the first whole build with it, the top's
+  checks and `check-handoff` ran and passed (run record Flow 07).
+- The top's closing stage repaired hold to 0 ns against the partitions'
+  views, which left run `repeat01`'s top 1.7 ps of hold in scan shift mode
+  at the fast corner in sign-off and a 4 ps miss at two AXI4-Lite inputs in
+  the flat check. It now repairs the top's hold to 20 ps (run record Flow
+  07, section 5).
 - The trunk's retry in the top's global route moved a driver for a free
   spine, and now also a cell that a net drawn before it leaves without an
   access point. Run `hand02` took both (run record Hand-Off 02, section 4),
@@ -236,15 +250,17 @@ empty `build/` took 3 h 20 min for release 1.0.2 (run record Release 1.0.2),
 against 3 h 21 min for release 1.0.1 and 3 h 19 min for release 1.0. The
 partition's back end with its views (40 min), the top's back end and
 closing stage (66 min), its views with the hand-off SDC (28 min) and its
-scan shift simulation in Icarus (52 min) take most of it.
+scan shift simulation in Icarus (52 min) take most of it. Main now starts
+that simulation and the top's strict antenna check beside the top's views
+rather than after them, which should take about 40 min off; no whole build
+has run with that order yet.
 
 `make signoff` exits 0 when every step passes. When a step fails, it runs
 every other step, lists the failed steps and the rows of `signoff/pending`
 under keys without a colon (the project's own checks that are known to
 fail, each with its figure and cause), and exits 1, which make reports as
 exit status 2. On main it exits so for `check-view-timing`, the one such
-row, which `make check-views` runs, and for the top's sign-off run while
-its `rebuilt` check fails (row `mrc_top:rebuilt`). `signoff` itself takes a
+row, which `make check-views` runs. `signoff` itself takes a
 row without a colon as the project's own and skips it, in a release run
 too, while a release run leaves no item of its own checks open. A
 row is removed once its check passes. Release 1.0.2's build exited with
