@@ -399,27 +399,42 @@ arcs, and compares the worst setup and hold slack at every port with the
 plain session of the same level, mode and corner. ``aclk`` is a virtual
 clock of the generated waveform there, and the AXI4-Lite ports are timed
 with the multicycle paths of section 7.2. The check fails where a port
-differs by more than 20 ps. The largest differences of run ``release_1_0_2`` are
+differs by more than 20 ps. The largest differences of run ``repeat03`` are
 listed in the following table, in ps, view minus netlist, with the number of
 port checks beyond 20 ps.
 
 ===========  =====  ======  =====================  =====================  =====================
 Level        Mode   Ports   Slow                   Typical                Fast
 ===========  =====  ======  =====================  =====================  =====================
-partition    func   213     -22.8 setup, 10        -12.2 setup, 0         -15.6 setup, 0
-partition    shift  213     -22.8 setup, 10        -12.2 setup, 0         -15.6 setup, 0
-top          func   209     +5585.4 setup, 222     +6685.9 setup, 212     +7195.2 setup, 213
-top          shift  212     -21.5 setup, 10        -19.4 setup, 0         -23.2 setup, 1
+partition    func   213     -23.9 setup, 26        -11.9 setup, 0         -16.0 setup, 0
+partition    shift  213     -23.9 setup, 25        -11.9 setup, 0         -16.0 setup, 0
+top          func   209     +5510.4 setup, 212     +6645.5 setup, 212     +7172.2 setup, 212
+top          shift  212     -19.4 setup, 0         -16.0 setup, 0         -20.7 setup, 1
 ===========  =====  ======  =====================  =====================  =====================
+
+Run ``repeat03`` (run record Flow 07) wrote the committed views. Release
+1.0.2's largest figures differed from these by at most 1.1 ps at the
+partition and 3.4 ps in the top's scan shift mode.
 
 The check fails, and stands in ``signoff/pending``. Outside the top's
 AXI4-Lite ports, the view reads every port about 11 ps apart from the
 netlist in the same direction (inputs better in setup, outputs worse), since
 the view's ``clk`` pin is one lumped capacitance where the netlist's driver
 sees the resistance of the trunk's first wire, and the single late derate
-leaves up to 11 ps on the memory read paths of the partition. In functional
-mode, the AXI4-Lite ports other than the handshake outputs read 279 to
-286 ps pessimistic at the slow corner and 98 to 119 ps at the others. The hand-off budgets on ``aclk``
+leaves up to 11 ps on the memory read paths of the partition. The
+partition's ``clk`` pin, on its south edge, drives 529 um of trunk to its
+first buffer (``clkbuf_0_clk``), and the view gives the pin 80 fF at the
+slow corner. At that corner the partition's view reads the clock 11.5 ps
+late at the median port (10.8 to 11.6 ps on the inputs' setup); with the
+pin's capacitance set to 30 fF in a copy of the view, it read the clock
+49 ps early, so the port driver of the hand-off SDC takes about 1.2 ps a
+femtofarad there, and the trunk's resistance hides about 10 fF of the
+80. A clock buffer at the pin would leave its input as the pin's load and
+put the trunk inside the view's arcs; the layout does not have one. In
+functional mode, the AXI4-Lite ports other than the handshake outputs, and
+``scan_in[4]`` and ``scan_out[4]``, whose budgets are on ``aclk``, read 281
+to 300 ps pessimistic at the slow corner and 99 to 121 ps at the others.
+The hand-off budgets on ``aclk``
 take back the credit that the netlist gives for the spread of ``aclk``'s
 arrivals at the clock gate (0.28 ns at the slow corner), and the view has
 no such common path. The handshake outputs (``s_axi_arready`` and the
