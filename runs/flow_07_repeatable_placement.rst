@@ -94,7 +94,7 @@ top's databases from floorplan to          same
 detailed placement, and its placed
 database (``3_place.odb``)
 top's clock tree database                  same
-top's global route database               80 bytes longer in run
+top's global route database                80 bytes longer in run
                                            ``repeat01``, not looked into
 top's detailed route database              same
 top's routed DEF, netlist and SDC after    same
@@ -165,6 +165,13 @@ sessions of ``make check-handoff`` (12 of 12) passed; these are the steps
 that a race stopped in release 1.0.2. The top's release run passed 30
 checks and failed ``rebuilt`` and ``levels`` as above, and ``record`` on
 ``excepted_endpoints`` (100 against release 1.0.2's 98, just over 2%).
+
+Run ``repeat01`` took 11,915 s (3 h 19 min), as release 1.0.2 did, and
+ended with ``signoff.sh: FAIL in channel check-views top-signoff top``: the
+partition's and the top's release runs as above, the view check, and the
+top's side, whose flat check failed (section 5) while its checks and
+its scan shift simulation (6 chains, 24,153 flops, 0 mismatches, 55 min)
+passed.
 
 At the top in functional mode, 20 of the 212 are the AXI4-Lite handshake
 outputs, 188 the other AXI4-Lite ports and 4 ``scan_in[4]`` and
