@@ -44,12 +44,13 @@ Step (make targets)                              Wall time   Threads
 synthesis of both levels; RTL checks             37 s; 47 s  2; 1
 channel to GDS, closing stage, views for the     33.6 min    8 placement,
 top (``backend``)                                            6 back end
-top to GDS and closing stage (``top-backend      71.0 min    8
-eco-top``); beside it: channel extraction and
+top to GDS and closing stage (``top-backend``,   71.0 min    8
+``eco-top``); beside it: channel extraction and
 views 4.4 min, channel release run 12.7 min,
 channel checks 2.3 min
-top extraction and views (``views-extraction-    9.7 min     2
-top views``), ``check-views``                    8 s
+top extraction and views                         9.7 min     2
+(``views-extraction-top``, ``views``),           8 s
+``check-views``
 top release run (``signoff-top``); beside it:    22.0 min    10 jobs; 1 to 2
 top checks 1.9 min, flat timing 12.8 min, top
 scan shift 69.2 min
