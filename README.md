@@ -150,14 +150,18 @@ Open, and weaknesses found:
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
 - `make check-view-timing` fails, and stands in `signoff/pending`
-  (Siracusa-MRC Integration Notes, section 7.4; run record Release 1.0.2,
-  section 5). Outside the top's AXI4-Lite ports, up to 23.2 ps remain at
-  the slow and fast corners (21 port checks in all), from the lumped `clk`
-  pin capacitance (about 11 ps on every port) and the one late derate of
-  each view. The AXI4-Lite ports read 0.28 ns pessimistic at the slow
-  corner, since the hand-off budgets on `aclk` carry back a credit of the
-  netlist that the view has no path for, and the handshake outputs are
-  apart by the reset's `set_max_delay` path, which the view has no arc for.
+  (Siracusa-MRC Integration Notes, section 7.4; run record Flow 07,
+  sections 4 and 5). Outside the top's `aclk` ports, up to 23.9 ps remain
+  at the partition's slow corner (26 port checks in functional mode, 25 in
+  scan shift mode, all at `buf_rdata` setup) and 20.7 ps at the top
+  (`scan_out[5]`, fast corner), from the lumped `clk` pin capacitance
+  (about 11 ps on every port: the partition's pin drives 529 um of trunk
+  to its first buffer) and the one late derate of each view. The
+  AXI4-Lite ports, `scan_in[4]` and `scan_out[4]` read 0.28 to 0.30 ns
+  pessimistic at the slow corner, since the hand-off budgets on `aclk`
+  carry back a credit of the netlist that the view has no path for, and
+  the handshake outputs are apart by the reset's `set_max_delay` path,
+  which the view has no arc for.
 - The closing stage's reroute left 42 clock nets of the partition open the
   one time it changed the partition (run record Hand-Off 01, section 5). In
   the rebuild it changed nothing there. The router's handling of clock nets
@@ -188,8 +192,9 @@ Open, and weaknesses found:
   (`_73808_`) `MX` or `R180` by the process's environment alone (run
   record Release 1.0.2, section 6). Main no longer runs that pass, and two
   builds in different environments wrote the same layouts and views (run
-  record Flow 07); no release run has compared them with the committed
-  views yet. The cause inside the placer was not traced.
+  record Flow 07). A release run of `signoff` on run `repeat02`'s
+  partition passed `rebuilt` against the committed views; no release build
+  has run on them yet. The cause inside the placer was not traced.
 - The side-by-side steps of `make signoff` raced on a shared stamp file in
   release 1.0.2: the top's own checks stopped before they ran, and the
   partition's hand-off SDC was removed, so `check-handoff` failed at the
