@@ -229,3 +229,12 @@ shift simulation or strict antenna check; the next release build runs
 them. ``make check-views`` on run ``repeat03`` held the 70 items of the
 views set and gave the view check's table of section 4 again, each figure
 within 0.1 ps.
+
+6. The Kit's Extra Rules
+------------------------
+
+A release run leaves out the kit's extra DRC rules for a design of over
+10,000 cells. ``signoff run signoff/mrc_channel.toml --only drc`` without
+``--release``, on run ``repeat02``'s partition (the same layout as run
+``repeat01``'s), ran them and passed its 3 items in 1,354 s at two jobs
+(the memory a black box, density not checked).
