@@ -430,7 +430,10 @@ pin's capacitance set to 30 fF in a copy of the view, it read the clock
 49 ps early, so the port driver of the hand-off SDC takes about 1.2 ps a
 femtofarad there, and the trunk's resistance hides about 10 fF of the
 80. A clock buffer at the pin would leave its input as the pin's load and
-put the trunk inside the view's arcs; the layout does not have one. In
+put the trunk inside the view's arcs; the layout does not have one. A
+trial build with one (run record Flow 07, section 7) gave the pin 17.7 fF
+and brought every port of the partition's view within 11.7 ps of the
+netlist. In
 functional mode, the AXI4-Lite ports other than the handshake outputs, and
 ``scan_in[4]`` and ``scan_out[4]``, whose budgets are on ``aclk``, read 281
 to 300 ps pessimistic at the slow corner and 99 to 121 ps at the others.

@@ -238,3 +238,41 @@ A release run leaves out the kit's extra DRC rules for a design of over
 ``--release``, on run ``repeat02``'s partition (the same layout as run
 ``repeat01``'s), ran them and passed its 3 items in 1,354 s at two jobs
 (the memory a black box, density not checked).
+
+7. Trial: a Clock Buffer at the Partition's Pin
+-----------------------------------------------
+
+The partition's view reads every port's clock about 11 ps late (section 4,
+and Siracusa-MRC Integration Notes, section 7.4), since its ``clk`` pin
+drives 529 um of trunk to the tree's first buffer and the view gives the pin
+one capacitance. Run ``entry01`` tried the remedy on branch
+``entry-buffer`` (commit b8351f2, not on main): the clock tree stage puts
+a ``sg13g2_buf_16`` just inside the core at the pin, ahead of the tree's
+first buffer, and both nets are drawn as trunk. It continued run
+``repeat02``'s build from the partition's clock tree stage, at a lower
+priority beside other runs, through the closing stage (which found nothing
+to mend) and the partition's views. The figures:
+
+=====================================  ===============  ===============
+Figure                                 ``repeat02``     ``entry01``
+=====================================  ===============  ===============
+view's ``clk`` pin capacitance, slow   80.1 fF          17.7 fF
+inputs' setup, view minus netlist,     +10.8 to +11.6   +0.8 to +1.4
+slow (ps)
+outputs' setup, view minus netlist,    -23.9 to -13.4   -11.7 to -2.3
+slow (ps)
+largest difference at any port, mode   23.9 ps          11.7 ps
+and corner
+port checks beyond 20 ps               26 and 25        0
+setup slack, slow (closing stage)      0.680 ns         0.607 ns
+hold slack, fast (closing stage)       0.067 ns         0.089 ns
+=====================================  ===============  ===============
+
+The view figures come from the view check's twelve sessions of the
+partition (``make check-view-timing``'s targets for ``mrc_channel``); the
+slacks of ``repeat02`` from its sign-off run and those of ``entry01`` from
+the closing stage's report on the sign-off parasitics, which the sign-off
+run had matched to the picosecond on ``repeat02``. Not run on ``entry01``:
+the partition's sign-off run, its checks, and the top, which would have to
+be built again on the changed views. The change is not on main for that
+reason; it goes in with the next rebuild of both levels.

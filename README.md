@@ -156,7 +156,10 @@ Open, and weaknesses found:
   scan shift mode, all at `buf_rdata` setup) and 20.7 ps at the top
   (`scan_out[5]`, fast corner), from the lumped `clk` pin capacitance
   (about 11 ps on every port: the partition's pin drives 529 um of trunk
-  to its first buffer) and the one late derate of each view. The
+  to its first buffer) and the one late derate of each view. A trial
+  partition with a clock buffer at the pin, on branch `entry-buffer`,
+  brought every port within 11.7 ps (run record Flow 07, section 7); it
+  waits for a rebuild of both levels. The
   AXI4-Lite ports, `scan_in[4]` and `scan_out[4]` read 0.28 to 0.30 ns
   pessimistic at the slow corner, since the hand-off budgets on `aclk`
   carry back a credit of the netlist that the view has no path for, and
