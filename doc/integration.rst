@@ -353,6 +353,24 @@ reference register for ``-max`` and its early arrival for ``-min``, with the
 arrival and the database that it was measured on in a comment beside it.
 They are therefore true only of the layout of this release.
 
+OpenSTA credits each path between a port delay on a generated clock and a
+register with the spread of that clock's arrivals at its source pin, as if
+the port were clocked there. For ``aclk`` that pin is the clock gate's
+output, and the credit is 0.2818 ns at the slow corner, 0.1165 ns at the
+typical and 0.1149 ns at the fast. Sign-off takes it too, and each corner
+block states it as ``mrc_reconvergence_credit(aclk)`` for a timer that reads
+``aclk`` as a virtual clock. The output budgets on ``aclk`` give it back:
+sign-off counts them from a reference arrival that passes the gate on its
+early delay for ``-max`` and its late delay for ``-min``, which the credit
+makes whole, while the plain number holds the whole arrival already. The
+input budgets keep it, as sign-off does.
+
+The credit is the timer's and not the chip's, since a fabric clock shares no
+clock path with the block's registers. The inputs on ``aclk`` therefore read
+better at sign-off than the chip will find them, by the credit, in setup and
+hold alike. Their least margin is the fast corner's hold, 0.173 ns at
+``s_axi_wdata[5]``, or 0.058 ns without the credit.
+
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
@@ -434,17 +452,22 @@ put the trunk inside the view's arcs; the layout does not have one. A
 trial build with one (run record Flow 07, section 7) gave the pin 17.7 fF
 and brought every port of the partition's view within 11.7 ps of the
 netlist. In
-functional mode, the AXI4-Lite ports other than the handshake outputs, and
-``scan_in[4]`` and ``scan_out[4]``, whose budgets are on ``aclk``, read 281
-to 300 ps pessimistic at the slow corner and 99 to 121 ps at the others.
-The hand-off budgets on ``aclk``
-take back the credit that the netlist gives for the spread of ``aclk``'s
-arrivals at the clock gate (0.28 ns at the slow corner), and the view has
-no such common path. The handshake outputs (``s_axi_arready`` and the
-others) read up to 7.2 ns apart in setup, since the netlist's worst path
-there is the reset's ``set_max_delay`` path from ``aresetn``, which the view
-has no arc for. The chip times those reset paths from the hand-off netlist
-and SDC.
+functional mode, the ports whose budgets are on ``aclk`` (the AXI4-Lite
+ports, ``scan_in[4]`` and ``scan_out[4]``) read 278 to 300 ps pessimistic at
+the slow corner in the release 1.0.3 build, and 99 to 121 ps at the others:
+the reconvergence credit of section 7.3, which the virtual ``aclk`` did not
+get.
+The view session now gives the virtual clock the credit that the SDC
+states, as network latency, early later and late earlier, so that paths
+under ``-ignore_clock_latency`` keep none, as in the netlist. On the
+hand-off folders of the release 1.0.3 build, those ports then read -17.9 to
++3.8 ps apart at the slow corner, -4.9 to +2.7 ps at the typical and -5.3
+to +16.2 ps at the fast. The handshake outputs (``s_axi_arready`` and the
+others) read up to 7.3 ns apart in setup, since the netlist's worst path
+there is the reset's ``set_max_delay`` path from ``aresetn``. The view holds
+arcs from ``aresetn`` to those outputs, but the view session leaves the
+SDC's exceptions out. The chip times those reset paths from the hand-off
+netlist and SDC.
 
 8 Fill and Density
 ==================

@@ -402,6 +402,18 @@ def assemble(level, mode, work, root, database):
             out.append(f"  set_max_capacitance {limit:.6g} [[get_lib_cells */{cell}] cell]")
         out.append("")
 
+        if data["generated"]:
+            out.append("  # Reconvergence credit")
+            out += comment("The timer credits every path between a port delay on a generated "
+                           "clock and a register with the spread of that clock's arrivals at "
+                           "its source pin. A reader that takes the clock as virtual, as the "
+                           "timing view's check does, gives it the credit itself.",
+                           "  ")
+            for clock in sorted(data["generated"]):
+                out.append(f"  set ::mrc_reconvergence_credit({clock}) "
+                           f"{number(data['generated'][clock])}")
+            out.append("")
+
         out.append("  # Port budgets")
         out += comment(f"Counted from the clock edge at the block's clock pin. The arrivals "
                        f"are those of the {CORNERS[corner]} extraction on {database['path']} "

@@ -154,6 +154,20 @@ foreach {name master divide} $generated {
 if {[llength $generated] && [string first "generated inside" $header] < 0} {
   error "view.tcl: $::env(HANDOFF_VIEW) does not state how its generated clocks are timed"
 }
+
+# The virtual clock takes the SDC's reconvergence credit as network latency,
+# early later and late earlier, since the netlist's timer credits port paths
+# on a generated clock with the spread at its source pin. Paths that ignore
+# clock latency get no credit, there as here.
+foreach {name master divide} $generated {
+  if {![info exists ::mrc_reconvergence_credit($name)]} {
+    error "view.tcl: $::env(HANDOFF_SDC) gives no reconvergence credit for $name"
+  }
+  set credit $::mrc_reconvergence_credit($name)
+  set_clock_latency -min $credit [get_clocks $name]
+  set_clock_latency -max [expr {-$credit}] [get_clocks $name]
+}
+
 # ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------
