@@ -63,10 +63,24 @@ link_design ${level}_view
 # ------------------------------------------------------------------------------
 # Clocks, budgets and port environment of the hand-off SDC
 # ------------------------------------------------------------------------------
-# The exceptions and limits of the SDC name the level's inside, which the
-# view replaces, so they are left out here.
-foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path
-                 set_disable_timing set_clock_groups set_max_capacitance
+# Exceptions that name only ports and clocks hold at the view as at the
+# netlist, and are kept (the resets' set_max_delay among them). Those that
+# name the level's inside, and the limits, are left out, since the view
+# replaces the inside. OpenSTA's exception commands stop with a list error
+# when called from a procedure of their own name, so the kept ones are set
+# after the SDC.
+set exceptions {}
+foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
+  rename $command view_$command
+  proc $command {args} [format {
+    set objects [regexp -all -inline {_[0-9a-f]+_p_[A-Za-z]+} $args]
+    set kept [lsearch -all -inline -regexp $objects {_p_(Port|Clock)$}]
+    if {[lsearch -exact $args {}] < 0 && [llength $objects] && [llength $kept] == [llength $objects]} {
+      lappend ::exceptions [list %s {*}$args]
+    }
+  } $command]
+}
+foreach command {set_disable_timing set_clock_groups set_max_capacitance
                  set_max_transition set_max_fanout} {
   rename $command view_$command
   proc $command {args} {}
@@ -127,6 +141,14 @@ proc set_propagated_clock {objects} {
 
 set mrc_corner $::env(HANDOFF_CORNER)
 read_sdc $::env(HANDOFF_SDC)
+foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
+  rename $command ""
+  rename view_$command $command
+}
+foreach exception $exceptions {
+  {*}$exception
+}
+puts "view.tcl: [llength $exceptions] exceptions of the SDC on ports and clocks kept"
 
 # ------------------------------------------------------------------------------
 # Views' convention
@@ -146,10 +168,10 @@ set_timing_derate -late -cell_delay $late_derate $view
 # arcs to its master. The header's multicycle paths let the master's edges
 # stand for the generated clock's.
 foreach {name master divide} $generated {
-  view_set_multicycle_path -setup -end $divide -from [get_clocks $name] -to [get_clocks $master]
-  view_set_multicycle_path -hold -end [expr {$divide - 1}] -from [get_clocks $name] -to [get_clocks $master]
-  view_set_multicycle_path -setup -start $divide -from [get_clocks $master] -to [get_clocks $name]
-  view_set_multicycle_path -hold -start [expr {$divide - 1}] -from [get_clocks $master] -to [get_clocks $name]
+  set_multicycle_path -setup -end $divide -from [get_clocks $name] -to [get_clocks $master]
+  set_multicycle_path -hold -end [expr {$divide - 1}] -from [get_clocks $name] -to [get_clocks $master]
+  set_multicycle_path -setup -start $divide -from [get_clocks $master] -to [get_clocks $name]
+  set_multicycle_path -hold -start [expr {$divide - 1}] -from [get_clocks $master] -to [get_clocks $name]
 }
 if {[llength $generated] && [string first "generated inside" $header] < 0} {
   error "view.tcl: $::env(HANDOFF_VIEW) does not state how its generated clocks are timed"
