@@ -60,3 +60,5 @@ repeat01,mrc_channel,route,0.680,0.000,0.067,0,0,1132186,n/a,976355d,flow_07_rep
 repeat01,mrc_top,route,0.256,0.000,0.002,0,0,2832206,n/a,976355d,flow_07_repeatable_placement.rst
 repeat03,mrc_top,route,0.256,0.000,0.020,n/a,n/a,2832206,n/a,bb45d46,flow_07_repeatable_placement.rst
 entry01,mrc_channel,route,0.607,0.000,0.089,n/a,n/a,1132186,n/a,b8351f2,flow_07_repeatable_placement.rst
+release_1_0_3,mrc_channel,route,0.680,0.000,0.067,0,0,1132186,n/a,5b4c28b,release_1_0_3.rst
+release_1_0_3,mrc_top,route,0.256,0.000,0.020,0,0,2832206,n/a,5b4c28b,release_1_0_3.rst

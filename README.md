@@ -9,41 +9,41 @@ and collects 32 ms of prompt dumps in two 512x32 SRAMs. The top (`mrc_top`)
 holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
-Release 1.0.2 is built from commit 5d4f6f2. One `make signoff
+Release 1.0.3 is built from commit 5b4c28b. One `make signoff
 SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
 empty `build/`, rebuilt both levels to GDS with their closing stages, wrote
 the hand-off views, the standalone SDC and the timing and power netlists of
 both levels and checked them, ran the release run of `signoff` at each
-level, and ran the project's own checks. The partition's run ended in
-`SIGNOFF PASS` (32 checks). The top's ended in `SIGNOFF FAIL` on `rebuilt`
-alone (32 passed): the committed top views were those of a run whose
-placement this build did not repeat (see Open). Of the project's own
-checks, the check of each timing view against its netlist failed, as
-listed in `signoff/pending`, and two steps were stopped by a race inside
-`make signoff`; both passed when run again after the build. `make signoff`
-exited with status 2 (run record Release 1.0.2). The same command on a
-checkout of 5d4f6f2 rebuilds it, with the top in either of two placements.
+level, and ran the project's own checks. Both release runs ended in
+`SIGNOFF PASS` (32 checks at the partition, 33 at the top), `rebuilt`
+included: the committed views equal the ones that the build wrote. Of the
+project's own checks, only the check of each timing view against its
+netlist failed, as listed in `signoff/pending`. The top's scan shift
+simulation had not ended when the build was stopped, and passed when run
+again alone in the same build folder (run record Release 1.0.3). The
+layouts equal byte for byte those of two earlier builds of the same flow
+in another environment and at another path (run record Flow 07).
 
-Since 5d4f6f2, main fixes that race, its placement step no longer runs
-the placer's second mirroring pass, which had made the top's placement
-depend on the build's environment, and the top's closing stage repairs
-hold to 20 ps. Two builds of the changed placement, one as a release is
-built (run `repeat01`) and one in a shell's full environment at another
-path (run `repeat02`), wrote the same layouts and hand-off views at both
-levels. The top's closing stage then ran again on run `repeat02`'s build
-with the new margin (run `repeat03`). The committed views, the figures in
-`runs/signoff.csv` and the top's pictures are those of run `repeat03`,
-whose partition is the same as run `repeat01`'s; a release run of
-`signoff` on that partition passed, `rebuilt` included (run record Flow
-07). No release has been
-built from them yet.
+Releases 1.0.2 (commit 5d4f6f2, run record Release 1.0.2), 1.0.1 (commit
+250fd3f, run record Release 1.0.1) and 1.0 (commit dddf01a, run record
+Release 1.0) are built the same way: check out the commit, link or empty
+`build/`, and run `make signoff SIGNOFF_FLAGS=--release`. The RTL of all
+four is the same. Release 1.0.2's top failed `rebuilt`, since its
+placement did not repeat; release 1.0.3 completes its scope.
 
-Release 1.0.1 is built the same way from commit 250fd3f (run record Release
-1.0.1), and release 1.0 from commit dddf01a (run record Release 1.0): check
-out the commit, link or empty `build/`, and run `make signoff
-SIGNOFF_FLAGS=--release`. The RTL of all three is the same.
+Changes since release 1.0.2 (run records Flow 07 and Release 1.0.3):
 
-Changes since release 1.0.1 (run records Hand-Off 02 and Release 1.0.2):
+- The last placement step no longer runs the placer's second mirroring
+  pass, whose result followed the process's environment, so the same
+  commit gives one layout. The layouts of both levels changed with it.
+- The top's closing stage repairs hold to 20 ps, where it repaired to 0 ns
+  against the partitions' views and left a 4 ps miss in the flat check.
+- `make signoff` no longer races on a shared stamp file, and starts the
+  top's scan shift simulation and strict antenna check beside the top's
+  views.
+
+Changes in release 1.0.2, since release 1.0.1 (run records Hand-Off 02 and
+Release 1.0.2):
 
 - Timing views follow one convention that a reader with one Liberty file a
   corner can use: nominal delay arcs, derated timing checks, and a late
@@ -51,22 +51,20 @@ Changes since release 1.0.1 (run records Hand-Off 02 and Release 1.0.2):
   section 7.2). The top's views relate the AXI4-Lite ports' arcs to `clk`.
 - The top's flow and its sign-off read the partition's hand-off views
   (`build/views/mrc_channel`), and the top was placed, routed and closed
-  again on them. The back-end folder's own views are gone.
+  again on them.
 - Each level's hand-off folder holds a timing netlist with the antenna
   diodes, and a power netlist with every instance and its supply pins for
   the chip's LVS, both held to the database by `make check-views`.
 - `make report-antenna-margin` names every marker's net from the layout.
 - The integration notes give the fill plan (section 8).
-- The top's closing stage also mends the scan shift mode's hold misses at
-  the fast corner, and the trunk router puts the middle of a pin's range on
-  the manufacturing grid.
 - The project's own checks that fail stand in `signoff/pending` under keys
   without a colon, and `make signoff` lists them when it fails.
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
 The picture shows the routed top level of run `repeat03` (run record Flow
-07), after its closing stage (`make pictures-top`, drawn on that build):
+07), whose layout release 1.0.3 repeats, after its closing stage (`make
+pictures-top`, drawn on that build):
 the four partitions along the north edge, the logic band with the placed
 cells, the four frame memories along the south edge, and the `clk` trunk in
 green from the pin on the west edge to each partition's clock pin.
@@ -76,54 +74,50 @@ for the partition of run `repeat01`.
 
 ## Targets and Measured Results
 
-The following table compares the targets with the figures of release 1.0.2
-(run `release_1_0_2`, run record Release 1.0.2), whose top is not signed
-off (`rebuilt` failed). Run record Release 1.0.2, section 9, sets each
-figure against release 1.0.1's, and run record Release 1.0.1, section 7,
-release 1.0.1's against release 1.0's.
+The following table compares the targets with the figures of release 1.0.3
+(run `release_1_0_3`, run record Release 1.0.3). Section 9 of each
+release's run record sets its figures against the release before it
+(section 7 of release 1.0.1's).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.647 ns partition, +0.415 ns top | release runs of `signoff`, `slack` |
-| Hold slack, all corners and modes | at least 0 | +0.085 ns partition, +0.006 ns top (shift, fast) | release runs of `signoff`, `slack` |
-| Flat setup and hold, whole hierarchy | at least 0 | setup +0.415 ns slow, hold +0.014 ns fast (shift) | `make check-flat` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.999 ns (slow corner, latest register) | `make check-flat` |
-| Clock skew, whole hierarchy | within 0.7 ns | 0.556 ns (func and shift, slow) | `make check-flat` |
-| Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition, 28 nets top (check rerun after the build) | `make check-trunk` |
+| Setup slack, slow corner | at least 0 | +0.680 ns partition, +0.256 ns top | release runs of `signoff`, `slack` |
+| Hold slack, all corners and modes | at least 0 | +0.067 ns partition (fast), +0.020 ns top (shift, fast) | release runs of `signoff`, `slack` |
+| Flat setup and hold, whole hierarchy | at least 0 | setup +0.256 ns slow, hold +0.014 ns fast (shift) | `make check-flat` |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | 3.087 ns (slow corner, latest register) | `make check-flat` |
+| Clock skew, whole hierarchy | within 0.7 ns | 0.619 ns (func, slow) | `make check-flat` |
+| Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition, root and 27 trunk nets top | `make check-trunk` |
 | Starting utilization | 52% | 51.87% partition, 51.92% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
 | Static IR drop | 3% in all (1.5% a level) | 0.20% partition, 0.09% top | release runs, `ir` |
-| Power on the workload test, typical corner | none set | 36.5 mW partition, 205.4 mW top | release runs of `signoff`, `power` |
-| DRC, LVS, routing rules | clean | clean at both levels, without the kit's extra rules (run record Release 1.0.2, section 6) | release runs, `drc`, `lvs`, `routing` |
+| Power on the workload test, typical corner | none set | 36.4 mW partition, 205.2 mW top | release runs of `signoff`, `power` |
+| DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules run outside the release runs (run record Release 1.0.3, section 8) | release runs, `drc`, `lvs`, `routing` |
 | Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 22,141 partition, 46,029 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
-| Mutants | at least 85% (70% control) | 100% partition, 93.3% top (95% control at both) | release runs, `mutants` |
+| Mutants | at least 85% (70% control) | 100% partition, 90.0% top (95% control at both) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches partition; 99.3% lines, 99.2% branches top | release runs, `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops) | `make check-scan` |
-| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at the partition, not at the top (its placement was not repeatable); the committed views are now those of runs `repeat01` (partition) and `repeat03` (top), whose placement repeats (run record Flow 07) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | missed: partition up to -22.8 ps at the slow corner (10 port checks), top up to -23.2 ps outside the AXI4-Lite ports (11); the AXI4-Lite ports 0.28 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path | `make check-view-timing` in `make check-views`; `signoff/pending` |
-| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions (rerun after the build, section 3 of its record); the top's functional setup at typical and fast reads 1.1 to 1.2 ns better, explained | `make check-handoff` |
+| Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops; the top's simulation run again after the build) | `make check-scan` |
+| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at both levels | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
+| Timing views against their netlists | within 20 ps at every port | missed: partition up to -23.9 ps at the slow corner (26 port checks in functional mode, 25 in scan shift mode), top -20.7 ps outside the AXI4-Lite ports (1); the AXI4-Lite ports 0.28 to 0.30 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path | `make check-view-timing` in `make check-views`; `signoff/pending` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.08 to 1.17 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
 
 ## Signed Off and Open
 
-Signed off: release 1.0.2's partition, by its release run (`SIGNOFF
-PASS`, 32 checks), and release 1.0.1 at both levels (32 and 33 checks), as
-release 1.0 and the rebuild `hand01_rebuild` were before it. Release
-1.0.2's top is not signed off: its release run passed 32 checks and failed
-`rebuilt`, since this build placed the top otherwise than the run whose
-views were committed (run record Release 1.0.2, sections 2 and 6).
-`signoff/pending` held that check (`mrc_top:rebuilt`) until main took
-the views of runs `repeat01` and `repeat03`, and holds the project's own check
-`check-view-timing`; neither has a `tool:` reason. The release
-runs' `drc` leaves out the kit's extra rules for a design of over 10,000
-cells. A `signoff run` without `--release` ran all 862 rules on release
-1.0.1's layouts and on run `hand03`'s top, and they passed; they did not run
-on release 1.0.2's top. No release run checks density, and a run that did
-failed (see below).
+Signed off: release 1.0.3 at both levels, by its release runs (`SIGNOFF
+PASS`, 32 and 33 checks), as release 1.0.1, release 1.0 and the rebuild
+`hand01_rebuild` were before it. Release 1.0.2's partition passed and its
+top failed `rebuilt` alone (run record Release 1.0.2). `signoff/pending`
+holds one row, the project's own check `check-view-timing`, with no `tool:`
+reason. The release runs' `drc` leaves out the kit's extra rules for a
+design of over 10,000 cells. A `signoff run --only drc` without
+`--release` ran them on the partition of run `repeat02`, whose layout
+release 1.0.3's partition is, and on release 1.0.3's top, and they
+passed (run record Release 1.0.3, section 8). No release run checks
+density, and a run that did failed (see below).
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
 with lockup latches at the partition scan inputs, the RTL freeze, the clock
@@ -139,10 +133,10 @@ Open, and weaknesses found:
 - Mutants survive that no stimulus within the specification shows at the
   ports: at the partition one control mutant (91), seen only at the
   partition's idle read data, and at the top two lost resets (8, 16) and one
-  control mutant (104). Mutant 29 (a running sum never reset), which a
-  whole run before release 1.0 counted as a survivor and release 1.0's run
-  set aside without proof, was proved equivalent by the tool in release
-  1.0.1's run; it stays listed here. A
+  control mutant (104). Mutant 29 (a running sum never reset) survived in
+  release 1.0.3's run, which puts the top at 90.0%; release 1.0.1's run
+  proved it equivalent and those of releases 1.0 and 1.0.2 set it aside
+  without proof. A
   carrier word takes 18 cycles to load, so in an epoch of one sample a
   finger far from the centre keeps the previous word; the RTL is frozen and
   the bench uses fixed words there (run record Top 03, section 6).
@@ -150,8 +144,8 @@ Open, and weaknesses found:
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
 - `make check-view-timing` fails, and stands in `signoff/pending`
-  (Siracusa-MRC Integration Notes, section 7.4; run record Flow 07,
-  sections 4 and 5). Outside the top's `aclk` ports, up to 23.9 ps remain
+  (Siracusa-MRC Integration Notes, section 7.4; run record Release 1.0.3,
+  section 5). Outside the top's `aclk` ports, up to 23.9 ps remain
   at the partition's slow corner (26 port checks in functional mode, 25 in
   scan shift mode, all at `buf_rdata` setup) and 20.7 ps at the top
   (`scan_out[5]`, fast corner), from the lumped `clk` pin capacitance
@@ -190,31 +184,19 @@ Open, and weaknesses found:
   section 8. With every extracted capacitance raised by 10% as a stand-in
   for fill, release 1.0.1's top missed setup by 0.117 ns at the slow corner
   (0.044 ns left at 5%); no fill was drawn or extracted.
-- The top's placement was not repeatable in release 1.0.2: the placer's
-  second mirroring pass in `flow/common/place_repair.tcl` mirrored one cell
-  (`_73808_`) `MX` or `R180` by the process's environment alone (run
-  record Release 1.0.2, section 6). Main no longer runs that pass, and two
-  builds in different environments wrote the same layouts and views (run
-  record Flow 07). A release run of `signoff` on run `repeat02`'s
-  partition passed `rebuilt` against the committed views; no release build
-  has run on them yet. The cause inside the placer was not traced.
-- The side-by-side steps of `make signoff` raced on a shared stamp file in
-  release 1.0.2: the top's own checks stopped before they ran, and the
-  partition's hand-off SDC was removed, so `check-handoff` failed at the
-  partition. Both passed when run again after the build. Main now names
-  each temporary stamp file after its make process and writes key files
-  by rename. In run `repeat01`, the first whole build with it, the top's
-  checks and `check-handoff` ran and passed (run record Flow 07).
-- The top's closing stage repaired hold to 0 ns against the partitions'
-  views, which left run `repeat01`'s top 1.7 ps of hold in scan shift mode
-  at the fast corner in sign-off and a 4 ps miss at two AXI4-Lite inputs in
-  the flat check. It now repairs the top's hold to 20 ps (run record Flow
-  07, section 5).
+- The placer's second mirroring pass mirrored one cell of the top `MX` or
+  `R180` by the process's environment alone, which made release 1.0.2's
+  top fail `rebuilt` (run record Release 1.0.2, section 6). The flow no
+  longer runs that pass, and three builds in two environments and at two
+  paths wrote the same layouts (run records Flow 07 and Release 1.0.3).
+  The cause inside the placer was not traced.
 - The trunk's retry in the top's global route moved a driver for a free
   spine, and now also a cell that a net drawn before it leaves without an
   access point. Run `hand02` took both (run record Hand-Off 02, section 4),
   and release 1.0.2's top took three retries (run record Release 1.0.2,
-  section 6).
+  section 6). Release 1.0.3's top took seven, each 0.48 um (five for
+  `clktrunk_e_0`, two for `clktrunk_up_2_0`), before its 27 trunk nets
+  were drawn.
   Each retry moves one cell a site at a time and draws the whole trunk
   again, so a layout that needs many can take long.
 
@@ -254,14 +236,15 @@ line `N passed, N failed`.
 
 `build/` is the only output folder, and every stage reruns when the content
 of its inputs changes. On this machine's 15 cores, `make signoff` from an
-empty `build/` took 3 h 20 min for release 1.0.2 (run record Release 1.0.2),
-against 3 h 21 min for release 1.0.1 and 3 h 19 min for release 1.0. The
-partition's back end with its views (40 min), the top's back end and
-closing stage (66 min), its views with the hand-off SDC (28 min) and its
-scan shift simulation in Icarus (52 min) take most of it. Main now starts
-that simulation and the top's strict antenna check beside the top's views
-rather than after them, which should take about 40 min off; no whole build
-has run with that order yet.
+empty `build/` took 3 h 20 min for release 1.0.2, 3 h 21 min for release
+1.0.1 and 3 h 19 min for release 1.0. Release 1.0.3's build starts the
+top's scan shift simulation and strict antenna check beside the top's
+views: every step but that simulation ended 2 h 34 min after the start,
+and the simulation, which took 52 to 69 min in other runs, would have ended
+4 to 18 min later (run record Release 1.0.3, section 1). The
+partition's back end with its views (38 min), the top's back end and
+closing stage (62 min) and its views with the hand-off SDC (29 min) take
+most of it.
 
 `make signoff` exits 0 when every step passes. When a step fails, it runs
 every other step, lists the failed steps and the rows of `signoff/pending`
@@ -271,8 +254,10 @@ exit status 2. On main it exits so for `check-view-timing`, the one such
 row, which `make check-views` runs. `signoff` itself takes a
 row without a colon as the project's own and skips it, in a release run
 too, while a release run leaves no item of its own checks open. A
-row is removed once its check passes. Release 1.0.2's build exited with
-status 2 for four steps (run record Release 1.0.2, section 4).
+row is removed once its check passes. In release 1.0.3's build,
+`check-views` was the one step that failed, for that row (run record
+Release 1.0.3, section 4); release 1.0.2's build exited with status 2 for
+four steps.
 
 ## RTL Freeze
 
