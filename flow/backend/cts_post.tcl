@@ -160,6 +160,29 @@ foreach entry $::mrc_memory_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Entry buffer at the clock pin
+# ------------------------------------------------------------------------------
+# The pin drove the trunk to the tree's first buffer, about 530 um away, so the
+# chip's driver saw the trunk's resistance, which the Liberty view's one pin
+# capacitance cannot carry (Siracusa-MRC Integration Notes, section 7.4). A
+# buffer just inside the core at the pin leaves its input as the pin's load
+# and drives the trunk itself, inside the view's arcs.
+set clk_net [[$block findBTerm clk] getNet]
+set clk_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set entry_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $dbu}]
+set entry_y [expr {[$core yMin] / double($dbu) + 4.0}]
+set entry_loads {}
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend entry_loads [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+  }
+}
+set entry [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$clk_net getName]] -load_pins $entry_loads \
+  -location [list $entry_x $entry_y] -buffer_name clkbuf_entry -net_name clknet_entry]
+puts "cts_post.tcl: entry buffer [get_full_name $entry] at $entry_x $entry_y um ahead of [llength $entry_loads] loads"
+
+# ------------------------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------------------------
 # Every net of the tree above the leaves takes the clock rule. Global routing

@@ -69,4 +69,10 @@ set_clock_uncertainty -hold [expr {0.05 + 0.15}] $::mrc_memory_clock_pins
 # ------------------------------------------------------------------------------
 # The trunk of a partition is the net from the clock pin to the root buffer.
 source $::env(MRC_ROOT)/flow/common/trunk_route.tcl
-mrc_trunk_route [list [[[ord::get_db_block] findBTerm clk] getNet]]
+set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
+set entry_inst [lindex [lmap iterm [$clk_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  $iterm getInst
+}] 0]
+set entry_net [[$entry_inst findITerm X] getNet]
+mrc_trunk_route [list $clk_net $entry_net]
