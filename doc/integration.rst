@@ -8,8 +8,8 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in the release 1.0.2 build (run ``release_1_0_2``, run record Release
-1.0.2), from the closing stage's databases, unless another source is named.
+in the release 1.0.3 build (run ``release_1_0_3``, run record Release
+1.0.3), from the closing stage's databases, unless another source is named.
 Positions are in um from the
 block's lower left corner, in the orientation R0.
 
@@ -152,15 +152,15 @@ supply voltage. The block's current includes its four partitions.
 Level               Power       Current    ``VDD`` drop    ``VSS`` drop
 ==================  ==========  =========  ==============  ==============
 ``mrc_top``         205 mW      171 mA     1.11 mV, 0.09%  1.12 mV, 0.09%
-``mrc_channel``     36.5 mW     30.4 mA    2.37 mV, 0.20%  1.14 mV, 0.09%
+``mrc_channel``     36.4 mW     30.4 mA    2.35 mV, 0.20%  0.94 mV, 0.08%
 ==================  ==========  =========  ==============  ==============
 
 The specification's static drop limit of 3% a rail is shared out between the
 block's two levels, 1.5% inside the partition and 1.5% at the top, counted
 from the straps. None of it is left to the chip, so the drop of the chip's
 grid up to the straps comes on top of it and must be budgeted by the chip.
-The two levels' drops add up to 0.29% on ``VDD`` and 0.18% on ``VSS``, which
-leaves 2.71% and 2.82% of the block's limit unused.
+The two levels' drops add up to 0.29% on ``VDD`` and 0.17% on ``VSS``, which
+leaves 2.71% and 2.83% of the block's limit unused.
 
 6 Scan
 ======
@@ -249,16 +249,22 @@ where that metal reaches the pin through those layers. An input that reaches
 no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
 address, protection and strobe bits) states the metal of its pin alone. The
 ranges are listed in the following table, from the views of run
-``release_1_0_2``. The partial metal is summed over the layers of each pin.
+``release_1_0_3``. The partial metal is summed over the layers of each pin.
 
 =================  =====  ================  ================  ====================
 Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
 =================  =====  ================  ================  ====================
-top inputs         103    0.109 to 1.451    2.015 on 1 pin    0.48 to 36.5
-top outputs        113    none              0.299 to 0.709    2.41 to 48.6
-partition inputs   78     0.109 to 1.451    none              0.48 to 16.6
-partition outputs  138    none              0.707 to 0.709    0.52 to 17.0
+top inputs         103    0.109 to 1.451    2.015 on 4 pins   0.48 to 106.9
+top outputs        113    none              0.299 to 0.709    2.41 to 46.1
+partition inputs   78     0.109 to 1.451    none              0.48 to 16.8
+partition outputs  138    none              0.707 to 0.709    0.52 to 17.2
 =================  =====  ================  ================  ====================
+
+The largest partial metal is that of ``smp_rst_n`` (106.9 um2 on Metal3),
+whose input buffer stands 559 um east of its pin on the west edge. The
+router joined the two over 531 um of Metal3 with a Metal5 jumper near the
+buffer, so that metal reaches no gate inside until Metal5 is made, and the
+chip's antenna checker must count it with the chip's own net.
 
 The partial metal area is for the chip's antenna checker. OpenROAD's checker
 reads only the gate and diffusion areas of a block pin.
@@ -300,16 +306,16 @@ largest difference being least (``scripts/liberty_checks.py``). A single
 factor is needed because the block derates clock and data, cells and wires
 apart (for example 1.113 on slow cells, 1.05 on wires, and 1.092 on the fast
 corner's clock path), while a Liberty arc takes one derate. The factors of
-run ``release_1_0_2`` are listed in the following table, with the largest
+run ``release_1_0_3`` are listed in the following table, with the largest
 difference that remains between an annotated arc and its factored nominal
 arc.
 
 =================  ====================  ====================  ====================
 Level, mode        Slow                  Typical               Fast
 =================  ====================  ====================  ====================
-partition, both    1.1117 (11.2 ps)      1.0512 (2.3 ps)       1.0706 (5.7 ps)
-top, functional    1.1107 (14.6 ps)      1.0510 (3.1 ps)       1.0720 (19.8 ps)
-top, scan shift    1.1107 (14.6 ps)      1.0510 (3.1 ps)       1.0767 (13.8 ps)
+partition, both    1.1113 (11.2 ps)      1.0511 (2.2 ps)       1.0712 (5.6 ps)
+top, functional    1.1112 (16.7 ps)      1.0512 (3.8 ps)       1.0723 (20.1 ps)
+top, scan shift    1.1112 (16.7 ps)      1.0512 (3.8 ps)       1.0769 (14.3 ps)
 =================  ====================  ====================  ====================
 
 The project's top reads the partition's functional views in both modes, since
@@ -356,8 +362,9 @@ They are therefore true only of the layout of this release.
 OpenSTA credits each path between a port delay on a generated clock and a
 register with the spread of that clock's arrivals at its source pin, as if
 the port were clocked there. For ``aclk`` that pin is the clock gate's
-output, and the credit is 0.2818 ns at the slow corner, 0.1165 ns at the
-typical and 0.1149 ns at the fast. Sign-off takes it too, and each corner
+output, and the credit was 0.2818 ns at the slow corner, 0.1165 ns at the
+typical and 0.1149 ns at the fast in the release 1.0.3 build (0.2761,
+0.1127 and 0.1096 ns in run ``entry02``). Sign-off takes it too, and each corner
 block states it as ``mrc_reconvergence_credit(aclk)`` for a timer that reads
 ``aclk`` as a virtual clock. The output budgets on ``aclk`` give it back:
 sign-off counts them from a reference arrival that passes the gate on its
@@ -369,35 +376,37 @@ The credit is the timer's and not the chip's, since a fabric clock shares no
 clock path with the block's registers. The inputs on ``aclk`` therefore read
 better at sign-off than the chip will find them, by the credit, in setup and
 hold alike. Their least margin is the fast corner's hold, 0.173 ns at
-``s_axi_wdata[5]``, or 0.058 ns without the credit.
+``s_axi_wdata[5]``, or 0.058 ns without the credit, in the release 1.0.3
+build. The timing views carry no credit, so a chip that times these ports
+from the top's view finds the margin without it.
 
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
-figures of run ``release_1_0_2`` are listed in the following table, in ns.
+figures of run ``release_1_0_3`` are listed in the following table, in ns.
 
 ===========  =====  =======  ============  ============  ===========  ===========
 Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
                                            sign-off                   sign-off
 ===========  =====  =======  ============  ============  ===========  ===========
-partition    func   slow     0.647         0.647         0.307        0.307
-partition    func   typ      2.498         2.498         0.196        0.196
-partition    func   fast     3.067         3.067         0.085        0.085
-partition    shift  slow     26.904        26.905        0.307        0.307
-partition    shift  typ      28.103        28.103        0.196        0.196
-partition    shift  fast     28.672        28.672        0.085        0.085
-top          func   slow     0.415         0.415         0.287        0.287
-top          func   typ      2.416         1.202         0.210        0.210
-top          func   fast     2.460         1.389         0.086        0.086
-top          shift  slow     6.507         6.507         0.142        0.142
-top          shift  typ      7.434         7.434         0.122        0.122
-top          shift  fast     7.890         7.890         0.006        0.006
+partition    func   slow     0.680         0.680         0.317        0.317
+partition    func   typ      2.486         2.486         0.175        0.175
+partition    func   fast     3.068         3.069         0.067        0.067
+partition    shift  slow     26.884        26.884        0.317        0.317
+partition    shift  typ      28.091        28.091        0.175        0.175
+partition    shift  fast     28.674        28.674        0.067        0.067
+top          func   slow     0.256         0.256         0.308        0.308
+top          func   typ      2.419         1.250         0.206        0.206
+top          func   fast     2.499         1.417         0.097        0.097
+top          shift  slow     6.595         6.595         0.177        0.177
+top          shift  typ      7.488         7.488         0.151        0.151
+top          shift  fast     7.926         7.926         0.020        0.020
 ===========  =====  =======  ============  ============  ===========  ===========
 
 Every figure agrees within 0.1 ps but the top's functional setup at the
-typical and fast corners, where the plain session reads 1.214 ns and
-1.071 ns more. Sign-off's worst path there runs from ``aresetn`` to
-``s_axi_wready`` under the resets' ``set_max_delay``, and OpenSTA leaves the
+typical and fast corners, where the plain session reads 1.170 ns and
+1.082 ns more. Sign-off's worst path there runs from ``aresetn`` to
+``s_axi_bvalid`` under the resets' ``set_max_delay``, and OpenSTA leaves the
 clock arrival at an output delay's reference pin out of such a path, while
 the plain number keeps it. The same cause moves the ports of the resets and
 the AXI4-Lite handshake outputs. These rows are explained in
@@ -411,63 +420,41 @@ partition's folder with one budget line dropped (``rst_n``) fails the check.
 ------------------------------------
 
 ``make check-view-timing``, part of ``make check-views``, times one instance
-of each Liberty view under the hand-off SDC's clocks and port budgets, with
-the SDC's early derate and the view's own late derate on the view's delay
-arcs, and compares the worst setup and hold slack at every port with the
-plain session of the same level, mode and corner. ``aclk`` is a virtual
-clock of the generated waveform there, and the AXI4-Lite ports are timed
-with the multicycle paths of section 7.2. The check fails where a port
-differs by more than 20 ps. The largest differences of run ``repeat03`` are
-listed in the following table, in ps, view minus netlist, with the number of
-port checks beyond 20 ps.
+of each Liberty view under the hand-off SDC's clocks, port budgets and the
+exceptions that name only ports and clocks, with the SDC's early derate and
+the view's own late derate on the view's delay arcs, and compares the worst
+setup and hold slack at every port with the plain session of the same
+level, mode and corner. ``aclk`` is a virtual clock of the generated
+waveform there, with the reconvergence credit of section 7.3 as its network
+latency, and the AXI4-Lite ports are timed with the multicycle paths of
+section 7.2. The check fails where a port differs by more than 20 ps. The
+largest differences of run ``entry02`` (run record Hand-Off 03), whose
+views are the committed ones, are listed in the following table, in ps,
+view minus netlist, with the number of port checks beyond 20 ps.
 
-===========  =====  ======  =====================  =====================  =====================
-Level        Mode   Ports   Slow                   Typical                Fast
-===========  =====  ======  =====================  =====================  =====================
-partition    func   213     -23.9 setup, 26        -11.9 setup, 0         -16.0 setup, 0
-partition    shift  213     -23.9 setup, 25        -11.9 setup, 0         -16.0 setup, 0
-top          func   209     +5510.4 setup, 212     +6645.5 setup, 212     +7172.2 setup, 212
-top          shift  212     -19.4 setup, 0         -16.0 setup, 0         -20.7 setup, 1
-===========  =====  ======  =====================  =====================  =====================
+===========  =====  ======  =================  =================  =================
+Level        Mode   Ports   Slow               Typical            Fast
+===========  =====  ======  =================  =================  =================
+partition    func   213     -11.7 setup, 0     -3.3 setup, 0      -7.6 setup, 0
+partition    shift  213     -11.7 setup, 0     -3.3 setup, 0      -7.6 setup, 0
+top          func   209     -17.7 setup, 0     -13.2 setup, 0     -17.0 setup, 0
+top          shift  212     -17.7 setup, 0     -13.2 setup, 0     -19.1 setup, 0
+===========  =====  ======  =================  =================  =================
 
-Run ``repeat03`` (run record Flow 07) wrote the committed views. Release
-1.0.2's largest figures differed from these by at most 1.1 ps at the
-partition and 3.4 ps in the top's scan shift mode.
-
-The check fails, and stands in ``signoff/pending``. Outside the top's
-AXI4-Lite ports, the view reads every port about 11 ps apart from the
-netlist in the same direction (inputs better in setup, outputs worse), since
-the view's ``clk`` pin is one lumped capacitance where the netlist's driver
-sees the resistance of the trunk's first wire, and the single late derate
-leaves up to 11 ps on the memory read paths of the partition. The
-partition's ``clk`` pin, on its south edge, drives 529 um of trunk to its
-first buffer (``clkbuf_0_clk``), and the view gives the pin 80 fF at the
-slow corner. At that corner the partition's view reads the clock 11.5 ps
-late at the median port (10.8 to 11.6 ps on the inputs' setup); with the
-pin's capacitance set to 30 fF in a copy of the view, it read the clock
-49 ps early, so the port driver of the hand-off SDC takes about 1.2 ps a
-femtofarad there, and the trunk's resistance hides about 10 fF of the
-80. A clock buffer at the pin would leave its input as the pin's load and
-put the trunk inside the view's arcs; the layout does not have one. A
-trial build with one (run record Flow 07, section 7) gave the pin 17.7 fF
-and brought every port of the partition's view within 11.7 ps of the
-netlist. In
-functional mode, the ports whose budgets are on ``aclk`` (the AXI4-Lite
-ports, ``scan_in[4]`` and ``scan_out[4]``) read 278 to 300 ps pessimistic at
-the slow corner in the release 1.0.3 build, and 99 to 121 ps at the others:
-the reconvergence credit of section 7.3, which the virtual ``aclk`` did not
-get.
-The view session now gives the virtual clock the credit that the SDC
-states, as network latency, early later and late earlier, so that paths
-under ``-ignore_clock_latency`` keep none, as in the netlist. On the
-hand-off folders of the release 1.0.3 build, those ports then read -17.9 to
-+3.8 ps apart at the slow corner, -4.9 to +2.7 ps at the typical and -5.3
-to +16.2 ps at the fast. The handshake outputs (``s_axi_arready`` and the
-others) read up to 7.3 ns apart in setup, since the netlist's worst path
-there is the reset's ``set_max_delay`` path from ``aresetn``. The view holds
-arcs from ``aresetn`` to those outputs, but the view session leaves the
-SDC's exceptions out. The chip times those reset paths from the hand-off
-netlist and SDC.
+Every port is within 20 ps. The views read each port a few picoseconds
+apart from the netlist in the same direction (inputs better in setup,
+outputs worse), since a view's ``clk`` pin is one lumped capacitance where
+the netlist's driver sees the resistance of the first wire behind the pin,
+and the view's single late derate leaves up to 11 ps on single arcs at the
+slow corner. The partition's ``clk`` pin drives a ``sg13g2_buf_16`` just
+inside the core, which drives the trunk, so the view gives the pin that
+buffer's input (17.7 fF at the slow corner). Before it, the pin drove
+529 um of trunk (80 fF), and every port of the partition's view read the
+clock about 11 ps late, up to -23.9 ps at ``buf_rdata`` (run record Release
+1.0.3, section 5). The top's ``clk`` pin drives the first buffer of its
+trunk 22 um away (18.4 fF). The closest to the limit are the top's scan
+outputs ``scan_out[4]`` and ``scan_out[5]``, at -17.7 ps and -19.1 ps in
+setup.
 
 8 Fill and Density
 ==================

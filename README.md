@@ -24,6 +24,18 @@ again alone in the same build folder (run record Release 1.0.3). The
 layouts equal byte for byte those of two earlier builds of the same flow
 in another environment and at another path (run record Flow 07).
 
+Since 5b4c28b, main passes the check of each timing view against its
+netlist at every port, mode and corner, within 19.1 ps, where release
+1.0.3 missed it at 6 of its 12 sessions (run record Hand-Off 03). The
+partition's clock tree now starts at a buffer just inside its `clk` pin,
+which changes the layouts of both levels; the view check keeps the hand-off
+SDC's exceptions on ports and clocks; and the hand-off SDC states the
+timer's reconvergence credit of `aclk`, which the view check gives to its
+virtual `aclk`. The committed views, figures and pictures are those of run
+`entry02`, a top built on the changed partition, whose partition passed a
+release run of `signoff`; `signoff/pending` is empty. No release has been
+built from them yet.
+
 Releases 1.0.2 (commit 5d4f6f2, run record Release 1.0.2), 1.0.1 (commit
 250fd3f, run record Release 1.0.1) and 1.0 (commit dddf01a, run record
 Release 1.0) are built the same way: check out the commit, link or empty
@@ -62,15 +74,16 @@ Release 1.0.2):
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of run `repeat03` (run record Flow
-07), whose layout release 1.0.3 repeats, after its closing stage (`make
-pictures-top`, drawn on that build):
+The picture shows the routed top level of run `entry02` (run record
+Hand-Off 03) after its closing stage (`make pictures-top`, drawn on that
+build):
 the four partitions along the north edge, the logic band with the placed
 cells, the four frame memories along the south edge, and the `clk` trunk in
 green from the pin on the west edge to each partition's clock pin.
 `runs/mrc_top_path.png` draws the worst setup path of the slow corner, and
 `runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the same
-for the partition of run `repeat01`.
+for the partition of that run. Release 1.0.3's layouts are drawn in the
+pictures of commit 5b4c28b.
 
 ## Targets and Measured Results
 
@@ -101,7 +114,7 @@ release's run record sets its figures against the release before it
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches partition; 99.3% lines, 99.2% branches top | release runs, `coverage` |
 | Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops; the top's simulation run again after the build) | `make check-scan` |
 | Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at both levels | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | missed: partition up to -23.9 ps at the slow corner (26 port checks in functional mode, 25 in scan shift mode), top -20.7 ps outside the AXI4-Lite ports (1); the AXI4-Lite ports 0.28 to 0.30 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path | `make check-view-timing` in `make check-views`; `signoff/pending` |
+| Timing views against their netlists | within 20 ps at every port | missed: partition up to -23.9 ps at the slow corner (26 port checks in functional mode, 25 in scan shift mode), top -20.7 ps outside the AXI4-Lite ports (1); the AXI4-Lite ports 0.28 to 0.30 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path; on main (run `entry02`) met at every port, within 19.1 ps | `make check-view-timing` in `make check-views`; `signoff/pending` |
 | Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.08 to 1.17 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
 
@@ -110,9 +123,9 @@ release's run record sets its figures against the release before it
 Signed off: release 1.0.3 at both levels, by its release runs (`SIGNOFF
 PASS`, 32 and 33 checks), as release 1.0.1, release 1.0 and the rebuild
 `hand01_rebuild` were before it. Release 1.0.2's partition passed and its
-top failed `rebuilt` alone (run record Release 1.0.2). `signoff/pending`
-holds one row, the project's own check `check-view-timing`, with no `tool:`
-reason. The release runs' `drc` leaves out the kit's extra rules for a
+top failed `rebuilt` alone (run record Release 1.0.2). At release 1.0.3,
+`signoff/pending` held one row, the project's own check
+`check-view-timing`, with no `tool:` reason; on main it is empty. The release runs' `drc` leaves out the kit's extra rules for a
 design of over 10,000 cells. A `signoff run --only drc` without
 `--release` ran them on the partition of run `repeat02`, whose layout
 release 1.0.3's partition is, and on release 1.0.3's top, and they
@@ -143,22 +156,18 @@ Open, and weaknesses found:
 - The flow's stages still load two corners, which mixes the `aclk` latency.
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
-- `make check-view-timing` fails, and stands in `signoff/pending`
-  (Siracusa-MRC Integration Notes, section 7.4; run record Release 1.0.3,
-  section 5). Outside the top's `aclk` ports, up to 23.9 ps remain
-  at the partition's slow corner (26 port checks in functional mode, 25 in
-  scan shift mode, all at `buf_rdata` setup) and 20.7 ps at the top
-  (`scan_out[5]`, fast corner), from the lumped `clk` pin capacitance
-  (about 11 ps on every port: the partition's pin drives 529 um of trunk
-  to its first buffer) and the one late derate of each view. A trial
-  partition with a clock buffer at the pin, on branch `entry-buffer`,
-  brought every port within 11.7 ps (run record Flow 07, section 7); it
-  waits for a rebuild of both levels. The
-  AXI4-Lite ports, `scan_in[4]` and `scan_out[4]` read 0.28 to 0.30 ns
-  pessimistic at the slow corner, since the hand-off budgets on `aclk`
-  carry back a credit of the netlist that the view has no path for, and
-  the handshake outputs are apart by the reset's `set_max_delay` path,
-  which the view has no arc for.
+- Release 1.0.3 fails `make check-view-timing` (run record Release 1.0.3,
+  section 5); main passes it on run `entry02`, within 19.1 ps at
+  `scan_out[5]` in scan shift mode at the fast corner, 0.9 ps inside the
+  limit (run record Hand-Off 03). The views' single late derate and the
+  top's lumped `clk` pin leave the rest.
+- OpenSTA credits the AXI4-Lite ports on `aclk` with the spread of `aclk`
+  at the clock gate (0.28 ns at the slow corner), in sign-off and in the
+  plain sessions. The outputs' budgets give it back; the inputs' keep it,
+  so sign-off reads them better than a chip whose clock shares no path
+  with the block will find them: 58 ps of hold at the fast corner where
+  sign-off reads 173 ps (release 1.0.3; Siracusa-MRC Integration Notes,
+  section 7.3). The timing views carry no credit.
 - The closing stage's reroute left 42 clock nets of the partition open the
   one time it changed the partition (run record Hand-Off 01, section 5). In
   the rebuild it changed nothing there. The router's handling of clock nets
@@ -250,14 +259,14 @@ most of it.
 every other step, lists the failed steps and the rows of `signoff/pending`
 under keys without a colon (the project's own checks that are known to
 fail, each with its figure and cause), and exits 1, which make reports as
-exit status 2. On main it exits so for `check-view-timing`, the one such
-row, which `make check-views` runs. `signoff` itself takes a
-row without a colon as the project's own and skips it, in a release run
-too, while a release run leaves no item of its own checks open. A
-row is removed once its check passes. In release 1.0.3's build,
-`check-views` was the one step that failed, for that row (run record
-Release 1.0.3, section 4); release 1.0.2's build exited with status 2 for
-four steps.
+exit status 2. `signoff` itself takes a row without a colon as the
+project's own and skips it, in a release run too, while a release run
+leaves no item of its own checks open. A row is removed once its check
+passes. In release 1.0.3's build, `check-views` was the one step that
+failed, for its row `check-view-timing` (run record Release 1.0.3,
+section 4); release 1.0.2's build exited with status 2 for four steps. On
+main, `signoff/pending` is empty, and `make signoff` is expected to exit 0
+(run record Hand-Off 03).
 
 ## RTL Freeze
 
