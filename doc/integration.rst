@@ -167,8 +167,8 @@ leaves 2.71% and 2.83% of the block's limit unused.
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in run ``release_1_0_2``
-(``make check-scan-top``), the same as in releases 1.0 and 1.0.1 and in run record
+shift simulation of the routed top measured in run ``release_1_0_3``
+(``make check-scan-top``), the same as in releases 1.0 to 1.0.2 and in run record
 Checks 01: Scan Shift, Flat Timing and Clock Trunk, section 1.
 Each ``clk`` chain runs through the top's own part and then through the
 matching chain of every partition, with a lockup latch at each partition's

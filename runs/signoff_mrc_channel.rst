@@ -1,10 +1,11 @@
 Sign-Off Run of mrc_channel
 ===========================
 
-The latest whole runs of both levels, on the closing stage's databases of
-runs ``be14_trunk_repeat`` and ``top14_eco_closing``, are recorded in run
-record Top 03: Closing Stage and Sign-Off of Both Levels. Both ended in
-``SIGNOFF PASS``. The sections below record the earlier runs.
+The release runs of both levels are recorded in the run record of each
+release (Release 1.0 to Release 1.0.3), and the first whole runs on the
+closing stage's databases, of runs ``be14_trunk_repeat`` and
+``top14_eco_closing``, in run record Top 03: Closing Stage and Sign-Off of
+Both Levels. The sections below record the runs before those.
 
 The whole sign-off command was run on the routed partition of run
 ``be12_trunk_drawn`` with ``signoff run signoff/mrc_channel.toml -j 4``, in
