@@ -8,8 +8,8 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in the release 1.0.3 build (run ``release_1_0_3``, run record Release
-1.0.3), from the closing stage's databases, unless another source is named.
+in the release 1.0.4 build (run ``release_1_0_4``, run record Release
+1.0.4), from the closing stage's databases, unless another source is named.
 Positions are in um from the
 block's lower left corner, in the orientation R0.
 
@@ -152,7 +152,7 @@ supply voltage. The block's current includes its four partitions.
 Level               Power       Current    ``VDD`` drop    ``VSS`` drop
 ==================  ==========  =========  ==============  ==============
 ``mrc_top``         205 mW      171 mA     1.11 mV, 0.09%  1.12 mV, 0.09%
-``mrc_channel``     36.4 mW     30.4 mA    2.35 mV, 0.20%  0.94 mV, 0.08%
+``mrc_channel``     36.5 mW     30.4 mA    2.35 mV, 0.20%  0.96 mV, 0.08%
 ==================  ==========  =========  ==============  ==============
 
 The specification's static drop limit of 3% a rail is shared out between the
@@ -167,8 +167,8 @@ leaves 2.71% and 2.83% of the block's limit unused.
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in run ``release_1_0_3``
-(``make check-scan-top``), the same as in releases 1.0 to 1.0.2 and in run record
+shift simulation of the routed top measured in run ``release_1_0_4``
+(``make check-scan-top``), the same as in releases 1.0 to 1.0.3 and in run record
 Checks 01: Scan Shift, Flat Timing and Clock Trunk, section 1.
 Each ``clk`` chain runs through the top's own part and then through the
 matching chain of every partition, with a lockup latch at each partition's
@@ -249,20 +249,20 @@ where that metal reaches the pin through those layers. An input that reaches
 no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
 address, protection and strobe bits) states the metal of its pin alone. The
 ranges are listed in the following table, from the views of run
-``release_1_0_3``. The partial metal is summed over the layers of each pin.
+``release_1_0_4``. The partial metal is summed over the layers of each pin.
 
 =================  =====  ================  ================  ====================
 Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
 =================  =====  ================  ================  ====================
-top inputs         103    0.109 to 1.451    2.015 on 4 pins   0.48 to 106.9
-top outputs        113    none              0.299 to 0.709    2.41 to 46.1
-partition inputs   78     0.109 to 1.451    none              0.48 to 16.8
+top inputs         103    0.109 to 1.451    none              0.48 to 124.6
+top outputs        113    none              0.299 to 0.709    2.41 to 44.6
+partition inputs   78     0.109 to 1.451    none              0.48 to 16.5
 partition outputs  138    none              0.707 to 0.709    0.52 to 17.2
 =================  =====  ================  ================  ====================
 
-The largest partial metal is that of ``smp_rst_n`` (106.9 um2 on Metal3),
-whose input buffer stands 559 um east of its pin on the west edge. The
-router joined the two over 531 um of Metal3 with a Metal5 jumper near the
+The largest partial metal is that of ``smp_rst_n`` (124.6 um2 on Metal3),
+whose input buffer stands 641 um east of its pin on the west edge. The
+router joined the two over 618 um of Metal3 with a Metal5 jumper near the
 buffer, so that metal reaches no gate inside until Metal5 is made, and the
 chip's antenna checker must count it with the chip's own net.
 
@@ -306,16 +306,16 @@ largest difference being least (``scripts/liberty_checks.py``). A single
 factor is needed because the block derates clock and data, cells and wires
 apart (for example 1.113 on slow cells, 1.05 on wires, and 1.092 on the fast
 corner's clock path), while a Liberty arc takes one derate. The factors of
-run ``release_1_0_3`` are listed in the following table, with the largest
+run ``release_1_0_4`` are listed in the following table, with the largest
 difference that remains between an annotated arc and its factored nominal
 arc.
 
 =================  ====================  ====================  ====================
 Level, mode        Slow                  Typical               Fast
 =================  ====================  ====================  ====================
-partition, both    1.1113 (11.2 ps)      1.0511 (2.2 ps)       1.0712 (5.6 ps)
-top, functional    1.1112 (16.7 ps)      1.0512 (3.8 ps)       1.0723 (20.1 ps)
-top, scan shift    1.1112 (16.7 ps)      1.0512 (3.8 ps)       1.0769 (14.3 ps)
+partition, both    1.1115 (10.6 ps)      1.0511 (2.2 ps)       1.0718 (6.0 ps)
+top, functional    1.1109 (16.9 ps)      1.0511 (3.8 ps)       1.0732 (19.2 ps)
+top, scan shift    1.1109 (16.9 ps)      1.0511 (3.8 ps)       1.0765 (15.0 ps)
 =================  ====================  ====================  ====================
 
 The project's top reads the partition's functional views in both modes, since
@@ -362,9 +362,9 @@ They are therefore true only of the layout of this release.
 OpenSTA credits each path between a port delay on a generated clock and a
 register with the spread of that clock's arrivals at its source pin, as if
 the port were clocked there. For ``aclk`` that pin is the clock gate's
-output, and the credit was 0.2818 ns at the slow corner, 0.1165 ns at the
-typical and 0.1149 ns at the fast in the release 1.0.3 build (0.2761,
-0.1127 and 0.1096 ns in run ``entry02``). Sign-off takes it too, and each corner
+output, and the credit is 0.2761 ns at the slow corner, 0.1127 ns at the
+typical and 0.1096 ns at the fast (0.2818, 0.1165 and 0.1149 ns in the
+release 1.0.3 build). Sign-off takes it too, and each corner
 block states it as ``mrc_reconvergence_credit(aclk)`` for a timer that reads
 ``aclk`` as a virtual clock. The output budgets on ``aclk`` give it back:
 sign-off counts them from a reference arrival that passes the gate on its
@@ -383,29 +383,29 @@ from the top's view finds the margin without it.
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
-figures of run ``release_1_0_3`` are listed in the following table, in ns.
+figures of run ``release_1_0_4`` are listed in the following table, in ns.
 
 ===========  =====  =======  ============  ============  ===========  ===========
 Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
                                            sign-off                   sign-off
 ===========  =====  =======  ============  ============  ===========  ===========
-partition    func   slow     0.680         0.680         0.317        0.317
-partition    func   typ      2.486         2.486         0.175        0.175
-partition    func   fast     3.068         3.069         0.067        0.067
-partition    shift  slow     26.884        26.884        0.317        0.317
-partition    shift  typ      28.091        28.091        0.175        0.175
-partition    shift  fast     28.674        28.674        0.067        0.067
-top          func   slow     0.256         0.256         0.308        0.308
-top          func   typ      2.419         1.250         0.206        0.206
-top          func   fast     2.499         1.417         0.097        0.097
-top          shift  slow     6.595         6.595         0.177        0.177
-top          shift  typ      7.488         7.488         0.151        0.151
-top          shift  fast     7.926         7.926         0.020        0.020
+partition    func   slow     0.607         0.607         0.323        0.323
+partition    func   typ      2.482         2.482         0.197        0.197
+partition    func   fast     3.066         3.066         0.089        0.089
+partition    shift  slow     26.872        26.872        0.323        0.323
+partition    shift  typ      28.087        28.087        0.197        0.197
+partition    shift  fast     28.671        28.671        0.089        0.089
+top          func   slow     0.473         0.473         0.265        0.265
+top          func   typ      2.320         1.215         0.210        0.210
+top          func   fast     2.438         1.395         0.081        0.081
+top          shift  slow     6.374         6.374         0.137        0.137
+top          shift  typ      7.361         7.361         0.138        0.138
+top          shift  fast     7.843         7.843         0.035        0.035
 ===========  =====  =======  ============  ============  ===========  ===========
 
 Every figure agrees within 0.1 ps but the top's functional setup at the
-typical and fast corners, where the plain session reads 1.170 ns and
-1.082 ns more. Sign-off's worst path there runs from ``aresetn`` to
+typical and fast corners, where the plain session reads 1.105 ns and
+1.043 ns more. Sign-off's worst path there runs from ``aresetn`` to
 ``s_axi_bvalid`` under the resets' ``set_max_delay``, and OpenSTA leaves the
 clock arrival at an output delay's reference pin out of such a path, while
 the plain number keeps it. The same cause moves the ports of the resets and
@@ -428,8 +428,8 @@ level, mode and corner. ``aclk`` is a virtual clock of the generated
 waveform there, with the reconvergence credit of section 7.3 as its network
 latency, and the AXI4-Lite ports are timed with the multicycle paths of
 section 7.2. The check fails where a port differs by more than 20 ps. The
-largest differences of run ``entry02`` (run record Hand-Off 03), whose
-views are the committed ones, are listed in the following table, in ps,
+largest differences of run ``release_1_0_4``, the same as run
+``entry02``'s (run record Hand-Off 03), are listed in the following table, in ps,
 view minus netlist, with the number of port checks beyond 20 ps.
 
 ===========  =====  ======  =================  =================  =================

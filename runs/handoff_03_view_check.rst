@@ -141,7 +141,7 @@ sign-off, which times the partitions by their views; the closing stage's
 
 The partition's checks (placement, floorplan, scan shift of 4 chains,
 trunk of 3 segments) and the top's (placement, floorplan, trunk of 31
-nets and the root net) passed on run ``entry02``.
+nets) passed on run ``entry02``.
 
 4. The Credit at the Inputs
 ---------------------------
@@ -163,9 +163,13 @@ credit for the chip.
 
 On run ``entry02``: the top's whole sign-off run (only the groups named
 above), its scan shift simulation, the strict antenna checks of both
-levels, the antenna margin report, the kit's extra DRC rules, and
-``make check-handoff``, whose top sessions need the top's sign-off run.
-The next release build runs all but the last two of these. Run
-``entry02`` was built in steps on a build folder that also held runs
-``repeat02`` and ``entry01``, at lower priority beside other runs; that it
-repeats from an empty build folder is for the release build to show.
+levels, the antenna margin report, the kit's extra DRC rules at the top,
+and ``make check-handoff``, whose top sessions need the top's sign-off
+run. The kit's extra DRC rules ran on its partition (``signoff run
+signoff/mrc_channel.toml --only drc``, three jobs) and passed its 3 items
+in 701 s. Run ``entry02`` was built in steps on a build folder that also
+held runs ``repeat02`` and ``entry01``, at lower priority beside other
+runs. Release 1.0.4's build, from an empty build folder, then gave the
+same routed layouts and the same views byte for byte; the build and the
+runs after it ran every one of these on that layout (run record Release
+1.0.4).

@@ -153,7 +153,7 @@ figures::
    check_floorplan.tcl: mrc_top, 0 failures         (placed and floorplan databases)
    check_scan_shift.tcl: mrc_channel, 0 failures    (4 chains, 4,167 flops)
    check_scan_shift.tcl: mrc_top, 0 failures        (6 chains, 24,153 flops; run alone)
-   check_trunk.tcl: 0 failures                      (partition: 3 segments; top: root and 27 trunk nets)
+   check_trunk.tcl: 0 failures                      (partition: 3 segments; top: 27 trunk nets)
    check_flat_timing.tcl: mrc_top, 0 failures       (make check-flat)
    check_views: 70 passed, 0 failed                 (make check-views, first part)
    handoff_views.py: 6 passed, 6 failed             (make check-views, second part: listed miss)
@@ -371,7 +371,7 @@ cause was looked for, since the placement changed throughout. The top's
 hold rose by 14 ps to 20 ps, the closing stage's new margin. The clock's
 latest register arrives 88 ps later and the skew is 63 ps larger, within
 the specification's 5.1 ns and 0.7 ns. The top's trunk is drawn in 27
-nets beside the root net, one fewer than in release 1.0.2. Power fell by 0.03 mW at the partition and 0.21 mW at the
+nets, the root among them, one fewer than in release 1.0.2. Power fell by 0.03 mW at the partition and 0.21 mW at the
 top.
 
 10. Open

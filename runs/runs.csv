@@ -64,3 +64,5 @@ release_1_0_3,mrc_channel,route,0.680,0.000,0.067,0,0,1132186,n/a,5b4c28b,releas
 release_1_0_3,mrc_top,route,0.256,0.000,0.020,0,0,2832206,n/a,5b4c28b,release_1_0_3.rst
 entry02,mrc_channel,route,0.607,0.000,0.089,n/a,n/a,1132186,n/a,b8351f2,handoff_03_view_check.rst
 entry02,mrc_top,route,0.473,0.000,0.035,n/a,n/a,2832206,n/a,b8351f2,handoff_03_view_check.rst
+release_1_0_4,mrc_channel,route,0.607,0.000,0.089,0,0,1132186,n/a,30cc8a8,release_1_0_4.rst
+release_1_0_4,mrc_top,route,0.473,0.000,0.035,0,0,2832206,n/a,30cc8a8,release_1_0_4.rst

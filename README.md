@@ -9,41 +9,38 @@ and collects 32 ms of prompt dumps in two 512x32 SRAMs. The top (`mrc_top`)
 holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
-Release 1.0.3 is built from commit 5b4c28b. One `make signoff
+Release 1.0.4 is built from commit 30cc8a8. One `make signoff
 SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
 empty `build/`, rebuilt both levels to GDS with their closing stages, wrote
 the hand-off views, the standalone SDC and the timing and power netlists of
 both levels and checked them, ran the release run of `signoff` at each
-level, and ran the project's own checks. Both release runs ended in
-`SIGNOFF PASS` (32 checks at the partition, 33 at the top), `rebuilt`
-included: the committed views equal the ones that the build wrote. Of the
-project's own checks, only the check of each timing view against its
-netlist failed, as listed in `signoff/pending`. The top's scan shift
-simulation had not ended when the build was stopped, and passed when run
-again alone in the same build folder (run record Release 1.0.3). The
-layouts equal byte for byte those of two earlier builds of the same flow
-in another environment and at another path (run record Flow 07).
+level, and ran the project's own checks, in 2 h 49 min. Both release runs
+ended in `SIGNOFF PASS` (32 checks at the partition, 33 at the top),
+`rebuilt` included, every own check passed, the check of each timing view
+against its netlist among them, and `make signoff` exited with status 0
+(run record Release 1.0.4). `signoff/pending` is empty.
 
-Since 5b4c28b, main passes the check of each timing view against its
-netlist at every port, mode and corner, within 19.1 ps, where release
-1.0.3 missed it at 6 of its 12 sessions (run record Hand-Off 03). The
-partition's clock tree now starts at a buffer just inside its `clk` pin,
-which changes the layouts of both levels; the view check keeps the hand-off
-SDC's exceptions on ports and clocks; and the hand-off SDC states the
-timer's reconvergence credit of `aclk`, which the view check gives to its
-virtual `aclk`. The committed views, figures and pictures are those of run
-`entry02`, a top built on the changed partition, whose partition passed a
-release run of `signoff`; `signoff/pending` is empty. No release has been
-built from them yet.
+Releases 1.0.3 (commit 5b4c28b, run record Release 1.0.3), 1.0.2 (commit
+5d4f6f2), 1.0.1 (commit 250fd3f) and 1.0 (commit dddf01a) are built the
+same way: check out the commit, link or empty `build/`, and run `make
+signoff SIGNOFF_FLAGS=--release`. The RTL of all five is the same. Release
+1.0.3 is signed off at both levels but misses the view check at 6 of its
+12 sessions; release 1.0.2's top failed `rebuilt`, since its placement did
+not repeat.
 
-Releases 1.0.2 (commit 5d4f6f2, run record Release 1.0.2), 1.0.1 (commit
-250fd3f, run record Release 1.0.1) and 1.0 (commit dddf01a, run record
-Release 1.0) are built the same way: check out the commit, link or empty
-`build/`, and run `make signoff SIGNOFF_FLAGS=--release`. The RTL of all
-four is the same. Release 1.0.2's top failed `rebuilt`, since its
-placement did not repeat; release 1.0.3 completes its scope.
+Changes since release 1.0.3 (run records Hand-Off 03 and Release 1.0.4):
 
-Changes since release 1.0.2 (run records Flow 07 and Release 1.0.3):
+- The partition's clock tree starts at a buffer just inside its `clk`
+  pin, so the partition's view gives the pin that buffer's input (17.7 fF)
+  in place of 529 um of trunk (80.1 fF). The layouts of both levels
+  changed with it.
+- The view check keeps the hand-off SDC's exceptions that name only ports
+  and clocks, among them the resets' `set_max_delay`.
+- The hand-off SDC states the timer's reconvergence credit of `aclk` at
+  each corner, which the view check gives to its virtual `aclk`.
+
+Changes in release 1.0.3, since release 1.0.2 (run records Flow 07 and Release
+1.0.3):
 
 - The last placement step no longer runs the placer's second mirroring
   pass, whose result followed the process's environment, so the same
@@ -75,62 +72,61 @@ Release 1.0.2):
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
 The picture shows the routed top level of run `entry02` (run record
-Hand-Off 03) after its closing stage (`make pictures-top`, drawn on that
-build):
+Hand-Off 03), whose layout release 1.0.4 repeats byte for byte, after its
+closing stage (`make pictures-top`, drawn on that build):
 the four partitions along the north edge, the logic band with the placed
 cells, the four frame memories along the south edge, and the `clk` trunk in
 green from the pin on the west edge to each partition's clock pin.
 `runs/mrc_top_path.png` draws the worst setup path of the slow corner, and
 `runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the same
-for the partition of that run. Release 1.0.3's layouts are drawn in the
-pictures of commit 5b4c28b.
+for the partition of that run.
 
 ## Targets and Measured Results
 
-The following table compares the targets with the figures of release 1.0.3
-(run `release_1_0_3`, run record Release 1.0.3). Section 9 of each
+The following table compares the targets with the figures of release 1.0.4
+(run `release_1_0_4`, run record Release 1.0.4). Section 9 of each
 release's run record sets its figures against the release before it
 (section 7 of release 1.0.1's).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.680 ns partition, +0.256 ns top | release runs of `signoff`, `slack` |
-| Hold slack, all corners and modes | at least 0 | +0.067 ns partition (fast), +0.020 ns top (shift, fast) | release runs of `signoff`, `slack` |
-| Flat setup and hold, whole hierarchy | at least 0 | setup +0.256 ns slow, hold +0.014 ns fast (shift) | `make check-flat` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | 3.087 ns (slow corner, latest register) | `make check-flat` |
-| Clock skew, whole hierarchy | within 0.7 ns | 0.619 ns (func, slow) | `make check-flat` |
-| Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition, root and 27 trunk nets top | `make check-trunk` |
+| Setup slack, slow corner | at least 0 | +0.607 ns partition, +0.473 ns top | release runs of `signoff`, `slack` |
+| Hold slack, all corners and modes | at least 0 | +0.089 ns partition (fast), +0.035 ns top (shift, fast) | release runs of `signoff`, `slack` |
+| Flat setup and hold, whole hierarchy | at least 0 | setup +0.473 ns slow, hold +0.008 ns fast (shift) | `make check-flat` |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.943 ns (slow corner, latest register) | `make check-flat` |
+| Clock skew, whole hierarchy | within 0.7 ns | 0.386 ns (func and shift, slow) | `make check-flat` |
+| Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition (pin to entry buffer), 31 trunk nets top | `make check-trunk` |
 | Starting utilization | 52% | 51.87% partition, 51.92% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
 | Static IR drop | 3% in all (1.5% a level) | 0.20% partition, 0.09% top | release runs, `ir` |
-| Power on the workload test, typical corner | none set | 36.4 mW partition, 205.2 mW top | release runs of `signoff`, `power` |
-| DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules run outside the release runs (run record Release 1.0.3, section 8) | release runs, `drc`, `lvs`, `routing` |
+| Power on the workload test, typical corner | none set | 36.5 mW partition, 205.2 mW top | release runs of `signoff`, `power` |
+| DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules passed in runs outside the release runs (run record Release 1.0.4, section 8) | release runs, `drc`, `lvs`, `routing` |
 | Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 22,141 partition, 46,029 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
-| Mutants | at least 85% (70% control) | 100% partition, 90.0% top (95% control at both) | release runs, `mutants` |
+| Mutants | at least 85% (70% control) | 100% partition, 93.3% top (95% control at both) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 98.5% lines, 98.4% branches partition; 99.3% lines, 99.2% branches top | release runs, `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops; the top's simulation run again after the build) | `make check-scan` |
+| Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops) | `make check-scan` |
 | Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at both levels | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | missed: partition up to -23.9 ps at the slow corner (26 port checks in functional mode, 25 in scan shift mode), top -20.7 ps outside the AXI4-Lite ports (1); the AXI4-Lite ports 0.28 to 0.30 ns pessimistic at the slow corner, and the handshake outputs apart by the reset path; on main (run `entry02`) met at every port, within 19.1 ps | `make check-view-timing` in `make check-views`; `signoff/pending` |
-| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.08 to 1.17 ns better, explained | `make check-handoff` |
+| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner: largest -11.7 ps partition, -19.1 ps top (`scan_out[5]`, scan shift, fast) | `make check-view-timing` in `make check-views` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.04 to 1.10 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
 
 ## Signed Off and Open
 
-Signed off: release 1.0.3 at both levels, by its release runs (`SIGNOFF
-PASS`, 32 and 33 checks), as release 1.0.1, release 1.0 and the rebuild
+Signed off: release 1.0.4 at both levels, by its release runs (`SIGNOFF
+PASS`, 32 and 33 checks), as releases 1.0.3, 1.0.1 and 1.0 and the rebuild
 `hand01_rebuild` were before it. Release 1.0.2's partition passed and its
-top failed `rebuilt` alone (run record Release 1.0.2). At release 1.0.3,
-`signoff/pending` held one row, the project's own check
-`check-view-timing`, with no `tool:` reason; on main it is empty. The release runs' `drc` leaves out the kit's extra rules for a
-design of over 10,000 cells. A `signoff run --only drc` without
-`--release` ran them on the partition of run `repeat02`, whose layout
-release 1.0.3's partition is, and on release 1.0.3's top, and they
-passed (run record Release 1.0.3, section 8). No release run checks
-density, and a run that did failed (see below).
+top failed `rebuilt` alone (run record Release 1.0.2). `signoff/pending`
+is empty; at release 1.0.3 it held one row, the project's own check
+`check-view-timing`, with no `tool:` reason. The release runs' `drc`
+leaves out the kit's extra rules for a design of over 10,000 cells. A
+`signoff run --only drc` without `--release` ran them on run `entry02`'s
+partition, which release 1.0.4's partition repeats, and on release
+1.0.4's top, and they passed (run record Release 1.0.4, section 8). No
+release run checks density, and a run that did failed (see below).
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
 with lockup latches at the partition scan inputs, the RTL freeze, the clock
@@ -147,27 +143,39 @@ Open, and weaknesses found:
   ports: at the partition one control mutant (91), seen only at the
   partition's idle read data, and at the top two lost resets (8, 16) and one
   control mutant (104). Mutant 29 (a running sum never reset) survived in
-  release 1.0.3's run, which puts the top at 90.0%; release 1.0.1's run
-  proved it equivalent and those of releases 1.0 and 1.0.2 set it aside
-  without proof. A
+  release 1.0.3's run, which put the top at 90.0%; release 1.0.1's run
+  proved it equivalent, those of releases 1.0 and 1.0.2 set it aside
+  without proof, and release 1.0.4's neither. A
   carrier word takes 18 cycles to load, so in an epoch of one sample a
   finger far from the centre keeps the previous word; the RTL is frozen and
   the bench uses fixed words there (run record Top 03, section 6).
 - The flow's stages still load two corners, which mixes the `aclk` latency.
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
-- Release 1.0.3 fails `make check-view-timing` (run record Release 1.0.3,
-  section 5); main passes it on run `entry02`, within 19.1 ps at
-  `scan_out[5]` in scan shift mode at the fast corner, 0.9 ps inside the
-  limit (run record Hand-Off 03). The views' single late derate and the
-  top's lumped `clk` pin leave the rest.
+- `make check-view-timing` passes with little margin at the top's scan
+  outputs: -19.1 ps at `scan_out[5]` in scan shift mode at the fast
+  corner, 0.9 ps inside the limit, from the views' single late derate and
+  the lumped `clk` pin (run record Release 1.0.4, section 5). Release
+  1.0.3 fails it at 6 of its 12 sessions.
 - OpenSTA credits the AXI4-Lite ports on `aclk` with the spread of `aclk`
   at the clock gate (0.28 ns at the slow corner), in sign-off and in the
   plain sessions. The outputs' budgets give it back; the inputs' keep it,
   so sign-off reads them better than a chip whose clock shares no path
   with the block will find them: 58 ps of hold at the fast corner where
-  sign-off reads 173 ps (release 1.0.3; Siracusa-MRC Integration Notes,
-  section 7.3). The timing views carry no credit.
+  sign-off reads 173 ps (measured on release 1.0.3, not on release 1.0.4;
+  Siracusa-MRC Integration Notes, section 7.3). The timing views carry no
+  credit.
+- The partition's trunk check holds the net from the `clk` pin to the
+  entry buffer, and not, on its own, the net from that buffer to the
+  tree, which the trunk router draws under the same rule (run record
+  Release 1.0.4, section 3).
+- The top's `smp_rst_n` reaches its input buffer 641 um from its pin, over
+  Metal3 with a Metal5 jumper, which the top's LEF states as 124.6 um2 of
+  partial metal for the chip's antenna check; the placement was left as
+  it is.
+- The flat hold of the whole hierarchy in scan shift mode at the fast
+  corner is 8 ps, 27 ps under the top's sign-off figure, which times the
+  partitions by their views.
 - The closing stage's reroute left 42 clock nets of the partition open the
   one time it changed the partition (run record Hand-Off 01, section 5). In
   the rebuild it changed nothing there. The router's handling of clock nets
@@ -177,12 +185,12 @@ Open, and weaknesses found:
   `part_a_high` to `part_d_low`), rest on 20,000 random cycles.
 - The strict antenna check marks only ratios over the kit's limit. With
   the limits halved (`make report-antenna-margin`, not part of `make
-  signoff`), the worst ratios are 190.46 in the partition and 190.07 among
-  the top's own nets (`net36175`), 95% of the limit, where the router's
-  repair stops. The report named every marker's net from the layout and
-  passed at both levels: 818 markers on 60 nets in the partition and 3,628
-  on 281 at the top (run `hand03`, whose layout is release 1.0.2's; run
-  record Release 1.0.2, section 7).
+  signoff`), the worst ratios of release 1.0.4 are 179.39 in the
+  partition (`net9198`) and 190.15 among the top's own nets
+  (`net34498`), 95% of the limit, where the router's repair stops. The
+  report named every marker's net from the layout and passed at both
+  levels: 651 markers on 53 nets in the partition and 3,762 on 309 at the
+  top (run record Release 1.0.4, section 7).
 - The flow draws no fill shapes. A `signoff run --only drc` with the kit's
   density rules on release 1.0.1's partition failed 12 of them: global
   density of Activ (34.5%) and Metal1 to Metal5 (8.0% to 27.7%) under their
@@ -245,15 +253,14 @@ line `N passed, N failed`.
 
 `build/` is the only output folder, and every stage reruns when the content
 of its inputs changes. On this machine's 15 cores, `make signoff` from an
-empty `build/` took 3 h 20 min for release 1.0.2, 3 h 21 min for release
-1.0.1 and 3 h 19 min for release 1.0. Release 1.0.3's build starts the
-top's scan shift simulation and strict antenna check beside the top's
-views: every step but that simulation ended 2 h 34 min after the start,
-and the simulation, which took 52 to 69 min in other runs, would have ended
-4 to 18 min later (run record Release 1.0.3, section 1). The
-partition's back end with its views (38 min), the top's back end and
-closing stage (62 min) and its views with the hand-off SDC (29 min) take
-most of it.
+empty `build/` took 2 h 49 min for release 1.0.4, with the top's scan shift
+simulation and strict antenna check beside the top's views, against
+3 h 20 min for release 1.0.2, 3 h 21 min for release 1.0.1 and 3 h 19 min
+for release 1.0 (release 1.0.3's build was stopped before its scan
+simulation ended). The partition's back end with its views (40 min), the
+top's back end and closing stage (69 min), its views with the hand-off
+SDC (28 min) and the top's scan shift simulation in Icarus (57 min, beside
+the views and the top's sign-off run) take most of it.
 
 `make signoff` exits 0 when every step passes. When a step fails, it runs
 every other step, lists the failed steps and the rows of `signoff/pending`
@@ -262,11 +269,11 @@ fail, each with its figure and cause), and exits 1, which make reports as
 exit status 2. `signoff` itself takes a row without a colon as the
 project's own and skips it, in a release run too, while a release run
 leaves no item of its own checks open. A row is removed once its check
-passes. In release 1.0.3's build, `check-views` was the one step that
-failed, for its row `check-view-timing` (run record Release 1.0.3,
-section 4); release 1.0.2's build exited with status 2 for four steps. On
-main, `signoff/pending` is empty, and `make signoff` is expected to exit 0
-(run record Hand-Off 03).
+passes. `signoff/pending` is empty, and release 1.0.4's build exited
+with status 0 (run record Release 1.0.4, section 4). In release 1.0.3's
+build, `check-views` was the one step that failed, for its row
+`check-view-timing`; release 1.0.2's build exited with status 2 for four
+steps.
 
 ## RTL Freeze
 
