@@ -540,8 +540,8 @@ gated banks. Its synthesis gave the counts in the following table.
 Level        Synthesized cells         Cell area (um2)     Change in cells
 ===========  ========================  ==================  ==================
 mrc_channel  15,775                    323,422             -28.8%
-mrc_top      35,381                    664,203             -23.1%
-All levels   98,481
+mrc_top      37,474                    680,574             -18.6%
+All levels   100,574
 ===========  ========================  ==================  ==================
 
 8.3 Outline
@@ -561,33 +561,34 @@ Item                   Arithmetic                              Result (um2)
 partition, cells       netlist with scan twins and 243 ties    383,907
 partition, macros      2 x 416.64 x 191.34                     159,440
 partition core         (383,907 + 159,440) / 0.52              1,044,898
-strip, cells           netlist with scan twins and 5,711 ties  772,399
+strip, cells           netlist with scan twins and 5,703 ties  789,148
 strip, macros          4 x 784.48 x 191.34                     600,410
-strip                  (772,399 + 600,410) / 0.52              2,640,017
+strip                  (789,148 + 600,410) / 0.52              2,672,226
 =====================  ======================================  ================
 
 The partition core is ``w`` wide and 1,044,898 / ``w`` tall, with margins of
 4.80 and 3.78 um on each side. The row of four partitions and three 40 um
-channels is 4 (``w`` + 9.60) + 120 um wide, and the strip is 2,640,017 um2
+channels is 4 (``w`` + 9.60) + 120 um wide, and the strip is 2,672,226 um2
 over that width tall. Setting the die width to twice its height gives
-``w`` = 899.33 um. Rounded to the 4.80 um width step and to whole 3.78 um
-rows, the partition core is 897.60 x 1,164.24 um (308 rows) and the outline
-907.20 x 1,171.80 um, at 51.99%. The row is 4 x 907.20 + 120 = 3,748.80 um,
-and the strip 2,640,017 / 3,748.80 = 704.23 um, rounded up to 187 rows
-(706.86 um), at 51.81%. The core is then 1,878.66 um tall, and the die
-1,894.08 um tall and 3,788.16 um wide, exactly 2:1, with 19.68 um of
+``w`` = 901.45 um. Rounded to the 4.80 um width step and to whole 3.78 um
+rows, the partition core is 902.40 x 1,160.46 um (307 rows) and the outline
+912.00 x 1,168.02 um, at 51.89%. The row is 4 x 912.00 + 120 = 3,768.00 um,
+and the strip 2,672,226 / 3,768.00 = 709.19 um, rounded up to 188 rows
+(710.64 um), at 51.89%. The core is then 1,878.66 um tall, and the die
+1,894.08 um tall and 3,788.16 um wide, exactly 2:1, with 10.08 um of
 margin at the west and east sides. The floorplan check allows 52% +- 1%.
 Release 1.0.4's outlines, from the netlists of the RTL freeze, were
 945.60 x 1,217.16 um and 3,921.60 x 1,960.80 um, and the locked die-area
 goals hold them as maxima.
 
-The partition is 1,171.80 / 907.20 = 1.29 times as tall as it is wide
+The partition is 1,168.02 / 912.00 = 1.28 times as tall as it is wide
 (1.287 in release 1.0.4), and the 2:1 die sets this. The gating took 7.5%
-from the partition's area at 52% and 6.6% from the strip's, so the shape
-hardly moved. Square partitions of 1,044,898 um2 (a core side of
-1,022.2 um) would make the row 4,247.2 um wide, the die 2,133.2 um tall and
-the strip 1,088.3 um tall, which would hold its 1,372,809 um2 at 29.7%.
-The partitions are therefore as near square as the two targets allow.
+from the partition's area at 52% and 5.5% from the strip's, so the shape
+moved only slightly towards square. Square partitions of 1,044,898 um2 (a
+core side of 1,022.2 um) would make the row 4,247.2 um wide, the die
+2,133.2 um tall and the strip 1,088.3 um tall, which would hold its
+1,389,558 um2 at 30.1%. The partitions are therefore as near square as the
+two targets allow.
 
 8.4 Channels
 ------------
@@ -698,7 +699,9 @@ every functional gate:
   is open in scan shift and follows its enable in capture;
 - every gated flop keeps its asynchronous reset, which acts with the gate
   closed;
-- registers at the ports of both levels, the sample FIFO, the broadcast
+- registers at the ports of both levels, the top's registers at the
+  partitions' ports (the stream's dump buffer and the frame notes, which
+  load straight from ``dmp_data``), the sample FIFO, the broadcast
   registers and the slot counter stay on the ungated clock.
 
 The gate of ``mrc_clk_div2`` keeps ``test_mode`` as its test enable, so
@@ -746,9 +749,7 @@ Unit                   Bank                                            Flops  En
 ``mrc_tracker``        frame read, bins, window and energy (5)         246    frame start, word taken or feed valid
 ``mrc_tracker``        candidate and peak slots (13)                   420    centre valid, or insertion in that slot
 ``mrc_tracker``        divider and result (4)                          113    divide steps, decide, frame start
-``mrc_stream``         dump buffer, per lane and entry (8)             520    a record written to that entry
 ``mrc_stream``         prefetch words (4)                              256    a read into that entry
-``mrc_stream``         frame notes (16)                                288    a new frame, or the first offset change
 ``mrc_stream``         spectrum and ray records, per channel (9)       1140   a result taken while the channel is free
 ``mrc_stream``         drop counters (2)                               64     a drop
 ``mrc_frame_store``    write data and read register, per memory (8)    512    grant to the FFT, or a read owned
@@ -757,7 +758,7 @@ Unit                   Bank                                            Flops  En
 ``mrc_axil``           channel bus request and response (2)            75     request accepted, response phase
 =====================  ==============================================  =====  ==============================================
 
-The top has 123 functional gates over 6,176 flops. The gates on ``aclk``
+The top has 99 functional gates over 5,368 flops. The gates on ``aclk``
 take ``aclk`` at their clock pin.
 
 9.2 Workload Power

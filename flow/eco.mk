@@ -19,11 +19,15 @@ ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl $(ECO_HOOKS)/tru
 ECO_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ECO_SOURCES_mrc_channel :=
 ECO_SOURCES_mrc_top     := flow/constraints/mrc_blocks.tcl
-# Modes besides the functional one whose hold misses at the fast corner the
-# closing stage mends: the top's scan shift, whose AXI4-Lite inputs take the
-# clock through the AXI clock gate and count from clk's mean arrival
-ECO_HOLD_MODES_mrc_channel :=
-ECO_HOLD_MODES_mrc_top     := shift
+# Scenes (mode:corner) besides the functional mode at the fast corner whose
+# hold misses the closing stage mends, each timed in a session of its own:
+# the top's scan shift, whose AXI4-Lite inputs take the clock through the AXI
+# clock gate and count from clk's mean arrival, and the top's slow corner,
+# since a session with several corners gives the divided clock aclk the
+# latency of one of them. Run gate02's top missed hold at the slow corner by
+# 0.029 ns at 10 endpoints that no session of the stage had seen.
+ECO_HOLD_SCENES_mrc_channel :=
+ECO_HOLD_SCENES_mrc_top     := shift:fast func:slow shift:slow
 SIGNOFF_TOOL   := signoff=$(shell signoff --version 2>/dev/null | tr -c 'A-Za-z0-9.+\n' '_')
 
 # Four threads in every step, so that runs repeat exactly
@@ -116,22 +120,24 @@ $(call ECO_STAMPS,$(1))/extraction: $(call ECO_STAMPS,$(1))/extraction.key
 # Hold misses of the other modes, which the repairs below mend as well
 $(call ECO_STAMPS,$(1))/hold_targets.key: $(call ECO_STAMPS,$(1))/extraction FORCE
 	@$$(KEY) $$@ $$< $(ECO_HOOKS)/hold_targets.tcl \
-	  $(foreach mode,$(ECO_HOLD_MODES_$(1)),flow/constraints/$(1)_$(mode).sdc) \
-	  hold_margin=$(ECO_HOLD_MARGIN_$(1)) $(TOOLS)
+	  $(sort $(foreach scene,$(ECO_HOLD_SCENES_$(1)),flow/constraints/$(1)_$(word 1,$(subst :, ,$(scene))).sdc)) \
+	  "scenes=$(ECO_HOLD_SCENES_$(1))" hold_margin=$(ECO_HOLD_MARGIN_$(1)) $(TOOLS)
 
 $(call ECO_STAMPS,$(1))/hold_targets: $(call ECO_STAMPS,$(1))/hold_targets.key
 	rm -f $$@.new
 	touch $$@.new
-	$(foreach mode,$(ECO_HOLD_MODES_$(1)),$(call ECO_ORFS,$(1)) CORNERS=fast \
+	$(foreach scene,$(ECO_HOLD_SCENES_$(1)),$(call ECO_ORFS,$(1)) CORNERS=$(word 2,$(subst :, ,$(scene))) \
 	  MRC_ECO_SOURCE=$(ECO_SOURCE_$(1))/6_final.odb MRC_ECO_PARASITICS=$(call ECO_PARASITICS,$(1)) \
-	  MRC_ECO_MODE_SDC=$(MRC_ROOT)/flow/constraints/$(1)_$(mode).sdc MRC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
-	  MRC_ECO_HOLD_TARGETS=$$@.$(mode) run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/hold_targets.tcl \
-	  RUN_LOG_NAME_STEM=6_hold_targets_$(mode) && cat $$@.$(mode) >> $$@.new && ) true
+	  MRC_ECO_HOLD_CORNER=$(word 2,$(subst :, ,$(scene))) \
+	  MRC_ECO_MODE_SDC=$(MRC_ROOT)/flow/constraints/$(1)_$(word 1,$(subst :, ,$(scene))).sdc \
+	  MRC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
+	  MRC_ECO_HOLD_TARGETS=$$@.$(subst :,_,$(scene)) run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/hold_targets.tcl \
+	  RUN_LOG_NAME_STEM=6_hold_targets_$(subst :,_,$(scene)) && cat $$@.$(subst :,_,$(scene)) >> $$@.new && ) true
 	mv $$@.new $$@
 
 # Repairs, final report and GDS
 $(call ECO_STAMPS,$(1))/eco.key: $(call ECO_STAMPS,$(1))/extraction $(call ECO_STAMPS,$(1))/hold_targets FORCE
-	@$$(KEY) $$@ $$< $(call ECO_STAMPS,$(1))/inputs $(if $(ECO_HOLD_MODES_$(1)),$(call ECO_STAMPS,$(1))/hold_targets $(ECO_HOOKS)/hold_targets.tcl) $(ECO_COMMON) flow/$(1)/config.mk \
+	@$$(KEY) $$@ $$< $(call ECO_STAMPS,$(1))/inputs $(if $(ECO_HOLD_SCENES_$(1)),$(call ECO_STAMPS,$(1))/hold_targets $(ECO_HOOKS)/hold_targets.tcl) $(ECO_COMMON) flow/$(1)/config.mk \
 	  flow/constraints/$(1)_func.sdc $(ECO_SOURCES_$(1)) slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) \
 	  hold_margin=$(ECO_HOLD_MARGIN_$(1)) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" $(TOOLS)
 

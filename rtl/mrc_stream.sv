@@ -136,27 +136,13 @@ module mrc_stream
         end
       end
 
-    // One gate per buffer word
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-      logic        entry_clk;
-      logic [63:0] data;
-      logic        last;
-
-      assign buffer_data[lane][entry] = data;
-      assign buffer_last[entry][lane] = last;
-
-      mrc_clk_gate u_gate (
-        .clk         (clk),
-        .enable      (in_valid[lane] && (buffer_tail[lane] == 1'(entry))),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        data <= dmp_data[lane];
-        last <= dmp_last[lane];
+    // The buffer is the top's register at the partition's dump ports, so it
+    // stays on the ungated clock (Siracusa-MRC Specification, section 9.1).
+    always_ff @(posedge clk)
+      if (in_valid[lane]) begin
+        buffer_data[lane][buffer_tail[lane]] <= dmp_data[lane];
+        buffer_last[buffer_tail[lane]][lane] <= dmp_last[lane];
       end
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -164,71 +150,37 @@ module mrc_stream
   // --------------------------------------------------------------------------
   // Two frames per channel are kept, indexed by the frame's low bit, since
   // a frame is transformed before the records of the frame after next begin.
+  // The notes load straight from the partition's dump ports, so they stay on
+  // the ungated clock with the dump buffer.
   logic [3:0][1:0]       note_used;
   logic [3:0][1:0][10:0] note_frame;
   logic [3:0][1:0][7:0]  note_first;
   logic [3:0][1:0][7:0]  note_after;
   logic [3:0][1:0][7:0]  note_slot;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_note
-    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      logic        note_write;
-      logic        note_new;
-      logic        note_change;
-      logic        frame_clk;
-      logic        change_clk;
-      logic        used;
-      logic [10:0] frame;
-      logic [7:0]  first;
-      logic [7:0]  after;
-      logic [7:0]  slot;
-
-      assign note_write              = in_valid[lane] && in_first[lane] && (dmp_data[lane][37] == 1'(bank));
-      assign note_new                = !used || (dmp_data[lane][36:32] == 5'd0) || (frame != dmp_data[lane][47:37]);
-      assign note_change             = (slot == 8'hFF) && (first != dmp_data[lane][55:48]);
-      assign note_used[lane][bank]   = used;
-      assign note_frame[lane][bank]  = frame;
-      assign note_first[lane][bank]  = first;
-      assign note_after[lane][bank]  = after;
-      assign note_slot[lane][bank]   = slot;
-
-      // A new frame's first record
-      mrc_clk_gate u_gate_frame (
-        .clk         (clk),
-        .enable      (note_write && note_new),
-        .test_enable (scan_en),
-        .gated_clk   (frame_clk)
-      );
-
-      // Offset at the frame's start or at its first change
-      mrc_clk_gate u_gate_change (
-        .clk         (clk),
-        .enable      (note_write && (note_new || note_change)),
-        .test_enable (scan_en),
-        .gated_clk   (change_clk)
-      );
-
-      always_ff @(posedge frame_clk or negedge rst_n)
-        if (!rst_n) begin
-          used  <= 1'b0;
-          frame <= 11'd0;
-          first <= 8'd0;
-        end else begin
-          used  <= 1'b1;
-          frame <= dmp_data[lane][47:37];
-          first <= dmp_data[lane][55:48];
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      note_used  <= '0;
+      note_frame <= '0;
+      note_first <= '0;
+      note_after <= '0;
+      note_slot  <= '0;
+    end else
+      for (int lane = 0; lane < 4; lane++)
+        if (in_valid[lane] && in_first[lane]) begin
+          if (!note_used[lane][dmp_data[lane][37]] || dmp_data[lane][36:32] == 5'd0
+              || note_frame[lane][dmp_data[lane][37]] != dmp_data[lane][47:37]) begin
+            note_used[lane][dmp_data[lane][37]]  <= 1'b1;
+            note_frame[lane][dmp_data[lane][37]] <= dmp_data[lane][47:37];
+            note_first[lane][dmp_data[lane][37]] <= dmp_data[lane][55:48];
+            note_after[lane][dmp_data[lane][37]] <= dmp_data[lane][55:48];
+            note_slot[lane][dmp_data[lane][37]]  <= 8'hFF;
+          end else if (note_slot[lane][dmp_data[lane][37]] == 8'hFF
+                       && note_first[lane][dmp_data[lane][37]] != dmp_data[lane][55:48]) begin
+            note_after[lane][dmp_data[lane][37]] <= dmp_data[lane][55:48];
+            note_slot[lane][dmp_data[lane][37]]  <= {3'd0, dmp_data[lane][36:32]};
+          end
         end
-
-      always_ff @(posedge change_clk or negedge rst_n)
-        if (!rst_n) begin
-          after <= 8'd0;
-          slot  <= 8'd0;
-        end else begin
-          after <= dmp_data[lane][55:48];
-          slot  <= note_new ? 8'hFF : {3'd0, dmp_data[lane][36:32]};
-        end
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Spectrum packets waiting, one per channel

@@ -28,21 +28,23 @@ Release 1.1
 
 Release 1.1's clock gating removed the feedback multiplexers of the gated
 banks, so both outlines were derived again by the same stage from the gated
-netlists of run ``gate02`` (run record Gating 01). Their figures are listed
-in the following table, in um.
+netlists, with the stream's dump buffer and frame notes on the ungated clock
+(run record Release 1.1). Their figures are listed in the following table,
+in um.
 
 =====================  ==================  ==================================
 Item                   mrc_channel         mrc_top
 =====================  ==================  ==================================
-die                    907.20 x 1171.80    3788.16 x 1894.08
-core size              897.60 x 1164.24    3748.80 x 1878.66
-placeable area         core (51.99%)       strip 3748.80 x 706.86 (51.81%)
+die                    912.00 x 1168.02    3788.16 x 1894.08
+core size              902.40 x 1160.46    3768.00 x 1878.66
+placeable area         core (51.89%)       strip 3768.00 x 710.64 (51.89%)
 partition channel      n/a                 40.00
 =====================  ==================  ==================================
 
-The partition's die area is 1,063,057 um2 and the top's 7,175,078 um2, the
+The partition's die area is 1,065,234 um2 and the top's 7,175,078 um2, the
 goals ``die_area_um2`` of the project's sign-off configurations. Both lie
-under the locked goals of the frozen outlines. The partition is 1.29 times
-as tall as it is wide (1.287 before), since the gating took about as much
-from the strip's area as from the partition's (Siracusa-MRC
-Specification, section 8.3).
+under the locked goals of the frozen outlines. The partition is 1.28 times
+as tall as it is wide (1.287 before): the gating took 7.5% from the
+partition's area at 52% and 5.5% from the strip's (Siracusa-MRC
+Specification, section 8.3). Run ``gate02``, on which the buffer and the
+notes were still gated, had a partition of 907.20 x 1171.80 um.

@@ -40,10 +40,10 @@ sdc  = ["flow/constraints/mrc_channel_shift.sdc"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Outline of release 1.1, derived from the gated netlists of both levels at
-# 52% starting utilization: 907.20 x 1171.80 um
+# 52% starting utilization: 912.00 x 1168.02 um
 [[goal]]
 figure = "die_area_um2"
-max = 1063100
+max = 1065300
 
 # ------------------------------------------------------------------------------
 # Partition port budgets

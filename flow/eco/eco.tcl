@@ -122,8 +122,16 @@ proc mrc_eco_fanout_violations {} {
 
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [mrc_eco_fanout_violations]}]
+# The buffers that repair inserts here are timed on estimated wires until
+# the router has drawn them: a sg13g2_buf_1 on a long net read 1.243 ns of
+# slew against 0.8 ns once extracted (run gate02), so the two smallest
+# buffers are not used by this repair.
 if {$electrical} {
+  set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+  set_dont_use $weak_buffers
   repair_design -slew_margin $::env(MRC_ECO_SLEW_MARGIN) -cap_margin 0 -verbose
+  unset_dont_use $weak_buffers
+  set_dont_use $::env(DONT_USE_CELLS)
 } else {
   puts "eco.tcl: no slew, capacitance or fanout violation, repair_design not run"
 }
@@ -192,8 +200,9 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Hold misses of the other modes at the fast corner (hold_targets.tcl), one
-# delay cell each unless the rounds above gave the pin one
+# Hold misses of the other scenes (hold_targets.tcl: other modes at the fast
+# corner, and the top's slow corner), one delay cell each unless the rounds
+# above gave the pin one
 set channel [open $::env(MRC_ECO_HOLD_TARGETS) r]
 foreach line [split [string trim [read $channel]] \n] {
   lassign [split $line \t] name slack
@@ -202,14 +211,14 @@ foreach line [split [string trim [read $channel]] \n] {
   }
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
-    lappend hold_left "$name $slack ns in another mode, a port"
+    lappend hold_left "$name $slack ns in another scene, a port"
     continue
   }
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   set cell [insert_buffer -buffer_cell $::env(MRC_ECO_HOLD_CELL) -load_pins [list $pin] \
     -location $location -buffer_name eco_hold -net_name eco_hold_net]
-  lappend hold_cells "[get_full_name $cell] ahead of $name, $slack ns in another mode"
+  lappend hold_cells "[get_full_name $cell] ahead of $name, $slack ns in another scene"
   lappend buffered $name
 }
 close $channel

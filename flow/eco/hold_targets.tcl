@@ -1,15 +1,16 @@
 # ==============================================================================
-# hold_targets.tcl : hold misses of another mode at the fast corner
+# hold_targets.tcl : hold misses of one mode at one corner
 # ==============================================================================
-# The closing stage repairs in the functional mode alone. This session reads
-# the routed database, the fast corner's sign-off parasitics and another
-# mode's SDC, and lists each endpoint that misses hold there, for eco.tcl.
+# The closing stage repairs hold in the functional mode at the fast corner.
+# This session reads the routed database, one corner's sign-off parasitics
+# and one mode's SDC, and lists each endpoint that misses hold there, for
+# eco.tcl, as sign-off times that scene alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(MRC_ROOT)/flow/eco/figures.tcl
 read_db $::env(MRC_ECO_SOURCE)
-read_spef [file join $::env(MRC_ECO_PARASITICS) [dict get $::mrc_eco_corners fast].spef]
+read_spef [file join $::env(MRC_ECO_PARASITICS) [dict get $::mrc_eco_corners $::env(MRC_ECO_HOLD_CORNER)].spef]
 
 # As read by sign-off
 set ::clock_tree_built 1
@@ -31,4 +32,4 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
   incr count
 }
 close $channel
-puts "hold_targets.tcl: $count endpoints below $::env(MRC_ECO_HOLD_MARGIN) ns in [file tail $::env(MRC_ECO_MODE_SDC)]"
+puts "hold_targets.tcl: $count endpoints below $::env(MRC_ECO_HOLD_MARGIN) ns in [file tail $::env(MRC_ECO_MODE_SDC)] at the $::env(MRC_ECO_HOLD_CORNER) corner"
