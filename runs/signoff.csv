@@ -15,16 +15,16 @@ mrc_channel,timed_endpoints,25610
 mrc_channel,wire_length_um,1.13936e+06
 mrc_top,bench_frame_epochs,32
 mrc_top,bench_sample_cycles,7
-mrc_top,cell_area_um2,994999
-mrc_top,core_area_um2,7.04272e+06
+mrc_top,cell_area_um2,997593
+mrc_top,core_area_um2,7.07879e+06
 mrc_top,die_area_um2,7.17508e+06
-mrc_top,excepted_endpoints,98
+mrc_top,excepted_endpoints,104
 mrc_top,exceptions,17
-mrc_top,hold_slack_ns,-0.028898
+mrc_top,hold_slack_ns,0.020523
 mrc_top,max_delays_ns,8.695
 mrc_top,period_ns,8.695
-mrc_top,power_mw,78.5565
-mrc_top,setup_slack_ns,0.067602
-mrc_top,synth_cells,35381
-mrc_top,timed_endpoints,34105
-mrc_top,wire_length_um,3.93376e+06
+mrc_top,power_mw,84.0974
+mrc_top,setup_slack_ns,0.045708
+mrc_top,synth_cells,37474
+mrc_top,timed_endpoints,34206
+mrc_top,wire_length_um,3.6638e+06
