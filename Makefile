@@ -46,7 +46,7 @@ FLOORPLAN := flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/tapcel
              flow/common/floorplan_post.tcl flow/common/read_registers.tcl
 GLOBAL    := flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/clock_gates.tcl \
              flow/common/gate_place.tcl
-PLACE     := flow/common/place_repair.tcl flow/common/report.tcl
+PLACE     := flow/common/place_repair.tcl flow/common/report.tcl flow/common/detail_place_post.tcl
 
 .SECONDARY:
 .PHONY: FORCE

@@ -42,7 +42,7 @@ export MAX_ROUTING_LAYER  = Metal5
 # ------------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_TCL   = $(MRC_ROOT)/flow/common/global_place_post.tcl
 export POST_RESIZE_TCL         = $(MRC_ROOT)/flow/common/global_connect.tcl
-export POST_DETAIL_PLACE_TCL   = $(MRC_ROOT)/flow/common/global_connect.tcl
+export POST_DETAIL_PLACE_TCL   = $(MRC_ROOT)/flow/common/detail_place_post.tcl
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export CAP_MARGIN              = 20

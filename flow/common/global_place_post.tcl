@@ -3,7 +3,6 @@
 # ==============================================================================
 
 source $::env(MRC_ROOT)/flow/common/scan_stitch.tcl
-source $::env(MRC_ROOT)/flow/common/gate_place.tcl
 
 # The read registers were fixed at their memory pins for global placement.
 # Resizing and legalization may now move them a few sites.
@@ -15,5 +14,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "global_place_post.tcl: $released fixed registers released"
+
+# The clock gates, held on their sites until detailed placement is done
+source $::env(MRC_ROOT)/flow/common/gate_place.tcl
 
 global_connect
