@@ -533,22 +533,28 @@ functions, their budgets and the cycle timing at every port stay as in
 release 1.0.4. The gates' test enable is ``scan_en``, so scan shift is as
 before. The block's outline shrinks to the one derived again at 52%, and
 the clock pin's load and latency and the power change as listed in the
-following table, from run ``gate02`` (run record Gating 01). The figures of
-sections 1 to 8 are those of release 1.0.4 until release 1.1's clean
-rebuild replaces them.
+following table, from run ``gate03`` (run record Gating 02), the candidate
+build whose views ``views/`` holds. The figures of sections 1 to 8 are
+those of release 1.0.4 until release 1.1's clean rebuild replaces them.
 
 =============================================  ===================  ===================
-Figure                                         Release 1.0.4        Run gate02
+Figure                                         Release 1.0.4        Run gate03
 =============================================  ===================  ===================
 block outline                                  3921.60 x 1960.80    3788.16 x 1894.08
-partition outline                              945.60 x 1217.16     907.20 x 1171.80
-partition ``clk`` pin load, slow               17.7 fF              19.4 fF
-partition ``clk`` pin latency, slow            1.16 ns              1.60 ns
-partition workload power, typical              36.45 mW             14.82 mW
-block workload power, typical                  205.18 mW            78.56 mW
+partition outline                              945.60 x 1217.16     912.00 x 1168.02
+partition ``clk`` pin load, slow               17.7 fF              18.4 fF
+partition ``clk`` pin latency, slow            1.16 ns              1.63 ns
+block ``clk`` pin load, slow                   18.4 fF              18.4 fF
+block clock insertion, flat, slow              2.943 ns             3.443 ns
+block clock skew, flat, slow                   0.386 ns             0.458 ns
+partition workload power, typical              36.45 mW             14.66 mW
+block workload power, typical                  205.18 mW            84.10 mW
 =============================================  ===================  ===================
 
-The partition's tree is 0.44 ns longer at the slow corner, since each
+The partition's tree is 0.47 ns longer at the slow corner, since each
 gated branch runs through its gate and the delay cells that balance it
-against the free branches. The block's own ``clk`` pin load and mean
-arrival come from its views once its top is closed.
+against the free branches. The block's timing view of run ``gate03`` gives
+its ``clk`` pin a clock tree path of 1.44 ns at most at the slow corner
+(3.44 ns on run ``gate02``), well under the 2.985 to 3.443 ns at which the
+flat check finds the registers; the cause was not traced, and the chip
+must not balance its tree to that figure until it is.

@@ -25,17 +25,43 @@ banks that idle and removes the feedback multiplexers that the gates make
 redundant, with the function, ports and cycle timing of release 1.0.4
 (Siracusa-MRC Specification, sections 9.1 and 9.2). The breakdown of
 release 1.0.4's workload power that chose the gated banks is in run record
-Power 01, and the gated RTL, its checks, the outlines derived again at 52%
-and the first layouts of both levels are in run record Gating 01. On run
-`gate02` the partition's whole sign-off run ended in `SIGNOFF PASS` at
-14.82 mW of workload power, against its target of 29.16 mW, and the top
-with its four partitions read 78.56 mW, against 164.14 mW. The top's run
-failed three checks, which stand in `signoff/pending` with their causes:
-hold at the partitions' `dmp_data` inputs, whose registers the RTL gates
-although the specification keeps port registers on the ungated clock, the
-slew of two long nets, and the clock slew of 109 leaves that the tree's
-balance drives through delay cells. Release 1.0.4 stays the hand-off until
-a clean rebuild of release 1.1 is signed off.
+Power 01, the gated RTL, its checks and the first layouts in run record
+Gating 01, and the candidate build, run `gate03`, in run record Gating 02.
+Run `gate03` was one `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of commit d0249b5, with the stream's dump buffer and frame notes
+back on the ungated clock and the fixes for run `gate02`'s slew and clock
+slew. Both levels passed every sign-off check but `rebuilt` (and at the
+top `levels`, which follows the partition's verdict), since their views
+were committed only after it: workload power 14.66 mW a partition against
+29.16 mW, and 84.10 mW at the top against 164.14 mW. Two of the project's
+own checks failed: one partition clock gate lies 31.1 um from its
+registers' centre, over the placement check's 30 um, and the top's timing
+views read 22.8 ps from its netlist at `scan_out[1]`, over 20 ps. The flow
+now holds each gate on its site while the other cells are legalized
+(commit 60837a5), which changes both layouts; a layout run of that commit,
+its committed views, then the clean release build remain to be done.
+`views/`, `runs/signoff.csv` and the pictures are run `gate03`'s. Release
+1.0.4 stays the hand-off until a clean rebuild of release 1.1 is signed
+off.
+
+Changes since release 1.0.4, for release 1.1 (run records Power 01,
+Gating 01 and Gating 02):
+
+- The clock of the register banks that idle is gated: 95 gates over 3,455
+  of the partition's 4,167 flops and 99 over 5,368 of the top's, each an
+  `mrc_clk_gate` whose enable is its bank's own load enable and whose test
+  enable is `scan_en`, with the banks' feedback multiplexers removed. A
+  finger's six sums stay in place, each on its own gate, and the comb
+  centre word of the dump header is the centre finger's carrier word. The
+  ports and their cycle timing are those of release 1.0.4.
+- Both outlines are derived again at 52%: the partition is 912.00 x
+  1168.02 um and the top 3788.16 x 1894.08 um.
+- The flow places each gate at its registers' centre, builds the tree
+  through it, balances gated against free branches with delay cells ahead
+  of gates and leaf buffers, hangs the memories on ungated leaves, and
+  reports the gates and their enable slack. The closing stage mends hold
+  at the top's slow corner too.
+- `make power-breakdown` gives the workload power by group, unit and bank.
 
 Releases 1.0.3 (commit 5b4c28b, run record Release 1.0.3), 1.0.2 (commit
 5d4f6f2), 1.0.1 (commit 250fd3f) and 1.0 (commit dddf01a) are built the
@@ -88,15 +114,15 @@ Release 1.0.2):
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of run `entry02` (run record
-Hand-Off 03), whose layout release 1.0.4 repeats byte for byte, after its
-closing stage (`make pictures-top`, drawn on that build):
-the four partitions along the north edge, the logic band with the placed
-cells, the four frame memories along the south edge, and the `clk` trunk in
-green from the pin on the west edge to each partition's clock pin.
-`runs/mrc_top_path.png` draws the worst setup path of the slow corner, and
-`runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the same
-for the partition of that run.
+The picture shows the routed top level of run `gate03` (run record
+Gating 02) after its closing stage (`make pictures-top`, drawn on that
+build): the four partitions along the north edge, the logic band with the
+placed cells, the four frame memories along the south edge, and the `clk`
+trunk in green from the pin on the west edge to each partition's clock
+pin. `runs/mrc_top_path.png` draws the worst setup path of the slow corner
+(a clock gate's enable in the FFT), and `runs/mrc_channel_clock.png` and
+`runs/mrc_channel_path.png` do the same for the partition of that run.
+Release 1.0.4's pictures, of run `entry02`, are in its commit.
 
 ## Targets and Measured Results
 
@@ -153,15 +179,17 @@ the integration notes (Siracusa-MRC Integration Notes).
 
 Open, and weaknesses found:
 
-- Release 1.1 (run record Gating 01): the top of run `gate02` misses
-  hold at the slow corner by 0.029 ns at 10 partition-port registers that
-  the RTL gates, 13 pins of slew on two nets, and the clock slew at 109
-  leaves; the project's own checks after layout (scan shift, flat timing,
-  trunk, strict antenna, view checks) were not run on it. Its mutant
-  survivors are partition 24 and 92 and top 17, 32 and 106, which no
-  stimulus within the specified resets and ports can show (partition 106
-  is caught by the extra bench `mrc_commit_shift_tb`, which counts outside
-  release runs).
+- Release 1.1 (run record Gating 02): run `gate03` failed two own
+  checks: the partition's gate placement (one gate 31.1 um from its
+  registers' centre against 30 um; the fix of commit 60837a5 was judged at
+  placement only) and the top's view check (22.8 ps at `scan_out[1]` at
+  the slow corner, against 20 ps; no fix tried). Its top meets setup by
+  46 ps, at a clock gate's enable in the FFT. The kit's extra DRC rules,
+  `make report-antenna-margin` and the plain sessions were not run on it.
+  Its mutant survivors are partition 24, 92 and 106 and top 17, 31 and
+  105, which no stimulus within the specified resets and ports can show
+  (partition 106 is caught by the extra bench `mrc_commit_shift_tb`, which
+  counts outside release runs).
 - The flow's global route repair leaves a long net behind a fanout buffer
   that it inserts itself (run record Top 03, section 3); the closing stage
   fixes it.
@@ -274,6 +302,7 @@ line `N passed, N failed`.
 | `make report-antenna-margin` | the same deck with the limits without a diode halved, so that it lists each net from half the kit's limit up, each marker's net named from the layout, held to the kit's limits; not part of `make signoff` (about 25 min at one thread) |
 | `make check-channel`, `make check-top` | the project's placement and floorplan checks |
 | `make check-scan`, `make check-flat`, `make check-trunk` | scan shift simulation, flat timing with clock insertion and skew, and the trunk check, on the routed levels |
+| `make power-breakdown` | the workload power of both levels' sign-off runs by group, unit and bank, and the load duty of each bank on the workload run, under `build/power/` (`POWER_RUNS` names the folder of the runs) |
 | `make check-reset-assert`, `make xstate` | reset assertion on a clock edge and four-state simulation, on the RTL |
 | `make signoff-early` | `signoff run --early` of both levels |
 
@@ -295,8 +324,10 @@ fail, each with its figure and cause), and exits 1, which make reports as
 exit status 2. `signoff` itself takes a row without a colon as the
 project's own and skips it, in a release run too, while a release run
 leaves no item of its own checks open. A row is removed once its check
-passes. `signoff/pending` now holds the three misses of release 1.1's top
-on run `gate02` (run record Gating 01, section 6). It was empty for
+passes. `signoff/pending` is empty. A row for run `gate03`'s gate
+placement miss covered nothing at global placement, where continuous
+integration runs the same check, and so failed it; the miss is listed
+under Open instead (run record Gating 02, section 3). It was empty for
 release 1.0.4, whose build exited with status 0 (run record Release
 1.0.4, section 4). In release 1.0.3's
 build, `check-views` was the one step that failed, for its row
@@ -311,7 +342,8 @@ A later RTL change needs a reason from a report, a review finding or a
 failing test (run record RTL Freeze). Release 1.1 changed the RTL after the
 freeze for the power breakdown of run record Power 01 and the release 1.1
 review (Siracusa-MRC Plan Review, section 5), which gave 15,775
-synthesized cells in the partition and 35,381 at the top (98,481 in all). The die and core outlines that the 52%
+synthesized cells in the partition and 37,474 at the top (100,574 in all),
+with the stream's dump buffer and frame notes on the ungated clock. The die and core outlines that the 52%
 utilization gives are recorded in run record Outlines at 52% Starting
 Utilization.
 
