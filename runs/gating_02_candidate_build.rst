@@ -14,6 +14,34 @@ two failed (section 3). The flow change that mends the first of them
 changes the layouts, so run ``gate03`` is not release 1.1; the clean
 rebuild of release 1.1 is still to be made.
 
+The build ran from 22:36:23 to 01:43:16 UTC, 3 h 07 min (11,213 s), beside
+other runs of this record on the same machine (the top's RTL checks, the
+recorded figures, the pictures, the power breakdown, trials of the flow
+fix at placement, and from 01:21 the next layout run). Its steps, from
+``build/logs/signoff/steps.txt``::
+
+   synthesis                      22 s  exit 0
+   rtl-checks                     45 s  exit 0  (xstate check-reset-assert)
+   channel-backend              1949 s  exit 0
+   channel-views                 133 s  exit 0
+   channel-signoff              1073 s  exit 2  (rebuilt)
+   channel-checks                 59 s  exit 2  (check-channel)
+   channel-antenna               283 s  exit 0
+   top-backend                  5438 s  exit 0  (top-backend eco-top)
+   top-antenna                  1174 s  exit 0
+   top-views                    1889 s  exit 0
+   check-views                   104 s  exit 2  (check-view-timing)
+   top-checks                    261 s  exit 0
+   flat                          709 s  exit 0
+   top-scan                     3471 s  exit 0
+   top-signoff                  1588 s  exit 2  (rebuilt, levels, record)
+   handoff                        90 s  exit 0
+
+``make signoff`` exited with status 2. The top's ``record`` compared the
+figures of run ``gate02`` that the commit held and failed on wire length
+(3.66e6 um against 3.93e6 um), since run ``gate03``'s figures were written
+to ``runs/signoff.csv`` only afterwards.
+
 1. Fixes Since Run ``gate02``
 -----------------------------
 
@@ -86,6 +114,7 @@ figures::
    check_views: 70 passed, 0 failed                 (make check-views, first part)
    handoff_views.py: 10 passed, 2 failed            (make check-views, second part)
    strict antenna check: 0 markers on 0 nets        (make check-antenna, both levels)
+   handoff_timing.py: 12 passed, 0 failed           (make check-handoff)
 
 Two failed:
 
@@ -190,10 +219,11 @@ partitions' registers, by their views, at 2.622 to 3.043 ns
 (``5_1_grt_hierarchy_clock.rpt``), with a register clock slew of 115 ps at
 the slow corner (502 ps on run ``gate02``'s tree).
 
-The top's run of the build failed ``rebuilt``, which compared the views of
-run ``gate02``, and ``levels``, since the partition's run had failed
-``rebuilt``; every other check passed, ``slack``, ``electrical`` and
-``clocks`` among them. Its figures, from the run that recorded them
+The top's run of the build (10 jobs, 1,588 s) passed 30 checks and failed
+``rebuilt``, which compared the views of run ``gate02``, ``levels``, since
+the partition's run had failed ``rebuilt``, and ``record`` (section 1);
+``slack``, ``electrical``, ``clocks``, ``drc``, ``lvs``, ``ir``,
+``gatesim``, ``mutants`` and ``faults`` were among those that passed. Its figures, from the run that recorded them
 (``signoff run signoff/mrc_top.toml --record --only ...``)::
 
    figures: bench_sample_cycles=7 bench_frame_epochs=32 synth_cells=37474 die_area_um2=7.1751e+06
@@ -245,6 +275,9 @@ registers, and the stream 9.85 mW in all.
   release build must follow a layout run of that commit whose views are
   committed first.
 - The top's setup margin is 46 ps at a gate enable of the FFT.
-- The kit's extra DRC rules, ``make report-antenna-margin`` and the
-  hand-off SDC's plain sessions (``make check-handoff``) were not run on
-  this build.
+- The kit's extra DRC rules and ``make report-antenna-margin`` were not
+  run on this build.
+- The top's timing view gives its ``clk`` pin a clock tree path of
+  1.443 ns at most at the slow corner (3.443 ns on run ``gate02``), under
+  the 2.985 to 3.443 ns at which the flat check finds the registers
+  (Siracusa-MRC Integration Notes, section 9). The cause was not traced.

@@ -184,8 +184,11 @@ Open, and weaknesses found:
   registers' centre against 30 um; the fix of commit 60837a5 was judged at
   placement only) and the top's view check (22.8 ps at `scan_out[1]` at
   the slow corner, against 20 ps; no fix tried). Its top meets setup by
-  46 ps, at a clock gate's enable in the FFT. The kit's extra DRC rules,
-  `make report-antenna-margin` and the plain sessions were not run on it.
+  46 ps, at a clock gate's enable in the FFT. The kit's extra DRC rules
+  and `make report-antenna-margin` were not run on it. Its timing view
+  gives the top's `clk` pin a clock tree path of 1.44 ns at the slow
+  corner where the flat check finds the registers at 2.99 to 3.44 ns; the
+  cause was not traced (Siracusa-MRC Integration Notes, section 9).
   Its mutant survivors are partition 24, 92 and 106 and top 17, 31 and
   105, which no stimulus within the specified resets and ports can show
   (partition 106 is caught by the extra bench `mrc_commit_shift_tb`, which
