@@ -264,12 +264,49 @@ Both targets are met. The top's own logic takes 6.2 mW more than on run
 ``gate02`` (19.28 mW): the ungated dump buffer alone takes 2.01 mW of
 registers, and the stream 9.85 mW in all.
 
-7. Open
+7. Run ``gate04``: the Flow Fix Built
+-------------------------------------
+
+Run ``gate04`` is the same ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 60837a5, which holds the gates on their sites while
+the other cells are legalized, started at 01:21 UTC in a build folder of
+its own. The partition's back end took 2,536 s. Its figures at each stage,
+in ns, as in section 4:
+
+=====================  ======  ===============  ===============  ===============  ===========
+Stage                  Setup   Hold             Gate enable      Gate enable      Utilization
+                       slow    slow / fast      slow             fast
+                                                setup / hold     setup / hold
+=====================  ======  ===============  ===============  ===============  ===========
+placement              +0.329  ideal clocks     +2.136 / 0.547   +5.862 / 0.191   n/a
+clock tree             +0.234  +0.114 / 0.048   +1.399 / 0.902   +5.576 / 0.317   58.9%
+global route           +0.006  +0.320 / 0.117   +1.072 / 0.961   +5.399 / 0.366   60.4%
+sign-off               +0.814  +0.066 (fast)    in setup         in hold          60.4%
+=====================  ======  ===============  ===============  ===============  ===========
+
+The closing stage found nothing to fix. The partition's run passed 31
+checks and failed ``rebuilt`` alone, against run ``gate03``'s committed
+views::
+
+   SIGNOFF FAIL mrc_channel (not signed off): 31 passed; failed: rebuilt; not applicable: frozen, levels
+   figures: bench_sample_cycles=7 bench_frame_epochs=32 synth_cells=15775 die_area_um2=1.0652e+06
+     core_area_um2=1.0472e+06 cell_area_um2=4.7303e+05 wire_length_um=1.1366e+06 power_mw=14.687
+     period_ns=8.695 setup_slack_ns=0.81368 hold_slack_ns=0.06604 timed_endpoints=25610
+     exceptions=4 excepted_endpoints=0
+
+``make check-channel`` passed on both databases, with the partition's
+worst gate 11.7 um from its registers' centre (3% of their spread), and
+the partition's scan shift simulation (4 chains, 4,167 flops) and trunk
+check passed. The top's placed database of this run passed the same check
+(``check_floorplan.tcl: mrc_top, 0 failures``, worst gate 19.3 um, 4% of
+its spread), run on its own beside the build.
+
+8. Open
 -------
 
 - The partition's gate placement check and the top's view check failed
-  (section 3). The first has its flow fix in commit 60837a5, judged at
-  placement only; the layouts of that commit were not built to the end.
+  (section 3). The first passes on run ``gate04`` (section 7); the second
+  has no fix.
 - Run ``gate03``'s views are those that the repository holds. A clean
   rebuild of the commit after the flow fix changes both layouts, so the
   release build must follow a layout run of that commit whose views are
