@@ -301,6 +301,28 @@ check passed. The top's placed database of this run passed the same check
 (``check_floorplan.tcl: mrc_top, 0 failures``, worst gate 19.3 um, 4% of
 its spread), run on its own beside the build.
 
+The kit's extra DRC rules, which a release run leaves out for a design
+of over 10,000 cells, ran on this partition (``signoff run ... --only drc``
+without ``--release``, three jobs, 704 s) and failed one rule: ``NW.f``
+(NWell space to a substrate tie in P+ Activ, 0.24 um) at two markers,
+(698.76, 895.69) and (698.76, 971.63) um. Both lie 0.25 um outside the
+facing edges of the two memories, bank 1's north edge at 895.44 um and
+bank 0's south edge at 971.88 um, at the same x. Each lies in a
+``sg13g2_fill_2`` (x 698.40 to 699.36 um) of the row along that edge,
+whose row starts 0.42 um from the memory; the deck finds the memory's
+NWell within 0.24 um of the filler's substrate tie there, which was
+read from the markers and the placement, not from the memory's layout. Release 1.0.4's partition passed these
+rules with other fill at those sites. A keep-out for fill with a tie at
+the memories' facing edges would mend it and change the layout; none was
+made.
+
+The top's back end of this run reached global route with setup at
+-0.037 ns at the slow corner (+0.072 ns on run ``gate03``), hold at
++0.206 and +0.099 ns, and the gate enables at +1.525 ns of setup; the
+tree stage put 1,360 delay cells on the clock, and the insertion across
+the hierarchy was 2.993 ns with a skew of 0.386 ns
+(``5_1_grt_hierarchy_clock.rpt``).
+
 8. Open
 -------
 
@@ -312,6 +334,9 @@ its spread), run on its own beside the build.
   release build must follow a layout run of that commit whose views are
   committed first.
 - The top's setup margin is 46 ps at a gate enable of the FFT.
+- The kit's extra DRC rule ``NW.f`` fails at two places beside the
+  partition's memories on run ``gate04`` (section 7); run ``gate03``'s
+  partition was not checked with the extra rules.
 - The kit's extra DRC rules and ``make report-antenna-margin`` were not
   run on this build.
 - The top's timing view gives its ``clk`` pin a clock tree path of
