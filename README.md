@@ -38,8 +38,11 @@ own checks failed: one partition clock gate lies 31.1 um from its
 registers' centre, over the placement check's 30 um, and the top's timing
 views read 22.8 ps from its netlist at `scan_out[1]`, over 20 ps. The flow
 now holds each gate on its site while the other cells are legalized
-(commit 60837a5), which changes both layouts; a layout run of that commit,
-its committed views, then the clean release build remain to be done.
+(commit 60837a5), which changes both layouts. Run `gate04`, the same build
+of that commit, passed the gate placement check at both levels and every
+check of the partition's run but `rebuilt`; it was stopped before the top
+was closed. Its views and figures, then the clean release build, remain to
+be done.
 `views/`, `runs/signoff.csv` and the pictures are run `gate03`'s. Release
 1.0.4 stays the hand-off until a clean rebuild of release 1.1 is signed
 off.
@@ -181,9 +184,11 @@ Open, and weaknesses found:
 
 - Release 1.1 (run record Gating 02): run `gate03` failed two own
   checks: the partition's gate placement (one gate 31.1 um from its
-  registers' centre against 30 um; the fix of commit 60837a5 was judged at
-  placement only) and the top's view check (22.8 ps at `scan_out[1]` at
-  the slow corner, against 20 ps; no fix tried). Its top meets setup by
+  registers' centre against 30 um; the fix of commit 60837a5 passes on run
+  `gate04`) and the top's view check (22.8 ps at `scan_out[1]` at the slow
+  corner, against 20 ps; no fix tried). The kit's extra DRC rules fail
+  `NW.f` at two fillers beside the partition's memories on run `gate04`.
+  Run `gate04`'s top read -0.037 ns of setup at global route. Its top meets setup by
   46 ps, at a clock gate's enable in the FFT. The kit's extra DRC rules
   and `make report-antenna-margin` were not run on it. Its timing view
   gives the top's `clk` pin a clock tree path of 1.44 ns at the slow
