@@ -311,8 +311,11 @@ bank 0's south edge at 971.88 um, at the same x. Each lies in a
 ``sg13g2_fill_2`` (x 698.40 to 699.36 um) of the row along that edge,
 whose row starts 0.42 um from the memory; the deck finds the memory's
 NWell within 0.24 um of the filler's substrate tie there, which was
-read from the markers and the placement, not from the memory's layout. Release 1.0.4's partition passed these
-rules with other fill at those sites. A keep-out for fill with a tie at
+read from the markers and the placement, not from the memory's layout. Run ``gate03``'s partition, run the same
+way afterwards (697 s), fails the same rule at the same two points, so
+the cause goes with the memories' place on the new outline, 208.2 um from
+their west edge, not with one placement. Release 1.0.4's partition, with
+the memories elsewhere, passed these rules. A keep-out for fill with a tie at
 the memories' facing edges would mend it and change the layout; none was
 made.
 
@@ -335,8 +338,7 @@ the hierarchy was 2.993 ns with a skew of 0.386 ns
   committed first.
 - The top's setup margin is 46 ps at a gate enable of the FFT.
 - The kit's extra DRC rule ``NW.f`` fails at two places beside the
-  partition's memories on run ``gate04`` (section 7); run ``gate03``'s
-  partition was not checked with the extra rules.
+  partition's memories on runs ``gate03`` and ``gate04`` (section 7).
 - The kit's extra DRC rules and ``make report-antenna-margin`` were not
   run on this build.
 - The top's timing view gives its ``clk`` pin a clock tree path of

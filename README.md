@@ -187,7 +187,8 @@ Open, and weaknesses found:
   registers' centre against 30 um; the fix of commit 60837a5 passes on run
   `gate04`) and the top's view check (22.8 ps at `scan_out[1]` at the slow
   corner, against 20 ps; no fix tried). The kit's extra DRC rules fail
-  `NW.f` at two fillers beside the partition's memories on run `gate04`.
+  `NW.f` at two fillers beside the partition's memories on runs `gate03`
+  and `gate04`, at the same two points.
   Run `gate04`'s top read -0.037 ns of setup at global route. Its top meets setup by
   46 ps, at a clock gate's enable in the FFT. The kit's extra DRC rules
   and `make report-antenna-margin` were not run on it. Its timing view
