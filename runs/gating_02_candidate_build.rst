@@ -307,8 +307,10 @@ without ``--release``, three jobs, 704 s) and failed one rule: ``NW.f``
 (NWell space to a substrate tie in P+ Activ, 0.24 um) at two markers,
 (698.76, 895.69) and (698.76, 971.63) um. Both lie 0.25 um outside the
 facing edges of the two memories, bank 1's north edge at 895.44 um and
-bank 0's south edge at 971.88 um, at the same x. Each lies in a
-``sg13g2_fill_2`` (x 698.40 to 699.36 um) of the row along that edge,
+bank 0's south edge at 971.88 um, at the same x. Each lies in a filler
+cell of the row along that edge (``sg13g2_fill_2`` at x 698.40 to
+699.36 um on both edges here; ``sg13g2_fill_4`` and ``sg13g2_fill_8`` on
+run ``gate03``),
 whose row starts 0.42 um from the memory; the deck finds the memory's
 NWell within 0.24 um of the filler's substrate tie there, which was
 read from the markers and the placement, not from the memory's layout. Run ``gate03``'s partition, run the same
