@@ -326,7 +326,12 @@ The top's back end of this run reached global route with setup at
 +0.206 and +0.099 ns, and the gate enables at +1.525 ns of setup; the
 tree stage put 1,360 delay cells on the clock, and the insertion across
 the hierarchy was 2.993 ns with a skew of 0.386 ns
-(``5_1_grt_hierarchy_clock.rpt``).
+(``5_1_grt_hierarchy_clock.rpt``). Its closing stage read the sign-off
+extraction, found no setup miss at the slow corner and 73 slew misses,
+and had rerouted the 240 nets that its repairs changed (921 s of detailed
+routing) when the run was stopped, before its antenna repair; the top's
+closed database, views and sign-off run of this commit were therefore not
+made.
 
 8. Open
 -------
