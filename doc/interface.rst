@@ -4,7 +4,7 @@ Siracusa-MRC Interface
 
 This document specifies what is seen at the ports and registers of ``mrc_top``
 and of its partition ``mrc_channel``. Behaviour inside the block is given in
-the Siracusa-MRC Specification. ``N`` is ``NUM_FINGERS`` (12), and ``B = 32 N``
+the Siracusa-MRC Specification. ``N`` is ``NUM_FINGERS`` (8), and ``B = 32 N``
 is the number of bins in a frame.
 
 1 Top-Level Ports
@@ -57,7 +57,9 @@ Bits       Value
 -----------------------------
 
 ``epoch_ms`` is high for one ``clk`` cycle at each millisecond. Consecutive
-pulses must be at least 64 sample periods apart, and at most 32,768.
+pulses must be at least 64 sample periods (3.91 us) and at most 32,768 sample
+periods (2.00 ms) apart. Both limits are in time and also hold while
+``smp_clk`` is stopped.
 
 ``aclk_phase`` is high in each ``clk`` cycle that ends on a rising edge of the
 fabric's AXI clock, and low in the cycles between, so it alternates every
@@ -90,8 +92,12 @@ takes effect at once.
 2 AXI4-Lite Slave
 =================
 
-The slave follows AXI4-Lite with one transfer outstanding at a time. A write
-needs both its address and its data, in either order or together. ``awprot``,
+The slave follows AXI4-Lite. A write needs both its address and its data, in
+either order or together, and is accepted with the later of the two. The slave
+may accept a read and a write together and performs one access at a time, in
+the order of acceptance. Of a read and a write accepted on the same edge, the
+read goes first. An access starts at its acceptance, or at the response
+handshake of the access before it if that is later. ``awprot``,
 ``arprot`` and ``wstrb`` are ignored, so every write stores a whole word, and
 address bits [1:0] are ignored. The slave never accepts a transfer while
 ``aresetn`` is low, and never answers one.
@@ -99,6 +105,9 @@ address bits [1:0] are ignored. The slave never accepts a transfer while
 An access to a core, channel or frame memory address that the core accepted
 before ``aresetn`` fell is completed in the core within the minimum reset
 length, and its response is discarded. A write that it carries takes effect.
+An access counts as accepted by the core when ``aresetn`` falls at least one
+``aclk`` cycle after it starts. A write that starts later may or may not take
+effect.
 
 2.1 Responses
 -------------
@@ -119,8 +128,14 @@ any unmapped address                            SLVERR
 The core counts as in reset from the second ``clk`` edge after ``rst_n``
 falls until up to six ``clk`` cycles after it rises. An access that arrives in that window completes either
 with SLVERR or normally. An access to a core, channel or frame memory address
-that is outstanding when ``rst_n`` falls completes with SLVERR, and a write
-that it carries may or may not have taken effect.
+that is outstanding when ``rst_n`` falls completes with SLVERR, except that one
+that the core finished before the second ``clk`` edge after the fall may
+complete normally. A write that it carries may or may not have taken effect.
+
+While ``aresetn`` is high, the slave answers every access within 44 ``clk``
+cycles of its start, or within 48 if ``rst_n`` falls during the access. The
+longest is a frame memory read that waits behind FFT writes, tracker reads and
+spectrum readout on its memory (Siracusa-MRC Specification, section 2.4).
 
 2.2 Address Map
 ---------------
@@ -135,6 +150,8 @@ Address              Contents                              Clock
 0x1000 + 0x400 c     channel c registers (c = 0 to 3)      ``clk``
 0x8000 + 0x1000 c    channel c frame memory, 4 KB          ``clk``
 ===================  ====================================  ===========
+
+Offsets that no register table lists are unmapped.
 
 2.3 Global Registers
 --------------------
@@ -160,7 +177,9 @@ Offset   Name         Type  Reset     Fields
 CORE_RESET is 1 while the core counts as in reset. FIFO_OVF is 1 once the
 sample FIFO has dropped a sample, and stays 1 until ``rst_n`` or ``smp_rst_n``
 is asserted. A change of a global register takes effect in the core within
-four ``clk`` cycles after the write response.
+four ``clk`` cycles after the write response. This may fall inside a frame's
+transform or tracking, which then uses the old value for part of the frame and
+the new one for the rest.
 
 2.4 Core Registers
 ------------------
@@ -172,7 +191,8 @@ by ``rst_n`` to 0, and wrap at 2^32.
 Offset   Name         Contents
 =======  ===========  ============================================================
 0x100    SAMPLES      samples read from the sample FIFO since reset
-0x104    EPOCHS       epochs since reset
+0x104    EPOCHS       epochs since reset, each counted when its first sample is
+                      read
 0x108    FRAMES       frames transformed, counted over all channels
 0x10C    SPEC_DROP    spectrum packets dropped
 0x110    RAY_DROP     ray packets dropped
@@ -185,13 +205,15 @@ The channel registers are listed in the following table. The offset is from the
 channel's base address. They are reset by ``rst_n``. A register marked "start"
 is taken into the channel when it starts and at every commit, so writing it
 while the channel runs has no effect until the next commit. The Doppler
-coefficients are shadow registers that a commit loads.
+coefficients are shadow registers that a commit loads. Fields not listed read
+0 and ignore writes.
 
 =======  ============  ====  ========  ======  ==========================================
 Offset   Name          Type  Reset     Taken   Fields
 =======  ============  ====  ========  ======  ==========================================
 0x00     CTRL          RW    00000000  now     [0] EN, [1] ANT, [2] AID
-0x04     STATUS        RO    00000000  now     [0] ACTIVE, [1] ARMED, [2] BANK0_FULL,
+0x04     STATUS        RO    00000000  now     [0] ACTIVE, [1] ARMED (EN is 1 and
+                                               ACTIVE is 0), [2] BANK0_FULL,
                                                [3] BANK1_FULL, [4] COMMIT_PENDING
 0x08     PRN_TAPS      RW    00000062  start   [3:0] TAP_A, [7:4] TAP_B (1 to 10)
 0x0C     CODE_INIT     RW    000FFFFF  start   [9:0] G1 state, [19:10] G2 state
@@ -215,7 +237,7 @@ Offset   Name          Type  Reset     Taken   Fields
 =======  ============  ====  ========  ======  ==========================================
 
 A read of COMMIT returns 0. A write to a read-only channel register has no
-effect and gets SLVERR. Channel offsets above 0x50 are unmapped.
+effect and gets SLVERR.
 
 2.6 Frame Memory
 ----------------
@@ -280,14 +302,20 @@ Word       Bits         Field
 =========  ===========  ========================================================
 0          [63:60]      type, 2
 0          [59:58]      channel
-0          [55:48]      comb offset of the frame's first dump record (signed)
-0          [47:40]      comb offset after the change, else equal to [55:48]
-0          [39:32]      epoch slot (0 to 31) of the change, else 0xFF
+0          [55:48]      comb offset of the frame's first dump record that
+                        reaches the top (signed)
+0          [47:40]      comb offset after the frame's first change, else equal
+                        to [55:48]
+0          [39:32]      epoch slot (0 to 31) of the record that shows that
+                        change, else 0xFF
 0          [31:16]      frame index, modulo 2^16
 0          [15:0]       number of bin words, ``B / 4``
 =========  ===========  ========================================================
 
-Bits [57:56] of word 0 are 0.
+Bits [57:56] of word 0 are 0. Bits [55:32] are taken from the frame's dump
+records that have reached the top when the packet is queued, and a change is a
+record whose offset differs from the first one. With no such record they are
+0, 0 and 0xFF.
 
 3.3 Ray Packet
 --------------
@@ -382,7 +410,9 @@ Shadow coefficient write while a commit    The commit loads the shadow values pr
 is pending                                 epoch that applies it.
 COMMIT write and an epoch                  A commit applies at the first ``bc_epoch`` that
                                            reaches the partition at least 2 cycles after
-                                           the commit's ``cfg_valid``.
+                                           the commit's ``cfg_valid``. While the channel
+                                           is idle or armed, a commit stays pending until
+                                           the start clears it.
 "start" register written while running     No effect until the next commit or start.
 CTRL.EN cleared and set again between two  No effect; EN is sampled at each epoch.
 epochs

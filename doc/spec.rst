@@ -124,9 +124,15 @@ Every reset must be low for at least 300 ns. This covers the two ``aclk``
 edges of the AXI domain's synchronizer (35 ns), two ``smp_clk`` edges on both
 sides of the sample FIFO (125 ns each way), and the longest access that the
 core can hold when ``aresetn`` falls. A channel register access takes 14
-``clk`` cycles. A frame memory read waits behind FFT writes, which come at most
-every fourth cycle, tracker reads, at most every fifth, and spectrum reads, at
-most every other cycle, so it ends within 25 cycles (217 ns).
+``clk`` cycles. A frame memory read waits behind FFT writes and tracker reads,
+which come at most every fourth cycle, and spectrum reads, at most every other
+cycle. All three can meet on one memory after a long stall of the stream, and
+then hold the read for up to 35 cycles, the span of one finger's eight FFT
+writes. The core accepts an access at most 2 cycles after ``aresetn`` falls and
+clears the read's response at most 42 cycles later, 383 ns after the fall. The
+slave looks for the response to its next access no earlier than 10 cycles
+after ``aresetn`` rises, 387 ns after the fall, so an old response is never
+taken for a new access.
 
 ==============  ======================================================================
 Reset           Outcome
@@ -135,8 +141,10 @@ Reset           Outcome
                 cleared. Sample, epoch and frame counts restart at 0, all channels
                 become idle, and ``m_axis_tvalid`` is 0. The AXI4-Lite slave answers
                 every core, channel or frame memory access with SLVERR and data 0,
-                and completes one outstanding at the reset in the same way. Global
-                registers stay accessible and keep their values.
+                and completes one outstanding at the reset in the same way, except
+                that one that the core finished before the second ``clk`` edge
+                after the fall may complete normally. Global registers stay
+                accessible and keep their values.
 ``aresetn``     The AXI4-Lite slave and the global registers are reset. The slave
                 accepts nothing until ``aresetn`` rises. The core keeps running and
                 uses the global registers' reset values from then on. An access that
@@ -183,11 +191,11 @@ together. With ``smp_clk`` at 61.09 ns this happens about once in 271 slots.
 
 ``epoch_ms`` is registered at the pin. Its pulse tags the first sample read
 from the FIFO in a cycle after the pulse was registered. If no slot starts
-before the next pulse, the two pulses tag the same sample, and that epoch
-has no samples of its own. Let ``W`` be the number of samples written before
-the ``clk`` edge on which ``epoch_ms`` is sampled high. The tagged sample's
-index then lies in ``[W - 9, W + 1]``, since the FIFO and its synchronizers
-hold at most 9 samples and one may be in flight.
+before the next pulse, the two pulses tag the same sample and count as one
+epoch. Let ``W`` be the number of samples written before the ``clk`` edge on
+which ``epoch_ms`` is sampled high. The tagged sample's index then lies in
+``[W - 9, W + 1]``, since the FIFO and its synchronizers hold at most 9
+samples and one may be in flight.
 
 Epochs are counted from 0 after the core reset. Epoch ``e`` belongs to frame
 ``F = e div 32`` at epoch slot ``j = e mod 32``. The first sample of epoch
@@ -235,7 +243,8 @@ with every sum using the old values and wrapping at 48 bits::
     D2 <= D2 + D3
 
 The model carrier word of the epoch is ``f(e) = D0(e)[47:16]``, in units of
-``2^-32`` of the sample rate per sample, signed.
+``2^-32`` of the sample rate per sample, signed. A commit leaves the code
+generator's state alone, so CODE_INIT and CODE_PHASE act only at the start.
 
 4.3 Comb and Recenter
 ---------------------
@@ -247,8 +256,9 @@ start. Recenter commands add their steps into a pending sum that saturates at
     r(e) = clamp(r(e-1) + pending, -RC_MAX, RC_MAX)
 
 and the pending sum is cleared. A command in the same cycle as the flag is
-included. With ``S = COMB_STEP`` (zero-extended), the carrier word of finger
-``k`` (0 to ``N - 1``) in epoch ``e`` is, modulo 2^32::
+included. At a commit the clamp uses the RC_MAX that the commit takes. With
+``S = COMB_STEP`` (zero-extended), the carrier word of finger ``k`` (0 to
+``N - 1``) in epoch ``e`` is, modulo 2^32::
 
     c(e)    = f(e) + r(e) * S
     w_k(e)  = c(e) + (k - N/2) * S
