@@ -128,10 +128,10 @@ C4    Clock insertion delay uses up the           Already handled in the specifi
                                                   check after the clock tree is not built
                                                   yet.
 C5    After ``aresetn`` alone, a late response    Already handled. The longest core access    ``reg_resets``, planted
-      of the old access answers a new read.       (25 cycles) ends within the 300 ns          fault
-                                                  minimum reset, so its response is           ``fault_stale_response``
-                                                  discarded. The specification now states     (a frame read made 100
-                                                  this bound.                                 cycles longer)
+      of the old access answers a new read.       (a frame read held 35 cycles) ends within   fault
+                                                  the 300 ns minimum reset, so its response   ``fault_stale_response``
+                                                  is discarded. The specification states      (a frame read made 100
+                                                  this bound in section 2.4.                  cycles longer)
 ====  ==========================================  ==========================================  ============================
 
 4 Findings Not Taken
