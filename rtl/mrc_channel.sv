@@ -56,6 +56,9 @@ module mrc_channel
   localparam int RECORD_BITS = 3 * SUM_BITS;
   localparam int PROMPT_BITS = 2 * SUM_BITS;
 
+  // Sums of an epoch of at most two samples lie within -18 to 18
+  localparam int SHORT_BITS  = 6;
+
   // Input registers
   logic        sample_valid;
   logic [7:0]  sample_data;
@@ -73,6 +76,9 @@ module mrc_channel
   logic        update;
   logic        accumulate;
   logic [3:0]  sample_port;
+  logic [3:0]  flag_distance;
+  logic        short_capture;
+  logic [3:0]  feed_distance;
 
   // Configuration
   logic              enable;
@@ -98,6 +104,9 @@ module mrc_channel
   logic                   word_valid;
   logic [FINGER_BITS-1:0] word_index;
   logic [31:0]            word;
+  logic                   second_valid;
+  logic [FINGER_BITS-1:0] second_index;
+  logic [31:0]            second_word;
   logic                   early;
   logic                   prompt;
   logic                   late;
@@ -109,6 +118,8 @@ module mrc_channel
   logic              shift;
   logic              prompt_valid;
   logic [PROMPT_BITS-1:0]  prompt_sums;
+  logic              short_valid;
+  logic [2*SHORT_BITS-1:0] short_sums;
   logic              write_valid;
   logic              write_bank;
   logic [8:0]        write_address;
@@ -131,11 +142,14 @@ module mrc_channel
   logic              finger_start      [0:NUM_FINGERS];
   logic              finger_capture    [0:NUM_FINGERS];
   logic              finger_record     [0:NUM_FINGERS];
+  logic              finger_short      [0:NUM_FINGERS];
   logic [3:0]        finger_sample     [0:NUM_FINGERS];
   logic [2:0]        finger_chips      [0:NUM_FINGERS];
   logic [RECORD_BITS-1:0]  finger_chain      [0:NUM_FINGERS];
   logic              finger_prompt_valid [NUM_FINGERS];
   logic [PROMPT_BITS-1:0]  finger_prompt_sums  [NUM_FINGERS];
+  logic                    finger_short_valid  [NUM_FINGERS];
+  logic [2*SHORT_BITS-1:0] finger_short_sums   [NUM_FINGERS];
   logic [31:0]             finger_carrier_word [NUM_FINGERS];
 
   // Input registers
@@ -173,6 +187,32 @@ module mrc_channel
       active <= 1'b1;
     end else if (stop) begin
       active <= 1'b0;
+    end
+  end
+
+  // An epoch whose flag comes at most 15 cycles after the previous start or
+  // capture holds at most two samples. Its prompt sums take the narrow bus,
+  // since they can meet the previous epoch's on the prompt bus. The count is
+  // kept at the flag and again at finger 0's feed, 12 cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_distance <= 4'd15;
+    end else if (start | dump_event) begin
+      flag_distance <= 4'd0;
+    end else if (flag_distance != 4'd15) begin
+      flag_distance <= flag_distance + 4'd1;
+    end
+  end
+
+  assign short_capture = flag_distance != 4'd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_distance <= 4'd15;
+    end else if (stage_start[FEED_STAGE] | stage_capture[FEED_STAGE]) begin
+      feed_distance <= 4'd0;
+    end else if (feed_distance != 4'd15) begin
+      feed_distance <= feed_distance + 4'd1;
     end
   end
 
@@ -263,6 +303,9 @@ module mrc_channel
     .word_valid     (word_valid),
     .word_index     (word_index),
     .word           (word),
+    .second_valid   (second_valid),
+    .second_index   (second_index),
+    .second_word    (second_word),
     .scan_en        (scan_en)
   );
 
@@ -290,13 +333,15 @@ module mrc_channel
   assign finger_start[0]      = stage_start[FEED_STAGE];
   assign finger_capture[0]    = stage_capture[FEED_STAGE];
   assign finger_record[0]     = stage_record[FEED_STAGE];
+  assign finger_short[0]      = stage_capture[FEED_STAGE] & (feed_distance != 4'd15);
   assign finger_sample[0]     = stage_sample[FEED_STAGE];
   assign finger_chips[0]      = stage_chips[FEED_STAGE];
   assign finger_chain[NUM_FINGERS] = '0;
 
   for (genvar index = 0; index < NUM_FINGERS; index++) begin : g_finger
     mrc_finger #(
-      .INDEX (index)
+      .INDEX      (index),
+      .SHORT_BITS (SHORT_BITS)
     ) u_finger (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -304,22 +349,29 @@ module mrc_channel
       .in_start       (finger_start[index]),
       .in_capture     (finger_capture[index]),
       .in_record      (finger_record[index]),
+      .in_short       (finger_short[index]),
       .in_sample      (finger_sample[index]),
       .in_chips       (finger_chips[index]),
       .out_accumulate (finger_accumulate[index+1]),
       .out_start      (finger_start[index+1]),
       .out_capture    (finger_capture[index+1]),
       .out_record     (finger_record[index+1]),
+      .out_short      (finger_short[index+1]),
       .out_sample     (finger_sample[index+1]),
       .out_chips      (finger_chips[index+1]),
       .word_valid     (word_valid),
       .word_index     (word_index),
       .word           (word),
+      .second_valid   (second_valid),
+      .second_index   (second_index),
+      .second_word    (second_word),
       .shift          (shift),
       .chain_in       (finger_chain[index+1]),
       .chain_out      (finger_chain[index]),
       .prompt_valid   (finger_prompt_valid[index]),
       .prompt_sums    (finger_prompt_sums[index]),
+      .short_valid    (finger_short_valid[index]),
+      .short_sums     (finger_short_sums[index]),
       .carrier_word   (finger_carrier_word[index]),
       .scan_en        (scan_en)
     );
@@ -328,23 +380,30 @@ module mrc_channel
   // Comb centre word, held by the centre finger
   assign centre_word = finger_carrier_word[NUM_FINGERS / 2];
 
-  // Prompt bus, one finger captures in each cycle
+  // Prompt buses, one finger captures on each in a cycle
   always_comb begin
     prompt_valid = 1'b0;
     prompt_sums  = '0;
+    short_valid  = 1'b0;
+    short_sums   = '0;
     for (int index = 0; index < NUM_FINGERS; index++) begin
       prompt_valid = prompt_valid | finger_prompt_valid[index];
       prompt_sums  = prompt_sums | finger_prompt_sums[index];
+      short_valid  = short_valid | finger_short_valid[index];
+      short_sums   = short_sums | finger_short_sums[index];
     end
   end
 
   // Dump records and prompt words
-  mrc_dump u_dump (
+  mrc_dump #(
+    .SHORT_BITS (SHORT_BITS)
+  ) u_dump (
     .clk           (clk),
     .rst_n         (rst_n),
     .sample_valid  (sample_valid),
     .epoch_flag    (epoch_flag),
     .capture       (dump_event),
+    .short_capture (short_capture),
     .take          (take),
     .accept        (accept),
     .drop          (dump_drop),
@@ -352,11 +411,14 @@ module mrc_channel
     .prompt_shift  (prompt_shift),
     .offset        (offset),
     .centre_word   (centre_word),
+    .centre_take   (finger_record[NUM_FINGERS / 2]),
     .record_done   (finger_record[NUM_FINGERS]),
     .head          (finger_chain[0]),
     .shift         (shift),
     .prompt_valid  (prompt_valid),
     .prompt_sums   (prompt_sums),
+    .short_valid   (short_valid),
+    .short_sums    (short_sums),
     .write_valid   (write_valid),
     .write_bank    (write_bank),
     .write_address (write_address),

@@ -3,7 +3,9 @@
 // ============================================================================
 module mrc_dump
   import mrc_pkg::*;
-(
+#(
+  parameter int SHORT_BITS = 6
+) (
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -11,6 +13,7 @@ module mrc_dump
   input  logic                   sample_valid,
   input  logic                   epoch_flag,
   input  logic                   capture,
+  input  logic                   short_capture,
   input  logic                   take,
   output logic                   accept,
   output logic                   drop,
@@ -22,11 +25,14 @@ module mrc_dump
   input  logic [31:0]            centre_word,
 
   // Finger sums
+  input  logic                   centre_take,
   input  logic                   record_done,
   input  logic [3*SUM_BITS-1:0]  head,
   output logic                   shift,
   input  logic                   prompt_valid,
   input  logic [2*SUM_BITS-1:0]  prompt_sums,
+  input  logic                   short_valid,
+  input  logic [2*SHORT_BITS-1:0] short_sums,
 
   // Prompt buffer writes
   output logic                   write_valid,
@@ -48,10 +54,12 @@ module mrc_dump
 
   localparam int RECORD_WORDS = 2 + 2 * NUM_FINGERS;
   localparam int INDEX_BITS   = 6;
+  localparam int DELAY        = NUM_FINGERS - 7;
 
   logic                   sample_clk;
   logic                   epoch_clk;
   logic                   header_clk;
+  logic                   centre_clk;
   logic [31:0]            sample_count;
   logic [31:0]            epoch_first;
   logic [15:0]            epoch_ended;
@@ -67,14 +75,32 @@ module mrc_dump
   logic [31:0]            header_first;
   logic [31:0]            header_count;
   logic [31:0]            header_centre;
+  logic [4:0]             pending_slot;
+  logic                   pending_bank;
+  logic [3:0]             pending_scale;
   logic [4:0]             prompt_slot;
   logic                   prompt_bank;
   logic [3:0]             prompt_scale;
+  logic [4:0]             short_slot;
+  logic                   short_bank;
+  logic [3:0]             short_scale;
   logic [FINGER_BITS-1:0] prompt_finger;
+  logic                   line_load;
+  logic                   line_clk;
+  logic [DELAY-1:0]       line_valid;
+  logic [DELAY-1:0][2*SHORT_BITS-1:0] line_sums;
+  logic                   delayed_valid;
+  logic [SHORT_BITS-1:0]  delayed_i;
+  logic [SHORT_BITS-1:0]  delayed_q;
+  logic [FINGER_BITS-1:0] short_finger;
   logic                   raw_valid;
+  logic                   raw_short;
   logic [FINGER_BITS-1:0] raw_finger;
   logic [SUM_BITS-1:0]    raw_i;
   logic [SUM_BITS-1:0]    raw_q;
+  logic [4:0]             raw_slot;
+  logic                   raw_bank;
+  logic [3:0]             raw_scale;
 
   // Saturate a shifted sum to 16 bits
   function automatic logic [15:0] scale(input logic [SUM_BITS-1:0] value, input logic [3:0] amount);
@@ -149,47 +175,136 @@ module mrc_dump
       header_epoch  <= 16'd0;
       header_first  <= 32'd0;
       header_count  <= 32'd0;
-      header_centre <= 32'd0;
     end else begin
       header_offset <= offset;
       header_epoch  <= epoch_ended;
       header_first  <= epoch_first;
       header_count  <= sample_count - epoch_first;
+    end
+  end
+
+  // Comb centre word, taken as the record token reaches the centre finger,
+  // in the last cycle before the next epoch's word replaces it there
+  mrc_clk_gate u_centre_gate (
+    .clk         (clk),
+    .enable      (centre_take),
+    .test_enable (scan_en),
+    .gated_clk   (centre_clk)
+  );
+
+  always_ff @(posedge centre_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_centre <= 32'd0;
+    end else begin
       header_centre <= centre_word;
     end
   end
 
-  // Buffer slot of the ended epoch
+  // Buffer slots. An epoch of at most two samples has its own slot register,
+  // and a longer one takes its slot when its first prompt word arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_slot  <= 5'd0;
+      pending_bank  <= 1'b0;
+      pending_scale <= 4'd0;
+    end else if (capture & ~short_capture) begin
+      pending_slot  <= epoch_ended[4:0];
+      pending_bank  <= epoch_ended[5];
+      pending_scale <= shift_in_force;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_slot  <= 5'd0;
+      short_bank  <= 1'b0;
+      short_scale <= 4'd0;
+    end else if (capture & short_capture) begin
+      short_slot  <= epoch_ended[4:0];
+      short_bank  <= epoch_ended[5];
+      short_scale <= shift_in_force;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prompt_slot  <= 5'd0;
       prompt_bank  <= 1'b0;
       prompt_scale <= 4'd0;
-    end else if (capture) begin
-      prompt_slot  <= epoch_ended[4:0];
-      prompt_bank  <= epoch_ended[5];
-      prompt_scale <= shift_in_force;
+    end else if (prompt_valid & (prompt_finger == '0)) begin
+      prompt_slot  <= pending_slot;
+      prompt_bank  <= pending_bank;
+      prompt_scale <= pending_scale;
     end
   end
 
-  // Prompt sums arrive one finger a cycle
+  // Short prompt words wait until the previous epoch's words are written. With
+  // flags 7 cycles apart its last N - 7 words arrive beside the short epoch's.
+  assign line_load = short_valid | (|line_valid);
+
+  mrc_clk_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+      line_sums  <= '0;
+    end else begin
+      line_valid[0] <= short_valid;
+      line_sums[0]  <= short_sums;
+      for (int stage = 1; stage < DELAY; stage++) begin
+        line_valid[stage] <= line_valid[stage-1];
+        line_sums[stage]  <= line_sums[stage-1];
+      end
+    end
+  end
+
+  assign delayed_valid = line_valid[DELAY-1];
+  assign delayed_i     = line_sums[DELAY-1][2*SHORT_BITS-1:SHORT_BITS];
+  assign delayed_q     = line_sums[DELAY-1][SHORT_BITS-1:0];
+
+  // Prompt sums arrive one finger a cycle on each bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prompt_finger <= '0;
-      raw_valid     <= 1'b0;
-      raw_finger    <= '0;
-      raw_i         <= '0;
-      raw_q         <= '0;
+      short_finger  <= '0;
     end else begin
-      if (prompt_valid) begin
-        prompt_finger <= (prompt_finger == FINGER_BITS'(NUM_FINGERS - 1)) ? '0 : prompt_finger + 1'b1;
+      if (!prompt_valid || prompt_finger == FINGER_BITS'(NUM_FINGERS - 1)) begin
+        prompt_finger <= '0;
+      end else begin
+        prompt_finger <= prompt_finger + 1'b1;
       end
-      raw_valid  <= prompt_valid;
-      raw_finger <= prompt_finger;
-      raw_i      <= prompt_sums[2*SUM_BITS-1:SUM_BITS];
-      raw_q      <= prompt_sums[SUM_BITS-1:0];
+      if (!delayed_valid || short_finger == FINGER_BITS'(NUM_FINGERS - 1)) begin
+        short_finger <= '0;
+      end else begin
+        short_finger <= short_finger + 1'b1;
+      end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_valid  <= 1'b0;
+      raw_short  <= 1'b0;
+      raw_finger <= '0;
+      raw_i      <= '0;
+      raw_q      <= '0;
+    end else begin
+      raw_valid  <= prompt_valid | delayed_valid;
+      raw_short  <= ~prompt_valid;
+      raw_finger <= prompt_valid ? prompt_finger : short_finger;
+      raw_i      <= prompt_valid ? prompt_sums[2*SUM_BITS-1:SUM_BITS] : SUM_BITS'(signed'(delayed_i));
+      raw_q      <= prompt_valid ? prompt_sums[SUM_BITS-1:0] : SUM_BITS'(signed'(delayed_q));
+    end
+  end
+
+  assign raw_slot  = raw_short ? short_slot : prompt_slot;
+  assign raw_bank  = raw_short ? short_bank : prompt_bank;
+  assign raw_scale = raw_short ? short_scale : prompt_scale;
 
   // Prompt word
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,11 +317,11 @@ module mrc_dump
       write_last    <= 1'b0;
     end else begin
       write_valid   <= raw_valid;
-      write_bank    <= prompt_bank;
-      write_address <= {raw_finger, prompt_slot};
-      write_data    <= {scale(raw_q, prompt_scale), scale(raw_i, prompt_scale)};
-      write_first   <= (raw_finger == '0) & (prompt_slot == 5'd0);
-      write_last    <= (raw_finger == FINGER_BITS'(NUM_FINGERS - 1)) & (prompt_slot == 5'(FRAME_EPOCHS - 1));
+      write_bank    <= raw_bank;
+      write_address <= {raw_finger, raw_slot};
+      write_data    <= {scale(raw_q, raw_scale), scale(raw_i, raw_scale)};
+      write_first   <= (raw_finger == '0) & (raw_slot == 5'd0);
+      write_last    <= (raw_finger == FINGER_BITS'(NUM_FINGERS - 1)) & (raw_slot == 5'(FRAME_EPOCHS - 1));
     end
   end
 

@@ -4,7 +4,8 @@
 module mrc_finger
   import mrc_pkg::*;
 #(
-  parameter int INDEX = 0
+  parameter int INDEX      = 0,
+  parameter int SHORT_BITS = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -14,6 +15,7 @@ module mrc_finger
   input  logic                   in_start,
   input  logic                   in_capture,
   input  logic                   in_record,
+  input  logic                   in_short,
   input  logic [3:0]             in_sample,
   input  logic [2:0]             in_chips,
 
@@ -22,13 +24,17 @@ module mrc_finger
   output logic                   out_start,
   output logic                   out_capture,
   output logic                   out_record,
+  output logic                   out_short,
   output logic [3:0]             out_sample,
   output logic [2:0]             out_chips,
 
-  // Carrier word bus
+  // Carrier word buses
   input  logic                   word_valid,
   input  logic [FINGER_BITS-1:0] word_index,
   input  logic [31:0]            word,
+  input  logic                   second_valid,
+  input  logic [FINGER_BITS-1:0] second_index,
+  input  logic [31:0]            second_word,
 
   // Dump record chain
   input  logic                   shift,
@@ -38,6 +44,8 @@ module mrc_finger
   // Prompt sums of the ended epoch
   output logic                   prompt_valid,
   output logic [2*SUM_BITS-1:0]  prompt_sums,
+  output logic                   short_valid,
+  output logic [2*SHORT_BITS-1:0] short_sums,
 
   // Carrier word in force
   output logic [31:0]            carrier_word,
@@ -50,9 +58,12 @@ module mrc_finger
   logic                          token_start;
   logic                          token_capture;
   logic                          token_record;
+  logic                          token_short;
   logic [3:0]                    token_sample;
   logic [2:0]                    token_chips;
   logic                          word_load;
+  logic                          second_load;
+  logic [31:0]                   word_next;
   logic                          word_clk;
   logic                          accumulate_clk;
   logic [31:0]                   phase;
@@ -88,6 +99,7 @@ module mrc_finger
       token_start      <= 1'b0;
       token_capture    <= 1'b0;
       token_record     <= 1'b0;
+      token_short      <= 1'b0;
       token_sample     <= 4'd0;
       token_chips      <= 3'd0;
     end else begin
@@ -95,6 +107,7 @@ module mrc_finger
       token_start      <= in_start;
       token_capture    <= in_capture;
       token_record     <= in_record;
+      token_short      <= in_short;
       token_sample     <= in_sample;
       token_chips      <= in_chips;
     end
@@ -104,11 +117,21 @@ module mrc_finger
   assign out_start      = token_start;
   assign out_capture    = token_capture;
   assign out_record     = token_record;
+  assign out_short      = token_short;
   assign out_sample     = token_sample;
   assign out_chips      = token_chips;
 
-  // Carrier word of this finger
-  assign word_load = word_valid & (word_index == FINGER_BITS'(INDEX));
+  // Carrier word of this finger. Only the low fingers can be sent a word of
+  // the next epoch while the previous epoch's words still use the first bus.
+  if (INDEX <= NUM_FINGERS - 8) begin : g_second
+    assign second_load = second_valid & (second_index == FINGER_BITS'(INDEX));
+    assign word_next   = second_load ? second_word : word;
+  end else begin : g_first
+    assign second_load = 1'b0;
+    assign word_next   = word;
+  end
+
+  assign word_load = (word_valid & (word_index == FINGER_BITS'(INDEX))) | second_load;
 
   mrc_clk_gate u_word_gate (
     .clk         (clk),
@@ -121,7 +144,7 @@ module mrc_finger
     if (!rst_n) begin
       carrier_word <= 32'd0;
     end else begin
-      carrier_word <= word;
+      carrier_word <= word_next;
     end
   end
 
@@ -271,8 +294,10 @@ module mrc_finger
 
   assign chain_out = record_a;
 
-  // Prompt sums on the shared bus
-  assign prompt_valid = token_capture;
-  assign prompt_sums  = token_capture ? {sums[2], sums[3]} : '0;
+  // Prompt sums on the shared buses, an epoch of at most two samples on the narrow one
+  assign prompt_valid = token_capture & ~token_short;
+  assign prompt_sums  = prompt_valid ? {sums[2], sums[3]} : '0;
+  assign short_valid  = token_capture & token_short;
+  assign short_sums   = short_valid ? {sums[2][SHORT_BITS-1:0], sums[3][SHORT_BITS-1:0]} : '0;
 
 endmodule
