@@ -267,7 +267,9 @@ module mrc_dump
   assign delayed_i     = line_sums[DELAY-1][2*SHORT_BITS-1:SHORT_BITS];
   assign delayed_q     = line_sums[DELAY-1][SHORT_BITS-1:0];
 
-  // Prompt sums arrive one finger a cycle on each bus
+  // Prompt sums arrive one finger a cycle on each bus. A bus, a finger count
+  // and the line's output are zero while idle, and the delayed words never
+  // meet a long epoch's, so the two sources are ORed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prompt_finger <= '0;
@@ -295,10 +297,10 @@ module mrc_dump
       raw_q      <= '0;
     end else begin
       raw_valid  <= prompt_valid | delayed_valid;
-      raw_short  <= ~prompt_valid;
-      raw_finger <= prompt_valid ? prompt_finger : short_finger;
-      raw_i      <= prompt_valid ? prompt_sums[2*SUM_BITS-1:SUM_BITS] : SUM_BITS'(signed'(delayed_i));
-      raw_q      <= prompt_valid ? prompt_sums[SUM_BITS-1:0] : SUM_BITS'(signed'(delayed_q));
+      raw_short  <= delayed_valid;
+      raw_finger <= prompt_finger | short_finger;
+      raw_i      <= prompt_sums[2*SUM_BITS-1:SUM_BITS] | SUM_BITS'(signed'(delayed_i));
+      raw_q      <= prompt_sums[SUM_BITS-1:0] | SUM_BITS'(signed'(delayed_q));
     end
   end
 
