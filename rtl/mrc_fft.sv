@@ -18,6 +18,7 @@ module mrc_fft
   // Settings and frame in progress
   input  logic [15:0]      frame_now,
   input  logic [5:0]       spec_shift,
+  input  logic [3:0][3:0]  slot_busy,
 
   // Frame memory writes
   output logic             store_write,
@@ -92,6 +93,7 @@ module mrc_fft
   // Frame index of each channel
   // --------------------------------------------------------------------------
   logic [3:0][15:0] pending_frame;
+  logic [3:0]       held;
   logic             select_found;
   logic [1:0]       select_channel;
   logic             select_take;
@@ -104,9 +106,19 @@ module mrc_fft
     logic        pending_load;
     logic        pending_clk;
     logic [15:0] frame;
+    logic        follows;
+    logic [1:0]  next_slot;
 
     assign pending_load           = frame_arrived[channel] || (select_take && select_channel == 2'(channel));
     assign pending_frame[channel] = frame;
+    assign next_slot              = frame[1:0] + 2'd1;
+
+    // A frame waits while its frame memory slot holds the channel's spectrum
+    // packet. A frame seen at the rise of buf_full also waits for the next
+    // slot, so that the frame in the other bank, which buf_full does not
+    // show, is transformed right after it and keeps the index one higher.
+    assign held[channel] = slot_busy[channel][frame[1:0]]
+                           || (!follows && slot_busy[channel][next_slot]);
 
     mrc_clk_gate u_gate (
       .clk         (clk),
@@ -116,12 +128,16 @@ module mrc_fft
     );
 
     always_ff @(posedge pending_clk or negedge rst_n)
-      if (!rst_n)
-        frame <= 16'd0;
-      else if (frame_arrived[channel])
-        frame <= frame_now - 16'd1;
-      else
-        frame <= frame + 16'd1;
+      if (!rst_n) begin
+        frame   <= 16'd0;
+        follows <= 1'b0;
+      end else if (frame_arrived[channel]) begin
+        frame   <= frame_now - 16'd1;
+        follows <= 1'b0;
+      end else begin
+        frame   <= frame + 16'd1;
+        follows <= 1'b1;
+      end
   end
 
   // Round robin after the last channel served
@@ -129,7 +145,8 @@ module mrc_fft
     select_found   = 1'b0;
     select_channel = 2'd0;
     for (int step = 4; step >= 1; step--)
-      if (full_seen[2'(last_served + 2'(step))] && full_before[2'(last_served + 2'(step))]) begin
+      if (full_seen[2'(last_served + 2'(step))] && full_before[2'(last_served + 2'(step))]
+          && !held[2'(last_served + 2'(step))]) begin
         select_found   = 1'b1;
         select_channel = 2'(last_served + 2'(step));
       end

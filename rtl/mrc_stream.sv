@@ -45,6 +45,9 @@ module mrc_stream
   input  logic             read_valid,
   input  logic [63:0]      read_data,
 
+  // Frame memory slots that hold a waiting or unsent spectrum packet
+  output logic [3:0][3:0]  slot_busy,
+
   // Output stream
   output logic             m_axis_tvalid,
   input  logic             m_axis_tready,
@@ -486,6 +489,18 @@ module mrc_stream
       spectrum_header <= {4'd2, start_channel, 2'd0, spectrum_first[start_channel],
                           spectrum_after[start_channel], spectrum_slot[start_channel],
                           spectrum_frame[start_channel], 16'(WORDS)};
+
+  // Slots of the waiting and the sending packet of each channel. The FFT
+  // holds back a frame of that slot until the packet has been read.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      slot_busy <= '0;
+    else
+      for (int lane = 0; lane < 4; lane++)
+        for (int slot = 0; slot < 4; slot++)
+          slot_busy[lane][slot] <= (spectrum_waiting[lane] && spectrum_frame[lane][1:0] == 2'(slot))
+                                   || (state == SPECTRUM && channel == 2'(lane)
+                                       && spectrum_header[17:16] == 2'(slot));
 
   // Spectrum prefetch of four words, one read every other cycle at most
   always_ff @(posedge clk or negedge rst_n)

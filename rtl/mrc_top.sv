@@ -245,6 +245,7 @@ module mrc_top
   logic             done_ready;
   logic [1:0]       done_channel;
   logic [15:0]      done_frame;
+  logic [3:0][3:0]  slot_busy;
 
   mrc_fft u_fft (
     .clk           (clk),
@@ -257,6 +258,7 @@ module mrc_top
     .buf_full      (buf_full),
     .frame_now     (frame_now),
     .spec_shift    (spec_shift),
+    .slot_busy     (slot_busy),
     .store_write   (store_write),
     .store_channel (store_channel),
     .store_addr    (store_addr),
@@ -401,6 +403,7 @@ module mrc_top
     .read_grant       (spectrum_grant),
     .read_valid       (spectrum_valid),
     .read_data        (spectrum_data),
+    .slot_busy        (slot_busy),
     .m_axis_tvalid    (stream_tvalid),
     .m_axis_tready    (m_axis_tready),
     .m_axis_tdata     (m_axis_tdata),
