@@ -400,5 +400,11 @@ bank still holds an unreleased frame       FRAME_DROP.
 New spectrum or ray packet of a channel    The new packet is dropped and counted in
 while its previous one of that kind has    SPEC_DROP or RAY_DROP.
 not started
+Frame ready for the FFT while its frame    The frame stays in its bank, with ``buf_full``
+memory slot holds the channel's spectrum   high, until the packet's last word has been
+packet, waiting or being sent              read. Frames that then find no free bank are
+                                           dropped and counted in FRAME_DROP, so a
+                                           spectrum packet always carries the bins of
+                                           the frame in its header.
 Sample written while the FIFO is full      The sample is dropped and FIFO_OVF is set.
 =========================================  ================================================

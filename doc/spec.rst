@@ -336,10 +336,14 @@ When a channel's ``buf_full`` is seen, the top transforms its frame. The
 frame index is one less than the frame in progress when ``buf_full`` rose, or
 one more than the channel's previous frame when ``buf_full`` stays high after
 a release. Channels with a full bank are served in turn, starting after the
-last one served. For each finger ``k`` the top reads the 32 words
-``x[n] = PI + j PQ`` at addresses ``32 k + n`` and computes a radix-2
-decimation-in-time FFT. With ``a[i] = x[bitrev5(i)]`` and the integer
-twiddles ``WR[t] = round(16384 cos(2 pi t / 32))`` and
+last one served. A channel is passed over while the frame memory slot
+``F mod 4`` holds its spectrum packet, waiting or being sent, or, for a frame
+indexed at the rise of ``buf_full``, while the slot ``(F + 1) mod 4`` does, so
+that a frame in the other bank never waits and its index stays one more.
+For each finger ``k`` the top reads the 32 words ``x[n] = PI + j PQ`` at
+addresses ``32 k + n`` and computes a radix-2 decimation-in-time FFT. With
+``a[i] = x[bitrev5(i)]`` and the integer twiddles
+``WR[t] = round(16384 cos(2 pi t / 32))`` and
 ``WI[t] = -round(16384 sin(2 pi t / 32))``, rounded half away from zero::
 
     for s = 1 to 5:  m = 2^s, h = m/2
@@ -450,6 +454,9 @@ Stream back-pressure              Skid buffers fill, then ``dmp_ready`` falls. A
                                   partition drops a record that finds the previous
                                   one unsent. Spectrum and ray packets that find
                                   their channel's previous one waiting are dropped.
+                                  A frame whose slot holds its channel's spectrum
+                                  packet stays in its bank until the packet has
+                                  been read, and later frames are dropped.
 Frame bank not released           The next frame of that bank is dropped.
 Comb offset at RC_MAX             The offset saturates. The tracker keeps issuing
                                   commands, and each dump shows the offset in force.
