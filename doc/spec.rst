@@ -551,14 +551,16 @@ flip-flop from 49 to 64 um2, and the top's 46,029 synthesized cells became
 top10_signoff_fixes).
 
 The clock gating of release 1.1 removed the feedback multiplexers of the
-gated banks. Its synthesis gave the counts in the following table.
+gated banks, and the partition's handling of epochs of one or two samples
+added 116 flip-flops. The synthesis of release 1.1 gave the counts in the
+following table.
 
 ===========  ========================  ==================  ==================
 Level        Synthesized cells         Cell area (um2)     Change in cells
 ===========  ========================  ==================  ==================
-mrc_channel  15,775                    323,422             -28.8%
-mrc_top      37,474                    680,574             -18.6%
-All levels   100,574
+mrc_channel  16,622                    336,644             -24.9%
+mrc_top      37,488                    681,545             -18.6%
+All levels   103,976
 ===========  ========================  ==================  ==================
 
 8.3 Outline
@@ -575,36 +577,34 @@ the gated netlists, are derived in the following table.
 =====================  ======================================  ================
 Item                   Arithmetic                              Result (um2)
 =====================  ======================================  ================
-partition, cells       netlist with scan twins and 243 ties    383,907
+partition, cells       netlist with scan twins and 243 ties    398,812
 partition, macros      2 x 416.64 x 191.34                     159,440
-partition core         (383,907 + 159,440) / 0.52              1,044,898
-strip, cells           netlist with scan twins and 5,703 ties  789,148
+partition core         (398,812 + 159,440) / 0.52              1,073,562
+strip, cells           netlist with scan twins and 5,703 ties  790,409
 strip, macros          4 x 784.48 x 191.34                     600,410
-strip                  (789,148 + 600,410) / 0.52              2,672,226
+strip                  (790,409 + 600,410) / 0.52              2,674,651
 =====================  ======================================  ================
 
-The partition core is ``w`` wide and 1,044,898 / ``w`` tall, with margins of
+The partition core is ``w`` wide and 1,073,562 / ``w`` tall, with margins of
 4.80 and 3.78 um on each side. The row of four partitions and three 40 um
-channels is 4 (``w`` + 9.60) + 120 um wide, and the strip is 2,672,226 um2
+channels is 4 (``w`` + 9.60) + 120 um wide, and the strip is 2,674,651 um2
 over that width tall. Setting the die width to twice its height gives
-``w`` = 901.45 um. Rounded to the 4.80 um width step and to whole 3.78 um
-rows, the partition core is 902.40 x 1,160.46 um (307 rows) and the outline
-912.00 x 1,168.02 um, at 51.89%. The row is 4 x 912.00 + 120 = 3,768.00 um,
-and the strip 2,672,226 / 3,768.00 = 709.19 um, rounded up to 188 rows
-(710.64 um), at 51.89%. The core is then 1,878.66 um tall, and the die
-1,894.08 um tall and 3,788.16 um wide, exactly 2:1, with 10.08 um of
+``w`` = 909.45 um. Rounded to the 4.80 um width step and to whole 3.78 um
+rows, the partition core is 907.20 x 1,186.92 um (314 rows) and the outline
+916.80 x 1,194.48 um, at 51.84%. The row is 4 x 916.80 + 120 = 3,787.20 um,
+and the strip 2,674,651 / 3,787.20 = 706.24 um, rounded up to 187 rows
+(706.86 um), at 51.95%. The core is then 1,901.34 um tall, and the die
+1,916.64 um tall and 3,833.28 um wide, exactly 2:1, with 23.04 um of
 margin at the west and east sides. The floorplan check allows 52% +- 1%.
 Release 1.0.4's outlines, from the netlists of the RTL freeze, were
 945.60 x 1,217.16 um and 3,921.60 x 1,960.80 um, and the locked die-area
 goals hold them as maxima.
 
-The partition is 1,168.02 / 912.00 = 1.28 times as tall as it is wide
-(1.287 in release 1.0.4), and the 2:1 die sets this. The gating took 7.5%
-from the partition's area at 52% and 5.5% from the strip's, so the shape
-moved only slightly towards square. Square partitions of 1,044,898 um2 (a
-core side of 1,022.2 um) would make the row 4,247.2 um wide, the die
-2,133.2 um tall and the strip 1,088.3 um tall, which would hold its
-1,389,558 um2 at 30.1%. The partitions are therefore as near square as the
+The partition is 1,194.48 / 916.80 = 1.30 times as tall as it is wide
+(1.287 in release 1.0.4), and the 2:1 die sets this. Square partitions of
+1,073,562 um2 (a core side of 1,036.1 um) would make the row 4,302.9 um
+wide, the die 2,161.1 um tall and the strip 1,102.3 um tall, which would
+hold its 1,390,819 um2 at 29.3%. The partitions are therefore as near square as the
 two targets allow.
 
 8.4 Channels

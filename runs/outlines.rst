@@ -27,24 +27,24 @@ Release 1.1
 -----------
 
 Release 1.1's clock gating removed the feedback multiplexers of the gated
-banks, so both outlines were derived again by the same stage from the gated
-netlists, with the stream's dump buffer and frame notes on the ungated clock
-(run record Release 1.1). Their figures are listed in the following table,
+banks, and the partition's handling of epochs of one or two samples added 116
+flip-flops, so both outlines were derived again by the same stage from the
+release 1.1 netlists. Their figures are listed in the following table,
 in um.
 
 =====================  ==================  ==================================
 Item                   mrc_channel         mrc_top
 =====================  ==================  ==================================
-die                    912.00 x 1168.02    3788.16 x 1894.08
-core size              902.40 x 1160.46    3768.00 x 1878.66
-placeable area         core (51.89%)       strip 3768.00 x 710.64 (51.89%)
+die                    916.80 x 1194.48    3833.28 x 1916.64
+core size              907.20 x 1186.92    3787.20 x 1901.34
+placeable area         core (51.84%)       strip 3787.20 x 706.86 (51.95%)
 partition channel      n/a                 40.00
 =====================  ==================  ==================================
 
-The partition's die area is 1,065,234 um2 and the top's 7,175,078 um2, the
+The partition's die area is 1,095,099 um2 and the top's 7,346,943 um2, the
 goals ``die_area_um2`` of the project's sign-off configurations. Both lie
-under the locked goals of the frozen outlines. The partition is 1.28 times
-as tall as it is wide (1.287 before): the gating took 7.5% from the
-partition's area at 52% and 5.5% from the strip's (Siracusa-MRC
-Specification, section 8.3). Run ``gate02``, on which the buffer and the
-notes were still gated, had a partition of 907.20 x 1171.80 um.
+under the locked goals of the frozen outlines. The partition is 1.30 times
+as tall as it is wide (1.287 in release 1.0.4, Siracusa-MRC Specification,
+section 8.3). Runs ``gate03`` and ``gate04``, before the short-epoch
+handling, had a partition of 912.00 x 1168.02 um and a top of 3788.16 x
+1894.08 um.

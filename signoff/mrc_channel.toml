@@ -40,10 +40,10 @@ sdc  = ["flow/constraints/mrc_channel_shift.sdc"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Outline of release 1.1, derived from the gated netlists of both levels at
-# 52% starting utilization: 912.00 x 1168.02 um
+# 52% starting utilization: 916.80 x 1194.48 um
 [[goal]]
 figure = "die_area_um2"
-max = 1065300
+max = 1095100
 
 # ------------------------------------------------------------------------------
 # Partition port budgets

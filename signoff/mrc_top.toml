@@ -17,11 +17,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Outline of release 1.1, derived from the gated netlists of both levels at
-# 52% starting utilization in the partitions and the strip: 3788.16 x
-# 1894.08 um, 2:1
+# 52% starting utilization in the partitions and the strip: 3833.28 x
+# 1916.64 um, 2:1
 [[goal]]
 figure = "die_area_um2"
-max = 7175100
+max = 7347000
 
 # The hardened partition, by the hand-off views that make views writes and
 # the partition's run compares with the committed ones (flow/views.mk). Each
