@@ -732,15 +732,17 @@ Unit                  Bank                                            Flops  Ena
 ``mrc_finger`` (x8)   carrier phase, wiped sample, chips, restart     46     sample token (``token_accumulate``)
 ``mrc_finger`` (x8)   each of the six sums, one gate each             20     sum step of that sum while running
 ``mrc_finger`` (x8)   dump records                                    120    record capture or chain shift
-``mrc_doppler``       polynomial state                                144    coefficient take or epoch update
+``mrc_doppler``       polynomial state, previous step size            168    coefficient take or epoch update
 ``mrc_doppler``       third difference, step size, limit              79     coefficient take
-``mrc_doppler``       carrier-word accumulator                        32     update running
+``mrc_doppler``       carrier-word accumulators, one gate each (2)    64     that word sequencer running
 ``mrc_code_gen``      taps and rate                                   40     coefficient take
 ``mrc_code_gen``      code NCO phase                                  32     start or code advance
 ``mrc_code_gen``      G1 and G2 registers                             20     start or chip advance
 ``mrc_dump``          sample count                                    32     sample
 ``mrc_dump``          epoch count and first sample                    48     epoch
-``mrc_dump``          record header                                   120    record accepted
+``mrc_dump``          record header                                   88     record accepted
+``mrc_dump``          comb centre word                                32     record token at the centre finger
+``mrc_dump``          short-epoch prompt delay line                   13     a short prompt word in the line
 ``mrc_chan_regs``     code and comb registers (four gates)            108    write to the register's address
 ``mrc_chan_regs``     Doppler shadow terms (eight gates)              192    write to the register's address
 ``mrc_chan_regs``     dump and frame drop counters (two gates)        64     a drop
@@ -751,8 +753,9 @@ in front of the shared adder, so each is clocked once a slot. Tokens reach
 a finger at least 7 cycles apart, so the sums are read for a record or a
 prompt only between rotations, and every dump is bit-exact with the
 rotating form. The comb centre word of the dump header is the centre
-finger's carrier word. A partition has 95 gates over 3,455 of its 4,167
-flops.
+finger's carrier word, taken as the record token reaches that finger. The
+delay line has ``N - 7`` stages of 13 flops. A partition has 98 gates over
+3,524 of its 4,283 flops.
 
 The gated banks of the top are listed in the following table.
 
@@ -762,7 +765,7 @@ Unit                   Bank                                            Flops  En
 ``mrc_fft``            working registers, one gate per word (32)       1472   write-back or buffer load of that word
 ``mrc_fft``            operand, product and sum stages (3)             594    that stage's valid
 ``mrc_fft``            power, bin and word stages (5)                  120    that stage's valid
-``mrc_fft``            store, frame and transform state (9)            256    its own load event
+``mrc_fft``            store, frame and transform state (9)            260    its own load event
 ``mrc_tracker``        frame read, bins, window and energy (5)         246    frame start, word taken or feed valid
 ``mrc_tracker``        candidate and peak slots (13)                   420    centre valid, or insertion in that slot
 ``mrc_tracker``        divider and result (4)                          113    divide steps, decide, frame start
@@ -775,7 +778,7 @@ Unit                   Bank                                            Flops  En
 ``mrc_axil``           channel bus request and response (2)            75     request accepted, response phase
 =====================  ==============================================  =====  ==============================================
 
-The top has 99 functional gates over 5,368 flops. The gates on ``aclk``
+The top has 99 functional gates over 5,372 flops. The gates on ``aclk``
 take ``aclk`` at their clock pin.
 
 9.2 Workload Power

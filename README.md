@@ -50,8 +50,8 @@ off.
 Changes since release 1.0.4, for release 1.1 (run records Power 01,
 Gating 01 and Gating 02):
 
-- The clock of the register banks that idle is gated: 95 gates over 3,455
-  of the partition's 4,167 flops and 99 over 5,368 of the top's, each an
+- The clock of the register banks that idle is gated: 98 gates over 3,524
+  of the partition's 4,283 flops and 99 over 5,372 of the top's, each an
   `mrc_clk_gate` whose enable is its bank's own load enable and whose test
   enable is `scan_en`, with the banks' feedback multiplexers removed. A
   finger's six sums stay in place, each on its own gate, and the comb
@@ -208,10 +208,7 @@ Open, and weaknesses found:
   control mutant (104). Mutant 29 (a running sum never reset) survived in
   release 1.0.3's run, which put the top at 90.0%; release 1.0.1's run
   proved it equivalent, those of releases 1.0 and 1.0.2 set it aside
-  without proof, and release 1.0.4's neither. A
-  carrier word takes 18 cycles to load, so in an epoch of one sample a
-  finger far from the centre keeps the previous word; the RTL is frozen and
-  the bench uses fixed words there (run record Top 03, section 6).
+  without proof, and release 1.0.4's neither.
 - The flow's stages still load two corners, which mixes the `aclk` latency.
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
