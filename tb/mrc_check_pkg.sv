@@ -76,6 +76,7 @@ package mrc_check_pkg;
     int           errors;
     int           notes;
     bit           strict;
+    bit           full;
     bit           commit_reloads_code;
     bit           quiet;
     int           print_limit;
@@ -85,6 +86,7 @@ package mrc_check_pkg;
     longint       pulse_edges [$];
     int           pulse_segment [$];
     bit           pulse_window [$];
+    bit           pulse_exact [$];
     bit           epoch_mixed [int];
 
     // Sample mapping segments
@@ -95,6 +97,7 @@ package mrc_check_pkg;
     longint       segment_offset [$];
     bit           segment_resolved [$];
     bit           segment_ready [$];
+    bit           segment_exact [$];
 
     // Epoch table from dump headers
     longint       epoch_first [int];
@@ -139,7 +142,9 @@ package mrc_check_pkg;
     int           peaks_seen;
     int           offset_changes;
     int           windows_checked;
+    int           exact_checked;
     int           alignments;
+    frame_record  wrong_spectra [$];
 
     function new(sample_store samples);
       /*verilator no_inline_task*/
@@ -147,12 +152,14 @@ package mrc_check_pkg;
       errors = 0;
       notes = 0;
       strict = 1;
+      full = 0;
       commit_reloads_code = 0;
       quiet = 0;
       print_limit = 40;
       generation = -1;
       worst_frame_gap = 0;
       frame_gaps = 0;
+      exact_checked = 0;
       for (int channel = 0; channel < CHANNELS; channel++) engine[channel] = new();
     endfunction
 
@@ -184,6 +191,7 @@ package mrc_check_pkg;
       pulse_edges = {};
       pulse_segment = {};
       pulse_window = {};
+      pulse_exact = {};
       epoch_mixed.delete();
       segment_kind = {};
       segment_anchor = {};
@@ -192,9 +200,11 @@ package mrc_check_pkg;
       segment_offset = {};
       segment_resolved = {};
       segment_ready = {};
+      segment_exact = {};
       epoch_first.delete();
       epoch_count.delete();
       frames.delete();
+      wrong_spectra = {};
       global_value = {};
       global_pulse = {};
       global_value.push_back(globals);
@@ -228,6 +238,7 @@ package mrc_check_pkg;
       segment_offset.push_back(0);
       segment_resolved.push_back(0);
       segment_ready.push_back(ready);
+      segment_exact.push_back(0);
       if (segment_kind.size() > 1) single_segment = 0;
     endfunction
 
@@ -241,11 +252,36 @@ package mrc_check_pkg;
       segment_ready[last] = 1;
     endfunction
 
-    function void record_pulse(longint edges, bit window);
+    // Reset released with the anchor epoch's first sample at a known edge
+    function void segment_fixed(longint edge_index);
+      /*verilator no_inline_task*/
+      int last;
+      last = segment_kind.size() - 1;
+      segment_low[last] = edge_index;
+      segment_high[last] = edge_index;
+      segment_ready[last] = 1;
+      segment_exact[last] = 1;
+    endfunction
+
+    // An exact pulse falls on an empty FIFO, so it tags the next sample written
+    function void record_pulse(longint edges, bit window, bit exact = 0);
       /*verilator no_inline_task*/
       pulse_edges.push_back(edges);
       pulse_segment.push_back(segment_kind.size() - 1);
       pulse_window.push_back(window);
+      pulse_exact.push_back(exact);
+    endfunction
+
+    // First sample index of an epoch that an exact pulse began
+    function bit exact_first(int epoch, output longint first);
+      /*verilator no_inline_task*/
+      int segment;
+      first = 0;
+      if (epoch < 0 || epoch >= pulse_edges.size() || !pulse_exact[epoch]) return 0;
+      segment = pulse_segment[epoch];
+      if (!segment_resolved[segment] || epoch_mixed.exists(epoch)) return 0;
+      first = pulse_edges[epoch] - segment_offset[segment];
+      return 1;
     endfunction
 
     function int pulses();
@@ -437,6 +473,10 @@ package mrc_check_pkg;
         end
         if (mismatches > 1) fail($sformatf("spectrum channel %0d frame %0d: %0d words differ", record.channel,
                                           record.frame, mismatches));
+        if (mismatches > 0) wrong_spectra.push_back(record);
+      end
+      else if (full) begin
+        fail($sformatf("spectrum channel %0d frame %0d not predicted by the model", record.channel, record.frame));
       end
       else begin
         note($sformatf("spectrum channel %0d frame %0d not predictable, bins taken for the tracker", record.channel,
@@ -468,6 +508,53 @@ package mrc_check_pkg;
                          record.ray_words[word], expected[word]));
           break;
         end
+      end
+    endfunction
+
+    function bit same_words(word_queue_t left, word_queue_t right);
+      if (left.size() != right.size()) return 0;
+      foreach (left[index]) if (left[index] != right[index]) return 0;
+      return 1;
+    endfunction
+
+    // The tracker reads the frame that the spectrum packet carries
+    function void check_agreement(frame_record record);
+      /*verilator no_inline_task*/
+      ray_result_t result;
+      word_queue_t expected;
+      if (!record.spectrum_seen || !record.ray_seen) return;
+      result = track_frame(record.received, global_at(32 * record.frame + 32), record.channel);
+      build_ray_packet(record.channel, record.frame, result, expected);
+      if (!same_words(record.ray_words, expected)) begin
+        fail($sformatf("ray channel %0d frame %0d (header %h) disagrees with the frame's spectrum packet (%h)",
+                       record.channel, record.frame, record.ray_words[0], expected[0]));
+      end
+    endfunction
+
+    // Frame of the channel whose bins a wrong spectrum packet holds
+    function void name_wrong_spectrum(frame_record record);
+      /*verilator no_inline_task*/
+      int best_frame;
+      int best_words;
+      best_frame = -1;
+      best_words = 0;
+      foreach (frames[key]) begin
+        frame_record other;
+        int          same;
+        other = frames[key];
+        if (other.channel != record.channel || other == record || !other.expected_known) continue;
+        same = 0;
+        for (int word = 0; word < BIN_WORDS; word++) begin
+          if (record.spectrum_words[1 + word] == bin_word(other.expected, word)) same++;
+        end
+        if (same > best_words) begin
+          best_words = same;
+          best_frame = other.frame;
+        end
+      end
+      if (best_words > BIN_WORDS / 2) begin
+        fail($sformatf("spectrum channel %0d frame %0d: %0d of %0d bin words are those of frame %0d", record.channel,
+                       record.frame, best_words, BIN_WORDS, best_frame));
       end
     endfunction
 
@@ -515,7 +602,10 @@ package mrc_check_pkg;
                        epoch, first + low, first + high));
         return;
       end
-      if (match_count > 1) begin
+      if (match_count > 1 && full) begin
+        fail($sformatf("segment %0d has %0d matching alignments", segment, match_count));
+      end
+      else if (match_count > 1) begin
         note($sformatf("segment %0d has %0d matching alignments, the first is taken", segment, match_count));
       end
       segment_offset[segment] = chosen;
@@ -564,8 +654,17 @@ package mrc_check_pkg;
       end
       centre = engine[channel].centre_word(offset);
 
-      // Mapping
+      // Mapping, checked by the dumps that follow when it is known exactly
       segment = pulse_segment[epoch];
+      if (!segment_resolved[segment] && segment_exact[segment] && !epoch_mixed.exists(epoch)) begin
+        longint low;
+        longint high;
+        if (segment_range(segment, epoch, low, high)) begin
+          segment_offset[segment] = low;
+          segment_resolved[segment] = 1;
+          alignments++;
+        end
+      end
       if (!segment_resolved[segment] && have_packet && !epoch_mixed.exists(epoch) && !model_lost[channel]) begin
         search_segment(segment, channel, epoch, first, count, offset, received);
         for (int index = segment_anchor[segment]; index < pulse_edges.size(); index++) check_window(index);
@@ -683,6 +782,11 @@ package mrc_check_pkg;
         longint first;
         longint count;
         missing = model_epoch[channel];
+        if (!epoch_first.exists(missing) && exact_first(missing, first)) epoch_first[missing] = first;
+        if (!epoch_count.exists(missing) && epoch_first.exists(missing) && exact_first(missing + 1, first) &&
+            pulse_segment[missing + 1] == pulse_segment[missing]) begin
+          epoch_count[missing] = first - epoch_first[missing];
+        end
         if (!epoch_first.exists(missing) && epoch_first.exists(missing - 1) && epoch_count.exists(missing - 1)) begin
           epoch_first[missing] = epoch_first[missing - 1] + epoch_count[missing - 1];
         end
@@ -693,8 +797,10 @@ package mrc_check_pkg;
         first = 0;
         count = 0;
         if (!epoch_first.exists(missing) || !epoch_count.exists(missing)) begin
-          if (!model_lost[channel]) note($sformatf("channel %0d: epoch %0d boundaries unknown, model stops", channel,
-                                                  missing));
+          if (!model_lost[channel] && full) fail($sformatf("channel %0d: epoch %0d boundaries unknown", channel,
+                                                           missing));
+          else if (!model_lost[channel]) note($sformatf("channel %0d: epoch %0d boundaries unknown, model stops",
+                                                       channel, missing));
           model_lost[channel] = 1;
         end
         else begin
@@ -739,6 +845,7 @@ package mrc_check_pkg;
       bit          predicted;
       bit [31:0]   expected_centre;
       word_queue_t expected;
+      longint      first_exact;
 
       channel = int'(words[0][59:58]);
       if (words.size() != DUMP_WORDS) begin
@@ -806,6 +913,13 @@ package mrc_check_pkg;
         end
       end
       check_window(epoch);
+      if (exact_first(epoch, first_exact)) begin
+        exact_checked++;
+        if (first != first_exact) begin
+          fail($sformatf("dump channel %0d epoch %0d first sample %0d, expected %0d after a pulse on an empty FIFO",
+                         channel, epoch, first, first_exact));
+        end
+      end
 
       // Model
       fill_epochs(channel, epoch, offset);
@@ -829,6 +943,8 @@ package mrc_check_pkg;
         fail($sformatf("dump channel %0d epoch %0d centre word %h, expected %h", channel, epoch, centre,
                        expected_centre));
       end
+      if (!predicted && full) fail($sformatf("dump channel %0d epoch %0d not predicted by the model", channel,
+                                             epoch));
 
       // Figures
       if (first_dump_cycle[channel] < 0) first_dump_cycle[channel] = cycle;
@@ -874,6 +990,7 @@ package mrc_check_pkg;
       last_spectrum_frame[channel] = frame;
       record.spectrum_pending = 1;
       resolve_packets(record);
+      check_agreement(record);
     endfunction
 
     function void ray_packet_in(word_queue_t words);
@@ -905,6 +1022,7 @@ package mrc_check_pkg;
       record.ray_words = words;
       record.ray_pending = 1;
       resolve_packets(record);
+      check_agreement(record);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -972,6 +1090,8 @@ package mrc_check_pkg;
         if (record.ray_pending) begin
           frame_bins_t powers;
           if (record.complete && tracker_input(record, powers)) check_ray(record);
+          else if (full) fail($sformatf("ray channel %0d frame %0d not predicted by the model", record.channel,
+                                        record.frame));
           else note($sformatf("ray channel %0d frame %0d could not be predicted", record.channel, record.frame));
         end
         if (record.complete) begin
@@ -987,6 +1107,7 @@ package mrc_check_pkg;
           end
         end
       end
+      foreach (wrong_spectra[index]) name_wrong_spectrum(wrong_spectra[index]);
     endfunction
   endclass
 
