@@ -168,6 +168,7 @@ module mrc_tb;
   // ==========================================================================
   longint cycle;
   longint sample_edges;
+  real    sample_edge_time;
 
   initial begin : clock_generator
     clk = 0;
@@ -192,6 +193,7 @@ module mrc_tb;
       sample_stretch_ps = 0;
       #(real'(low_ps) / 1000.0) smp_clk = 1;
       sample_edges = sample_edges + 1;
+      sample_edge_time = $realtime;
       #(real'(sample_period_ps - (sample_period_ps / 10) * 5) / 1000.0) smp_clk = 0;
       drive_sample();
     end
@@ -299,13 +301,33 @@ module mrc_tb;
   bit     window_hold;
   bit     segment_request;
   bit     mixing;
+  int     epoch_spread;
+  longint epoch_gap_ps;
+  bit     gap_open;
+  real    gap_start;
+  bit     pulse_exact;
 
+  // With a gap, the sample clock pauses before each automatic pulse until the FIFO is empty
   always @(negedge clk) begin : epoch_driver
     epoch_ms = 0;
-    if (!epoch_block && rst_n && (epoch_request || (epoch_auto && sample_edges >= next_epoch_edge))) begin
+    if (!epoch_block && rst_n && epoch_auto && epoch_gap_ps > 0 && !epoch_request) begin
+      if (!gap_open && sample_edges >= next_epoch_edge - 1) begin
+        sample_stretch_ps = epoch_gap_ps;
+        gap_open = 1;
+        gap_start = $realtime;
+      end
+      else if (gap_open && $realtime >= gap_start + 0.8 * real'(epoch_gap_ps) / 1000.0) begin
+        epoch_ms = 1;
+        pulse_exact = 1;
+        gap_open = 0;
+        next_epoch_edge = sample_edges + epoch_length + (epoch_spread > 0 ? random_below(epoch_spread + 1) : 0);
+      end
+    end
+    else if (!epoch_block && rst_n && (epoch_request || (epoch_auto && sample_edges >= next_epoch_edge))) begin
       epoch_ms = 1;
       epoch_request = 0;
-      next_epoch_edge = sample_edges + epoch_length;
+      gap_open = 0;
+      next_epoch_edge = sample_edges + epoch_length + (epoch_spread > 0 ? random_below(epoch_spread + 1) : 0);
     end
   end
 
@@ -320,7 +342,8 @@ module mrc_tb;
         mixing = 0;
         window = 0;
       end
-      scoreboard.record_pulse(sample_edges, window);
+      scoreboard.record_pulse(sample_edges, window, pulse_exact);
+      pulse_exact = 0;
       if (mixing) scoreboard.mark_mixed();
       pulse_count = scoreboard.pulses();
       last_pulse_edge = sample_edges;
@@ -348,6 +371,12 @@ module mrc_tb;
   bit          ray_hold_seen;
   int          ray_hold_channel;
   int          ray_hold_frame;
+  bit          spectrum_hold_armed;
+  int          spectrum_hold_frame;
+  int          spectrum_hold_words;
+  int          spectrum_hold_channel;
+  longint      spectrum_hold_cycle;
+  int          waiting_spectra;
 
   // Nothing on the stream is judged before the first core reset, since the
   // registers start in any state.
@@ -387,9 +416,22 @@ module mrc_tb;
           if (m_axis_tdata[63:60] == 4'(TYPE_SPECTRUM)) begin
             spectrum_channel = int'(m_axis_tdata[59:58]);
             spectrum_starts++;
+            if (spectrum_hold_cycle > 0 && int'(m_axis_tdata[31:16]) == spectrum_hold_frame &&
+                spectrum_channel != spectrum_hold_channel) begin
+              waiting_spectra++;
+            end
           end
         end
         packet_words.push_back(m_axis_tdata);
+
+        // Stall inside a spectrum packet, so the packet stays in progress
+        if (spectrum_hold_armed && packet_words.size() == spectrum_hold_words &&
+            packet_words[0][63:60] == 4'(TYPE_SPECTRUM) && int'(packet_words[0][31:16]) == spectrum_hold_frame) begin
+          stream_stall = 1;
+          spectrum_hold_armed = 0;
+          spectrum_hold_channel = int'(packet_words[0][59:58]);
+          spectrum_hold_cycle = cycle + 1;
+        end
         if (m_axis_tlast === 1'b1) begin
           scoreboard.packet(packet_words, packet_cycle);
           packet_words = {};
@@ -1988,9 +2030,8 @@ module mrc_tb;
     $display("BENCH: core reset sweep, %0d accesses answered SLVERR and %0d OKAY", slverr_outcomes, okay_outcomes);
     if (slverr_outcomes < 8 || okay_outcomes < 2) scoreboard.fail("bench: the sweep missed one of the outcomes");
 
-    // Every carrier word must be loaded before the epoch's first sample reaches its finger, also when
-    // the next flag follows 11 or 12 cycles later. The words stay the same in every epoch, so a finger
-    // that keeps the word of the previous epoch is still right.
+    // Epochs of one sample whose next sample period is stretched by 30 to 46 ns. The carrier words are
+    // fixed here. The short_words test checks short epochs while the words change.
     phase("Epochs of one sample between gaps of the sample clock");
     stop_epochs();
     wait_cycles(100);
@@ -2574,6 +2615,298 @@ module mrc_tb;
   endtask
 
   // ==========================================================================
+  // Short epochs
+  // ==========================================================================
+  localparam int RESET_FIRST_EDGE = 3;
+
+  int short_epochs [$];
+  int short_lengths [$];
+
+  // Epoch of one or two samples made by the sample reset alone. The reset starts 24 samples into
+  // an epoch and covers the next pulse, which begins the short epoch. It is released so that the
+  // given number of samples are written before the pulse after it. The FIFO writes from the third
+  // edge after the release, since the reset is released on the second, so the short epoch's first
+  // sample is known exactly. Its dump record is dropped when it follows the previous one within a
+  // record's length, and the alignment must not wait for it.
+  task automatic short_epoch_by_reset(int samples);
+    longint start;
+    longint release_edge;
+    epoch_auto = 0;
+    start = last_pulse_edge;
+    release_edge = start + 130;
+    while (sample_edges < start + 24) @(negedge clk);
+    sample_reset_assert();
+    scoreboard.open_segment(1, 0, 0, 0);
+    while (sample_edges < start + 66) @(negedge clk);
+    short_epochs.push_back(pulse_count);
+    short_lengths.push_back(samples);
+    epoch_request = 1;
+    while (epoch_request) @(negedge clk);
+    while (sample_edges < release_edge) @(negedge clk);
+    smp_rst_n = 1;
+    window_hold = 0;
+    window_quiet_until = sample_edges + 14;
+    scoreboard.segment_fixed(sample_edges + RESET_FIRST_EDGE - 1);
+
+    // The pulse comes about 50 ns after the last sample's edge, between its read and the next one's
+    while (sample_edges < release_edge + RESET_FIRST_EDGE + samples - 1) @(negedge clk);
+    #(sample_edge_time + 45.0 - $realtime);
+    epoch_request = 1;
+    while (epoch_request) @(negedge clk);
+    next_epoch_edge = sample_edges + epoch_length;
+    epoch_auto = 1;
+  endtask
+
+  // Epoch of one or two samples between gaps of the sample clock. The first pulse falls on an empty
+  // FIFO, and the clock resumes for the given number of samples just before the second pulse.
+  task automatic short_epoch_by_clock(int samples);
+    epoch_auto = 0;
+    while (sample_edges < last_pulse_edge + 66) @(negedge clk);
+    sample_clock_on = 0;
+    wait_cycles(150);
+    short_epochs.push_back(pulse_count);
+    short_lengths.push_back(samples);
+    epoch_request = 1;
+    while (epoch_request) @(negedge clk);
+
+    // Pulses stay 64 sample periods apart, and sample edges stay 1 ps off the clk edges
+    #(64.0 * 61.09);
+    @(posedge clk);
+    #1.003;
+    sample_clock_on = 1;
+    repeat (samples) @(posedge smp_clk);
+    sample_stretch_ps = 40000;
+    #50.0;
+    epoch_request = 1;
+    while (epoch_request) @(negedge clk);
+    next_epoch_edge = sample_edges + epoch_length;
+    epoch_auto = 1;
+  endtask
+
+  // Short epoch beginning at the given pulse
+  task automatic short_epoch_at(int pulse, int samples, bit by_clock);
+    if (pulse_count >= pulse) scoreboard.fail($sformatf("bench: pulse %0d passed before its short epoch", pulse));
+    wait_pulses(pulse);
+    if (by_clock) short_epoch_by_clock(samples);
+    else short_epoch_by_reset(samples);
+  endtask
+
+  // Every short epoch as intended, and the frame before a short first epoch reported
+  task automatic check_short_epochs();
+    foreach (short_epochs[index]) begin
+      int epoch;
+      epoch = short_epochs[index];
+      if (!scoreboard.epoch_count.exists(epoch)) begin
+        scoreboard.fail($sformatf("bench: length of short epoch %0d unknown", epoch));
+      end
+      else if (scoreboard.epoch_count[epoch] != short_lengths[index]) begin
+        scoreboard.fail($sformatf("bench: epoch %0d holds %0d samples, %0d intended", epoch,
+                                  scoreboard.epoch_count[epoch], short_lengths[index]));
+      end
+      if (epoch % 32 != 0 || epoch == 0) continue;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        frame_record record;
+        record = scoreboard.frame_of(channel, epoch / 32 - 1, 0);
+        if (record == null || !record.complete || !record.spectrum_seen || !record.ray_seen) begin
+          scoreboard.fail($sformatf("channel %0d frame %0d, before the short first epoch %0d, %s", channel,
+                                    epoch / 32 - 1, epoch, (record == null || !record.complete) ?
+                                    "never completed by the dumps" : "not sent"));
+        end
+      end
+    end
+    $display("BENCH: %0d short epochs checked", short_epochs.size());
+  endtask
+
+  // Dump records of short epochs may be dropped, but every frame must be transformed and sent
+  task automatic check_frames_sent();
+    read_expect(FRAMES_ADDRESS, 32'(scoreboard.frames_complete), '1, OKAY);
+    foreach (scoreboard.frames[key]) begin
+      frame_record record;
+      record = scoreboard.frames[key];
+      if (!record.complete) continue;
+      if (!record.spectrum_seen) begin
+        scoreboard.fail($sformatf("spectrum of channel %0d frame %0d never arrived", record.channel, record.frame));
+      end
+      if (!record.ray_seen) begin
+        scoreboard.fail($sformatf("ray packet of channel %0d frame %0d never arrived", record.channel, record.frame));
+      end
+    end
+  endtask
+
+  function automatic void fixed_word_signals(int amplitude);
+    standard_signals(amplitude);
+    for (int port = 0; port < 2; port++) begin
+      for (int index = 1; index < 4; index++) signals[port].doppler[index] = '0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Epochs of one and two samples, inside frames and first in a frame
+  // ==========================================================================
+  task automatic test_short_epochs();
+    scoreboard.strict = 0;
+    scoreboard.full = 1;
+    fixed_word_signals(320);
+    start_up(61.09, 64);
+    write_global(SPEC_SHIFT_ADDRESS, 32'd14);
+    standard_channels(24'hFFFFFF, 8'h0);
+    arm_all();
+    start_epochs();
+
+    phase("Short epochs inside frame 0");
+    short_epoch_at(8, 1, 0);
+    short_epoch_at(15, 1, 1);
+    short_epoch_at(22, 2, 0);
+    short_epoch_at(28, 2, 1);
+
+    phase("Short first epochs of frames 1 to 4");
+    short_epoch_at(32, 1, 0);
+    short_epoch_at(64, 1, 1);
+    short_epoch_at(96, 2, 0);
+    short_epoch_at(128, 2, 1);
+    wait_pulses(161);
+    stop_epochs();
+    wait_reported(40000);
+    sample_clock_on = 0;
+    wait_cycles(200);
+    scoreboard.finish(1);
+    check_counters(0, 1);
+    check_frames_sent();
+    check_short_epochs();
+    finish_run(1);
+  endtask
+
+  // ==========================================================================
+  // Short epochs while the carrier words change in every epoch
+  // ==========================================================================
+  task automatic test_short_words();
+    scoreboard.strict = 0;
+    scoreboard.full = 1;
+    standard_signals(320);
+    signals[0].doppler[1] = 48'h2345_6789_0000;
+    signals[1].doppler[1] = -48'h1357_9BDF_0000;
+    start_up(61.09, 64);
+    write_global(SPEC_SHIFT_ADDRESS, 32'd14);
+    standard_channels(24'hFFFFFF, 8'h0);
+    arm_all();
+    start_epochs();
+
+    phase("Epoch of one sample by the sample reset, 30 epochs after it");
+    short_epoch_at(6, 1, 0);
+
+    phase("Epoch of two samples by a gap of the sample clock, 30 epochs after it");
+    short_epoch_at(37, 2, 1);
+    wait_pulses(69);
+    stop_epochs();
+    wait_reported(40000);
+    sample_clock_on = 0;
+    wait_cycles(200);
+    scoreboard.finish(1);
+    check_counters(0, 1);
+    check_frames_sent();
+    check_short_epochs();
+    finish_run(1);
+  endtask
+
+  // ==========================================================================
+  // Stream stalled for over four frames with spectrum packets waiting
+  // ==========================================================================
+  // Every frame of the run transformed or dropped by its partition, and every transformed one sent
+  // or counted as dropped by the stream
+  task automatic account_frames();
+    bit [31:0] frames;
+    bit [31:0] spectrum_drops;
+    bit [31:0] ray_drops;
+    int        frame_drops;
+    int        spectra;
+    int        rays;
+    read_value(FRAMES_ADDRESS, frames);
+    read_value(SPEC_DROP_ADDRESS, spectrum_drops);
+    read_value(RAY_DROP_ADDRESS, ray_drops);
+    frame_drops = 0;
+    spectra = 0;
+    rays = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      bit [31:0] value;
+      read_value(channel_address(channel, FRAME_DROP_OFFSET), value);
+      frame_drops += int'(value);
+      spectra += scoreboard.spectrum_packets[channel];
+      rays += scoreboard.ray_packets[channel];
+      read_expect(channel_address(channel, DUMP_DROP_OFFSET), 32'(scoreboard.dump_missing[channel]), '1, OKAY);
+    end
+    $display("BENCH: %0d frames complete, FRAMES %0d, FRAME_DROP %0d; %0d spectra, SPEC_DROP %0d; %0d rays, RAY_DROP %0d",
+             scoreboard.frames_complete, frames, frame_drops, spectra, spectrum_drops, rays, ray_drops);
+    if (int'(frames) + frame_drops != scoreboard.frames_complete) begin
+      scoreboard.fail($sformatf("%0d frames complete, but FRAMES %0d and FRAME_DROP %0d account for %0d",
+                                scoreboard.frames_complete, frames, frame_drops, int'(frames) + frame_drops));
+    end
+    if (spectra + int'(spectrum_drops) != int'(frames)) begin
+      scoreboard.fail($sformatf("%0d spectrum packets and SPEC_DROP %0d for FRAMES %0d", spectra, spectrum_drops,
+                                frames));
+    end
+    if (rays + int'(ray_drops) != int'(frames)) begin
+      scoreboard.fail($sformatf("%0d ray packets and RAY_DROP %0d for FRAMES %0d", rays, ray_drops, frames));
+    end
+  endtask
+
+  task automatic test_long_stall();
+    longint stall_start;
+    int     stall_pulse;
+    scoreboard.strict = 0;
+    scoreboard.full = 1;
+    standard_signals(320);
+    start_up(61.09, 64);
+    write_global(SPEC_SHIFT_ADDRESS, 32'd14);
+    standard_channels(24'hFFFFFF, 8'h0);
+    arm_all();
+    waiting_spectra = 0;
+
+    // Epochs of 64 to 100 samples, each begun on an empty FIFO, so that the epochs whose dumps
+    // are dropped still have known boundaries
+    epoch_spread = 36;
+    epoch_gap_ps = 900000;
+    start_epochs();
+
+    phase("Frames 0 and 1 with the stream free");
+    wait_pulses(64);
+
+    phase("Stream stopped from frame 2 until the frame 1 packets wait");
+    stream_stall = 1;
+    wait_pulses(78);
+
+    phase("Stream stopped for over four frames inside a spectrum packet of frame 1");
+    spectrum_hold_frame = 1;
+    spectrum_hold_words = 4;
+    spectrum_hold_armed = 1;
+    stream_stall = 0;
+    while (spectrum_hold_armed && pulse_count < 84) @(negedge clk);
+    if (spectrum_hold_armed) scoreboard.fail("bench: no spectrum packet of frame 1 started");
+    spectrum_hold_armed = 0;
+    stream_stall = 1;
+    stall_start = cycle;
+    stall_pulse = pulse_count;
+
+    // Frame 5 completes during the stall, and its frame memory slot holds the frame 1 packets
+    while (cycle < stall_start + 90000 || pulse_count < 200) @(negedge clk);
+    $display("BENCH: stream stalled for %0d cycles from pulse %0d to %0d, channel %0d in a spectrum packet",
+             cycle - stall_start, stall_pulse, pulse_count, spectrum_hold_channel);
+    stream_stall = 0;
+
+    phase("A frame after the stall");
+    wait_pulses(pulse_count + 45);
+    stop_epochs();
+    wait_cycles(16000);
+    sample_clock_on = 0;
+    wait_cycles(200);
+    scoreboard.finish(1);
+    account_frames();
+    if (waiting_spectra == 0) scoreboard.fail("bench: no other spectrum packet of frame 1 waited through the stall");
+    $display("BENCH: %0d spectrum packets of frame 1 waited through the stall, %0d exact epoch starts checked",
+             waiting_spectra, scoreboard.exact_checked);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   initial begin : watchdog
@@ -2671,6 +3004,18 @@ module mrc_tb;
     ray_hold_seen = 0;
     ray_hold_channel = 0;
     ray_hold_frame = 0;
+    spectrum_hold_armed = 0;
+    spectrum_hold_frame = 0;
+    spectrum_hold_words = 0;
+    spectrum_hold_channel = -1;
+    spectrum_hold_cycle = 0;
+    waiting_spectra = 0;
+    epoch_spread = 0;
+    epoch_gap_ps = 0;
+    gap_open = 0;
+    gap_start = 0.0;
+    pulse_exact = 0;
+    sample_edge_time = 0.0;
     response_delay_max = 2;
     axi_random_order = 1;
     axi_timeout = 400;
@@ -2706,7 +3051,7 @@ module mrc_tb;
     fabric_level = fabric_parity[0];
     control_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     noise_state = 32'h2545_F491 ^ (seed * 32'h0001_0003 + 7);
-    watchdog_ns = (test_name == "frame_wrap") ? 4.0e6 : 3.0e6;
+    watchdog_ns = (test_name == "frame_wrap" || test_name == "long_stall") ? 4.0e6 : 3.0e6;
 
     // A reset below the minimum length only serves to show that a check can fail
     if (!$value$plusargs("reset_ns=%f", reset_length)) reset_length = 300.0;
@@ -2720,18 +3065,21 @@ module mrc_tb;
 
     $display("BENCH: test %s, seed %0d, clock %0.3f ns, %0d fingers", test_name, seed, clock_period, NUM_FINGERS);
     case (test_name)
-      "workload":    test_workload();
-      "recenter":    test_recenter();
-      "stall":       test_stall();
-      "full_epoch":  test_full_epoch();
-      "resets":      test_resets();
-      "fifo_resets": test_fifo_resets();
-      "axi_resets":  test_axi_resets();
-      "registers":   test_registers();
-      "fabric":      test_fabric();
-      "read_parity": test_read_parity();
-      "reg_resets":  test_reg_resets();
-      "frame_wrap":  test_frame_wrap();
+      "workload":     test_workload();
+      "recenter":     test_recenter();
+      "stall":        test_stall();
+      "full_epoch":   test_full_epoch();
+      "resets":       test_resets();
+      "fifo_resets":  test_fifo_resets();
+      "axi_resets":   test_axi_resets();
+      "registers":    test_registers();
+      "fabric":       test_fabric();
+      "read_parity":  test_read_parity();
+      "reg_resets":   test_reg_resets();
+      "frame_wrap":   test_frame_wrap();
+      "long_stall":   test_long_stall();
+      "short_epochs": test_short_epochs();
+      "short_words":  test_short_words();
       default: begin
         scoreboard.fail($sformatf("unknown test %s", test_name));
         finish_run(0);
