@@ -76,7 +76,10 @@
       "+test=fabric",
       "+test=read_parity",
       "+test=reg_resets +fabric=0",
-      "+test=frame_wrap +fabric=0"
+      "+test=frame_wrap +fabric=0",
+      "+test=long_stall",
+      "+test=short_epochs",
+      "+test=short_words"
     ]
   },
   "spec": "doc/spec.rst",
