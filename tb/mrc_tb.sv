@@ -135,6 +135,15 @@ module mrc_tb;
   // Run set-up
   // ==========================================================================
   string         test_name;
+  string         test_list [$];
+  string         test_results;
+  int            tests_ended;
+  bit            test_ended;
+  int            test_errors;
+  int            earlier_errors;
+  int            failed_tests;
+  int            error_limit;
+  bit            run_ended = 0;
   int            seed;
   real           clock_period;
   real           clock_low;
@@ -143,7 +152,9 @@ module mrc_tb;
   longint        sample_stretch_ps;
   bit            sample_clock_on;
   int            fabric_parity;
+  int            fabric_start;
   real           watchdog_ns;
+  real           watchdog_deadline;
 
   sample_store   store;
   stream_checker scoreboard;
@@ -169,6 +180,8 @@ module mrc_tb;
   longint cycle;
   longint sample_edges;
   real    sample_edge_time;
+  bit     sample_clock_parked = 0;
+  bit     sample_clock_rewind = 0;
 
   initial begin : clock_generator
     clk = 0;
@@ -188,7 +201,19 @@ module mrc_tb;
     #1.0;
     forever begin
       longint low_ps;
-      if (!sample_clock_on) wait (sample_clock_on);
+      if (!sample_clock_on) begin
+        sample_clock_parked = 1;
+        wait (sample_clock_on);
+        sample_clock_parked = 0;
+
+        // Next test of the run: the same start as at time zero
+        if (sample_clock_rewind) begin
+          sample_clock_rewind = 0;
+          #0.001;
+          drive_sample();
+          #1.0;
+        end
+      end
       low_ps = (sample_period_ps / 10) * 5 + sample_stretch_ps;
       sample_stretch_ps = 0;
       #(real'(low_ps) / 1000.0) smp_clk = 1;
@@ -1368,14 +1393,17 @@ module mrc_tb;
              scoreboard.peaks_seen, scoreboard.offset_changes);
     $display("BENCH: %0d first-sample windows checked, %0d sample alignments, %0d notes", scoreboard.windows_checked,
              scoreboard.alignments, scoreboard.notes);
-    if (scoreboard.errors == 0) begin
-      $display("BENCH PASS");
+    test_errors = scoreboard.errors;
+    test_ended = 1;
+    if (test_errors == 0) begin
+      $display("BENCH: test %s passed", test_name);
+      test_results = {test_results, $sformatf(" %s passed", test_name)};
     end
     else begin
-      $display("BENCH: %0d errors", scoreboard.errors);
-      $display("BENCH FAIL");
+      $display("BENCH: test %s failed, %0d errors", test_name, test_errors);
+      test_results = {test_results, $sformatf(" %s failed", test_name)};
+      failed_tests++;
     end
-    $finish;
   endtask
 
   // ==========================================================================
@@ -2907,35 +2935,14 @@ module mrc_tb;
   endtask
 
   // ==========================================================================
-  // Watchdog
+  // Tests of one run
   // ==========================================================================
-  initial begin : watchdog
-    #1;
-    #(watchdog_ns);
-    $display("BENCH ERROR: watchdog at %0t, %0d pulses, %0d packets", $realtime, pulse_count, packet_count);
-    $display("BENCH FAIL");
-    $finish;
-  end
-
-  // ==========================================================================
-  // Main
-  // ==========================================================================
-  initial begin : main
-    real period_ns;
-    int  seed_errors;
-
-    // Initial values
-    rst_n = 1;
-    aresetn = 1;
-    smp_rst_n = 1;
-    epoch_ms = 0;
-    aclk_phase = 0;
-    fabric_clk = 0;
-    fabric_skip = 0;
-    fabric_shift = 0;
-    fabric_rose = 0;
+  // Bench state at the start of every test
+  task automatic clear_state();
+    cycle = 0;
     fabric_cycles = 0;
-    phase_delay = 1.0;
+    sample_edges = 0;
+    sample_edge_time = 0.0;
     axi_drive_delay = 0.5;
     view_on = 0;
     aresetn_moved = 0;
@@ -2956,6 +2963,8 @@ module mrc_tb;
     data_accepted = 0;
     reads_accepted = 0;
     register_outcomes = '{'{0, 0, 0}, '{0, 0, 0}};
+    slverr_outcomes = 0;
+    okay_outcomes = 0;
     core_resets = 0;
     core_releases = 0;
     core_release_cycle = 0;
@@ -2972,8 +2981,6 @@ module mrc_tb;
     s_axi_wstrb = '0;
     s_axi_araddr = '0;
     s_axi_arprot = '0;
-    m_axis_tready = 0;
-    cycle = 0;
     sample_stretch_ps = 0;
     sample_clock_on = 0;
     sample_period_ps = 61090;
@@ -3015,7 +3022,6 @@ module mrc_tb;
     gap_open = 0;
     gap_start = 0.0;
     pulse_exact = 0;
-    sample_edge_time = 0.0;
     response_delay_max = 2;
     axi_random_order = 1;
     axi_timeout = 400;
@@ -3026,6 +3032,7 @@ module mrc_tb;
       signals[port].enable = 0;
       signals[port].amplitude = 0;
       signal_phase[port] = '0;
+      for (int index = 0; index < 4; index++) signal_doppler[port][index] = '0;
       signal_code[port] = new();
       signal_code[port].load(32'h62, 32'hF_FFFF, 32'h0);
     end
@@ -3033,37 +3040,64 @@ module mrc_tb;
       for (int latency = 0; latency < 64; latency++) latency_seen[space][latency] = 0;
     end
     latency_noted = 1;
-    for (int index = 0; index < 1024; index++) begin
-      cosine_table[index] = $rtoi($floor(256.0 * $cos(2.0 * 3.14159265358979 * index / 1024.0) + 0.5));
-    end
+    short_epochs = {};
+    short_lengths = {};
     globals = global_reset_setup();
     for (int channel = 0; channel < CHANNELS; channel++) channel_regs[channel] = channel_reset_setup();
-
-    // Plusargs
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    trace_stream = $test$plusargs("trace");
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
-    clock_period = period_ns;
-    clock_low = real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0;
-    clock_high = period_ns - clock_low;
-    if (!$value$plusargs("fabric=%d", fabric_parity)) fabric_parity = seed & 1;
-    fabric_level = fabric_parity[0];
     control_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     noise_state = 32'h2545_F491 ^ (seed * 32'h0001_0003 + 7);
-    watchdog_ns = (test_name == "frame_wrap" || test_name == "long_stall") ? 4.0e6 : 3.0e6;
+  endtask
 
-    // A reset below the minimum length only serves to show that a check can fail
-    if (!$value$plusargs("reset_ns=%f", reset_length)) reset_length = 300.0;
+  // Between two tests every reset is held and the bench goes quiet. The next test
+  // starts on a clk rising edge with the fabric clock in its phase at time zero.
+  task automatic close_test();
+    epoch_auto = 0;
+    epoch_block = 1;
+    epoch_request = 0;
+    stream_stall = 0;
+    ray_hold_armed = 0;
+    spectrum_hold_armed = 0;
+    stop_background();
+    while (axi_requests.size() > 0 || axi_completed != axi_issued) @(negedge clk);
+    wait_cycles(4);
+    rst_n = 0;
+    aresetn = 0;
+    smp_rst_n = 0;
+    sample_clock_on = 0;
+    while (!sample_clock_parked) @(negedge clk);
+    if (fabric_parity != fabric_start) shift_fabric_phase();
+    wait_cycles(100);
+    while (fabric_level != fabric_start[0] || fabric_skip || fabric_shift) @(negedge clk);
 
+    // The stream sink draws its random number at this edge before the next test seeds the source
+    #0;
+
+    // Errors found after the end checks still count
+    earlier_errors += scoreboard.errors;
+    if (scoreboard.errors > test_errors) begin
+      $display("BENCH: %0d errors after the end of test %s", scoreboard.errors - test_errors, test_name);
+    end
+    sample_clock_rewind = 1;
+  endtask
+
+  task automatic open_test(int index);
+    test_name = test_list[index];
+    clear_state();
     store = new();
     scoreboard = new(store);
     scoreboard.new_generation(globals);
     store.put(0, 8'h00);
-    if ($value$plusargs("errors=%d", seed_errors)) scoreboard.print_limit = seed_errors;
-    if (self_test() != 0) scoreboard.fail("reference model self-test");
-
+    if (error_limit >= 0) scoreboard.print_limit = error_limit;
+    test_ended = 0;
+    test_errors = 0;
+    if (index > 0) @(posedge clk);
+    watchdog_ns = (test_name == "frame_wrap" || test_name == "long_stall") ? 4.0e6 : 3.0e6;
+    watchdog_deadline = $realtime + 1.0 + watchdog_ns;
+    if (test_list.size() > 1) $display("BENCH %0t: test %0d of %0d", $realtime, index + 1, test_list.size());
     $display("BENCH: test %s, seed %0d, clock %0.3f ns, %0d fingers", test_name, seed, clock_period, NUM_FINGERS);
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload":     test_workload();
       "recenter":     test_recenter();
@@ -3085,6 +3119,110 @@ module mrc_tb;
         finish_run(0);
       end
     endcase
+    if (!test_ended) begin
+      scoreboard.fail($sformatf("bench: test %s returned without its end checks", test_name));
+      finish_run(0);
+    end
+    tests_ended++;
+  endtask
+
+  // One verdict over every test, and over the time between them
+  task automatic end_run();
+    int errors;
+    errors = earlier_errors + scoreboard.errors;
+    run_ended = 1;
+    if (test_list.size() > 1) $display("BENCH: %0d tests,%s", test_list.size(), test_results);
+    if (errors == 0 && failed_tests == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  // Each test moves the deadline on
+  initial begin : watchdog
+    #1;
+    while ($realtime < watchdog_deadline) #(watchdog_deadline - $realtime + 0.001);
+    $display("BENCH ERROR: watchdog at %0t in test %s, %0d pulses, %0d packets", $realtime, test_name, pulse_count,
+             packet_count);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // A run that stops before its last test ends fails
+  final begin
+    if (!run_ended) begin
+      $display("BENCH ERROR: the run stopped in test %s, %0d of %0d tests ended", test_name, tests_ended,
+               test_list.size());
+      $display("BENCH FAIL");
+    end
+  end
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin : main
+    string tests;
+    real   period_ns;
+    int    first;
+
+    // Ports and clocks
+    rst_n = 1;
+    aresetn = 1;
+    smp_rst_n = 1;
+    epoch_ms = 0;
+    aclk_phase = 0;
+    fabric_clk = 0;
+    fabric_skip = 0;
+    fabric_shift = 0;
+    fabric_rose = 0;
+    phase_delay = 1.0;
+    m_axis_tready = 0;
+    for (int index = 0; index < 1024; index++) begin
+      cosine_table[index] = $rtoi($floor(256.0 * $cos(2.0 * 3.14159265358979 * index / 1024.0) + 0.5));
+    end
+
+    // Plusargs; +test= takes a list of tests separated by commas
+    if (!$value$plusargs("test=%s", tests)) tests = "workload";
+    first = 0;
+    for (int index = 0; index <= tests.len(); index++) begin
+      if (index == tests.len() || tests.getc(index) == ",") begin
+        if (index > first) test_list.push_back(tests.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    if (test_list.size() == 0) test_list.push_back(tests);
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace_stream = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
+    clock_period = period_ns;
+    clock_low = real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0;
+    clock_high = period_ns - clock_low;
+    if (!$value$plusargs("fabric=%d", fabric_parity)) fabric_parity = seed & 1;
+    fabric_start = fabric_parity;
+    fabric_level = fabric_parity[0];
+
+    // A reset below the minimum length only serves to show that a check can fail
+    if (!$value$plusargs("reset_ns=%f", reset_length)) reset_length = 300.0;
+    if (!$value$plusargs("errors=%d", error_limit)) error_limit = -1;
+
+    test_results = "";
+    tests_ended = 0;
+    earlier_errors = 0;
+    failed_tests = 0;
+    for (int index = 0; index < test_list.size(); index++) begin
+      if (index > 0) close_test();
+      open_test(index);
+      if (index == 0 && self_test() != 0) scoreboard.fail("reference model self-test");
+      run_test();
+    end
+    end_run();
   end
 
 endmodule
