@@ -54,14 +54,12 @@
       "+test=recenter +fabric=0",
       "+test=stall",
       "+test=full_epoch +fabric=0",
-      "+test=resets +fabric=0",
-      "+test=fifo_resets",
-      "+test=axi_resets +fabric=0",
-      "+test=registers +fabric=0",
-      "+test=fabric",
-      "+test=read_parity",
-      "+test=reg_resets +fabric=0",
-      "+test=frame_wrap +fabric=0"
+      "+test=resets,axi_resets +fabric=0",
+      "+test=registers,reg_resets +fabric=0",
+      "+test=fifo_resets,fabric,read_parity",
+      "+test=frame_wrap +fabric=0",
+      "+test=long_stall",
+      "+test=short_epochs,short_words"
     ],
     "instance": "dut.u_chan0"
   },
