@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : scan, flat timing and trunk checks of the routed levels
+# checks.mk : scan, flat timing, trunk and clock slew checks of routed levels
 # ==============================================================================
 # Included by the Makefile. Each target reads the flow's results in place and
 # writes only under build/checks. A check that cannot run fails. Run one
@@ -10,6 +10,7 @@ CHECK_JOBS          ?= 2
 CHECK_SCAN_TIMEOUT  ?= 10800
 CHECK_FLAT_TIMEOUT  ?= 3600
 CHECK_TRUNK_TIMEOUT ?= 900
+CHECK_CLOCK_SLEW_TIMEOUT ?= 1800
 CHECK_PENDING       ?= $(MRC_ROOT)/signoff/pending
 
 # ==============================================================================
@@ -131,7 +132,40 @@ check-trunk:
 	exit $$status
 
 # ==============================================================================
-# All three on the routed levels
+# Clock network transition
+# ==============================================================================
+# Every clock network pin of a level's closing-stage database against the
+# specification's clock transition limit, at the slow corner in both modes,
+# on the extraction that the level's views are written from (flow/views.mk).
+# The top reads the partition's functional timing view for its clock pins,
+# as sign-off does.
+CHECK_CLOCK_SLEW_CHANNEL_SPEF ?= $(VIEWS_CHANNEL_SPEF)/slow_1p08V_125C.spef
+CHECK_CLOCK_SLEW_TOP_SPEF     ?= $(VIEWS_TOP_SPEF)/slow_1p08V_125C.spef
+CHECK_CLOCK_SLEW_PARTITION    ?= $(CHECK_CHANNEL_VIEWS)/mrc_channel_slow.lib
+
+CHECK_CLOCK_SLEW = tclsh $(MRC_ROOT)/scripts/check_clock_slew.tcl -jobs $(CHECK_JOBS) \
+  -timeout $(CHECK_CLOCK_SLEW_TIMEOUT) -pending $(CHECK_PENDING)
+CHECK_CLOCK_SLEW_CHANNEL = $(CHECK_CLOCK_SLEW) -level mrc_channel -odb $(CHECK_CHANNEL_ODB) \
+  -spef $(CHECK_CLOCK_SLEW_CHANNEL_SPEF) -out $(CHECKS)/clock_slew/mrc_channel
+CHECK_CLOCK_SLEW_TOP = $(CHECK_CLOCK_SLEW) -level mrc_top -odb $(CHECK_TOP_ODB) \
+  -spef $(CHECK_CLOCK_SLEW_TOP_SPEF) -partition_lib $(CHECK_CLOCK_SLEW_PARTITION) \
+  -out $(CHECKS)/clock_slew/mrc_top
+
+.PHONY: check-clock-slew check-clock-slew-channel check-clock-slew-top
+check-clock-slew-channel:
+	$(CHECK_CLOCK_SLEW_CHANNEL)
+
+check-clock-slew-top:
+	$(CHECK_CLOCK_SLEW_TOP)
+
+check-clock-slew:
+	status=0; \
+	$(CHECK_CLOCK_SLEW_CHANNEL) || status=1; \
+	$(CHECK_CLOCK_SLEW_TOP) || status=1; \
+	exit $$status
+
+# ==============================================================================
+# All on the routed levels
 # ==============================================================================
 
 .PHONY: checks-routed
@@ -142,4 +176,6 @@ checks-routed:
 	$(CHECK_SCAN_CHANNEL) || status=1; \
 	$(CHECK_SCAN_TOP) || status=1; \
 	$(CHECK_FLAT_TOP) || status=1; \
+	$(CHECK_CLOCK_SLEW_CHANNEL) || status=1; \
+	$(CHECK_CLOCK_SLEW_TOP) || status=1; \
 	exit $$status
