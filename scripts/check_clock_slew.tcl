@@ -206,7 +206,8 @@ if {[info commands ord::get_db_block] ne ""} {
 # Driver
 # ==============================================================================
 
-# Options and their defaults
+# Options and their defaults. -spef names the slow corner's extraction, or
+# placement or global_routing for the flow's estimate ahead of routing.
 set options [dict create -level "" -odb "" -spef "" -modes {func shift} \
   -partition_lib "" -limit 0.35 -pending [file join $root signoff pending] \
   -out "" -jobs 2 -timeout 1800 -worst 10]
