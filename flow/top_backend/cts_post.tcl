@@ -127,6 +127,37 @@ foreach root $roots {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates of several loads
+# ------------------------------------------------------------------------------
+# A gate's one-fold output keeps its clock slew only when it drives one pin
+# beside it. The builder gave the AXI clock gate the root of its tree 132 um
+# away and a delay buffer of its own, and the gate's output then read 0.357 ns
+# at the slow corner by placement estimate, over the specification's 0.35 ns
+# clock limit. Each gate with more than one load drives a buffer beside it,
+# which drives those loads.
+set gate_buffers 0
+foreach gate [mrc_clock_gates] {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins [mrc_sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $pins] < 2} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [inst_centre $gate] -buffer_name clkbuf_gate -net_name clknet_gate
+  puts "cts_post.tcl: [llength $pins] loads of clock gate [$gate getName] behind a buffer beside it"
+  incr gate_buffers
+}
+puts "cts_post.tcl: $gate_buffers clock gates given a buffer for their loads"
+
+# ------------------------------------------------------------------------------
 # Memory clock pins on ungated leaves
 # ------------------------------------------------------------------------------
 # Each memory joins the leaf net, among those of its read registers, that has
@@ -321,21 +352,20 @@ dict for {partition buffer} $::mrc_region_buffers {
     [partition_mean $partition] $target]
 }
 
-# The AXI clock gate moves to the point of its region's chain, from the end
-# node down to the first-level net, whose arrival brings the gated registers
-# nearest the target. Further delay buffers follow if even the latest point
-# is too early.
+# The AXI clock gate moves to the end node's net or to the first-level net
+# of its region, whichever brings the gated registers nearer the target.
+# Further delay buffers follow if that point is too early. The delay cells
+# between the two drive one pin each: the gate on a net that a one-fold delay
+# cell drove read 0.50 ns of clock slew at the slow corner by placement
+# estimate, against the specification's 0.35 ns.
 foreach name $::mrc_clock_gates {
   set gate [$block findInst $name]
   set clock_pin [$gate findITerm CLK]
   set region_buffer [$block findInst [dict get $::mrc_region_buffers [region_of $gate]]]
-  set chain {}
-  set net [[$region_buffer findITerm X] getNet]
-  lappend chain $net
+  set chain [list [[$region_buffer findITerm X] getNet]]
   set inst $region_buffer
   while {1} {
     set net [[$inst findITerm A] getNet]
-    lappend chain $net
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -343,6 +373,7 @@ foreach name $::mrc_clock_gates {
       }
     }
     if {$driver eq "" || ![string match clkpad_* [$driver getName]]} {
+      lappend chain $net
       break
     }
     set inst $driver
