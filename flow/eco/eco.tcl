@@ -159,6 +159,27 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# A clock buffer outside the trunk whose net has a pin over the clock limit,
+# less the slew margin, gets the next size, one a round
+set clock_limit [expr {$::mrc_grade(clock_slew_ns) * (1.0 - $::env(MRC_ECO_SLEW_MARGIN) / 100.0)}]
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach {driver pin slew} [mrc_eco_clock_slew_drivers $clock_limit $trunk_nets] {
+    set stronger [mrc_eco_next_size $driver]
+    if {$stronger eq ""} {
+      continue
+    }
+    set old [[$driver getMaster] getName]
+    $driver swapMaster [[ord::get_db] findMaster $stronger]
+    lappend driver_sizes [format "%s %s -> %s for clock pin %s at %.3f ns" [$driver getName] $old $stronger \
+      [get_full_name $pin] $slew]
+    incr resized
+  }
+  if {!$resized} {
+    break
+  }
+}
 step_done driver_sizing
 
 # Setup by sizing alone, hold by delay buffers. Each is judged with the

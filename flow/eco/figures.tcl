@@ -87,6 +87,43 @@ proc mrc_eco_next_size {inst} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock transition
+# ------------------------------------------------------------------------------
+# The timer holds no clock pin to the grade's clock limit once the clocks are
+# propagated, so the stage reads it here: each clock buffer outside the trunk
+# whose net has a pin over the given limit, with that pin and its slew, worst
+# over the loaded corners.
+proc mrc_eco_clock_slew_drivers {limit trunk_nets} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || $net in $trunk_nets || [[$inst findITerm A] getNet] in $trunk_nets} {
+      continue
+    }
+    set output [get_pins "[get_full_name [get_cells [$inst getName]]]/X"]
+    if {![sta::is_clock $output]} {
+      continue
+    }
+    set worst_pin ""
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $pin
+      }
+    }
+    if {$worst > $limit} {
+      lappend found $inst $worst_pin $worst
+    }
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------------------
 # Figures at each corner
 # ------------------------------------------------------------------------------
 # Each corner is judged with its own derates, as sign-off judges it alone.
