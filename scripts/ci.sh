@@ -43,9 +43,9 @@ signoff_step() {
 # Functional checks of both levels, beside the flow
 # ------------------------------------------------------------------------------
 step signoff_mrc_top signoff_step "$out/signoff_mrc_top.run.log" signoff/mrc_top.toml \
-  --only lock,design,bench,coverage,mutants --out "$out/signoff_mrc_top" -j 4 &
+  --only lock,design,bench,coverage,mutants --out "$out/signoff_mrc_top" -j 5 &
 step signoff_mrc_channel signoff_step "$out/signoff_mrc_channel.run.log" signoff/mrc_channel.toml \
-  --only lock,design,bench,coverage,mutants --out "$out/signoff_mrc_channel" -j 2 &
+  --only lock,design,bench,coverage,mutants --out "$out/signoff_mrc_channel" -j 6 &
 
 # ------------------------------------------------------------------------------
 # Flow through global placement of the channel, with its checks
