@@ -333,6 +333,19 @@ if {[llength $changed_insts] || [llength $removed]} {
   source $::env(MRC_ROOT)/flow/eco/trunk_hold.tcl
   mrc_trunk_hold [mrc_trunk_drawn $trunk_nets]
 
+  # Tree nets that carry the clock rule but were routed by the router lose the
+  # rule while the router runs, and get it back after. With the rule, the
+  # partition's reroute of 2 nets tore up 27 such nets that no change touched
+  # and left them open.
+  set ruled_nets {}
+  foreach net $trunk_nets {
+    if {![$net isSpecial]} {
+      lappend ruled_nets $net [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco.tcl: [expr {[llength $ruled_nets] / 2}] routed tree nets without their rule while routing"
+
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args
   step_done detailed_route
@@ -345,6 +358,9 @@ if {[llength $changed_insts] || [llength $removed]} {
     detailed_route {*}$route_args
   }
   mrc_antenna_margin_restore
+  foreach {net rule} $ruled_nets {
+    $net setNonDefaultRule $rule
+  }
   mrc_trunk_restore
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
   step_done antennas
