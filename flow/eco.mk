@@ -13,6 +13,7 @@
 
 ECO_HOOKS      := flow/eco
 ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl $(ECO_HOOKS)/trunk_hold.tcl \
+                  $(ECO_HOOKS)/open_nets.tcl \
                   flow/common/trunk_route.tcl flow/common/setup.tcl \
                   flow/common/report.tcl flow/common/fastroute.tcl flow/common/config.mk \
                   flow/constraints/mrc_common.tcl flow/common/antenna_margin.tcl
@@ -141,13 +142,29 @@ $(call ECO_STAMPS,$(1))/eco.key: $(call ECO_STAMPS,$(1))/extraction $(call ECO_S
 	  flow/constraints/$(1)_func.sdc $(ECO_SOURCES_$(1)) slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) \
 	  hold_margin=$(ECO_HOLD_MARGIN_$(1)) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" $(TOOLS)
 
+# A pass that leaves nets open is run again from the source with those nets
+# routed too (flow/eco/open_nets.tcl), at most three passes in all.
 $(call ECO_STAMPS,$(1))/eco: $(call ECO_STAMPS,$(1))/eco.key
 	mkdir -p $(call ECO_RESULTS,$(1))
-	rm -f $(call ECO_RESULTS,$(1))/6_1_fill.odb $(call ECO_RESULTS,$(1))/6_final.*
-	$(call ECO_ORFS,$(1)) $(call ECO_SETTINGS,$(1)) run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco
-	cp $(call ECO_RESULTS,$(1))/6_1_fill.sdc $(call ECO_RESULTS,$(1))/6_final.sdc
-	$(call ECO_ORFS,$(1)) do-6_report
+	rm -f $(call ECO_RESULTS,$(1))/6_1_fill.odb $(call ECO_RESULTS,$(1))/6_final.* \
+	  $(call ECO_RESULTS,$(1))/reroute_nets $(call ECO_RESULTS,$(1))/open_nets
+	touch $(call ECO_RESULTS,$(1))/reroute_nets
+	for pass in 1 2 3; do \
+	  stem=6_eco; [ $$$$pass -eq 1 ] || stem=6_eco_pass$$$$pass; \
+	  $(call ECO_ORFS,$(1)) $(call ECO_SETTINGS,$(1)) MRC_ECO_REROUTE_NETS=$(call ECO_RESULTS,$(1))/reroute_nets \
+	    run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=$$$$stem || exit 1; \
+	  cp $(call ECO_RESULTS,$(1))/6_1_fill.sdc $(call ECO_RESULTS,$(1))/6_final.sdc; \
+	  $(call ECO_ORFS,$(1)) do-6_report || exit 1; \
+	  $(call ECO_ORFS,$(1)) CORNERS=slow MRC_ECO_OPEN_NETS=$(call ECO_RESULTS,$(1))/open_nets run \
+	    RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/open_nets.tcl RUN_LOG_NAME_STEM=6_open_nets_$$$$pass || exit 1; \
+	  [ -s $(call ECO_RESULTS,$(1))/open_nets ] || break; \
+	  echo "eco.mk: pass $$$$pass of $(1) left $$$$(wc -l < $(call ECO_RESULTS,$(1))/open_nets) nets open"; \
+	  cat $(call ECO_RESULTS,$(1))/open_nets >> $(call ECO_RESULTS,$(1))/reroute_nets; \
+	  sort -u -o $(call ECO_RESULTS,$(1))/reroute_nets $(call ECO_RESULTS,$(1))/reroute_nets; \
+	done; \
+	if [ -s $(call ECO_RESULTS,$(1))/open_nets ]; then \
+	  echo "eco.mk: $(1) still has open nets after three passes"; exit 1; \
+	fi
 	$(call ECO_ORFS,$(1)) do-gds
 	touch $$@
 

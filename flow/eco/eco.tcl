@@ -315,6 +315,25 @@ if {[llength $changed_insts] || [llength $removed]} {
       }
     }
   }
+  # Nets that an earlier pass of this stage left open (flow/eco/open_nets.tcl)
+  # are routed again with the changed ones, so the router finds their pins
+  if {[info exists ::env(MRC_ECO_REROUTE_NETS)] && [file exists $::env(MRC_ECO_REROUTE_NETS)]} {
+    set channel [open $::env(MRC_ECO_REROUTE_NETS) r]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco.tcl: net $name to route again is not in the database"
+      }
+      if {$net in $trunk_nets && [$net isSpecial]} {
+        error "eco.tcl: net $name to route again is a drawn trunk net"
+      }
+      if {$net ni $touched_nets} {
+        lappend touched_nets $net
+      }
+    }
+    close $channel
+  }
+
   foreach net $touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -333,13 +352,13 @@ if {[llength $changed_insts] || [llength $removed]} {
   source $::env(MRC_ROOT)/flow/eco/trunk_hold.tcl
   mrc_trunk_hold [mrc_trunk_drawn $trunk_nets]
 
-  # Tree nets that carry the clock rule but were routed by the router lose the
-  # rule while the router runs, and get it back after. With the rule, the
+  # Tree nets that carry the clock rule, were routed by the router and are not
+  # routed again lose the rule while the router runs, and get it back after. With the rule, the
   # partition's reroute of 2 nets tore up 27 such nets that no change touched
   # and left them open.
   set ruled_nets {}
   foreach net $trunk_nets {
-    if {![$net isSpecial]} {
+    if {![$net isSpecial] && $net ni $touched_nets} {
       lappend ruled_nets $net [$net getNonDefaultRule]
       $net setNonDefaultRule NULL
     }
