@@ -236,10 +236,13 @@ Open, and weaknesses found:
 - The flat hold of the whole hierarchy in scan shift mode at the fast
   corner is 8 ps, 27 ps under the top's sign-off figure, which times the
   partitions by their views.
-- The closing stage's reroute left 42 clock nets of the partition open the
-  one time it changed the partition (run record Hand-Off 01, section 5). In
-  the rebuild it changed nothing there. The router's handling of clock nets
-  that carry the trunk rule but are not drawn is not fixed.
+- The closing stage's reroute tears up nets near its work that no change
+  touched, and can leave them open: 42 clock nets of the partition once
+  (run record Hand-Off 01, section 5), and 27 and then one in run
+  `mend01`. The stage now routes the tree nets that carry the trunk rule
+  without it and puts it back after, and runs again with the nets that a
+  pass left open (run record Mends 01, section 6). The cause inside the
+  router was not traced.
 - The top's `rtl` check is not a full proof: 172 of 24,054 compare points,
   the partial products of the shared FFT's complex multiplier (`mrc_fft`,
   `part_a_high` to `part_d_low`), rest on 20,000 random cycles.
@@ -308,6 +311,7 @@ line `N passed, N failed`.
 | `make report-antenna-margin` | the same deck with the limits without a diode halved, so that it lists each net from half the kit's limit up, each marker's net named from the layout, held to the kit's limits; not part of `make signoff` (about 25 min at one thread) |
 | `make check-channel`, `make check-top` | the project's placement and floorplan checks |
 | `make check-scan`, `make check-flat`, `make check-trunk` | scan shift simulation, flat timing with clock insertion and skew, and the trunk check, on the routed levels |
+| `make check-clock-slew` | the transition of every clock network pin of each routed level at the slow corner, in both modes, against 0.35 ns |
 | `make power-breakdown` | the workload power of both levels' sign-off runs by group, unit and bank, and the load duty of each bank on the workload run, under `build/power/` (`POWER_RUNS` names the folder of the runs) |
 | `make check-reset-assert`, `make xstate` | reset assertion on a clock edge and four-state simulation, on the RTL |
 | `make signoff-early` | `signoff run --early` of both levels |
