@@ -26,29 +26,31 @@ redundant, with the function, ports and cycle timing of release 1.0.4
 (Siracusa-MRC Specification, sections 9.1 and 9.2). The breakdown of
 release 1.0.4's workload power that chose the gated banks is in run record
 Power 01, the gated RTL, its checks and the first layouts in run record
-Gating 01, and the candidate build, run `gate03`, in run record Gating 02.
-Run `gate03` was one `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of commit d0249b5, with the stream's dump buffer and frame notes
-back on the ungated clock and the fixes for run `gate02`'s slew and clock
-slew. Both levels passed every sign-off check but `rebuilt` (and at the
-top `levels`, which follows the partition's verdict), since their views
-were committed only after it: workload power 14.66 mW a partition against
-29.16 mW, and 84.10 mW at the top against 164.14 mW. Two of the project's
-own checks failed: one partition clock gate lies 31.1 um from its
-registers' centre, over the placement check's 30 um, and the top's timing
-views read 22.8 ps from its netlist at `scan_out[1]`, over 20 ps. The flow
-now holds each gate on its site while the other cells are legalized
-(commit 60837a5), which changes both layouts. Run `gate04`, the same build
-of that commit, passed the gate placement check at both levels and every
-check of the partition's run but `rebuilt`; it was stopped before the top
-was closed. Its views and figures, then the clean release build, remain to
-be done.
-`views/`, `runs/signoff.csv` and the pictures are run `gate03`'s. Release
-1.0.4 stays the hand-off until a clean rebuild of release 1.1 is signed
-off.
+Gating 01, and the candidate builds `gate03` and `gate04` in run record
+Gating 02. Release 1.1 also mends three faults that release 1.0.4 has as
+well: a spectrum packet that waited through a long stall of the stream
+could carry a later frame's bins, and an epoch of one or two samples put
+its prompt words in the wrong slot, could lose the frame before it without
+a count, and left fingers on the previous epoch's carrier word. Each has a
+test of the top-level testbench that fails on release 1.0.4's RTL, and the
+clock transition limit of 0.35 ns, which the timer does not apply once the
+clocks are propagated, has a check of its own (run record Mends 01).
+
+Run `mend01`, one `make signoff SIGNOFF_FLAGS=--release` of commit
+600377d, laid both levels out again on the mended RTL. Its partition passed
+30 checks of its release run, failing only `rebuilt` and `record`, whose
+views and figures were committed from it afterwards: setup +0.672 ns, hold
++0.073 ns, workload power 15.21 mW. Every own check of the partition
+passed, the clock transition among them (worst 0.247 ns). The top had not
+finished its back end when this commit was made: after its tree it read
+-0.213 ns of setup on 12 `s_axi_rdata` registers. `views/mrc_channel` and
+the partition's rows of `runs/signoff.csv` are run `mend01`'s;
+`views/mrc_top`, the top's rows and the pictures are still run `gate03`'s.
+Release 1.0.4 stays the hand-off until a clean rebuild of release 1.1 is
+signed off.
 
 Changes since release 1.0.4, for release 1.1 (run records Power 01,
-Gating 01 and Gating 02):
+Gating 01, Gating 02 and Mends 01):
 
 - The clock of the register banks that idle is gated: 98 gates over 3,524
   of the partition's 4,283 flops and 99 over 5,372 of the top's, each an
@@ -65,6 +67,22 @@ Gating 01 and Gating 02):
   reports the gates and their enable slack. The closing stage mends hold
   at the top's slow corner too.
 - `make power-breakdown` gives the workload power by group, unit and bank.
+- The top holds the FFT back from a frame whose frame memory slot holds
+  the channel's spectrum packet, waiting or being sent, so a packet always
+  carries the bins of the frame in its header, and the partition counts
+  the frames that it then drops in FRAME_DROP (Siracusa-MRC Interface,
+  section 5).
+- An epoch of one or two samples writes every prompt word in its own slot,
+  through a narrow bus and a delay line of its own, and every finger takes
+  that epoch's carrier word from a second word sequencer (116 flip-flops).
+- The bench has the tests `long_stall`, `short_epochs` and `short_words`,
+  and one bench run can execute a list of tests, each from a full reset.
+- `make check-clock-slew` holds every clock network pin of each routed
+  level to 0.35 ns at the slow corner in both modes, and runs in `make
+  signoff`. The top's tree gives each clock gate with several loads a
+  buffer beside it, and the closing stage sizes up a clock buffer whose net
+  is over the limit.
+- The closing stage routes again the nets that its reroute leaves open.
 
 Releases 1.0.3 (commit 5b4c28b, run record Release 1.0.3), 1.0.2 (commit
 5d4f6f2), 1.0.1 (commit 250fd3f) and 1.0 (commit dddf01a) are built the
@@ -159,6 +177,7 @@ release's run record sets its figures against the release before it
 | Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner: largest -11.7 ps partition, -19.1 ps top (`scan_out[5]`, scan shift, fast) | `make check-view-timing` in `make check-views` |
 | Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.04 to 1.10 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
+| Clock transition, every clock net, slow corner | at most 0.35 ns | not measured on release 1.0.4; run `mend01`: 0.247 ns partition (a gate output), top not yet measured on the sign-off extraction | `make check-clock-slew` |
 
 ## Signed Off and Open
 
@@ -182,23 +201,37 @@ the integration notes (Siracusa-MRC Integration Notes).
 
 Open, and weaknesses found:
 
-- Release 1.1 (run record Gating 02): run `gate03` failed two own
-  checks: the partition's gate placement (one gate 31.1 um from its
-  registers' centre against 30 um; the fix of commit 60837a5 passes on run
-  `gate04`) and the top's view check (22.8 ps at `scan_out[1]` at the slow
+- Release 1.1 (run record Mends 01): the top of run `mend01` is not yet
+  laid out and signed off, so neither its figures nor its clock transition
+  on the sign-off extraction are known; after its tree it missed setup by
+  0.213 ns on the `aclk` side of the AXI4-Lite read data, behind 3.5 ns of
+  hold delay cells. The partition's rows and views are that run's, the
+  top's are run `gate03`'s. The partition's mutant survivors 0 and 20 (in
+  the second word sequencer, which shows a fault only while the comb offset
+  is at or above `N/2`, or in its word phase) and 15 (the short epoch's
+  slot register) need stimulus that the bench does not yet give; 18 (the
+  delay line's data never reset) shows only with a reset in the one cycle
+  that a short word spends in the line, and 92 lies in unchanged code. The
+  top's are 17 and 107 (resets lost) and 106 (as partition 15).
+- The hold-back of the FFT assumes that the frame after a held frame fills
+  the other bank. A channel stopped and armed again while a frame is held
+  can let a later frame refill that bank, which then takes the wrong frame
+  index; this was found by reasoning and not simulated. The top-level
+  bench runs at `N` = 8 only; the mends for `N` = 12 and 16 were simulated
+  by directed runs outside the repository.
+- Release 1.1's earlier candidate (run record Gating 02): run `gate03`
+  failed the top's view check (22.8 ps at `scan_out[1]` at the slow
   corner, against 20 ps; no fix tried). The kit's extra DRC rules fail
   `NW.f` at two fillers beside the partition's memories on runs `gate03`
-  and `gate04`, at the same two points.
-  Run `gate04`'s top read -0.037 ns of setup at global route. Its top meets setup by
-  46 ps, at a clock gate's enable in the FFT. The kit's extra DRC rules
-  and `make report-antenna-margin` were not run on it. Its timing view
-  gives the top's `clk` pin a clock tree path of 1.44 ns at the slow
-  corner where the flat check finds the registers at 2.99 to 3.44 ns; the
-  cause was not traced (Siracusa-MRC Integration Notes, section 9).
-  Its mutant survivors are partition 24, 92 and 106 and top 17, 31 and
-  105, which no stimulus within the specified resets and ports can show
-  (partition 106 is caught by the extra bench `mrc_commit_shift_tb`, which
-  counts outside release runs).
+  and `gate04`, at the same two points; they were not run on run `mend01`.
+  Run `gate03`'s timing view gives the top's `clk` pin a clock tree path of
+  1.44 ns at the slow corner where the flat check finds the registers at
+  2.99 to 3.44 ns; the cause was not traced (Siracusa-MRC Integration
+  Notes, section 9).
+- The SDC's `set_max_transition -clock_path 0.35` binds only ideal clocks
+  in OpenSTA, so the flow's repairs and sign-off hold clock pins to 0.8 ns
+  or the Liberty limit once the tree is built; `make check-clock-slew`
+  holds the routed levels to 0.35 ns (run record Mends 01, section 5).
 - The flow's global route repair leaves a long net behind a fanout buffer
   that it inserts itself (run record Top 03, section 3); the closing stage
   fixes it.
