@@ -238,4 +238,10 @@ The top's tree gave 3,078 buffers, a latency of 4.194 ns and a skew of
 clock gate beside its new buffer. After the tree the top read -0.213 ns of
 setup at the slow corner on 12 endpoints, all ``s_axi_rdata`` registers on
 ``aclk`` fed from ``u_axil.response_flag`` on ``clk``, whose path holds 5
-hold delay cells (about 3.5 ns) that the tree stage's hold repair added.
+hold delay cells (about 3.5 ns) that the tree stage's hold repair added. At
+global route it read -0.057 ns on one endpoint (``u_bcast`` to
+``epoch_count``), with the hierarchy's registers at 2.674 to 3.098 ns and a
+skew of 0.424 ns, against -0.037 ns for run ``gate04``, whose closing stage
+then found no setup miss on the sign-off extraction. The top's detailed
+routing, closing stage, views and sign-off run had not ended when this
+record was written.

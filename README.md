@@ -42,8 +42,8 @@ Run `mend01`, one `make signoff SIGNOFF_FLAGS=--release` of commit
 views and figures were committed from it afterwards: setup +0.672 ns, hold
 +0.073 ns, workload power 15.21 mW. Every own check of the partition
 passed, the clock transition among them (worst 0.247 ns). The top had not
-finished its back end when this commit was made: after its tree it read
--0.213 ns of setup on 12 `s_axi_rdata` registers. `views/mrc_channel` and
+finished its back end when this commit was made: at global route it read
+-0.057 ns of setup on one endpoint. `views/mrc_channel` and
 the partition's rows of `runs/signoff.csv` are run `mend01`'s;
 `views/mrc_top`, the top's rows and the pictures are still run `gate03`'s.
 Release 1.0.4 stays the hand-off until a clean rebuild of release 1.1 is
@@ -205,7 +205,7 @@ Open, and weaknesses found:
   laid out and signed off, so neither its figures nor its clock transition
   on the sign-off extraction are known; after its tree it missed setup by
   0.213 ns on the `aclk` side of the AXI4-Lite read data, behind 3.5 ns of
-  hold delay cells. The partition's rows and views are that run's, the
+  hold delay cells, and at global route by 0.057 ns on one endpoint. The partition's rows and views are that run's, the
   top's are run `gate03`'s. The partition's mutant survivors 0 and 20 (in
   the second word sequencer, which shows a fault only while the comb offset
   is at or above `N/2`, or in its word phase) and 15 (the short epoch's
