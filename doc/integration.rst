@@ -531,25 +531,29 @@ Release 1.1 gates the clock of the register banks that idle (Siracusa-MRC
 Specification, section 9.1). Nothing changes at the ports: the pins, their
 functions, their budgets and the cycle timing at every port stay as in
 release 1.0.4. The gates' test enable is ``scan_en``, so scan shift is as
-before. The block's outline shrinks to the one derived again at 52%, and
-the clock pin's load and latency and the power change as listed in the
-following table, from run ``gate03`` (run record Gating 02), the candidate
-build whose views ``views/`` holds. The figures of sections 1 to 8 are
+before. Release 1.1 also holds the FFT back from a frame whose frame memory
+slot holds the channel's spectrum packet (Siracusa-MRC Interface, section
+5), and handles epochs of one or two samples in full. The block's outline is
+the one derived again at 52%, and the clock pin's load and latency and the
+power change as listed in the following table, from run ``gate03`` (run
+record Gating 02) and, for the partition, from run ``mend01`` of the
+mended RTL (run record Mends 01), whose partition views ``views/`` holds;
+the top's views are run ``gate03``'s. The figures of sections 1 to 8 are
 those of release 1.0.4 until release 1.1's clean rebuild replaces them.
 
-=============================================  ===================  ===================
-Figure                                         Release 1.0.4        Run gate03
-=============================================  ===================  ===================
-block outline                                  3921.60 x 1960.80    3788.16 x 1894.08
-partition outline                              945.60 x 1217.16     912.00 x 1168.02
-partition ``clk`` pin load, slow               17.7 fF              18.4 fF
-partition ``clk`` pin latency, slow            1.16 ns              1.63 ns
-block ``clk`` pin load, slow                   18.4 fF              18.4 fF
-block clock insertion, flat, slow              2.943 ns             3.443 ns
-block clock skew, flat, slow                   0.386 ns             0.458 ns
-partition workload power, typical              36.45 mW             14.66 mW
-block workload power, typical                  205.18 mW            84.10 mW
-=============================================  ===================  ===================
+=============================================  ===================  ===================  ===================
+Figure                                         Release 1.0.4        Run gate03           Run mend01
+=============================================  ===================  ===================  ===================
+block outline                                  3921.60 x 1960.80    3788.16 x 1894.08    3833.28 x 1916.64
+partition outline                              945.60 x 1217.16     912.00 x 1168.02     916.80 x 1194.48
+partition ``clk`` pin load, slow               17.7 fF              18.4 fF              18.0 fF
+partition ``clk`` pin latency, slow            1.16 ns              1.63 ns              1.68 ns
+block ``clk`` pin load, slow                   18.4 fF              18.4 fF              not yet
+block clock insertion, flat, slow              2.943 ns             3.443 ns             not yet
+block clock skew, flat, slow                   0.386 ns             0.458 ns             not yet
+partition workload power, typical              36.45 mW             14.66 mW             15.21 mW
+block workload power, typical                  205.18 mW            84.10 mW             not yet
+=============================================  ===================  ===================  ===================
 
 The partition's tree is 0.47 ns longer at the slow corner, since each
 gated branch runs through its gate and the delay cells that balance it
