@@ -242,6 +242,9 @@ hold delay cells (about 3.5 ns) that the tree stage's hold repair added. At
 global route it read -0.057 ns on one endpoint (``u_bcast`` to
 ``epoch_count``), with the hierarchy's registers at 2.674 to 3.098 ns and a
 skew of 0.424 ns, against -0.037 ns for run ``gate04``, whose closing stage
-then found no setup miss on the sign-off extraction. The top's detailed
-routing, closing stage, views and sign-off run had not ended when this
-record was written.
+then found no setup miss on the sign-off extraction. The routed top read
+-0.186 ns at the slow corner in the flow's one-corner report (0 routing
+violations). Its closing stage found 3 setup misses on the sign-off
+extraction and resized 4 cells, and was routing 7 nets again when this
+record was written; the top's views, sign-off run and own checks had not
+run.
