@@ -74,7 +74,7 @@
       "+test=fifo_resets,fabric,read_parity",
       "+test=frame_wrap +fabric=0",
       "+test=long_stall",
-      "+test=short_epochs,short_words"
+      "+test=short_epochs,short_words,short_commit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2656,7 +2656,7 @@ module mrc_tb;
   // edge after the release, since the reset is released on the second, so the short epoch's first
   // sample is known exactly. Its dump record is dropped when it follows the previous one within a
   // record's length, and the alignment must not wait for it.
-  task automatic short_epoch_by_reset(int samples);
+  task automatic short_epoch_by_reset(int samples, int commit_channel = -1);
     longint start;
     longint release_edge;
     epoch_auto = 0;
@@ -2675,6 +2675,10 @@ module mrc_tb;
     window_hold = 0;
     window_quiet_until = sample_edges + 14;
     scoreboard.segment_fixed(sample_edges + RESET_FIRST_EDGE - 1);
+    if (commit_channel >= 0) begin
+      while (sample_edges < release_edge + RESET_FIRST_EDGE) @(negedge clk);
+      short_commit(commit_channel);
+    end
 
     // The pulse comes about 50 ns after the last sample's edge, between its read and the next one's
     while (sample_edges < release_edge + RESET_FIRST_EDGE + samples - 1) @(negedge clk);
@@ -2712,11 +2716,38 @@ module mrc_tb;
   endtask
 
   // Short epoch beginning at the given pulse
-  task automatic short_epoch_at(int pulse, int samples, bit by_clock);
+  task automatic short_epoch_at(int pulse, int samples, bit by_clock, int commit_channel = -1);
     if (pulse_count >= pulse) scoreboard.fail($sformatf("bench: pulse %0d passed before its short epoch", pulse));
     wait_pulses(pulse);
     if (by_clock) short_epoch_by_clock(samples);
-    else short_epoch_by_reset(samples);
+    else short_epoch_by_reset(samples, commit_channel);
+  endtask
+
+  // COMMIT write that applies at the flag ending a short epoch of two samples. Issued 4 cycles
+  // after the epoch's first sample edge, its request reaches the partition 5 to 7 cycles after that
+  // sample's flag, inside the window of -1 to 12 cycles that the two flags leave. Address and data
+  // go out together, since the master's random order would move the write by a fabric cycle.
+  localparam int COMMIT_DELAY = 4;
+
+  bit commit_busy;
+  int commit_epochs [$];
+
+  task automatic short_commit(int channel);
+    wait_cycles(COMMIT_DELAY);
+    if (pulse_count != short_epochs[short_epochs.size() - 1] + 1) begin
+      scoreboard.fail($sformatf("bench: commit on channel %0d after pulse %0d", channel, pulse_count));
+    end
+    scoreboard.commit(channel, channel_regs[channel]);
+    commit_epochs.push_back(pulse_count);
+    commit_busy = 1;
+    axi_random_order = 0;
+    fork
+      begin
+        write_expect(channel_address(channel, COMMIT_OFFSET), 32'h1, OKAY);
+        axi_random_order = 1;
+        commit_busy = 0;
+      end
+    join_none
   endtask
 
   // Every short epoch as intended, and the frame before a short first epoch reported
@@ -2833,6 +2864,68 @@ module mrc_tb;
     check_counters(0, 1);
     check_frames_sent();
     check_short_epochs();
+    finish_run(1);
+  endtask
+
+  // ==========================================================================
+  // Short epochs at raised comb offsets, each ended by a commit of a new prompt shift
+  // ==========================================================================
+  // Each epoch after a short one at an offset of 2 or more, where (r - N/2) S is near zero or
+  // positive, and each frame that holds a commit at the end of a short epoch checked
+  task automatic check_short_commits();
+    foreach (commit_epochs[index]) begin
+      int epoch;
+      epoch = commit_epochs[index];
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        frame_record record;
+        record = scoreboard.frame_of(channel, epoch / 32, 0);
+        if (record == null || !record.slot_done[epoch % 32] || record.slot_offset[epoch % 32] < 2) begin
+          scoreboard.fail($sformatf("bench: channel %0d epoch %0d, after a short epoch, not at an offset of 2 or more",
+                                    channel, epoch));
+        end
+        else if (!record.spectrum_seen || !record.expected_known) begin
+          scoreboard.fail($sformatf("bench: channel %0d frame %0d with a commit at epoch %0d not checked", channel,
+                                    epoch / 32, epoch));
+        end
+      end
+    end
+    $display("BENCH: %0d commits at the end of a short epoch checked", commit_epochs.size());
+  endtask
+
+  task automatic test_short_commit();
+    scoreboard.strict = 0;
+    scoreboard.full = 1;
+    standard_signals(320);
+    start_up(61.09, 64);
+    write_global(SPEC_SHIFT_ADDRESS, 32'd14);
+    write_global(GCTRL_ADDRESS, 32'hF7);
+    load_channel(0, make_setup(0, 1, 8'h62, 24'hFFFFFF, 0, 32, 0, HALF - 1.0));
+    load_channel(1, make_setup(1, 0, 8'h73, 24'hFFFFFF, 0, 32, 1, HALF - 1.0));
+    load_channel(2, make_setup(0, 1, 8'h62, 24'hFFFFFF, 0, 32, 0, HALF - 1.5));
+    load_channel(3, make_setup(1, 0, 8'h73, 24'hFFFFFF, 0, 32, 1, HALF - 1.5));
+    arm_all();
+    start_epochs();
+
+    // Prompt shifts written after the start, which would take them, for the commits to take
+    phase("Frame 0 with the signals at the upper comb edge, new prompt shifts written");
+    wait_pulses(2);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      write_channel(channel, DUMP_CTRL_OFFSET, {17'h0, 7'd32, 4'h0, 4'(5 + channel)});
+    end
+
+    phase("Epochs of two samples in frame 1, each ended by a commit on one channel");
+    for (int channel = 0; channel < CHANNELS; channel++) short_epoch_at(48 + 4 * channel, 2, 0, channel);
+    wait_pulses(97);
+    stop_epochs();
+    wait_reported(40000);
+    while (commit_busy) @(negedge clk);
+    sample_clock_on = 0;
+    wait_cycles(200);
+    scoreboard.finish(1);
+    check_counters(0, 1);
+    check_frames_sent();
+    check_short_epochs();
+    check_short_commits();
     finish_run(1);
   endtask
 
@@ -3042,6 +3135,8 @@ module mrc_tb;
     latency_noted = 1;
     short_epochs = {};
     short_lengths = {};
+    commit_busy = 0;
+    commit_epochs = {};
     globals = global_reset_setup();
     for (int channel = 0; channel < CHANNELS; channel++) channel_regs[channel] = channel_reset_setup();
     control_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -3114,6 +3209,7 @@ module mrc_tb;
       "long_stall":   test_long_stall();
       "short_epochs": test_short_epochs();
       "short_words":  test_short_words();
+      "short_commit": test_short_commit();
       default: begin
         scoreboard.fail($sformatf("unknown test %s", test_name));
         finish_run(0);
