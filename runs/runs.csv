@@ -72,3 +72,4 @@ gate02,mrc_top,route,0.068,0.000,-0.029,0,0,2649877,35381,86fec96,gating_01_layo
 gate03,mrc_channel,route,0.707,0.000,0.064,0,0,1047199,15775,d0249b5,gating_02_candidate_build.rst
 gate03,mrc_top,route,0.046,0.000,0.021,0,0,2677692,37474,d0249b5,gating_02_candidate_build.rst
 mend01,mrc_channel,route,0.672,0.000,0.073,0,0,1076774,16622,600377d,mends_01_short_epochs.rst
+mend01,mrc_top,route,0.139,0.000,0.062,0,0,2677020,37488,600377d,mends_01_short_epochs.rst

@@ -15,16 +15,16 @@ mrc_channel,timed_endpoints,26312
 mrc_channel,wire_length_um,1.24896e+06
 mrc_top,bench_frame_epochs,32
 mrc_top,bench_sample_cycles,7
-mrc_top,cell_area_um2,997593
-mrc_top,core_area_um2,7.07879e+06
-mrc_top,die_area_um2,7.17508e+06
-mrc_top,excepted_endpoints,104
+mrc_top,cell_area_um2,1.01696e+06
+mrc_top,core_area_um2,7.20075e+06
+mrc_top,die_area_um2,7.34702e+06
+mrc_top,excepted_endpoints,98
 mrc_top,exceptions,17
-mrc_top,hold_slack_ns,0.020523
+mrc_top,hold_slack_ns,0.061891
 mrc_top,max_delays_ns,8.695
 mrc_top,period_ns,8.695
-mrc_top,power_mw,84.0974
-mrc_top,setup_slack_ns,0.045708
-mrc_top,synth_cells,37474
-mrc_top,timed_endpoints,34206
-mrc_top,wire_length_um,3.6638e+06
+mrc_top,power_mw,87.2082
+mrc_top,setup_slack_ns,0.138541
+mrc_top,synth_cells,37488
+mrc_top,timed_endpoints,34303
+mrc_top,wire_length_um,4.07513e+06
