@@ -135,15 +135,16 @@ Release 1.0.2):
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of run `gate03` (run record
-Gating 02) after its closing stage (`make pictures-top`, drawn on that
+The picture shows the routed top level of run `mend01` (run record
+Mends 01) after its closing stage (`make pictures-top`, drawn on that
 build): the four partitions along the north edge, the logic band with the
 placed cells, the four frame memories along the south edge, and the `clk`
 trunk in green from the pin on the west edge to each partition's clock
 pin. `runs/mrc_top_path.png` draws the worst setup path of the slow corner
-(a clock gate's enable in the FFT), and `runs/mrc_channel_clock.png` and
-`runs/mrc_channel_path.png` do the same for the partition of that run.
-Release 1.0.4's pictures, of run `entry02`, are in its commit.
+(+0.139 ns, within the FFT's complex multiplier, 33 cells), and
+`runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the same
+for the partition of that run (+0.672 ns, within finger 5). Release
+1.0.4's pictures, of run `entry02`, are in its commit.
 
 ## Targets and Measured Results
 
