@@ -536,10 +536,9 @@ slot holds the channel's spectrum packet (Siracusa-MRC Interface, section
 5), and handles epochs of one or two samples in full. The block's outline is
 the one derived again at 52%, and the clock pin's load and latency and the
 power change as listed in the following table, from run ``gate03`` (run
-record Gating 02) and, for the partition, from run ``mend01`` of the
-mended RTL (run record Mends 01), whose partition views ``views/`` holds;
-the top's views are run ``gate03``'s. The figures of sections 1 to 8 are
-those of release 1.0.4 until release 1.1's clean rebuild replaces them.
+record Gating 02) and from run ``mend01`` of the mended RTL (run record
+Mends 01), whose views ``views/`` holds. The figures of sections 1 to 8 are
+those of release 1.0.4.
 
 =============================================  ===================  ===================  ===================
 Figure                                         Release 1.0.4        Run gate03           Run mend01
@@ -548,17 +547,20 @@ block outline                                  3921.60 x 1960.80    3788.16 x 18
 partition outline                              945.60 x 1217.16     912.00 x 1168.02     916.80 x 1194.48
 partition ``clk`` pin load, slow               17.7 fF              18.4 fF              18.0 fF
 partition ``clk`` pin latency, slow            1.16 ns              1.63 ns              1.68 ns
-block ``clk`` pin load, slow                   18.4 fF              18.4 fF              not yet
-block clock insertion, flat, slow              2.943 ns             3.443 ns             not yet
-block clock skew, flat, slow                   0.386 ns             0.458 ns             not yet
+block ``clk`` pin load, slow                   18.4 fF              18.4 fF              19.5 fF
+block ``clk`` tree path in the view, slow      1.40 to 2.66 ns      1.31 to 1.50 ns      2.76 to 3.32 ns
+block clock insertion, flat, slow              2.943 ns             3.443 ns             3.568 ns
+block clock skew, flat, slow                   0.386 ns             0.458 ns             0.489 ns
 partition workload power, typical              36.45 mW             14.66 mW             15.21 mW
-block workload power, typical                  205.18 mW            84.10 mW             not yet
+block workload power, typical                  205.18 mW            84.10 mW             87.21 mW
 =============================================  ===================  ===================  ===================
 
 The partition's tree is 0.47 ns longer at the slow corner, since each
 gated branch runs through its gate and the delay cells that balance it
-against the free branches. The block's timing view of run ``gate03`` gives
-its ``clk`` pin a clock tree path of 1.44 ns at most at the slow corner
-(3.44 ns on run ``gate02``), well under the 2.985 to 3.443 ns at which the
-flat check finds the registers; the cause was not traced, and the chip
-must not balance its tree to that figure until it is.
+against the free branches. The view's clock tree path is nominal; with the
+view's late derate at the slow corner (1.1099 on run ``mend01``) its
+largest figure, 3.32 ns, becomes 3.69 ns, the latest register that the
+flat check of run ``mend01`` finds (3.692 ns, in scan shift mode; 3.568 ns
+on ``clk`` in functional mode). The view of run ``gate03`` gave at most
+1.50 ns where the flat check found registers up to 3.443 ns; that view is
+no longer the hand-off, and its cause was not traced.
