@@ -96,6 +96,21 @@ and with commits at the short epoch's end, found 92 to 259 wrong carrier
 words and 1,112 to 2,514 wrong prompt writes on commit f395e3c and none on
 the mended RTL. The top-level bench runs at ``N`` = 8 only.
 
+The test ``short_commit`` raises every channel's comb offset to 2 and then
+4 through the tracker (signals at the upper comb edge, RC_EN set), and then
+makes four two-sample epochs by ``smp_rst_n`` in frame 1, each ended by a
+COMMIT on one channel that takes a new prompt shift. The COMMIT write is
+timed from the short epoch's first sample edge so that it applies at the
+flag that ends the short epoch. The scoreboard then checks the short
+epoch's prompt words at the short epoch's own shift, and the carrier words
+of the epoch after a short epoch at an offset where ``(r - N/2) S`` is zero
+or positive, which the other tests do not reach. It runs in one bench run
+with ``short_epochs`` and ``short_words``, so the bench keeps ten runs. It
+passes on the mended RTL and was not run on commit f395e3c. In the release
+runs of release 1.1 it caught the partition's mutants 0 and 15 and the
+top's mutant 106, which had survived the runs of commit 680cc73 and of
+run ``mend01`` (run record Release 1.1, section 2).
+
 4. Testbench and Checks on the RTL
 ----------------------------------
 
@@ -288,5 +303,9 @@ against its netlist and the plain sessions passed (70, 12 and 12 items),
 and the strict antenna check marked nothing at either level.
 
 The top's timing view of run ``mend01`` gives its ``clk`` pin a clock tree
-path of 2.763 to 3.308 ns at the slow corner, where run ``gate03``'s gave
-1.314 to 1.443 ns (Siracusa-MRC Integration Notes, section 9).
+path of 2.763 to 3.323 ns at the slow corner, where run ``gate03``'s gave
+1.314 to 1.496 ns (Siracusa-MRC Integration Notes, section 9).
+
+The clean build of release 1.1 (commit 9fedd0f, run ``release_1_1``)
+repeated run ``mend01``'s layouts byte for byte and signed off both levels
+(run record Release 1.1).

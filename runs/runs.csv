@@ -73,3 +73,5 @@ gate03,mrc_channel,route,0.707,0.000,0.064,0,0,1047199,15775,d0249b5,gating_02_c
 gate03,mrc_top,route,0.046,0.000,0.021,0,0,2677692,37474,d0249b5,gating_02_candidate_build.rst
 mend01,mrc_channel,route,0.672,0.000,0.073,0,0,1076774,16622,600377d,mends_01_short_epochs.rst
 mend01,mrc_top,route,0.139,0.000,0.062,0,0,2677020,37488,600377d,mends_01_short_epochs.rst
+release_1_1,mrc_channel,route,0.672,0.000,0.073,0,0,1076774,n/a,9fedd0f,release_1_1.rst
+release_1_1,mrc_top,route,0.139,0.000,0.062,0,0,2677020,n/a,9fedd0f,release_1_1.rst

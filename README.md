@@ -9,48 +9,41 @@ and collects 32 ms of prompt dumps in two 512x32 SRAMs. The top (`mrc_top`)
 holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
-Release 1.0.4 is built from commit 30cc8a8. One `make signoff
+Release 1.1 is built from commit 9fedd0f. One `make signoff
 SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
-empty `build/`, rebuilt both levels to GDS with their closing stages, wrote
-the hand-off views, the standalone SDC and the timing and power netlists of
-both levels and checked them, ran the release run of `signoff` at each
-level, and ran the project's own checks, in 2 h 49 min. Both release runs
-ended in `SIGNOFF PASS` (32 checks at the partition, 33 at the top),
-`rebuilt` included, every own check passed, the check of each timing view
-against its netlist among them, and `make signoff` exited with status 0
-(run record Release 1.0.4). `signoff/pending` is empty.
+empty `build/` (run `release_1_1`), rebuilt both levels to GDS with their
+closing stages, wrote the hand-off views, the standalone SDC and the timing
+and power netlists of both levels and checked them, ran the release run of
+`signoff` at each level, and ran the project's own checks, in 2 h 31 min.
+Both release runs ended in `SIGNOFF PASS` (32 checks at the partition, 33
+at the top), `rebuilt` included, every own check passed, the clock
+transition check among them, and `make signoff` exited with status 0 (run
+record Release 1.1). `signoff/pending` is empty.
 
-Release 1.1 is in progress. It gates the clock of the register
-banks that idle and removes the feedback multiplexers that the gates make
-redundant, with the function, ports and cycle timing of release 1.0.4
-(Siracusa-MRC Specification, sections 9.1 and 9.2). The breakdown of
-release 1.0.4's workload power that chose the gated banks is in run record
-Power 01, the gated RTL, its checks and the first layouts in run record
-Gating 01, and the candidate builds `gate03` and `gate04` in run record
-Gating 02. Release 1.1 also mends three faults that release 1.0.4 has as
-well: a spectrum packet that waited through a long stall of the stream
-could carry a later frame's bins, and an epoch of one or two samples put
-its prompt words in the wrong slot, could lose the frame before it without
-a count, and left fingers on the previous epoch's carrier word. Each has a
-test of the top-level testbench that fails on release 1.0.4's RTL, and the
-clock transition limit of 0.35 ns, which the timer does not apply once the
-clocks are propagated, has a check of its own (run record Mends 01).
+Release 1.1 gates the clock of the register banks that idle and removes the
+feedback multiplexers that the gates make redundant, with the function,
+ports and cycle timing of release 1.0.4 (Siracusa-MRC Specification,
+sections 9.1 and 9.2). The breakdown of release 1.0.4's workload power that
+chose the gated banks is in run record Power 01, the gated RTL, its checks
+and the first layouts in run record Gating 01, and the candidate builds
+`gate03` and `gate04` in run record Gating 02. Release 1.1 also mends three
+faults that release 1.0.4 has as well: a spectrum packet that waited
+through a long stall of the stream could carry a later frame's bins, and
+an epoch of one or two samples put its prompt words in the wrong slot,
+could lose the frame before it without a count, and left fingers on the
+previous epoch's carrier word. Each has a test of the top-level testbench
+that fails on release 1.0.4's RTL. The clock transition limit of 0.35 ns,
+which the timer does not apply once the clocks are propagated, has a check
+of its own (run record Mends 01). Release 1.1's layouts are those of run
+`mend01` (run record Mends 01, section 6), which the release build repeated
+byte for byte (run record Release 1.1, section 6).
 
-Run `mend01`, one `make signoff SIGNOFF_FLAGS=--release` of commit
-600377d, laid both levels out again on the mended RTL. Its partition passed
-30 checks of its release run, failing only `rebuilt` and `record`, whose
-views and figures were committed from it afterwards: setup +0.672 ns, hold
-+0.073 ns, workload power 15.21 mW. Every own check of the partition
-passed, the clock transition among them (worst 0.247 ns). The top had not
-finished its back end when this commit was made: at global route it read
--0.057 ns of setup on one endpoint. `views/mrc_channel` and
-the partition's rows of `runs/signoff.csv` are run `mend01`'s;
-`views/mrc_top`, the top's rows and the pictures are still run `gate03`'s.
-Release 1.0.4 stays the hand-off until a clean rebuild of release 1.1 is
-signed off.
+Release 1.0.4 (commit 30cc8a8, run record Release 1.0.4) is built the same
+way and signed off at both levels; it has the ungated RTL and the three
+faults above.
 
-Changes since release 1.0.4, for release 1.1 (run records Power 01,
-Gating 01, Gating 02 and Mends 01):
+Changes in release 1.1, since release 1.0.4 (run records Power 01,
+Gating 01, Gating 02, Mends 01 and Release 1.1):
 
 - The clock of the register banks that idle is gated: 98 gates over 3,524
   of the partition's 4,283 flops and 99 over 5,372 of the top's, each an
@@ -59,8 +52,8 @@ Gating 01, Gating 02 and Mends 01):
   finger's six sums stay in place, each on its own gate, and the comb
   centre word of the dump header is the centre finger's carrier word. The
   ports and their cycle timing are those of release 1.0.4.
-- Both outlines are derived again at 52%: the partition is 912.00 x
-  1168.02 um and the top 3788.16 x 1894.08 um.
+- Both outlines are derived again at 52%: the partition is 916.80 x
+  1194.48 um and the top 3833.28 x 1916.64 um.
 - The flow places each gate at its registers' centre, builds the tree
   through it, balances gated against free branches with delay cells ahead
   of gates and leaf buffers, hangs the memories on ungated leaves, and
@@ -75,8 +68,9 @@ Gating 01, Gating 02 and Mends 01):
 - An epoch of one or two samples writes every prompt word in its own slot,
   through a narrow bus and a delay line of its own, and every finger takes
   that epoch's carrier word from a second word sequencer (116 flip-flops).
-- The bench has the tests `long_stall`, `short_epochs` and `short_words`,
-  and one bench run can execute a list of tests, each from a full reset.
+- The bench has the tests `long_stall`, `short_epochs`, `short_words` and
+  `short_commit`, and one bench run can execute a list of tests, each from
+  a full reset.
 - `make check-clock-slew` holds every clock network pin of each routed
   level to 0.35 ns at the slow corner in both modes, and runs in `make
   signoff`. The top's tree gives each clock gate with several loads a
@@ -87,12 +81,13 @@ Gating 01, Gating 02 and Mends 01):
 Releases 1.0.3 (commit 5b4c28b, run record Release 1.0.3), 1.0.2 (commit
 5d4f6f2), 1.0.1 (commit 250fd3f) and 1.0 (commit dddf01a) are built the
 same way: check out the commit, link or empty `build/`, and run `make
-signoff SIGNOFF_FLAGS=--release`. The RTL of all five is the same. Release
+signoff SIGNOFF_FLAGS=--release`. Their RTL is release 1.0.4's. Release
 1.0.3 is signed off at both levels but misses the view check at 6 of its
 12 sessions; release 1.0.2's top failed `rebuilt`, since its placement did
 not repeat.
 
-Changes since release 1.0.3 (run records Hand-Off 03 and Release 1.0.4):
+Changes in release 1.0.4, since release 1.0.3 (run records Hand-Off 03 and
+Release 1.0.4):
 
 - The partition's clock tree starts at a buffer just inside its `clk`
   pin, so the partition's view gives the pin that buffer's input (17.7 fF)
@@ -148,51 +143,51 @@ for the partition of that run (+0.672 ns, within finger 5). Release
 
 ## Targets and Measured Results
 
-The following table compares the targets with the figures of release 1.0.4
-(run `release_1_0_4`, run record Release 1.0.4). Section 9 of each
-release's run record sets its figures against the release before it
-(section 7 of release 1.0.1's).
+The following table compares the targets with the figures of release 1.1
+(run `release_1_1`, run record Release 1.1). Section 8 of release 1.1's
+run record and section 9 of each earlier release's set its figures against
+the release before it (section 7 of release 1.0.1's).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.607 ns partition, +0.473 ns top | release runs of `signoff`, `slack` |
-| Hold slack, all corners and modes | at least 0 | +0.089 ns partition (fast), +0.035 ns top (shift, fast) | release runs of `signoff`, `slack` |
-| Flat setup and hold, whole hierarchy | at least 0 | setup +0.473 ns slow, hold +0.008 ns fast (shift) | `make check-flat` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | 2.943 ns (slow corner, latest register) | `make check-flat` |
-| Clock skew, whole hierarchy | within 0.7 ns | 0.386 ns (func and shift, slow) | `make check-flat` |
+| Setup slack, slow corner | at least 0 | +0.672 ns partition, +0.139 ns top | release runs of `signoff`, `slack` |
+| Hold slack, all corners and modes | at least 0 | +0.073 ns partition (fast), +0.062 ns top (shift, fast) | release runs of `signoff`, `slack` |
+| Flat setup and hold, whole hierarchy | at least 0 | setup +0.139 ns slow, hold +0.045 ns fast (shift) | `make check-flat` |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | 3.692 ns (slow corner, latest register, on `aclk`); 3.568 ns on `clk` | `make check-flat` |
+| Clock skew, whole hierarchy | within 0.7 ns | 0.489 ns on `clk` (func, slow), 0.604 ns on `aclk` (func, slow), 0.613 ns on `clk` (shift, slow, with `aclk`'s registers) | `make check-flat` |
 | Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition (pin to entry buffer), 31 trunk nets top | `make check-trunk` |
-| Starting utilization | 52% | 51.87% partition, 51.92% top | floorplan check (`make check-channel`, `make check-top`) |
+| Starting utilization | 52% | 51.84% partition, 51.95% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
-| Static IR drop | 3% in all (1.5% a level) | 0.20% partition, 0.09% top | release runs, `ir` |
-| Power on the workload test, typical corner | none set | 36.5 mW partition, 205.2 mW top | release runs of `signoff`, `power` |
-| DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules passed in runs outside the release runs (run record Release 1.0.4, section 8) | release runs, `drc`, `lvs`, `routing` |
+| Static IR drop | 3% in all (1.5% a level) | 0.22% partition, 0.04% top | release runs, `ir` |
+| Power on the workload test, typical corner | none set | 15.21 mW partition, 87.21 mW top | release runs of `signoff`, `power` |
+| DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules passed in runs outside the release runs (run record Release 1.1, section 7) | release runs, `drc`, `lvs`, `routing` |
 | Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
-| Synthesized cells | 32,000 a level (size check 48,000) | 22,141 partition, 46,029 top | synthesis |
+| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.247 ns partition (a gate output), 0.195 ns top (a tree buffer's input), in both modes | `make check-clock-slew` |
+| Synthesized cells | 32,000 a level (size check 48,000) | 16,622 partition, 37,488 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
-| Mutants | at least 85% (70% control) | 100% partition, 93.3% top (95% control at both) | release runs, `mutants` |
-| Coverage | 90% lines and branches | 98.5% lines, 98.4% branches partition; 99.3% lines, 99.2% branches top | release runs, `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition (4,167 flops); 6 chains top (24,153 flops) | `make check-scan` |
+| Mutants | at least 85% (70% control) | 93.3% partition, 96.7% top (95% control at both) | release runs, `mutants` |
+| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches partition; 99.7% lines, 99.5% branches top | release runs, `coverage` |
+| Scan shift through every chain | all pass | 4 chains partition (4,283 flops); 6 chains top (24,632 flops) | `make check-scan` |
 | Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at both levels | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner: largest -11.7 ps partition, -19.1 ps top (`scan_out[5]`, scan shift, fast) | `make check-view-timing` in `make check-views` |
-| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.04 to 1.10 ns better, explained | `make check-handoff` |
+| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner: largest -16.1 ps partition, +19.7 ps top (`m_axis_tdata[7]`, functional, fast) | `make check-view-timing` in `make check-views` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 0.89 to 1.27 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
-| Clock transition, every clock net, slow corner | at most 0.35 ns | not measured on release 1.0.4; run `mend01`: 0.247 ns partition (a gate output), top not yet measured on the sign-off extraction | `make check-clock-slew` |
 
 ## Signed Off and Open
 
-Signed off: release 1.0.4 at both levels, by its release runs (`SIGNOFF
-PASS`, 32 and 33 checks), as releases 1.0.3, 1.0.1 and 1.0 and the rebuild
-`hand01_rebuild` were before it. Release 1.0.2's partition passed and its
-top failed `rebuilt` alone (run record Release 1.0.2). `signoff/pending`
-is empty; at release 1.0.3 it held one row, the project's own check
-`check-view-timing`, with no `tool:` reason. The release runs' `drc`
-leaves out the kit's extra rules for a design of over 10,000 cells. A
-`signoff run --only drc` without `--release` ran them on run `entry02`'s
-partition, which release 1.0.4's partition repeats, and on release
-1.0.4's top, and they passed (run record Release 1.0.4, section 8). No
-release run checks density, and a run that did failed (see below).
+Signed off: release 1.1 at both levels, by its release runs (`SIGNOFF
+PASS`, 32 and 33 checks), as releases 1.0.4, 1.0.3, 1.0.1 and 1.0 and the
+rebuild `hand01_rebuild` were before it. Release 1.0.2's partition passed
+and its top failed `rebuilt` alone (run record Release 1.0.2).
+`signoff/pending` is empty; at release 1.0.3 it held one row, the
+project's own check `check-view-timing`, with no `tool:` reason. The
+release runs' `drc` leaves out the kit's extra rules for a design of over
+10,000 cells. A `signoff run --only drc` without `--release` ran them on
+run `mend01`'s partition and top, whose layouts release 1.1 repeats, and
+they passed (run record Release 1.1, section 7). No release run checks
+density, and a run that did failed (see below).
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
 with lockup latches at the partition scan inputs, the RTL freeze, the clock
@@ -202,33 +197,30 @@ the integration notes (Siracusa-MRC Integration Notes).
 
 Open, and weaknesses found:
 
-- Release 1.1 (run record Mends 01): the top of run `mend01` is not yet
-  laid out and signed off, so neither its figures nor its clock transition
-  on the sign-off extraction are known; after its tree it missed setup by
-  0.213 ns on the `aclk` side of the AXI4-Lite read data, behind 3.5 ns of
-  hold delay cells, and at global route by 0.057 ns on one endpoint. The partition's rows and views are that run's, the
-  top's are run `gate03`'s. The partition's mutant survivors 0 and 20 (in
-  the second word sequencer, which shows a fault only while the comb offset
-  is at or above `N/2`, or in its word phase) and 15 (the short epoch's
-  slot register) need stimulus that the bench does not yet give; 18 (the
-  delay line's data never reset) shows only with a reset in the one cycle
-  that a short word spends in the line, and 92 lies in unchanged code. The
-  top's are 17 and 107 (resets lost) and 106 (as partition 15).
+- Mutant survivors of release 1.1's runs: at the partition 18 (the
+  short-word delay line's data never reset, which shows only with a reset
+  in the one cycle that a short word spends in the line), 20 (a constant
+  bit of the second word sequencer's word phase, which changes only step
+  indices that no finger decodes at `N` = 8; it was not proved equivalent,
+  and a bench at `N` = 16 would be needed to show it) and control mutant 92
+  (`read_bank` stuck at 1, seen only at the partition's idle read data);
+  at the top two lost resets, 17 (a synchronizer's second stage) and
+  control mutant 107 (`u_chan3.sample_valid`). None was proved equivalent
+  (run record Release 1.1, section 2).
 - The hold-back of the FFT assumes that the frame after a held frame fills
   the other bank. A channel stopped and armed again while a frame is held
   can let a later frame refill that bank, which then takes the wrong frame
   index; this was found by reasoning and not simulated. The top-level
   bench runs at `N` = 8 only; the mends for `N` = 12 and 16 were simulated
   by directed runs outside the repository.
-- Release 1.1's earlier candidate (run record Gating 02): run `gate03`
-  failed the top's view check (22.8 ps at `scan_out[1]` at the slow
-  corner, against 20 ps; no fix tried). The kit's extra DRC rules fail
-  `NW.f` at two fillers beside the partition's memories on runs `gate03`
-  and `gate04`, at the same two points; they were not run on run `mend01`.
-  Run `gate03`'s timing view gives the top's `clk` pin a clock tree path of
-  1.44 ns at the slow corner where the flat check finds the registers at
-  2.99 to 3.44 ns; the cause was not traced (Siracusa-MRC Integration
-  Notes, section 9).
+- Release 1.1's earlier candidate, run `gate03`, failed the top's view
+  check (22.8 ps at `scan_out[1]`), failed the kit's extra rule `NW.f` at
+  two fillers beside the partition's memories, and gave the top's `clk`
+  pin a clock tree path of 1.50 ns at most in its view, where the flat
+  check found registers up to 3.443 ns (run record Gating 02). Release 1.1
+  passes all three (run record Release 1.1, sections 5 and 7;
+  Siracusa-MRC Integration Notes, section 9); the causes in run `gate03`
+  were not traced.
 - The SDC's `set_max_transition -clock_path 0.35` binds only ideal clocks
   in OpenSTA, so the flow's repairs and sign-off hold clock pins to 0.8 ns
   or the Liberty limit once the tree is built; `make check-clock-slew`
@@ -236,39 +228,29 @@ Open, and weaknesses found:
 - The flow's global route repair leaves a long net behind a fanout buffer
   that it inserts itself (run record Top 03, section 3); the closing stage
   fixes it.
-- Mutants survive that no stimulus within the specification shows at the
-  ports: at the partition one control mutant (91), seen only at the
-  partition's idle read data, and at the top two lost resets (8, 16) and one
-  control mutant (104). Mutant 29 (a running sum never reset) survived in
-  release 1.0.3's run, which put the top at 90.0%; release 1.0.1's run
-  proved it equivalent, those of releases 1.0 and 1.0.2 set it aside
-  without proof, and release 1.0.4's neither.
 - The flow's stages still load two corners, which mixes the `aclk` latency.
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
-- `make check-view-timing` passes with little margin at the top's scan
-  outputs: -19.1 ps at `scan_out[5]` in scan shift mode at the fast
-  corner, 0.9 ps inside the limit, from the views' single late derate and
-  the lumped `clk` pin (run record Release 1.0.4, section 5). Release
-  1.0.3 fails it at 6 of its 12 sessions.
+- `make check-view-timing` passes with little margin at the top: +19.7 ps
+  at `m_axis_tdata[7]` in functional mode at the fast corner, 0.3 ps
+  inside the limit (run record Release 1.1, section 5), from the views'
+  single late derate and the lumped `clk` pin. Release 1.0.3 fails it at 6
+  of its 12 sessions.
 - OpenSTA credits the AXI4-Lite ports on `aclk` with the spread of `aclk`
-  at the clock gate (0.28 ns at the slow corner), in sign-off and in the
+  at the clock gate (0.318 ns at the slow corner in release 1.1's
+  hand-off SDC), in sign-off and in the
   plain sessions. The outputs' budgets give it back; the inputs' keep it,
   so sign-off reads them better than a chip whose clock shares no path
   with the block will find them: 58 ps of hold at the fast corner where
-  sign-off reads 173 ps (measured on release 1.0.3, not on release 1.0.4;
+  sign-off reads 173 ps (measured on release 1.0.3, not since;
   Siracusa-MRC Integration Notes, section 7.3). The timing views carry no
   credit.
 - The partition's trunk check holds the net from the `clk` pin to the
   entry buffer, and not, on its own, the net from that buffer to the
   tree, which the trunk router draws under the same rule (run record
   Release 1.0.4, section 3).
-- The top's `smp_rst_n` reaches its input buffer 641 um from its pin, over
-  Metal3 with a Metal5 jumper, which the top's LEF states as 124.6 um2 of
-  partial metal for the chip's antenna check; the placement was left as
-  it is.
 - The flat hold of the whole hierarchy in scan shift mode at the fast
-  corner is 8 ps, 27 ps under the top's sign-off figure, which times the
+  corner is 45 ps, 17 ps under the top's sign-off figure, which times the
   partitions by their views.
 - The closing stage's reroute tears up nets near its work that no change
   touched, and can leave them open: 42 clock nets of the partition once
@@ -277,7 +259,7 @@ Open, and weaknesses found:
   without it and puts it back after, and runs again with the nets that a
   pass left open (run record Mends 01, section 6). The cause inside the
   router was not traced.
-- The top's `rtl` check is not a full proof: 172 of 24,054 compare points,
+- The top's `rtl` check is not a full proof: 172 of 24,105 compare points,
   the partial products of the shared FFT's complex multiplier (`mrc_fft`,
   `part_a_high` to `part_d_low`), rest on 20,000 random cycles.
 - The strict antenna check marks only ratios over the kit's limit. With
@@ -287,7 +269,8 @@ Open, and weaknesses found:
   (`net34498`), 95% of the limit, where the router's repair stops. The
   report named every marker's net from the layout and passed at both
   levels: 651 markers on 53 nets in the partition and 3,762 on 309 at the
-  top (run record Release 1.0.4, section 7).
+  top (run record Release 1.0.4, section 7). The report was not run on
+  release 1.1.
 - The flow draws no fill shapes. A `signoff run --only drc` with the kit's
   density rules on release 1.0.1's partition failed 12 of them: global
   density of Activ (34.5%) and Metal1 to Metal5 (8.0% to 27.7%) under their
@@ -297,7 +280,9 @@ Open, and weaknesses found:
   fill step fills both levels, under the keep-outs of the integration notes,
   section 8. With every extracted capacitance raised by 10% as a stand-in
   for fill, release 1.0.1's top missed setup by 0.117 ns at the slow corner
-  (0.044 ns left at 5%); no fill was drawn or extracted.
+  (0.044 ns left at 5%); no fill was drawn or extracted. This was not
+  repeated on release 1.1, whose top has 0.067 ns less setup slack than
+  release 1.0.1's.
 - The placer's second mirroring pass mirrored one cell of the top `MX` or
   `R180` by the process's environment alone, which made release 1.0.2's
   top fail `rebuilt` (run record Release 1.0.2, section 6). The flow no
@@ -352,14 +337,13 @@ line `N passed, N failed`.
 
 `build/` is the only output folder, and every stage reruns when the content
 of its inputs changes. On this machine's 15 cores, `make signoff` from an
-empty `build/` took 2 h 49 min for release 1.0.4, with the top's scan shift
+empty `build/` took 2 h 31 min for release 1.1, with the top's scan shift
 simulation and strict antenna check beside the top's views, against
-3 h 20 min for release 1.0.2, 3 h 21 min for release 1.0.1 and 3 h 19 min
-for release 1.0 (release 1.0.3's build was stopped before its scan
-simulation ended). The partition's back end with its views (40 min), the
-top's back end and closing stage (69 min), its views with the hand-off
-SDC (28 min) and the top's scan shift simulation in Icarus (57 min, beside
-the views and the top's sign-off run) take most of it.
+2 h 49 min for release 1.0.4 and 3 h 20 min for release 1.0.2. The
+partition's back end with its views (42 min), the top's back end and
+closing stage (63 min), its views with the hand-off SDC (22 min) and the
+top's scan shift simulation in Icarus (38 min, beside the views and the
+top's sign-off run) take most of it.
 
 `make signoff` exits 0 when every step passes. When a step fails, it runs
 every other step, lists the failed steps and the rows of `signoff/pending`
@@ -370,10 +354,11 @@ project's own and skips it, in a release run too, while a release run
 leaves no item of its own checks open. A row is removed once its check
 passes. `signoff/pending` is empty. A row for run `gate03`'s gate
 placement miss covered nothing at global placement, where continuous
-integration runs the same check, and so failed it; the miss is listed
-under Open instead (run record Gating 02, section 3). It was empty for
-release 1.0.4, whose build exited with status 0 (run record Release
-1.0.4, section 4). In release 1.0.3's
+integration runs the same check, and so failed it; the flow now holds each
+gate on the free site nearest its registers' centre, and the check passes
+(run record Gating 02, section 3). It was empty for releases 1.1 and
+1.0.4, whose builds exited with status 0 (run records Release 1.1 and
+Release 1.0.4, section 4). In release 1.0.3's
 build, `check-views` was the one step that failed, for its row
 `check-view-timing`; release 1.0.2's build exited with status 2 for four
 steps.
@@ -387,7 +372,9 @@ failing test (run record RTL Freeze). Release 1.1 changed the RTL after the
 freeze for the power breakdown of run record Power 01 and the release 1.1
 review (Siracusa-MRC Plan Review, section 5), which gave 15,775
 synthesized cells in the partition and 37,474 at the top (100,574 in all),
-with the stream's dump buffer and frame notes on the ungated clock. The die and core outlines that the 52%
+with the stream's dump buffer and frame notes on the ungated clock, and
+for the three faults of run record Mends 01, each shown by a failing test,
+which gave 16,622 and 37,488 (103,976 in all). The die and core outlines that the 52%
 utilization gives are recorded in run record Outlines at 52% Starting
 Utilization.
 
