@@ -811,15 +811,14 @@ taken in millivolts against the stricter 16.2 mV.
 ===========  ===================  ===================  ========  ===============================
 Level        ``VDD`` drop         ``VSS`` drop         Margin    Source
 ===========  ===================  ===================  ========  ===============================
-partition    2.37 mV (0.20%)      1.14 mV (0.09%)      13.8 mV   Sign-Off Run of mrc_channel,
-                                                                 run be12_trunk_drawn
-top          1.11 mV (0.09%)      1.12 mV (0.09%)      15.1 mV   Sign-Off Run of mrc_top,
-                                                                 section 2
-both         3.48 mV (0.29%)      2.26 mV (0.18%)      28.9 mV   sum of the two levels
+partition    2.58 mV (0.22%)      0.77 mV (0.06%)      13.6 mV   release 1.1, partition's
+                                                                 release run
+top          0.51 mV (0.04%)      0.47 mV (0.04%)      15.7 mV   release 1.1, top's release run
+both         3.09 mV (0.26%)      1.24 mV (0.10%)      29.3 mV   sum of the two levels
 ===========  ===================  ===================  ========  ===============================
 
-The millivolt figures are those of the Siracusa-MRC Integration Notes,
-section 5. The top's grid was sized by the flow's own IR report, which uses
+The figures are those of run record Release 1.1, from the ``ir`` check of
+each level's release run. The top's grid was sized by the flow's own IR report, which uses
 the flow's default activity. With TopMetal1 straps 75.8 um apart it read
 2.55% on ``VDD``, all at the west end of the strip, over the 1.5% share. With
 the straps at half that pitch it read 1.03%, against 0.11% in the sign-off

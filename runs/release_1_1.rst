@@ -133,6 +133,10 @@ of these runs that bear on what was checked:
   ``mrc_doppler`` at both levels.
 - ``power`` at the top counts each partition with the 15.21 mW of the
   partition's own run of this build.
+- ``ir``, static, at 1.2 V with the workload's power: the partition drops
+  2.58 mV on ``VDD`` (0.215%, at a dump memory) and 0.767 mV on ``VSS``
+  (0.064%); the top 0.509 mV on ``VDD`` (0.042%, at ``u_chan3``) and
+  0.472 mV on ``VSS`` (0.039%).
 - ``drc`` and ``lvs`` at the top treat the partition and the frame
   memories as black boxes; the partition's own run checked its layout.
 

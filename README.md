@@ -160,7 +160,7 @@ the release before it (section 7 of release 1.0.1's).
 | Starting utilization | 52% | 51.84% partition, 51.95% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
 | Static IR drop | 3% in all (1.5% a level) | 0.22% partition, 0.04% top | release runs, `ir` |
-| Power on the workload test, typical corner | none set | 15.21 mW partition, 87.21 mW top | release runs of `signoff`, `power` |
+| Power on the workload test, typical corner | at most 29.16 mW partition, 164.14 mW top (Siracusa-MRC Specification, section 9.2) | 15.21 mW partition, 87.21 mW top | release runs of `signoff`, `power` |
 | DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules passed in runs outside the release runs (run record Release 1.1, section 7) | release runs, `drc`, `lvs`, `routing` |
 | Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
 | Clock transition, every clock net, slow corner | at most 0.35 ns | 0.247 ns partition (a gate output), 0.195 ns top (a tree buffer's input), in both modes | `make check-clock-slew` |
