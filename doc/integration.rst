@@ -8,15 +8,14 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in the release 1.0.4 build (run ``release_1_0_4``, run record Release
-1.0.4), from the closing stage's databases, unless another source is named.
-Positions are in um from the
-block's lower left corner, in the orientation R0.
+in the release 1.1 build (run ``release_1_1``, run record Release 1.1), from
+the closing stage's databases, unless another source is named. Positions
+are in um from the block's lower left corner, in the orientation R0.
 
 1 Outline and Pins
 ==================
 
-The block is 3921.60 um wide and 1960.80 um tall. Every signal pin is a
+The block is 3833.28 um wide and 1916.64 um tall. Every signal pin is a
 rectangle of 1.20 x 0.40 um on the west or east edge, on Metal3, except
 ``clk``, which is on Metal5. The pins are listed in the following table,
 from south to north on each edge. The position is the pin centre's y
@@ -27,15 +26,15 @@ row a pin, is ``build/views/mrc_top/mrc_top_pins.csv``.
 Port                    Dir     Side  Layer   y (um)
 ======================  ======  ====  ======  ===================
 ``clk``                 in      west  Metal5  209.16
-``rst_n``               in      west  Metal3  226.38
-``smp_clk``             in      west  Metal3  243.60
-``smp_rst_n``           in      west  Metal3  260.82
-``smp_data[7:0]``       in      west  Metal3  278.04 to 398.58
-``epoch_ms``            in      west  Metal3  415.80
-``test_mode``           in      west  Metal3  433.02
-``scan_en``             in      west  Metal3  450.24
-``scan_in[5:0]``        in      west  Metal3  467.46 to 553.56
-``scan_out[5:0]``       out     west  Metal3  570.78 to 656.88
+``rst_n``               in      west  Metal3  225.96
+``smp_clk``             in      west  Metal3  242.76
+``smp_rst_n``           in      west  Metal3  259.56
+``smp_data[7:0]``       in      west  Metal3  276.36 to 393.96
+``epoch_ms``            in      west  Metal3  410.76
+``test_mode``           in      west  Metal3  427.56
+``scan_en``             in      west  Metal3  444.36
+``scan_in[5:0]``        in      west  Metal3  461.16 to 545.16
+``scan_out[5:0]``       out     west  Metal3  561.96 to 645.96
 ``aclk_phase``          in      east  Metal3  209.16
 ``aresetn``             in      east  Metal3  211.26
 ``s_axi_awaddr[15:0]``  in      east  Metal3  213.36 to 244.86
@@ -63,16 +62,16 @@ Port                    Dir     Side  Layer   y (um)
 ``m_axis_tvalid``       out     east  Metal3  603.96
 ======================  ======  ====  ======  ===================
 
-West pins lie at x = 0.60 and east pins at x = 3921.00. The abstract LEF
+West pins lie at x = 0.60 and east pins at x = 3832.68. The abstract LEF
 gives each signal pin its antenna figures (section 7.1).
 
 2 Keep-Outs and Blocked Layers
 ==============================
 
 The abstract blocks Metal1 to TopMetal2 over the full width of the block,
-from y = 7.56 to 1950.48 um, and leaves only the pins open. The chip may
+from y = 7.56 to 1908.90 um, and leaves only the pins open. The chip may
 therefore route nothing across the block. The two bands along the south edge
-(7.56 um) and the north edge (10.32 um) are not blocked in the abstract, but
+(7.56 um) and the north edge (7.74 um) are not blocked in the abstract, but
 they lie inside the outline, and the GDS holds nothing there except the
 outline itself. The chip's placement and routing should keep out of them,
 so that nothing is placed or routed against the block's edge.
@@ -108,11 +107,18 @@ driver's own delay, as sign-off counts it.
 =================================  ======  =======  ======
 Clock, registers                   Slow    Typical  Fast
 =================================  ======  =======  ======
-``clk``, core registers            2.423   1.514    1.065
-``aclk``, AXI4-Lite registers      2.484   1.561    1.098
-``smp_clk``, sample FIFO           0.577   0.364    0.253
-``clk`` with a buf_4 driver        2.445   1.529    1.075
+``clk``, core registers            3.091   1.923    1.349
+``aclk``, AXI4-Lite registers      2.872   1.791    1.260
+``smp_clk``, sample FIFO           0.534   0.338    0.232
+``clk`` with a buf_4 driver        3.115   1.938    1.360
 =================================  ======  =======  ======
+
+The views' ``aclk`` figure counts only the registers that buffers alone
+join to the AXI clock gate, and leaves out those behind the clock gates of
+the AXI4-Lite banks. Sign-off counts the AXI4-Lite budgets from the mean
+over all 104 registers at those ports, with the buf_4 driver, which is
+3.099 ns at the slow corner, 1.933 ns at the typical and 1.359 ns at the
+fast (the ``clocks`` check of the top's sign-off run).
 
 The insertion delay stays within the specification's 5.1 ns, and the
 registers on port paths lie within 0.3 ns of the mean, as the specification
@@ -137,8 +143,8 @@ all three resets must be held high during scan shift.
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal and 1.08 V
 at the slow corner. Its supply pins are horizontal TopMetal2 straps, 4.0 um
-wide, that run from x = 9.60 to 3912.00 um. There are 25 ``VDD`` straps at
-y = 64.26 + 75.6 k um and 26 ``VSS`` straps at y = 26.46 + 75.6 k um. There
+wide, that run from x = 23.04 to 3810.24 um. There are 25 ``VDD`` straps at
+y = 64.26 + 75.6 k um and 25 ``VSS`` straps at y = 26.46 + 75.6 k um. There
 is no core ring, and TopMetal2 is the kit's top layer, so the chip joins
 each strap at its ends, on TopMetal2.
 
@@ -148,28 +154,28 @@ come from the IR analysis of the sign-off runs of both levels
 power of the testbench's workload at 1.2 V, fed from every strap at the
 supply voltage. The block's current includes its four partitions.
 
-==================  ==========  =========  ==============  ==============
-Level               Power       Current    ``VDD`` drop    ``VSS`` drop
-==================  ==========  =========  ==============  ==============
-``mrc_top``         205 mW      171 mA     1.11 mV, 0.09%  1.12 mV, 0.09%
-``mrc_channel``     36.5 mW     30.4 mA    2.35 mV, 0.20%  0.96 mV, 0.08%
-==================  ==========  =========  ==============  ==============
+==================  ==========  =========  ===============  ===============
+Level               Power       Current    ``VDD`` drop     ``VSS`` drop
+==================  ==========  =========  ===============  ===============
+``mrc_top``         87.2 mW     72.7 mA    0.508 mV, 0.04%  0.472 mV, 0.04%
+``mrc_channel``     15.2 mW     12.7 mA    2.58 mV, 0.22%   0.767 mV, 0.06%
+==================  ==========  =========  ===============  ===============
 
 The specification's static drop limit of 3% a rail is shared out between the
 block's two levels, 1.5% inside the partition and 1.5% at the top, counted
 from the straps. None of it is left to the chip, so the drop of the chip's
 grid up to the straps comes on top of it and must be budgeted by the chip.
-The two levels' drops add up to 0.29% on ``VDD`` and 0.17% on ``VSS``, which
-leaves 2.71% and 2.83% of the block's limit unused.
+The two levels' drops add up to 0.26% on ``VDD`` and 0.10% on ``VSS``, which
+leaves 2.74% and 2.90% of the block's limit unused.
 
 6 Scan
 ======
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in run ``release_1_0_4``
-(``make check-scan-top``), the same as in releases 1.0 to 1.0.3 and in run record
-Checks 01: Scan Shift, Flat Timing and Clock Trunk, section 1.
+shift simulation of the routed top measured in run ``release_1_1``
+(``make check-scan-top``), the same as in run ``mend01`` (run record Mends
+01, section 6).
 Each ``clk`` chain runs through the top's own part and then through the
 matching chain of every partition, with a lockup latch at each partition's
 scan input, which adds no shift.
@@ -177,17 +183,19 @@ scan input, which adds no shift.
 =====  ================================  ===========  ======
 Chain  Ports                             Domain       Length
 =====  ================================  ===========  ======
-0      ``scan_in[0]``, ``scan_out[0]``   ``clk``      5957
-1      ``scan_in[1]``, ``scan_out[1]``   ``clk``      5961
-2      ``scan_in[2]``, ``scan_out[2]``   ``clk``      5961
-3      ``scan_in[3]``, ``scan_out[3]``   ``clk``      5962
+0      ``scan_in[0]``, ``scan_out[0]``   ``clk``      6077
+1      ``scan_in[1]``, ``scan_out[1]``   ``clk``      6081
+2      ``scan_in[2]``, ``scan_out[2]``   ``clk``      6081
+3      ``scan_in[3]``, ``scan_out[3]``   ``clk``      6081
 4      ``scan_in[4]``, ``scan_out[4]``   ``aclk``     230
 5      ``scan_in[5]``, ``scan_out[5]``   ``smp_clk``  82
 =====  ================================  ===========  ======
 
-In test mode the AXI clock gate is held open, so chain 4 shifts on ``clk``. To shift, the tester holds
-``test_mode`` and ``scan_en`` at 1 and the three resets at 1, and drives
-``clk`` and ``smp_clk`` at 25 MHz (40 ns). ``scan_in`` is sampled on the
+In test mode the AXI clock gate is held open, so chain 4 shifts on
+``clk``. Every other clock gate takes ``scan_en`` as its test enable, so
+the gated registers shift on every rising clock edge. To shift, the tester
+holds ``test_mode`` and ``scan_en`` at 1 and the three resets at 1, and
+drives ``clk`` and ``smp_clk`` at 25 MHz (40 ns). ``scan_in`` is sampled on the
 rising edge and ``scan_out`` changes after it, each with a budget of 10 ns
 against the mean clock arrival. Only shift is timed and simulated. Capture
 with ``scan_en`` at 0 in test mode was not timed.
@@ -249,22 +257,23 @@ where that metal reaches the pin through those layers. An input that reaches
 no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
 address, protection and strobe bits) states the metal of its pin alone. The
 ranges are listed in the following table, from the views of run
-``release_1_0_4``. The partial metal is summed over the layers of each pin.
+``release_1_1``. The partial metal is summed over the layers of each pin.
 
 =================  =====  ================  ================  ====================
 Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
 =================  =====  ================  ================  ====================
-top inputs         103    0.109 to 1.451    none              0.48 to 124.6
-top outputs        113    none              0.299 to 0.709    2.41 to 44.6
-partition inputs   78     0.109 to 1.451    none              0.48 to 16.5
-partition outputs  138    none              0.707 to 0.709    0.52 to 17.2
+top inputs         103    0.109 to 1.451    2.015, one pin    0.48 to 69.5
+top outputs        113    none              0.299 to 0.709    2.29 to 39.3
+partition inputs   78     0.109 to 1.451    none              0.48 to 8.65
+partition outputs  138    none              0.707 to 0.709    0.52 to 39.2
 =================  =====  ================  ================  ====================
 
-The largest partial metal is that of ``smp_rst_n`` (124.6 um2 on Metal3),
-whose input buffer stands 641 um east of its pin on the west edge. The
-router joined the two over 618 um of Metal3 with a Metal5 jumper near the
-buffer, so that metal reaches no gate inside until Metal5 is made, and the
-chip's antenna checker must count it with the chip's own net.
+The one input with a diffusion area is ``epoch_ms``, whose net carries an
+antenna diode (``sg13g2_antennanp``) inside the block. The largest partial
+metal is that of ``smp_data[4]`` (69.5 um2, of which 46.1 um2 on Metal2),
+whose input buffer stands 229 um north and 114 um east of its pin on the
+west edge. The router joined the two over 229 um of Metal2 along the edge
+and 114 um of Metal3.
 
 The partial metal area is for the chip's antenna checker. OpenROAD's checker
 reads only the gate and diffusion areas of a block pin.
@@ -306,16 +315,16 @@ largest difference being least (``scripts/liberty_checks.py``). A single
 factor is needed because the block derates clock and data, cells and wires
 apart (for example 1.113 on slow cells, 1.05 on wires, and 1.092 on the fast
 corner's clock path), while a Liberty arc takes one derate. The factors of
-run ``release_1_0_4`` are listed in the following table, with the largest
+run ``release_1_1`` are listed in the following table, with the largest
 difference that remains between an annotated arc and its factored nominal
 arc.
 
 =================  ====================  ====================  ====================
 Level, mode        Slow                  Typical               Fast
 =================  ====================  ====================  ====================
-partition, both    1.1115 (10.6 ps)      1.0511 (2.2 ps)       1.0718 (6.0 ps)
-top, functional    1.1109 (16.9 ps)      1.0511 (3.8 ps)       1.0732 (19.2 ps)
-top, scan shift    1.1109 (16.9 ps)      1.0511 (3.8 ps)       1.0765 (15.0 ps)
+partition, both    1.1127 (14.2 ps)      1.0515 (3.2 ps)       1.0775 (7.6 ps)
+top, functional    1.1099 (8.4 ps)       1.0504 (1.5 ps)       1.0724 (22.0 ps)
+top, scan shift    1.1099 (8.4 ps)       1.0505 (1.5 ps)       1.0793 (11.7 ps)
 =================  ====================  ====================  ====================
 
 The project's top reads the partition's functional views in both modes, since
@@ -362,9 +371,8 @@ They are therefore true only of the layout of this release.
 OpenSTA credits each path between a port delay on a generated clock and a
 register with the spread of that clock's arrivals at its source pin, as if
 the port were clocked there. For ``aclk`` that pin is the clock gate's
-output, and the credit is 0.2761 ns at the slow corner, 0.1127 ns at the
-typical and 0.1096 ns at the fast (0.2818, 0.1165 and 0.1149 ns in the
-release 1.0.3 build). Sign-off takes it too, and each corner
+output, and the credit is 0.3179 ns at the slow corner, 0.1297 ns at the
+typical and 0.1277 ns at the fast. Sign-off takes it too, and each corner
 block states it as ``mrc_reconvergence_credit(aclk)`` for a timer that reads
 ``aclk`` as a virtual clock. The output budgets on ``aclk`` give it back:
 sign-off counts them from a reference arrival that passes the gate on its
@@ -375,45 +383,47 @@ input budgets keep it, as sign-off does.
 The credit is the timer's and not the chip's, since a fabric clock shares no
 clock path with the block's registers. The inputs on ``aclk`` therefore read
 better at sign-off than the chip will find them, by the credit, in setup and
-hold alike. Their least margin is the fast corner's hold, 0.173 ns at
-``s_axi_wdata[5]``, or 0.058 ns without the credit, in the release 1.0.3
-build. The timing views carry no credit, so a chip that times these ports
-from the top's view finds the margin without it.
+hold alike. Their least margin in the plain sessions of run ``release_1_1``
+is the fast corner's hold, 0.136 ns at ``s_axi_awaddr[9]``, with the
+credit. The margin without the credit was measured on release 1.0.3
+(0.058 ns at ``s_axi_wdata[5]``, where the plain session read 0.173 ns) and
+not on release 1.1. The timing views carry no credit, so a chip that times
+these ports from the top's view finds the margin without it.
 
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
-figures of run ``release_1_0_4`` are listed in the following table, in ns.
+figures of run ``release_1_1`` are listed in the following table, in ns.
 
 ===========  =====  =======  ============  ============  ===========  ===========
 Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
                                            sign-off                   sign-off
 ===========  =====  =======  ============  ============  ===========  ===========
-partition    func   slow     0.607         0.607         0.323        0.323
-partition    func   typ      2.482         2.482         0.197        0.197
-partition    func   fast     3.066         3.066         0.089        0.089
-partition    shift  slow     26.872        26.872        0.323        0.323
-partition    shift  typ      28.087        28.087        0.197        0.197
-partition    shift  fast     28.671        28.671        0.089        0.089
-top          func   slow     0.473         0.473         0.265        0.265
-top          func   typ      2.320         1.215         0.210        0.210
-top          func   fast     2.438         1.395         0.081        0.081
-top          shift  slow     6.374         6.374         0.137        0.137
-top          shift  typ      7.361         7.361         0.138        0.138
-top          shift  fast     7.843         7.843         0.035        0.035
+partition    func   slow     0.672         0.672         0.272        0.272
+partition    func   typ      2.257         2.257         0.208        0.208
+partition    func   fast     2.889         2.889         0.073        0.073
+partition    shift  slow     26.481        26.481        0.272        0.272
+partition    shift  typ      27.862        27.862        0.208        0.208
+partition    shift  fast     28.494        28.494        0.073        0.073
+top          func   slow     0.139         0.139         0.228        0.228
+top          func   typ      2.086         1.191         0.185        0.185
+top          func   fast     2.647         1.382         0.066        0.066
+top          shift  slow     6.056         6.056         0.228        0.228
+top          shift  typ      7.186         7.186         0.155        0.155
+top          shift  fast     7.745         7.745         0.062        0.062
 ===========  =====  =======  ============  ============  ===========  ===========
 
 Every figure agrees within 0.1 ps but the top's functional setup at the
-typical and fast corners, where the plain session reads 1.105 ns and
-1.043 ns more. Sign-off's worst path there runs from ``aresetn`` to
-``s_axi_bvalid`` under the resets' ``set_max_delay``, and OpenSTA leaves the
+typical and fast corners, where the plain session reads 0.895 ns and
+1.265 ns more. Sign-off's worst path there runs from ``aresetn`` to
+``s_axi_rvalid`` under the resets' ``set_max_delay``, and OpenSTA leaves the
 clock arrival at an output delay's reference pin out of such a path, while
 the plain number keeps it. The same cause moves the ports of the resets and
 the AXI4-Lite handshake outputs. These rows are explained in
 ``flow/handoff/differences.tsv``, which the check reads. In functional mode
 at the top, ``check_setup`` warns of the three resets, which have no input
 delay and are bounded by ``set_max_delay`` alone, and of the first stages of
-two reset synchronizers. A copy of the
+the three synchronizers that ``rst_n`` and ``aresetn`` feed. A copy of the
 partition's folder with one budget line dropped (``rst_n``) fails the check.
 
 7.4 Timing Views Against the Netlist
@@ -428,40 +438,46 @@ level, mode and corner. ``aclk`` is a virtual clock of the generated
 waveform there, with the reconvergence credit of section 7.3 as its network
 latency, and the AXI4-Lite ports are timed with the multicycle paths of
 section 7.2. The check fails where a port differs by more than 20 ps. The
-largest differences of run ``release_1_0_4``, the same as run
-``entry02``'s (run record Hand-Off 03), are listed in the following table, in ps,
-view minus netlist, with the number of port checks beyond 20 ps.
+largest differences of run ``release_1_1`` are listed in the following
+table, in ps, view minus netlist, with the number of port checks beyond
+20 ps.
 
 ===========  =====  ======  =================  =================  =================
 Level        Mode   Ports   Slow               Typical            Fast
 ===========  =====  ======  =================  =================  =================
-partition    func   213     -11.7 setup, 0     -3.3 setup, 0      -7.6 setup, 0
-partition    shift  213     -11.7 setup, 0     -3.3 setup, 0      -7.6 setup, 0
-top          func   209     -17.7 setup, 0     -13.2 setup, 0     -17.0 setup, 0
-top          shift  212     -17.7 setup, 0     -13.2 setup, 0     -19.1 setup, 0
+partition    func   213     -16.1 setup, 0     -4.5 setup, 0      -9.6 setup, 0
+partition    shift  213     -16.1 setup, 0     -4.5 setup, 0      -9.6 setup, 0
+top          func   209     -14.5 hold, 0      -12.7 hold, 0      +19.7 setup, 0
+top          shift  212     -14.5 hold, 0      -12.7 hold, 0      -16.0 setup, 0
 ===========  =====  ======  =================  =================  =================
 
-Every port is within 20 ps. The views read each port a few picoseconds
-apart from the netlist in the same direction (inputs better in setup,
-outputs worse), since a view's ``clk`` pin is one lumped capacitance where
-the netlist's driver sees the resistance of the first wire behind the pin,
-and the view's single late derate leaves up to 11 ps on single arcs at the
-slow corner. The partition's ``clk`` pin drives a ``sg13g2_buf_16`` just
-inside the core, which drives the trunk, so the view gives the pin that
-buffer's input (17.7 fF at the slow corner). Before it, the pin drove
-529 um of trunk (80 fF), and every port of the partition's view read the
-clock about 11 ps late, up to -23.9 ps at ``buf_rdata`` (run record Release
-1.0.3, section 5). The top's ``clk`` pin drives the first buffer of its
-trunk 22 um away (18.4 fF). The closest to the limit are the top's scan
-outputs ``scan_out[4]`` and ``scan_out[5]``, at -17.7 ps and -19.1 ps in
-setup.
+Every port is within 20 ps. The views read most ports a few picoseconds
+apart from the netlist in the same direction (inputs better in setup and
+worse in hold, outputs worse in setup and better in hold), since a view's
+``clk`` pin is one lumped capacitance where the netlist's driver sees the
+resistance of the first wire behind the pin, and the view's single late
+derate leaves up to 14 ps on single arcs at the slow corner and 22 ps at
+the fast (section 7.2). At the fast corner most outputs of both levels read
+better in setup in the view than in the netlist. The partition's ``clk`` pin
+drives a ``sg13g2_buf_16`` just inside the core, which drives the trunk, so
+the view gives the pin that buffer's input (18.0 fF at the slow corner).
+Before it, the pin drove 529 um of trunk (80 fF), and every port of the
+partition's view read the clock about 11 ps late, up to -23.9 ps at
+``buf_rdata`` (run record Release 1.0.3, section 5). The top's ``clk`` pin
+drives the first buffer of its trunk, a ``sg13g2_buf_16``, over 35 um of
+Metal5 (19.5 fF). The closest to the limit is the top's ``m_axis_tdata[7]``,
+at +19.7 ps in setup in functional mode at the fast corner, and then
+``scan_out[5]``, at -16.0 ps in setup in scan shift mode at the fast
+corner.
 
 8 Fill and Density
 ==================
 
-The layouts of both levels hold no fill shapes, and the kit's density rules
-fail on both (run record Release 1.0.1, section 6). The global densities are
-listed in the following table, in percent, against the kit's minimum.
+The layouts of both levels hold no fill shapes. The kit's density rules
+failed on both levels of release 1.0.1 (run record Release 1.0.1, section
+6), and density was not checked on release 1.1 (run record Release 1.1,
+section 7). The global densities of release 1.0.1 are listed in the
+following table, in percent, against the kit's minimum.
 
 ===========  =====  ======  ======  ======  ======  ======  =========  =========
 Level        Activ  Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
@@ -518,30 +534,44 @@ top, setup, slow                     0.206      0.044    -0.117
 top, hold, fast (scan shift)         0.044      0.033    0.022
 ===================================  =========  =======  =======
 
-The top's setup at the slow corner is the first to fail. Its margin covers
-about 6% of added wire capacitance, so the chip's fill must be sparse near
-the block's signal wires (for example with a spacing of at least twice the
-minimum from any signal wire), and the block must be timed again with the
-fill's extraction before the chip is signed off.
+On release 1.0.1 the top's setup at the slow corner is the first to fail,
+and its margin covers about 6% of added wire capacitance. Release 1.1's top
+has +0.139 ns of setup at the slow corner, against +0.206 ns for release
+1.0.1, and its margin against fill was not measured. The chip's fill must
+therefore be sparse near the block's signal wires (for example with a
+spacing of at least twice the minimum from any signal wire), and the block
+must be timed again with the fill's extraction before the chip is signed
+off.
 
 9 Release 1.1
 =============
 
 Release 1.1 gates the clock of the register banks that idle (Siracusa-MRC
-Specification, section 9.1). Nothing changes at the ports: the pins, their
-functions, their budgets and the cycle timing at every port stay as in
-release 1.0.4. The gates' test enable is ``scan_en``, so scan shift is as
-before. Release 1.1 also holds the FFT back from a frame whose frame memory
-slot holds the channel's spectrum packet (Siracusa-MRC Interface, section
-5), and handles epochs of one or two samples in full. The block's outline is
-the one derived again at 52%, and the clock pin's load and latency and the
-power change as listed in the following table, from run ``gate03`` (run
-record Gating 02) and from run ``mend01`` of the mended RTL (run record
-Mends 01), whose views ``views/`` holds. The figures of sections 1 to 8 are
-those of release 1.0.4.
+Specification, section 9.1). Nothing changes at the ports. Their names,
+functions and budgets and the cycle timing at every port stay as in
+release 1.0.4. The outline is smaller, and the pins on the west edge other
+than ``clk`` lie lower (section 1). The gates' test enable is ``scan_en``,
+so scan shift is as before (section 6).
+
+Release 1.1 also mends three faults that release 1.0.4 has (run record
+Mends 01, sections 1 to 3). The top holds the FFT back from a frame whose
+frame memory slot holds the channel's spectrum packet, waiting or being
+sent, so a spectrum packet always carries the bins of the frame in its
+header, and the partition counts the frames that it then drops in
+FRAME_DROP (Siracusa-MRC Specification, section 5.1, and Siracusa-MRC
+Interface, section 5). An epoch of one or two samples, which ``smp_rst_n``
+alone or a stopped ``smp_clk`` can make, writes every prompt word in its own
+slot, and every finger takes that epoch's carrier word.
+
+Both outlines are derived again at 52% (Siracusa-MRC Specification, section
+8.3). The outlines, the load and latency of the ``clk`` pins and the
+workload power of release 1.1 are set against release 1.0.4 and the first
+candidate of release 1.1, run ``gate03`` (run record Gating 02), in the
+following table. Release 1.1's layouts are those of run ``mend01`` (run
+record Mends 01, section 6).
 
 =============================================  ===================  ===================  ===================
-Figure                                         Release 1.0.4        Run gate03           Run mend01
+Figure                                         Release 1.0.4        Run gate03           Release 1.1
 =============================================  ===================  ===================  ===================
 block outline                                  3921.60 x 1960.80    3788.16 x 1894.08    3833.28 x 1916.64
 partition outline                              945.60 x 1217.16     912.00 x 1168.02     916.80 x 1194.48
@@ -555,12 +585,13 @@ partition workload power, typical              36.45 mW             14.66 mW    
 block workload power, typical                  205.18 mW            84.10 mW             87.21 mW
 =============================================  ===================  ===================  ===================
 
-The partition's tree is 0.47 ns longer at the slow corner, since each
-gated branch runs through its gate and the delay cells that balance it
-against the free branches. The view's clock tree path is nominal; with the
-view's late derate at the slow corner (1.1099 on run ``mend01``) its
-largest figure, 3.32 ns, becomes 3.69 ns, the latest register that the
-flat check of run ``mend01`` finds (3.692 ns, in scan shift mode; 3.568 ns
-on ``clk`` in functional mode). The view of run ``gate03`` gave at most
-1.50 ns where the flat check found registers up to 3.443 ns; that view is
-no longer the hand-off, and its cause was not traced.
+The partition's tree is longer than in release 1.0.4, since each gated
+branch runs through its gate and the delay cells that balance it against the
+free branches. The view's clock tree path is nominal. With the view's late
+derate at the slow corner (1.1099) its largest figure, 3.32 ns, becomes
+3.69 ns, the latest register that the flat check of run ``release_1_1``
+finds (3.692 ns, on ``aclk`` in functional mode and on ``clk`` in scan
+shift mode, and 3.568 ns on ``clk`` in functional mode). The view of run
+``gate03`` gave at most 1.50 ns where the flat check found registers up to
+3.443 ns. That view is no longer the hand-off, and the cause was not
+traced.
