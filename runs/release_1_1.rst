@@ -370,8 +370,13 @@ Both levels are signed off by their release runs, and every own check of
   (0.3179 ns at the slow corner in this build's hand-off SDC) makes
   sign-off read those inputs better than a chip whose clock shares no
   path with the block will find them (Siracusa-MRC Integration Notes,
-  section 7.3); the margin without the credit was measured on release
-  1.0.3 only.
+  section 7.3). The plain session reads 136 ps of hold at
+  ``s_axi_awaddr[9]`` at the fast corner with a credit of 128 ps there, so
+  the margin without the credit may be as small as 8 ps; it was measured
+  on release 1.0.3 only (58 ps).
+- The views' mean ``aclk`` arrival leaves out the registers behind the
+  AXI4-Lite banks' own gates (2.872 ns against sign-off's 3.099 ns at the
+  slow corner; Siracusa-MRC Integration Notes, section 3).
 - The partition's trunk check holds the pin's net and not, on its own, the
   net from the entry buffer to the tree.
 - Density: no fill is drawn, and the kit's density rules fail at both

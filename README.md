@@ -242,9 +242,18 @@ Open, and weaknesses found:
   plain sessions. The outputs' budgets give it back; the inputs' keep it,
   so sign-off reads them better than a chip whose clock shares no path
   with the block will find them: 58 ps of hold at the fast corner where
-  sign-off reads 173 ps (measured on release 1.0.3, not since;
-  Siracusa-MRC Integration Notes, section 7.3). The timing views carry no
-  credit.
+  sign-off read 173 ps on release 1.0.3 (Siracusa-MRC Integration Notes,
+  section 7.3). On release 1.1 the plain session reads 136 ps at
+  `s_axi_awaddr[9]` with a credit of 128 ps at the fast corner, so the
+  margin without it may be as small as 8 ps; it was not measured. The
+  timing views carry no credit.
+- The views' mean `aclk` arrival (2.872 ns at the slow corner) counts
+  only the registers that buffers alone join to the AXI clock gate, since
+  `flow/views/timing.tcl` follows buffers only, and leaves out the 95 of
+  230 `aclk` registers behind the AXI4-Lite banks' own gates; sign-off's
+  mean over the 104 port registers is 3.099 ns (Siracusa-MRC Integration
+  Notes, section 3). The view check passed at every port, so the views'
+  arcs agree with the netlist; the script was left as it is.
 - The partition's trunk check holds the net from the `clk` pin to the
   entry buffer, and not, on its own, the net from that buffer to the
   tree, which the trunk router draws under the same rule (run record
