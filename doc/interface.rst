@@ -373,7 +373,7 @@ Port                   Dir    Description
 ``buf_addr[8:0]``      in     ``32 k + j`` for finger k and epoch slot j
 ``buf_rvalid``         out    read data valid, 4 cycles after ``buf_rd``
 ``buf_rdata[31:0]``    out    prompt Q in [31:16], prompt I in [15:0]
-``buf_full``           out    a bank holds a complete frame
+``buf_full``           out    a bank holds a complete frame, one rise per frame
 ``rc_valid``           in     recenter command
 ``rc_steps[4:0]``      in     signed finger steps
 ``test_mode``          in     1 in scan modes
@@ -392,7 +392,9 @@ path has a register at each memory's pins and the bank select after it, hence
 its four cycles. A read of the prompt buffer while
 ``buf_full`` is low returns unspecified data. The read of address ``32 N - 1``
 releases the bank being read, and ``buf_full`` then shows the other bank within
-three cycles.
+three cycles. A frame that completes while the other bank is full lowers
+``buf_full`` for one cycle, so a receiver counts complete frames by the rises
+of ``buf_full``.
 
 5 Meeting Requests
 ==================

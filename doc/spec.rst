@@ -334,7 +334,9 @@ fall after the frame boundary, still land in their own frame. If a frame's
 bank still holds an unreleased frame when the frame's slot-0 dump arrives,
 the frame is dropped. The bank is marked full after the last write of slot
 31. ``buf_full`` is high while a bank is full, reads go to the oldest full
-bank, and the read of address ``32 N - 1`` releases it.
+bank, and the read of address ``32 N - 1`` releases it. A frame marked full
+while the other bank is full lowers ``buf_full`` for one cycle, so every
+complete frame shows as one rise of ``buf_full``.
 
 5 Top Function
 ==============
@@ -342,14 +344,15 @@ bank, and the read of address ``32 N - 1`` releases it.
 5.1 FFT
 -------
 
-When a channel's ``buf_full`` is seen, the top transforms its frame. The
-frame index is one less than the frame in progress when ``buf_full`` rose, or
-one more than the channel's previous frame when ``buf_full`` stays high after
-a release. Channels with a full bank are served in turn, starting after the
+When a channel's ``buf_full`` is seen, the top transforms its frame. Each
+rise of ``buf_full`` is one complete frame, and its index ``F`` is one less
+than the frame in progress at the rise. The top keeps the indices of a
+channel's two banks in the order they rose, which is the order in which the
+partition reads them, and the oldest goes with the next transform of that
+channel. Channels with a full bank are served in turn, starting after the
 last one served. A channel is passed over while the frame memory slot
-``F mod 4`` holds its spectrum packet, waiting or being sent, or, for a frame
-indexed at the rise of ``buf_full``, while the slot ``(F + 1) mod 4`` does, so
-that a frame in the other bank never waits and its index stays one more.
+``F mod 4`` of its oldest frame holds its spectrum packet, waiting or being
+sent.
 For each finger ``k`` the top reads the 32 words ``x[n] = PI + j PQ`` at
 addresses ``32 k + n`` and computes a radix-2 decimation-in-time FFT. With
 ``a[i] = x[bitrev5(i)]`` and the integer twiddles

@@ -90,7 +90,7 @@ module mrc_fft
     return_data <= buf_rdata;
 
   // --------------------------------------------------------------------------
-  // Frame index of each channel
+  // Frame index of each full bank
   // --------------------------------------------------------------------------
   logic [3:0][15:0] pending_frame;
   logic [3:0]       held;
@@ -102,41 +102,38 @@ module mrc_fft
 
   assign frame_arrived = full_seen & ~full_before;
 
+  // Each rise of buf_full is one complete frame, which ended at the frame
+  // flag before the frame in progress. The partition reads its banks in the
+  // order they filled, so the indices queue in that order.
   for (genvar channel = 0; channel < 4; channel++) begin : g_pending
-    logic        pending_load;
-    logic        pending_clk;
-    logic [15:0] frame;
-    logic        follows;
-    logic [1:0]  next_slot;
+    logic             queue_take;
+    logic             queue_load;
+    logic             queue_clk;
+    logic [1:0]       stored;
+    logic [1:0][15:0] queue;
 
-    assign pending_load           = frame_arrived[channel] || (select_take && select_channel == 2'(channel));
-    assign pending_frame[channel] = frame;
-    assign next_slot              = frame[1:0] + 2'd1;
-
-    // A frame waits while its frame memory slot holds the channel's spectrum
-    // packet. A frame seen at the rise of buf_full also waits for the next
-    // slot, so that the frame in the other bank, which buf_full does not
-    // show, is transformed right after it and keeps the index one higher.
-    assign held[channel] = slot_busy[channel][frame[1:0]]
-                           || (!follows && slot_busy[channel][next_slot]);
+    assign queue_take             = select_take && select_channel == 2'(channel);
+    assign queue_load             = frame_arrived[channel] || queue_take;
+    assign pending_frame[channel] = queue[0];
+    assign held[channel]          = slot_busy[channel][queue[0][1:0]];
 
     mrc_clk_gate u_gate (
       .clk         (clk),
-      .enable      (pending_load),
+      .enable      (queue_load),
       .test_enable (scan_en),
-      .gated_clk   (pending_clk)
+      .gated_clk   (queue_clk)
     );
 
-    always_ff @(posedge pending_clk or negedge rst_n)
+    always_ff @(posedge queue_clk or negedge rst_n)
       if (!rst_n) begin
-        frame   <= 16'd0;
-        follows <= 1'b0;
-      end else if (frame_arrived[channel]) begin
-        frame   <= frame_now - 16'd1;
-        follows <= 1'b0;
+        stored <= 2'b00;
+        queue  <= '0;
+      end else if (queue_take) begin
+        stored   <= {1'b0, stored[1]};
+        queue[0] <= queue[1];
       end else begin
-        frame   <= frame + 16'd1;
-        follows <= 1'b1;
+        stored            <= {stored[0], 1'b1};
+        queue[stored[0]]  <= frame_now - 16'd1;
       end
   end
 

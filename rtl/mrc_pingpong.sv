@@ -38,6 +38,7 @@ module mrc_pingpong
   logic        write_allowed;
   logic        mark;
   logic        release_bank;
+  logic        mark_hidden;
   logic [1:0]  full_next;
   logic        read_bank_next;
   logic [1:0]  bank_write;
@@ -61,6 +62,10 @@ module mrc_pingpong
   assign write_allowed = write_valid & ~(write_first ? bank_full[write_bank] : dropping);
   assign mark          = write_allowed & write_last;
   assign release_bank  = read_request & (read_address == LAST_ADDRESS) & bank_full[read_bank];
+
+  // A frame that completes while the other bank is full lowers buf_full for
+  // one cycle, so that every complete frame shows as one rise
+  assign mark_hidden   = mark & bank_full[~write_bank];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +99,7 @@ module mrc_pingpong
     end else begin
       bank_full <= full_next;
       read_bank <= read_bank_next;
-      buf_full  <= |bank_full;
+      buf_full  <= |bank_full & ~mark_hidden;
     end
   end
 

@@ -305,7 +305,7 @@ foreach gate [mrc_clock_gates] {
 lappend tree_nets [[[$block findBTerm smp_clk] getNet] getName]
 # The builder splits the list at spaces and looks each name up as written, so
 # the names go as one plain string: a gate's net name such as
-# u_fft.g_pending\[0\].pending_clk, quoted as a list element, was not found
+# u_fft.g_pending\[0\].queue_clk, quoted as a list element, was not found
 # (CTS-0056).
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 
