@@ -48,6 +48,13 @@ export POST_MACRO_PLACE_TCL = $(MRC_ROOT)/flow/mrc_top/memory_registers.tcl
 # The four core chains pass through the matching chain of every partition,
 # with a lockup latch at each partition's scan input.
 export PLACE_DENSITY       = 0.62
+
+# Global placement stops at 20% overflow. Below about 0.2 the top's placer
+# gains density only by smearing the strip, with the wirelength up 8 to 12%
+# every ten iterations. The divergence check reverted that in release 1.1,
+# but a later run ran on to 0.10 with 28% more wirelength and its global
+# route overflowed (run record Mends 02).
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 export SCAN_CHAINS         = clk:4 aclk:1 smp_clk:1
 export SCAN_THROUGH        = mrc_channel
 export POST_GLOBAL_PLACE_TCL = $(MRC_ROOT)/flow/mrc_top/global_place_post.tcl

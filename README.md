@@ -207,12 +207,8 @@ Open, and weaknesses found:
   at the top two lost resets, 17 (a synchronizer's second stage) and
   control mutant 107 (`u_chan3.sample_valid`). None was proved equivalent
   (run record Release 1.1, section 2).
-- The hold-back of the FFT assumes that the frame after a held frame fills
-  the other bank. A channel stopped and armed again while a frame is held
-  can let a later frame refill that bank, which then takes the wrong frame
-  index; this was found by reasoning and not simulated. The top-level
-  bench runs at `N` = 8 only; the mends for `N` = 12 and 16 were simulated
-  by directed runs outside the repository.
+- The top-level bench runs at `N` = 8 only; the mends for `N` = 12 and 16
+  were simulated by directed runs outside the repository.
 - Release 1.1's earlier candidate, run `gate03`, failed the top's view
   check (22.8 ps at `scan_out[1]`), failed the kit's extra rule `NW.f` at
   two fillers beside the partition's memories, and gave the top's `clk`
