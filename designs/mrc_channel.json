@@ -58,7 +58,7 @@
       "+test=registers,reg_resets +fabric=0",
       "+test=fifo_resets,fabric,read_parity",
       "+test=frame_wrap +fabric=0",
-      "+test=long_stall",
+      "+test=long_stall,stall_restart",
       "+test=short_epochs,short_words,short_commit"
     ],
     "instance": "dut.u_chan0"

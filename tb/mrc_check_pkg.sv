@@ -120,6 +120,13 @@ package mrc_check_pkg;
     command_t       commands [CHANNELS][$];
     frame_record    frames [int];
 
+    // Runs of a channel before the one modelled, and runs armed after a stop that the model has not reached
+    int             past_start [CHANNELS][$];
+    int             past_stop [CHANNELS][$];
+    int             queued_start [CHANNELS][$];
+    int             queued_stop [CHANNELS][$];
+    channel_setup_t queued_setup [CHANNELS][$];
+
     // Counts and figures
     int           dump_packets [CHANNELS];
     int           dump_missing [CHANNELS];
@@ -217,6 +224,11 @@ package mrc_check_pkg;
         offset_last[channel] = 0;
         commits[channel] = {};
         commands[channel] = {};
+        past_start[channel] = {};
+        past_stop[channel] = {};
+        queued_start[channel] = {};
+        queued_stop[channel] = {};
+        queued_setup[channel] = {};
         dump_missing[channel] = 0;
         first_dump_cycle[channel] = -1;
         last_dump_cycle[channel] = -1;
@@ -314,24 +326,80 @@ package mrc_check_pkg;
     // ------------------------------------------------------------------------
     // Channel control as written by the bench
     // ------------------------------------------------------------------------
-    function void arm(int channel, channel_setup_t setup);
+    function void begin_run(int channel, int start, int stop, channel_setup_t setup);
       /*verilator no_inline_task*/
-      int count;
-      count = pulse_edges.size();
       run_state[channel] = 1;
-      run_start[channel] = ((count + 31) / 32) * 32;
-      run_stop[channel] = NEVER;
+      run_start[channel] = start;
+      run_stop[channel] = stop;
       run_setup[channel] = setup;
-      model_epoch[channel] = run_start[channel];
+      model_epoch[channel] = start;
       model_lost[channel] = 0;
       offset_last[channel] = 0;
       commits[channel] = {};
       commands[channel] = {};
     endfunction
 
+    // A channel armed again after a stop that the model has not yet reached waits in the queue
+    function void arm(int channel, channel_setup_t setup);
+      /*verilator no_inline_task*/
+      int start;
+      start = ((pulse_edges.size() + 31) / 32) * 32;
+      if (run_state[channel] != 0 && run_stop[channel] != NEVER) begin
+        queued_start[channel].push_back(start);
+        queued_stop[channel].push_back(NEVER);
+        queued_setup[channel].push_back(setup);
+        return;
+      end
+      if (run_state[channel] == 0 && run_start[channel] != NEVER) begin
+        past_start[channel].push_back(run_start[channel]);
+        past_stop[channel].push_back(run_stop[channel]);
+      end
+      begin_run(channel, start, NEVER, setup);
+    endfunction
+
     function void stop(int channel);
       /*verilator no_inline_task*/
-      if (run_state[channel] != 0) run_stop[channel] = pulse_edges.size() - 1;
+      int last;
+      last = queued_start[channel].size() - 1;
+      if (last >= 0) queued_stop[channel][last] = pulse_edges.size() - 1;
+      else if (run_state[channel] != 0) run_stop[channel] = pulse_edges.size() - 1;
+    endfunction
+
+    // Model past the last epoch of a run
+    function void end_run(int channel);
+      /*verilator no_inline_task*/
+      run_state[channel] = 0;
+      if (queued_start[channel].size() == 0) return;
+      past_start[channel].push_back(run_start[channel]);
+      past_stop[channel].push_back(run_stop[channel]);
+      begin_run(channel, queued_start[channel].pop_front(), queued_stop[channel].pop_front(),
+                queued_setup[channel].pop_front());
+    endfunction
+
+    // Epochs up to the end of each run that a later epoch passes
+    function void pass_runs(int channel, int epoch);
+      /*verilator no_inline_task*/
+      while (queued_start[channel].size() > 0 && epoch >= queued_start[channel][0]) begin
+        if (model_epoch[channel] > run_stop[channel]) end_run(channel);
+        else fill_epochs(channel, run_stop[channel] + 1, offset_last[channel]);
+      end
+    endfunction
+
+    // Frame that one of the channel's runs holds from its first to its last epoch
+    function bit frame_in_run(int channel, int frame);
+      /*verilator no_inline_task*/
+      int first;
+      int last;
+      first = 32 * frame;
+      last = 32 * frame + 31;
+      if (first >= run_start[channel] && last <= run_stop[channel]) return 1;
+      foreach (past_start[channel][index]) begin
+        if (first >= past_start[channel][index] && last <= past_stop[channel][index]) return 1;
+      end
+      foreach (queued_start[channel][index]) begin
+        if (first >= queued_start[channel][index] && last <= queued_stop[channel][index]) return 1;
+      end
+      return 0;
     endfunction
 
     function void commit(int channel, channel_setup_t setup);
@@ -366,8 +434,7 @@ package mrc_check_pkg;
     // any order.
     function bit frame_closed(int channel, int frame);
       /*verilator no_inline_task*/
-      return run_state[channel] != 0 && 32 * frame >= run_start[channel] && 32 * frame + 31 <= run_stop[channel] &&
-             pulse_edges.size() > 32 * frame + 32;
+      return frame_in_run(channel, frame) && pulse_edges.size() > 32 * frame + 32;
     endfunction
 
     // Bins that the tracker works on
@@ -709,7 +776,7 @@ package mrc_check_pkg;
       end
       engine[channel].next_epoch(next_commit, next_setup, commit_reloads_code);
       model_epoch[channel] = epoch + 1;
-      if (epoch >= run_stop[channel]) run_state[channel] = 0;
+      if (epoch >= run_stop[channel]) end_run(channel);
     endfunction
 
     function int clamp_offset(int value, int limit);
@@ -881,6 +948,7 @@ package mrc_check_pkg;
                        pulse_edges.size()));
         return;
       end
+      pass_runs(channel, epoch);
       if (run_state[channel] == 0 || epoch < run_start[channel] || epoch > run_stop[channel]) begin
         fail($sformatf("dump channel %0d epoch %0d outside the channel's run %0d..%0d", channel, epoch,
                        run_start[channel], run_stop[channel]));
@@ -964,7 +1032,7 @@ package mrc_check_pkg;
         return;
       end
       record = frame_of(channel, frame, frame_closed(channel, frame));
-      if (record == null || 32 * frame < run_start[channel] || 32 * frame + 31 > run_stop[channel]) begin
+      if (record == null || !frame_in_run(channel, frame)) begin
         fail($sformatf("spectrum channel %0d frame %0d that the channel never completes", channel, frame));
         return;
       end
@@ -1007,7 +1075,7 @@ package mrc_check_pkg;
         return;
       end
       record = frame_of(channel, frame, frame_closed(channel, frame));
-      if (record == null || 32 * frame < run_start[channel] || 32 * frame + 31 > run_stop[channel]) begin
+      if (record == null || !frame_in_run(channel, frame)) begin
         fail($sformatf("ray channel %0d frame %0d that the channel never completes", channel, frame));
         return;
       end
@@ -1039,6 +1107,7 @@ package mrc_check_pkg;
     // Every closed epoch dumped and every complete frame reported
     function bit epochs_open(int channel);
       /*verilator no_inline_task*/
+      if (queued_start[channel].size() > 0 && queued_start[channel][0] <= pulse_edges.size() - 2) return 1;
       return last_closed_epoch(channel) >= run_start[channel] && model_epoch[channel] <= last_closed_epoch(channel);
     endfunction
 
@@ -1067,6 +1136,7 @@ package mrc_check_pkg;
       if (!strict) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
           if (run_start[channel] == NEVER) continue;
+          pass_runs(channel, pulse_edges.size() - 2);
           if (model_epoch[channel] <= last_closed_epoch(channel)) begin
             fill_epochs(channel, last_closed_epoch(channel) + 1, offset_last[channel]);
           end

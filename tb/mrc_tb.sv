@@ -3028,6 +3028,111 @@ module mrc_tb;
   endtask
 
   // ==========================================================================
+  // Channel stopped and started again while a held frame waits
+  // ==========================================================================
+  localparam int RESTART_FRAME = 6;
+  localparam int DRAIN_CYCLES  = 16000;
+
+  // Every frame of channel 0 after the restart that the dumps complete must leave with its own index,
+  // or be counted in FRAME_DROP
+  task automatic check_restarted_frames(bit [31:0] drops_before);
+    bit [31:0]   drops;
+    int          unsent;
+    string       frames;
+    frame_record first;
+    read_value(channel_address(0, FRAME_DROP_OFFSET), drops);
+    unsent = 0;
+    frames = "";
+    for (int frame = RESTART_FRAME; 32 * frame + 32 < pulse_count; frame++) begin
+      frame_record record;
+      record = scoreboard.frame_of(0, frame, 0);
+      if (record == null || !record.complete) begin
+        scoreboard.fail($sformatf("bench: channel 0 frame %0d not completed by the dumps", frame));
+        continue;
+      end
+      if (record.spectrum_seen || record.ray_seen) continue;
+      unsent++;
+      frames = {frames, $sformatf(" %0d", frame)};
+    end
+    $display("BENCH: channel 0 FRAME_DROP %0d before the restart and %0d at the end, frames without a packet:%s",
+             drops_before, drops, frames);
+    if (int'(drops - drops_before) != unsent) begin
+      scoreboard.fail($sformatf("channel 0: %0d frames from frame %0d on left no packet (%s ), FRAME_DROP rose by %0d",
+                                unsent, RESTART_FRAME, frames, drops - drops_before));
+    end
+    first = scoreboard.frame_of(0, RESTART_FRAME, 0);
+    if (first != null && !first.spectrum_seen && !first.ray_seen && int'(drops - drops_before) < unsent) begin
+      scoreboard.fail($sformatf("channel 0 frame %0d, the first after the restart, not sent and not in FRAME_DROP",
+                                RESTART_FRAME));
+    end
+  endtask
+
+  // The stream stops before frame 0, so the frame 0 spectrum packets wait in slot 0, the packets of
+  // frames 1 and 2 are dropped, and frame 3 stays in bank 1. Channel 0 stops in frame 4 and starts
+  // again at frame 6, which fills bank 0 and completes before the stream moves.
+  task automatic test_stall_restart();
+    bit [31:0] value;
+    bit [31:0] drops_before;
+    int        pulse;
+    longint    release_cycle;
+    scoreboard.strict = 0;
+    scoreboard.full = 1;
+    standard_signals(320);
+    start_up(61.09, 64);
+    write_global(SPEC_SHIFT_ADDRESS, 32'd14);
+    standard_channels(24'hFFFFFF, 8'h0);
+    arm_all();
+    epoch_spread = 8;
+    epoch_gap_ps = 900000;
+    stream_stall = 1;
+    start_epochs();
+
+    phase("Stream stopped, frame 3 held in bank 1");
+    wait_pulses(136);
+    wait_mid_epoch();
+    read_value(channel_address(0, CHAN_STATUS_OFFSET), value);
+    if (value[3:2] != 2'b10) begin
+      scoreboard.fail($sformatf("bench: channel 0 STATUS %h in frame 4, only bank 1 full expected", value));
+    end
+
+    phase("Channel 0 stopped while frame 4 fills bank 0");
+    wait_mid_epoch();
+    pulse = pulse_count;
+    stop_channel(0);
+    if (pulse_count != pulse) scoreboard.fail("bench: channel 0 stop written across an epoch flag");
+    wait_pulses(pulse + 2);
+    read_expect(channel_address(0, CHAN_STATUS_OFFSET), 32'h8, 32'hB, OKAY);
+    read_value(channel_address(0, FRAME_DROP_OFFSET), drops_before);
+
+    phase("Channel 0 armed in frame 5");
+    wait_pulses(32 * RESTART_FRAME - 24);
+    wait_mid_epoch();
+    arm_channel(0);
+    read_expect(channel_address(0, CHAN_STATUS_OFFSET), 32'h2, 32'h3, OKAY);
+    if (pulse_count >= 32 * RESTART_FRAME) scoreboard.fail("bench: channel 0 armed too late for its restart frame");
+
+    // No epoch follows the first of the next frame, so that frame never writes its bank
+    phase("Stream released after the restart frame is complete");
+    wait_pulses(32 * RESTART_FRAME + 33);
+    stop_epochs();
+    wait_cycles(200);
+    read_value(channel_address(0, CHAN_STATUS_OFFSET), value);
+    $display("BENCH: channel 0 STATUS %h at the release", value);
+    stream_stall = 0;
+    ready_percent = 100;
+    release_cycle = cycle;
+    wait_cycles(DRAIN_CYCLES);
+    $display("BENCH: last packet %0d cycles after the release", last_packet_cycle - release_cycle);
+    sample_clock_on = 0;
+    wait_cycles(200);
+    scoreboard.finish(1);
+    account_frames();
+    check_restarted_frames(drops_before);
+    if (scoreboard.spectrum_missing == 0) scoreboard.fail("bench: the stall dropped no spectrum packet");
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
   // Tests of one run
   // ==========================================================================
   // Bench state at the start of every test
@@ -3194,22 +3299,23 @@ module mrc_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload":     test_workload();
-      "recenter":     test_recenter();
-      "stall":        test_stall();
-      "full_epoch":   test_full_epoch();
-      "resets":       test_resets();
-      "fifo_resets":  test_fifo_resets();
-      "axi_resets":   test_axi_resets();
-      "registers":    test_registers();
-      "fabric":       test_fabric();
-      "read_parity":  test_read_parity();
-      "reg_resets":   test_reg_resets();
-      "frame_wrap":   test_frame_wrap();
-      "long_stall":   test_long_stall();
-      "short_epochs": test_short_epochs();
-      "short_words":  test_short_words();
-      "short_commit": test_short_commit();
+      "workload":      test_workload();
+      "recenter":      test_recenter();
+      "stall":         test_stall();
+      "full_epoch":    test_full_epoch();
+      "resets":        test_resets();
+      "fifo_resets":   test_fifo_resets();
+      "axi_resets":    test_axi_resets();
+      "registers":     test_registers();
+      "fabric":        test_fabric();
+      "read_parity":   test_read_parity();
+      "reg_resets":    test_reg_resets();
+      "frame_wrap":    test_frame_wrap();
+      "long_stall":    test_long_stall();
+      "short_epochs":  test_short_epochs();
+      "short_words":   test_short_words();
+      "short_commit":  test_short_commit();
+      "stall_restart": test_stall_restart();
       default: begin
         scoreboard.fail($sformatf("unknown test %s", test_name));
         finish_run(0);
