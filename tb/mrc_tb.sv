@@ -3030,8 +3030,10 @@ module mrc_tb;
   // ==========================================================================
   // Channel stopped and started again while a held frame waits
   // ==========================================================================
-  localparam int RESTART_FRAME = 6;
   localparam int DRAIN_CYCLES  = 16000;
+  localparam int HOLD_EPOCH    = 28;
+
+  int restart_frame;
 
   // Every frame of channel 0 after the restart that the dumps complete must leave with its own index,
   // or be counted in FRAME_DROP
@@ -3043,7 +3045,7 @@ module mrc_tb;
     read_value(channel_address(0, FRAME_DROP_OFFSET), drops);
     unsent = 0;
     frames = "";
-    for (int frame = RESTART_FRAME; 32 * frame + 32 < pulse_count; frame++) begin
+    for (int frame = restart_frame; 32 * frame + 32 < pulse_count; frame++) begin
       frame_record record;
       record = scoreboard.frame_of(0, frame, 0);
       if (record == null || !record.complete) begin
@@ -3058,21 +3060,36 @@ module mrc_tb;
              drops_before, drops, frames);
     if (int'(drops - drops_before) != unsent) begin
       scoreboard.fail($sformatf("channel 0: %0d frames from frame %0d on left no packet (%s ), FRAME_DROP rose by %0d",
-                                unsent, RESTART_FRAME, frames, drops - drops_before));
+                                unsent, restart_frame, frames, drops - drops_before));
     end
-    first = scoreboard.frame_of(0, RESTART_FRAME, 0);
+    first = scoreboard.frame_of(0, restart_frame, 0);
     if (first != null && !first.spectrum_seen && !first.ray_seen && int'(drops - drops_before) < unsent) begin
       scoreboard.fail($sformatf("channel 0 frame %0d, the first after the restart, not sent and not in FRAME_DROP",
-                                RESTART_FRAME));
+                                restart_frame));
     end
   endtask
 
-  // The stream stops before frame 0, so the frame 0 spectrum packets wait in slot 0, the packets of
-  // frames 1 and 2 are dropped, and frame 3 stays in bank 1. Channel 0 stops in frame 4 and starts
-  // again at frame 6, which fills bank 0 and completes before the stream moves.
+  // A frame is held when its bank is still full at epoch 28 of the next frame, later than the
+  // FFT takes to serve all four channels
+  task automatic find_held_frame(output int held);
+    bit [31:0] value;
+    held = -1;
+    for (int frame = 1; frame <= 8 && held < 0; frame++) begin
+      wait_pulses(32 * frame + HOLD_EPOCH);
+      wait_mid_epoch();
+      read_value(channel_address(0, CHAN_STATUS_OFFSET), value);
+      if (value[2 + (frame - 1) % 2]) held = frame - 1;
+    end
+  endtask
+
+  // The stream stops before frame 0, so the frame 0 spectrum packets wait in slot 0 and a later frame
+  // H stays in its bank. Channel 0 stops in frame H + 1 and starts again at frame H + 3, which fills
+  // the other bank and completes before the stream moves.
   task automatic test_stall_restart();
     bit [31:0] value;
     bit [31:0] drops_before;
+    bit [31:0] held_bank;
+    int        held;
     int        pulse;
     longint    release_cycle;
     scoreboard.strict = 0;
@@ -3087,33 +3104,35 @@ module mrc_tb;
     stream_stall = 1;
     start_epochs();
 
-    phase("Stream stopped, frame 3 held in bank 1");
-    wait_pulses(136);
-    wait_mid_epoch();
-    read_value(channel_address(0, CHAN_STATUS_OFFSET), value);
-    if (value[3:2] != 2'b10) begin
-      scoreboard.fail($sformatf("bench: channel 0 STATUS %h in frame 4, only bank 1 full expected", value));
+    phase("Stream stopped until a frame of channel 0 is held");
+    find_held_frame(held);
+    if (held < 0) begin
+      scoreboard.fail("bench: no frame of channel 0 held back by frame 8");
+      held = 7;
     end
+    restart_frame = held + 3;
+    held_bank = 32'(1) << (2 + held % 2);
+    $display("BENCH: channel 0 frame %0d held, restart at frame %0d", held, restart_frame);
 
-    phase("Channel 0 stopped while frame 4 fills bank 0");
+    phase("Channel 0 stopped while the next frame fills the other bank");
     wait_mid_epoch();
     pulse = pulse_count;
     stop_channel(0);
     if (pulse_count != pulse) scoreboard.fail("bench: channel 0 stop written across an epoch flag");
     wait_pulses(pulse + 2);
-    read_expect(channel_address(0, CHAN_STATUS_OFFSET), 32'h8, 32'hB, OKAY);
+    read_expect(channel_address(0, CHAN_STATUS_OFFSET), held_bank, held_bank | 32'h3, OKAY);
     read_value(channel_address(0, FRAME_DROP_OFFSET), drops_before);
 
-    phase("Channel 0 armed in frame 5");
-    wait_pulses(32 * RESTART_FRAME - 24);
+    phase("Channel 0 armed in the frame before its restart");
+    wait_pulses(32 * restart_frame - 24);
     wait_mid_epoch();
     arm_channel(0);
     read_expect(channel_address(0, CHAN_STATUS_OFFSET), 32'h2, 32'h3, OKAY);
-    if (pulse_count >= 32 * RESTART_FRAME) scoreboard.fail("bench: channel 0 armed too late for its restart frame");
+    if (pulse_count >= 32 * restart_frame) scoreboard.fail("bench: channel 0 armed too late for its restart frame");
 
     // No epoch follows the first of the next frame, so that frame never writes its bank
     phase("Stream released after the restart frame is complete");
-    wait_pulses(32 * RESTART_FRAME + 33);
+    wait_pulses(32 * restart_frame + 33);
     stop_epochs();
     wait_cycles(200);
     read_value(channel_address(0, CHAN_STATUS_OFFSET), value);
