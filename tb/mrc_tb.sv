@@ -3030,7 +3030,7 @@ module mrc_tb;
   // ==========================================================================
   // Channel stopped and started again while a held frame waits
   // ==========================================================================
-  localparam int DRAIN_CYCLES  = 16000;
+  localparam int DRAIN_CYCLES  = 2000 * NUM_FINGERS;
   localparam int HOLD_EPOCH    = 28;
 
   int restart_frame;
