@@ -555,15 +555,15 @@ top10_signoff_fixes).
 
 The clock gating of release 1.1 removed the feedback multiplexers of the
 gated banks, and the partition's handling of epochs of one or two samples
-added 116 flip-flops. The synthesis of release 1.1 gave the counts in the
-following table.
+added 116 flip-flops. The synthesis of the current RTL (run ``mend02``) gave
+the counts in the following table.
 
 ===========  ========================  ==================  ==================
 Level        Synthesized cells         Cell area (um2)     Change in cells
 ===========  ========================  ==================  ==================
-mrc_channel  16,622                    336,644             -24.9%
-mrc_top      37,488                    681,545             -18.6%
-All levels   103,976
+mrc_channel  16,690                    336,983             -24.6%
+mrc_top      37,356                    684,203             -18.8%
+All levels   104,116
 ===========  ========================  ==================  ==================
 
 8.3 Outline
@@ -574,40 +574,41 @@ reads, plus macro area, over the placeable core area. Both levels start at
 52%. At the top the placeable area is the strip below the partition row. The
 outline step (``flow/common/outline.tcl``) counts every flip-flop at the size
 of its scan twin and every tie load as a tie cell, since the floorplan step
-adds both before it measures. The areas at 52% of release 1.1, from
-the gated netlists, are derived in the following table.
+adds both before it measures. The areas at 52% of the current netlists
+(run ``mend02``) are derived in the following table.
 
 =====================  ======================================  ================
 Item                   Arithmetic                              Result (um2)
 =====================  ======================================  ================
-partition, cells       netlist with scan twins and 243 ties    398,812
+partition, cells       netlist with scan twins and 243 ties    399,152
 partition, macros      2 x 416.64 x 191.34                     159,440
-partition core         (398,812 + 159,440) / 0.52              1,073,562
-strip, cells           netlist with scan twins and 5,703 ties  790,409
+partition core         (399,152 + 159,440) / 0.52              1,074,214
+strip, cells           netlist with scan twins and 5,703 ties  794,054
 strip, macros          4 x 784.48 x 191.34                     600,410
-strip                  (790,409 + 600,410) / 0.52              2,674,651
+strip                  (794,054 + 600,410) / 0.52              2,681,661
 =====================  ======================================  ================
 
-The partition core is ``w`` wide and 1,073,562 / ``w`` tall, with margins of
+The partition core is ``w`` wide and 1,074,214 / ``w`` tall, with margins of
 4.80 and 3.78 um on each side. The row of four partitions and three 40 um
-channels is 4 (``w`` + 9.60) + 120 um wide, and the strip is 2,674,651 um2
+channels is 4 (``w`` + 9.60) + 120 um wide, and the strip is 2,681,661 um2
 over that width tall. Setting the die width to twice its height gives
-``w`` = 909.45 um. Rounded to the 4.80 um width step and to whole 3.78 um
-rows, the partition core is 907.20 x 1,186.92 um (314 rows) and the outline
-916.80 x 1,194.48 um, at 51.84%. The row is 4 x 916.80 + 120 = 3,787.20 um,
-and the strip 2,674,651 / 3,787.20 = 706.24 um, rounded up to 187 rows
-(706.86 um), at 51.95%. The core is then 1,901.34 um tall, and the die
-1,916.64 um tall and 3,833.28 um wide, exactly 2:1, with 23.04 um of
-margin at the west and east sides. The floorplan check allows 52% +- 1%.
+``w`` = 910.08 um. Rounded up to the 4.80 um width step and to whole 3.78 um
+rows, the partition core is 912.00 x 1,179.36 um (312 rows) and the outline
+921.60 x 1,186.92 um, at 51.93%. The row is 4 x 921.60 + 120 = 3,806.40 um,
+and the strip 2,681,661 / 3,806.40 = 704.51 um, rounded up to 187 rows
+(706.86 um), at 51.83%. The core is then 1,893.78 um tall. The die is
+3,825.60 um wide, with 9.60 um of margin at the west and east sides, and
+1,912.80 um tall, exactly 2:1, which leaves 7.56 um under the core and
+11.46 um above it. The floorplan check allows 52% +- 1%.
 Release 1.0.4's outlines, from the netlists of the RTL freeze, were
 945.60 x 1,217.16 um and 3,921.60 x 1,960.80 um, and the locked die-area
 goals hold them as maxima.
 
-The partition is 1,194.48 / 916.80 = 1.30 times as tall as it is wide
+The partition is 1,186.92 / 921.60 = 1.29 times as tall as it is wide
 (1.287 in release 1.0.4), and the 2:1 die sets this. Square partitions of
-1,073,562 um2 (a core side of 1,036.1 um) would make the row 4,302.9 um
-wide, the die 2,161.1 um tall and the strip 1,102.3 um tall, which would
-hold its 1,390,819 um2 at 29.3%. The partitions are therefore as near square as the
+1,074,214 um2 (a core side of 1,036.4 um) would make the row 4,304.2 um
+wide, the die 2,161.7 um tall and the strip 1,102.6 um tall, which would
+hold its 1,394,464 um2 at 29.4%. The partitions are therefore as near square as the
 two targets allow.
 
 8.4 Channels

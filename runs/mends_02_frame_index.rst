@@ -42,3 +42,86 @@ Siracusa-MRC Interface, section 4). The rule does not depend on ``N``. The
 mend adds one gate to the partition and 68 flip-flops to the top (a second
 16-bit index and two valid flags per channel, less the flag of the old
 inference).
+
+3. Test
+-------
+
+The test ``stall_restart`` of the top-level testbench, in the run
+``+test=long_stall,stall_restart``, stops ``m_axis_tready`` before frame 0,
+so channel 0's frame 0 spectrum packet waits in slot 0 and a later frame
+``H`` of the channel stays in its bank. It takes as held the first frame
+whose bank is still full at epoch 28 of the next frame, later than the FFT
+takes to serve all four channels. It then writes CTRL.EN of channel 0 to 0
+in frame ``H + 1``, to 1 in frame ``H + 2``, and keeps the stall until the
+channel has completed frame ``H + 3`` in the other bank. After the release
+it checks every spectrum and ray packet of every channel against the frames
+that the channel completed, the bins bit-exact against the model, and that
+every completed frame of channel 0 from ``H + 3`` on leaves with its own
+index or is counted in FRAME_DROP. The scoreboard keeps every run of a
+channel between a start and a stop for this.
+
+On release 1.1's RTL (commit 9135248) frame 3 is held, the channel starts
+again at frame 6, and the test fails with 6 errors, among them::
+
+   BENCH: channel 0 frame 3 held, restart at frame 6
+   BENCH ERROR 1177585587: spectrum channel 0 frame 4 that the channel never completes
+   BENCH ERROR 1178759412: ray channel 0 frame 4 that the channel never completes
+   BENCH ERROR 1270587307: channel 0 frame 6, the first after the restart, not sent and not in FRAME_DROP
+
+On the mended RTL frame 4 is held, since frame 3 no longer waits on slot 0,
+the channel starts again at frame 7, and the test passes with 12 spectra
+and 12 rays checked bit-exact. The drain after the release is 2,000 cycles a
+finger. Directed runs at ``N`` = 12 and 16, with ``NUM_FINGERS`` edited in a
+copy outside the repository, pass ``stall_restart`` and ``long_stall``; at
+``N`` = 16 the last packet leaves 17,971 cycles after the release. The
+bench's ten runs took 55 s together, over the 40 s that ``signoff`` asks
+for (50 s before this test).
+
+The test does not cover frames that find no free bank after the restart,
+since the stall ends one flag into frame ``H + 4``, and it stops only one
+channel.
+
+4. Top Placement
+----------------
+
+The mended netlists moved both outlines. The partition core crossed a
+4.80 um width step, so the partition is 921.60 x 1186.92 um and the top
+3825.60 x 1912.80 um (Siracusa-MRC Specification, section 8.3, and run
+record Outlines at 52% Starting Utilization). The top's first back end on
+them failed its global route::
+
+   Metal3          368585        227192           61.64%             2 /  0 / 138
+   Metal5          611762        270366           44.19%             2 /  0 / 220
+   Total          1677986        761514           45.38%             4 /  2 / 431
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its placement held 4.38 m of wire (half perimeter) against 3.43 m in
+release 1.1, and the picture showed the strip evenly smeared, with none of
+release 1.1's clusters. The global placement logs of both runs show the
+cause. Below an overflow of about 0.2 the placer gained density only by
+pulling clusters apart, with the wire length up 8 to 12% every ten
+iterations. Overflow and wire length at ten-iteration steps are listed in
+the following table.
+
+==========  ======================  ======================
+Step        Release 1.1             First ``mend02``
+==========  ======================  ======================
+near 0.21   0.2017, 3.307 m         0.2152, 3.330 m
+next        0.1954, 3.375 m         0.1673, 3.442 m
+next        0.1731, 3.774 m         0.1391, 3.521 m
+end         reverted to 0.207,      0.0988, 4.292 m
+            3.198 m
+==========  ======================  ======================
+
+In release 1.1 the placer's divergence check tripped at +11.8% and reverted
+to its snapshot at overflow 0.207, which routed with no overflow. The first
+``mend02`` grew in steps of at most 9.1%, which the check let pass, and ran
+on to the default target of 0.10. The new core is 2.01 times as wide as it
+is tall (1.99 before), and the placer now divides it into 512 x 256 bins in
+place of 256 x 256, which changed its path.
+
+The top's global placement now stops at an overflow of 0.2
+(``GLOBAL_PLACEMENT_ARGS = -overflow 0.2`` in the top's configuration). It
+finished at iteration 2237 (overflow 0.198, 3.311 m), detailed placement
+left 3.41 m, and global routing had no overflow (32.28% of the resources,
+against 32.16% in release 1.1).

@@ -48,3 +48,30 @@ as tall as it is wide (1.287 in release 1.0.4, Siracusa-MRC Specification,
 section 8.3). Runs ``gate03`` and ``gate04``, before the short-epoch
 handling, had a partition of 912.00 x 1168.02 um and a top of 3788.16 x
 1894.08 um.
+
+Run ``mend02``
+--------------
+
+The frame index mend of run record Mends 02 added a gate to the partition and
+68 flip-flops to the top. Synthesis of the mended RTL gave the partition 68
+more cells and 339 um2 more area, and the top 132 fewer cells and 2,658 um2
+more area, and the same stage derived both outlines again. The partition core
+crossed a 4.80 um width step. The figures are listed in the following table,
+in um.
+
+=====================  ==================  ==================================
+Item                   mrc_channel         mrc_top
+=====================  ==================  ==================================
+die                    921.60 x 1186.92    3825.60 x 1912.80
+core size              912.00 x 1179.36    3806.40 x 1893.78
+placeable area         core (51.93%)       strip 3806.40 x 706.86 (51.83%)
+partition channel      n/a                 40.00
+=====================  ==================  ==================================
+
+The partition's die area is 1,093,865 um2 and the top's 7,317,608 um2, the
+goals ``die_area_um2`` of the project's sign-off configurations, both under
+release 1.1's. The partition is 1.29 times as tall as it is wide. The top
+core is now 2.01 times as wide as it is tall (1.99 in release 1.1), and its
+global placement uses 512 x 256 bins in place of 256 x 256 (run record
+Mends 02, section 4).
+

@@ -39,11 +39,11 @@ sdc  = ["flow/constraints/mrc_channel_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# Outline of release 1.1, derived from the gated netlists of both levels at
-# 52% starting utilization: 916.80 x 1194.48 um
+# Outline derived from the netlists of both levels at 52% starting
+# utilization: 921.60 x 1186.92 um, or 1,093,865 um2
 [[goal]]
 figure = "die_area_um2"
-max = 1095100
+max = 1093900
 
 # ------------------------------------------------------------------------------
 # Partition port budgets

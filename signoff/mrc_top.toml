@@ -16,12 +16,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Outline of release 1.1, derived from the gated netlists of both levels at
-# 52% starting utilization in the partitions and the strip: 3833.28 x
-# 1916.64 um, 2:1, or 7,347,018 um2
+# Outline derived from the netlists of both levels at 52% starting
+# utilization in the partitions and the strip: 3825.60 x 1912.80 um, 2:1,
+# or 7,317,608 um2
 [[goal]]
 figure = "die_area_um2"
-max = 7347100
+max = 7317700
 
 # The hardened partition, by the hand-off views that make views writes and
 # the partition's run compares with the committed ones (flow/views.mk). Each
