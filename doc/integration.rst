@@ -8,14 +8,14 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in the release 1.1 build (run ``release_1_1``, run record Release 1.1), from
-the closing stage's databases, unless another source is named. Positions
-are in um from the block's lower left corner, in the orientation R0.
+in run ``mend02`` (run record Mends 02), from the closing stage's databases,
+unless another source is named. Positions are in um from the block's lower
+left corner, in the orientation R0.
 
 1 Outline and Pins
 ==================
 
-The block is 3833.28 um wide and 1916.64 um tall. Every signal pin is a
+The block is 3825.60 um wide and 1912.80 um tall. Every signal pin is a
 rectangle of 1.20 x 0.40 um on the west or east edge, on Metal3, except
 ``clk``, which is on Metal5. The pins are listed in the following table,
 from south to north on each edge. The position is the pin centre's y
@@ -62,16 +62,16 @@ Port                    Dir     Side  Layer   y (um)
 ``m_axis_tvalid``       out     east  Metal3  603.96
 ======================  ======  ====  ======  ===================
 
-West pins lie at x = 0.60 and east pins at x = 3832.68. The abstract LEF
+West pins lie at x = 0.60 and east pins at x = 3825.00. The abstract LEF
 gives each signal pin its antenna figures (section 7.1).
 
 2 Keep-Outs and Blocked Layers
 ==============================
 
 The abstract blocks Metal1 to TopMetal2 over the full width of the block,
-from y = 7.56 to 1908.90 um, and leaves only the pins open. The chip may
+from y = 7.56 to 1901.34 um, and leaves only the pins open. The chip may
 therefore route nothing across the block. The two bands along the south edge
-(7.56 um) and the north edge (7.74 um) are not blocked in the abstract, but
+(7.56 um) and the north edge (11.46 um) are not blocked in the abstract, but
 they lie inside the outline, and the GDS holds nothing there except the
 outline itself. The chip's placement and routing should keep out of them,
 so that nothing is placed or routed against the block's edge.
@@ -107,17 +107,17 @@ driver's own delay, as sign-off counts it.
 =================================  ======  =======  ======
 Clock, registers                   Slow    Typical  Fast
 =================================  ======  =======  ======
-``clk``, core registers            3.091   1.923    1.349
-``aclk``, AXI4-Lite registers      2.872   1.791    1.260
-``smp_clk``, sample FIFO           0.534   0.338    0.232
-``clk`` with a buf_4 driver        3.115   1.938    1.360
+``clk``, core registers            3.010   1.874    1.316
+``aclk``, AXI4-Lite registers      2.760   1.729    1.221
+``smp_clk``, sample FIFO           0.501   0.313    0.215
+``clk`` with a buf_4 driver        3.032   1.889    1.326
 =================================  ======  =======  ======
 
 The views' ``aclk`` figure counts only the registers that buffers alone
 join to the AXI clock gate, and leaves out those behind the clock gates of
 the AXI4-Lite banks. Sign-off counts the AXI4-Lite budgets from the mean
 over all 104 registers at those ports, with the buf_4 driver, which is
-3.099 ns at the slow corner, 1.933 ns at the typical and 1.359 ns at the
+2.942 ns at the slow corner, 1.841 ns at the typical and 1.299 ns at the
 fast (the ``clocks`` check of the top's sign-off run).
 
 The insertion delay stays within the specification's 5.1 ns, and the
@@ -143,7 +143,7 @@ all three resets must be held high during scan shift.
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal and 1.08 V
 at the slow corner. Its supply pins are horizontal TopMetal2 straps, 4.0 um
-wide, that run from x = 23.04 to 3810.24 um. There are 25 ``VDD`` straps at
+wide, that run from x = 9.60 to 3816.00 um. There are 25 ``VDD`` straps at
 y = 64.26 + 75.6 k um and 25 ``VSS`` straps at y = 26.46 + 75.6 k um. There
 is no core ring, and TopMetal2 is the kit's top layer, so the chip joins
 each strap at its ends, on TopMetal2.
@@ -157,36 +157,34 @@ supply voltage. The block's current includes its four partitions.
 ==================  ==========  =========  ===============  ===============
 Level               Power       Current    ``VDD`` drop     ``VSS`` drop
 ==================  ==========  =========  ===============  ===============
-``mrc_top``         87.2 mW     72.7 mA    0.508 mV, 0.04%  0.472 mV, 0.04%
-``mrc_channel``     15.2 mW     12.7 mA    2.58 mV, 0.22%   0.767 mV, 0.06%
+``mrc_top``         85.7 mW     71.4 mA    0.495 mV, 0.04%  0.534 mV, 0.04%
+``mrc_channel``     14.9 mW     12.4 mA    3.80 mV, 0.32%   0.700 mV, 0.06%
 ==================  ==========  =========  ===============  ===============
 
 The specification's static drop limit of 3% a rail is shared out between the
 block's two levels, 1.5% inside the partition and 1.5% at the top, counted
 from the straps. None of it is left to the chip, so the drop of the chip's
 grid up to the straps comes on top of it and must be budgeted by the chip.
-The two levels' drops add up to 0.26% on ``VDD`` and 0.10% on ``VSS``, which
-leaves 2.74% and 2.90% of the block's limit unused.
+The two levels' drops add up to 0.36% on ``VDD`` and 0.10% on ``VSS``, which
+leaves 2.64% and 2.90% of the block's limit unused.
 
 6 Scan
 ======
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in run ``release_1_1``
-(``make check-scan-top``), the same as in run ``mend01`` (run record Mends
-01, section 6).
-Each ``clk`` chain runs through the top's own part and then through the
-matching chain of every partition, with a lockup latch at each partition's
-scan input, which adds no shift.
+shift simulation of the routed top measured in run ``mend02`` (``make
+check-scan-top``). Each ``clk`` chain runs through the top's own part and
+then through the matching chain of every partition, with a lockup latch at
+each partition's scan input, which adds no shift.
 
 =====  ================================  ===========  ======
 Chain  Ports                             Domain       Length
 =====  ================================  ===========  ======
-0      ``scan_in[0]``, ``scan_out[0]``   ``clk``      6077
-1      ``scan_in[1]``, ``scan_out[1]``   ``clk``      6081
-2      ``scan_in[2]``, ``scan_out[2]``   ``clk``      6081
-3      ``scan_in[3]``, ``scan_out[3]``   ``clk``      6081
+0      ``scan_in[0]``, ``scan_out[0]``   ``clk``      6094
+1      ``scan_in[1]``, ``scan_out[1]``   ``clk``      6098
+2      ``scan_in[2]``, ``scan_out[2]``   ``clk``      6098
+3      ``scan_in[3]``, ``scan_out[3]``   ``clk``      6098
 4      ``scan_in[4]``, ``scan_out[4]``   ``aclk``     230
 5      ``scan_in[5]``, ``scan_out[5]``   ``smp_clk``  82
 =====  ================================  ===========  ======
@@ -257,23 +255,24 @@ where that metal reaches the pin through those layers. An input that reaches
 no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
 address, protection and strobe bits) states the metal of its pin alone. The
 ranges are listed in the following table, from the views of run
-``release_1_1``. The partial metal is summed over the layers of each pin.
+``mend02``. The partial metal is summed over the layers of each pin.
 
 =================  =====  ================  ================  ====================
 Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
 =================  =====  ================  ================  ====================
-top inputs         103    0.109 to 1.451    2.015, one pin    0.48 to 69.5
-top outputs        113    none              0.299 to 0.709    2.29 to 39.3
-partition inputs   78     0.109 to 1.451    none              0.48 to 8.65
-partition outputs  138    none              0.707 to 0.709    0.52 to 39.2
+top inputs         103    0.109 to 1.451    none              0.48 to 36.8
+top outputs        113    none              0.299 to 0.709    2.10 to 40.0
+partition inputs   78     0.109 to 1.451    none              0.48 to 9.13
+partition outputs  138    none              0.707 to 0.709    0.52 to 26.6
 =================  =====  ================  ================  ====================
 
-The one input with a diffusion area is ``epoch_ms``, whose net carries an
-antenna diode (``sg13g2_antennanp``) inside the block. The largest partial
-metal is that of ``smp_data[4]`` (69.5 um2, of which 46.1 um2 on Metal2),
-whose input buffer stands 229 um north and 114 um east of its pin on the
-west edge. The router joined the two over 229 um of Metal2 along the edge
-and 114 um of Metal3.
+No input of either level carries a diffusion area, since no antenna diode
+(``sg13g2_antennanp``) stands on an input's net in this layout. Release 1.1
+had one on ``epoch_ms``. The largest partial metal is that of
+``s_axi_wdata[1]`` (36.8 um2, all on Metal3), whose input buffer stands
+204 um west of its pin on the east edge. The router runs the net 181 um west
+from the pin on Metal3 and then 14 um on Metal5 before it drops to the
+buffer, and metal reached only through Metal5 is not counted.
 
 The partial metal area is for the chip's antenna checker. OpenROAD's checker
 reads only the gate and diffusion areas of a block pin.
@@ -315,16 +314,16 @@ largest difference being least (``scripts/liberty_checks.py``). A single
 factor is needed because the block derates clock and data, cells and wires
 apart (for example 1.113 on slow cells, 1.05 on wires, and 1.092 on the fast
 corner's clock path), while a Liberty arc takes one derate. The factors of
-run ``release_1_1`` are listed in the following table, with the largest
+run ``mend02`` are listed in the following table, with the largest
 difference that remains between an annotated arc and its factored nominal
 arc.
 
 =================  ====================  ====================  ====================
 Level, mode        Slow                  Typical               Fast
 =================  ====================  ====================  ====================
-partition, both    1.1127 (14.2 ps)      1.0515 (3.2 ps)       1.0775 (7.6 ps)
-top, functional    1.1099 (8.4 ps)       1.0504 (1.5 ps)       1.0724 (22.0 ps)
-top, scan shift    1.1099 (8.4 ps)       1.0505 (1.5 ps)       1.0793 (11.7 ps)
+partition, both    1.1102 (9.6 ps)       1.0507 (1.6 ps)       1.0755 (7.0 ps)
+top, functional    1.1102 (14.5 ps)      1.0508 (2.5 ps)       1.0739 (20.9 ps)
+top, scan shift    1.1102 (14.5 ps)      1.0508 (2.5 ps)       1.0792 (13.1 ps)
 =================  ====================  ====================  ====================
 
 The project's top reads the partition's functional views in both modes, since
@@ -366,13 +365,13 @@ The port budgets count from the mean clock arrival at the registers. The
 files give each as a plain number, the budget plus the late arrival of the
 reference register for ``-max`` and its early arrival for ``-min``, with the
 arrival and the database that it was measured on in a comment beside it.
-They are therefore true only of the layout of this release.
+They are therefore true only of this layout.
 
 OpenSTA credits each path between a port delay on a generated clock and a
 register with the spread of that clock's arrivals at its source pin, as if
 the port were clocked there. For ``aclk`` that pin is the clock gate's
-output, and the credit is 0.3179 ns at the slow corner, 0.1297 ns at the
-typical and 0.1277 ns at the fast. Sign-off takes it too, and each corner
+output, and the credit is 0.2927 ns at the slow corner, 0.1209 ns at the
+typical and 0.1197 ns at the fast. Sign-off takes it too, and each corner
 block states it as ``mrc_reconvergence_credit(aclk)`` for a timer that reads
 ``aclk`` as a virtual clock. The output budgets on ``aclk`` give it back:
 sign-off counts them from a reference arrival that passes the gate on its
@@ -383,40 +382,41 @@ input budgets keep it, as sign-off does.
 The credit is the timer's and not the chip's, since a fabric clock shares no
 clock path with the block's registers. The inputs on ``aclk`` therefore read
 better at sign-off than the chip will find them, by the credit, in setup and
-hold alike. Their least margin in the plain sessions of run ``release_1_1``
-is the fast corner's hold, 0.136 ns at ``s_axi_awaddr[9]``, with the
-credit. The margin without the credit was measured on release 1.0.3
+hold alike. Their least margin in the plain sessions of run ``mend02`` is
+the fast corner's hold, 0.111 ns at ``s_axi_araddr[6]``, with the credit.
+That is less than the fast corner's credit of 0.1197 ns, so the margin
+without the credit may be below zero. It was measured on release 1.0.3
 (0.058 ns at ``s_axi_wdata[5]``, where the plain session read 0.173 ns) and
-not on release 1.1. The timing views carry no credit, so a chip that times
+not on run ``mend02``. The timing views carry no credit, so a chip that times
 these ports from the top's view finds the margin without it.
 
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
-figures of run ``release_1_1`` are listed in the following table, in ns.
+figures of run ``mend02`` are listed in the following table, in ns.
 
 ===========  =====  =======  ============  ============  ===========  ===========
 Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
                                            sign-off                   sign-off
 ===========  =====  =======  ============  ============  ===========  ===========
-partition    func   slow     0.672         0.672         0.272        0.272
-partition    func   typ      2.257         2.257         0.208        0.208
-partition    func   fast     2.889         2.889         0.073        0.073
-partition    shift  slow     26.481        26.481        0.272        0.272
-partition    shift  typ      27.862        27.862        0.208        0.208
-partition    shift  fast     28.494        28.494        0.073        0.073
-top          func   slow     0.139         0.139         0.228        0.228
-top          func   typ      2.086         1.191         0.185        0.185
-top          func   fast     2.647         1.382         0.066        0.066
-top          shift  slow     6.056         6.056         0.228        0.228
-top          shift  typ      7.186         7.186         0.155        0.155
-top          shift  fast     7.745         7.745         0.062        0.062
+partition    func   slow     0.624         0.624         0.213        0.213
+partition    func   typ      2.288         2.288         0.156        0.156
+partition    func   fast     2.933         2.933         0.047        0.047
+partition    shift  slow     26.493        26.493        0.213        0.213
+partition    shift  typ      27.893        27.893        0.156        0.156
+partition    shift  fast     28.538        28.538        0.047        0.047
+top          func   slow     0.113         0.113         0.167        0.167
+top          func   typ      2.218         1.167         0.173        0.173
+top          func   fast     2.559         1.351         0.053        0.053
+top          shift  slow     6.297         6.297         0.167        0.167
+top          shift  typ      7.286         7.286         0.142        0.142
+top          shift  fast     7.766         7.766         0.053        0.053
 ===========  =====  =======  ============  ============  ===========  ===========
 
 Every figure agrees within 0.1 ps but the top's functional setup at the
-typical and fast corners, where the plain session reads 0.895 ns and
-1.265 ns more. Sign-off's worst path there runs from ``aresetn`` to
-``s_axi_rvalid`` under the resets' ``set_max_delay``, and OpenSTA leaves the
+typical and fast corners, where the plain session reads 1.051 ns and
+1.208 ns more. Sign-off's worst path there runs from ``aresetn`` to
+``s_axi_bvalid`` under the resets' ``set_max_delay``, and OpenSTA leaves the
 clock arrival at an output delay's reference pin out of such a path, while
 the plain number keeps it. The same cause moves the ports of the resets and
 the AXI4-Lite handshake outputs. These rows are explained in
@@ -438,17 +438,17 @@ level, mode and corner. ``aclk`` is a virtual clock of the generated
 waveform there, with the reconvergence credit of section 7.3 as its network
 latency, and the AXI4-Lite ports are timed with the multicycle paths of
 section 7.2. The check fails where a port differs by more than 20 ps. The
-largest differences of run ``release_1_1`` are listed in the following
+largest differences of run ``mend02`` are listed in the following
 table, in ps, view minus netlist, with the number of port checks beyond
 20 ps.
 
 ===========  =====  ======  =================  =================  =================
 Level        Mode   Ports   Slow               Typical            Fast
 ===========  =====  ======  =================  =================  =================
-partition    func   213     -16.1 setup, 0     -4.5 setup, 0      -9.6 setup, 0
-partition    shift  213     -16.1 setup, 0     -4.5 setup, 0      -9.6 setup, 0
-top          func   209     -14.5 hold, 0      -12.7 hold, 0      +19.7 setup, 0
-top          shift  212     -14.5 hold, 0      -12.7 hold, 0      -16.0 setup, 0
+partition    func   213     -10.5 setup, 0     -2.7 setup, 0      -8.9 setup, 0
+partition    shift  213     -10.6 setup, 0     -2.7 setup, 0      -8.9 setup, 0
+top          func   209     -15.6 setup, 0     -5.0 setup, 0      +17.5 setup, 0
+top          shift  212     -15.6 setup, 0     -5.0 setup, 0      -14.4 setup, 0
 ===========  =====  ======  =================  =================  =================
 
 Every port is within 20 ps. The views read most ports a few picoseconds
@@ -456,19 +456,19 @@ apart from the netlist in the same direction (inputs better in setup and
 worse in hold, outputs worse in setup and better in hold), since a view's
 ``clk`` pin is one lumped capacitance where the netlist's driver sees the
 resistance of the first wire behind the pin, and the view's single late
-derate leaves up to 14 ps on single arcs at the slow corner and 22 ps at
-the fast (section 7.2). At the fast corner most outputs of both levels read
-better in setup in the view than in the netlist. The partition's ``clk`` pin
+derate leaves up to 14.5 ps on single arcs at the slow corner and 20.9 ps
+at the fast (section 7.2). At the fast corner most outputs of both levels
+read better in setup in the view than in the netlist. The partition's ``clk`` pin
 drives a ``sg13g2_buf_16`` just inside the core, which drives the trunk, so
-the view gives the pin that buffer's input (18.0 fF at the slow corner).
+the view gives the pin that buffer's input (18.9 fF at the slow corner).
 Before it, the pin drove 529 um of trunk (80 fF), and every port of the
 partition's view read the clock about 11 ps late, up to -23.9 ps at
 ``buf_rdata`` (run record Release 1.0.3, section 5). The top's ``clk`` pin
-drives the first buffer of its trunk, a ``sg13g2_buf_16``, over 35 um of
-Metal5 (19.5 fF). The closest to the limit is the top's ``m_axis_tdata[7]``,
-at +19.7 ps in setup in functional mode at the fast corner, and then
-``scan_out[5]``, at -16.0 ps in setup in scan shift mode at the fast
-corner.
+drives the first buffer of its trunk, a ``sg13g2_buf_16``, over 21.5 um of
+Metal5 (18.4 fF). The closest to the limit are the stream outputs in
+functional mode at the fast corner, up to +17.5 ps in setup at
+``m_axis_tdata[38]`` and ``m_axis_tdata[6]``, and then ``scan_out[2]``, at
+-15.6 ps in setup at the slow corner in both modes.
 
 8 Fill and Density
 ==================
@@ -535,16 +535,16 @@ top, hold, fast (scan shift)         0.044      0.033    0.022
 ===================================  =========  =======  =======
 
 On release 1.0.1 the top's setup at the slow corner is the first to fail,
-and its margin covers about 6% of added wire capacitance. Release 1.1's top
-has +0.139 ns of setup at the slow corner, against +0.206 ns for release
-1.0.1, and its margin against fill was not measured. The chip's fill must
-therefore be sparse near the block's signal wires (for example with a
+and its margin covers about 6% of added wire capacitance. The top of run
+``mend02`` has +0.113 ns of setup at the slow corner, against +0.206 ns for
+release 1.0.1, and its margin against fill was not measured. The chip's fill
+must therefore be sparse near the block's signal wires (for example with a
 spacing of at least twice the minimum from any signal wire), and the block
 must be timed again with the fill's extraction before the chip is signed
 off.
 
-9 Release 1.1
-=============
+9 Release 1.1 and Run mend02
+============================
 
 Release 1.1 gates the clock of the register banks that idle (Siracusa-MRC
 Specification, section 9.1). Nothing changes at the ports. Their names,
@@ -563,27 +563,37 @@ Interface, section 5). An epoch of one or two samples, which ``smp_rst_n``
 alone or a stopped ``smp_clk`` can make, writes every prompt word in its own
 slot, and every finger takes that epoch's carrier word.
 
+Run ``mend02`` is the layout of the frame index mend of run record Mends 02.
+The mend changes no port of the block, no port budget and no cycle timing at
+a port. The partition's ``buf_full``, which now falls for one cycle between
+two full frames, is a port of the partition inside the block. The mend adds
+68 flip-flops at the top, 17 on each ``clk`` chain (section 6). The outlines
+changed again (Siracusa-MRC Specification, section 8.3), so every east pin
+moved 7.68 um west with the east edge, and the supply straps now run from
+x = 9.60 to 3816.00 um (section 5). The west pins, and the y positions of
+every pin and strap, are those of release 1.1.
+
 Both outlines are derived again at 52% (Siracusa-MRC Specification, section
 8.3). The outlines, the load and latency of the ``clk`` pins and the
-workload power of release 1.1 are set against release 1.0.4 and the first
-candidate of release 1.1, run ``gate03`` (run record Gating 02), in the
-following table. Release 1.1's layouts are those of run ``mend01`` (run
-record Mends 01, section 6).
+workload power of release 1.1 and run ``mend02`` are set against release
+1.0.4 and the first candidate of release 1.1, run ``gate03`` (run record
+Gating 02), in the following table. Release 1.1's layouts are those of run
+``mend01`` (run record Mends 01, section 6).
 
-=============================================  ===================  ===================  ===================
-Figure                                         Release 1.0.4        Run gate03           Release 1.1
-=============================================  ===================  ===================  ===================
-block outline                                  3921.60 x 1960.80    3788.16 x 1894.08    3833.28 x 1916.64
-partition outline                              945.60 x 1217.16     912.00 x 1168.02     916.80 x 1194.48
-partition ``clk`` pin load, slow               17.7 fF              18.4 fF              18.0 fF
-partition ``clk`` pin latency, slow            1.16 ns              1.63 ns              1.68 ns
-block ``clk`` pin load, slow                   18.4 fF              18.4 fF              19.5 fF
-block ``clk`` tree path in the view, slow      1.40 to 2.66 ns      1.31 to 1.50 ns      2.76 to 3.32 ns
-block clock insertion, flat, slow              2.943 ns             3.443 ns             3.568 ns
-block clock skew, flat, slow                   0.386 ns             0.458 ns             0.489 ns
-partition workload power, typical              36.45 mW             14.66 mW             15.21 mW
-block workload power, typical                  205.18 mW            84.10 mW             87.21 mW
-=============================================  ===================  ===================  ===================
+=============================================  ===================  ===================  ===================  ===================
+Figure                                         Release 1.0.4        Run gate03           Release 1.1          Run mend02
+=============================================  ===================  ===================  ===================  ===================
+block outline                                  3921.60 x 1960.80    3788.16 x 1894.08    3833.28 x 1916.64    3825.60 x 1912.80
+partition outline                              945.60 x 1217.16     912.00 x 1168.02     916.80 x 1194.48     921.60 x 1186.92
+partition ``clk`` pin load, slow               17.7 fF              18.4 fF              18.0 fF              18.9 fF
+partition ``clk`` pin latency, slow            1.16 ns              1.63 ns              1.68 ns              1.58 ns
+block ``clk`` pin load, slow                   18.4 fF              18.4 fF              19.5 fF              18.4 fF
+block ``clk`` tree path in the view, slow      1.40 to 2.66 ns      1.31 to 1.50 ns      2.76 to 3.32 ns      1.35 to 3.16 ns
+block clock insertion, flat, slow              2.943 ns             3.443 ns             3.568 ns             3.428 ns
+block clock skew, flat, slow                   0.386 ns             0.458 ns             0.489 ns             0.489 ns
+partition workload power, typical              36.45 mW             14.66 mW             15.21 mW             14.87 mW
+block workload power, typical                  205.18 mW            84.10 mW             87.21 mW             85.74 mW
+=============================================  ===================  ===================  ===================  ===================
 
 The partition's tree is longer than in release 1.0.4, since each gated
 branch runs through its gate and the delay cells that balance it against the
@@ -591,7 +601,11 @@ free branches. The view's clock tree path is nominal. With the view's late
 derate at the slow corner (1.1099) its largest figure, 3.32 ns, becomes
 3.69 ns, the latest register that the flat check of run ``release_1_1``
 finds (3.692 ns, on ``aclk`` in functional mode and on ``clk`` in scan
-shift mode, and 3.568 ns on ``clk`` in functional mode). The view of run
-``gate03`` gave at most 1.50 ns where the flat check found registers up to
-3.443 ns. That view is no longer the hand-off, and the cause was not
-traced.
+shift mode, and 3.568 ns on ``clk`` in functional mode). In run ``mend02``
+the largest figure, 3.16 ns, becomes 3.51 ns with the late derate (1.1102),
+0.08 ns above the latest register that the flat check finds (3.429 ns, on
+``aclk`` in functional mode and on ``clk`` in scan shift mode, and 3.428 ns
+on ``clk`` in functional mode). Its least figure, 1.35 ns, lies far below
+the flat check's earliest register (2.940 ns). The view of run ``gate03``
+gave at most 1.50 ns where the flat check found registers up to 3.443 ns,
+and that view is no longer the hand-off. Neither cause was traced.
