@@ -769,7 +769,7 @@ Unit                   Bank                                            Flops  En
 ``mrc_fft``            working registers, one gate per word (32)       1472   write-back or buffer load of that word
 ``mrc_fft``            operand, product and sum stages (3)             594    that stage's valid
 ``mrc_fft``            power, bin and word stages (5)                  120    that stage's valid
-``mrc_fft``            store, frame and transform state (9)            260    its own load event
+``mrc_fft``            store, frame and transform state (9)            328    its own load event
 ``mrc_tracker``        frame read, bins, window and energy (5)         246    frame start, word taken or feed valid
 ``mrc_tracker``        candidate and peak slots (13)                   420    centre valid, or insertion in that slot
 ``mrc_tracker``        divider and result (4)                          113    divide steps, decide, frame start
@@ -782,7 +782,7 @@ Unit                   Bank                                            Flops  En
 ``mrc_axil``           channel bus request and response (2)            75     request accepted, response phase
 =====================  ==============================================  =====  ==============================================
 
-The top has 99 functional gates over 5,372 flops. The gates on ``aclk``
+The top has 99 functional gates over 5,440 flops. The gates on ``aclk``
 take ``aclk`` at their clock pin.
 
 9.2 Workload Power

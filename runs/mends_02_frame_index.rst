@@ -125,3 +125,76 @@ The top's global placement now stops at an overflow of 0.2
 finished at iteration 2237 (overflow 0.198, 3.311 m), detailed placement
 left 3.41 m, and global routing had no overflow (32.28% of the resources,
 against 32.16% in release 1.1).
+
+5. Layout Run ``mend02``
+------------------------
+
+Run ``mend02`` is ``make signoff SIGNOFF_FLAGS=--release`` of the mended
+RTL, with the environment cleared but for ``PATH``, ``PDK_ROOT``,
+``FLOW_HOME``, ``PYTHON_EXE`` and an empty ``HOME``, in an empty build
+folder. The first make call, of commit 13a4043, built the partition and
+ran its release run, and stopped at the top's global route (section 4). The
+second, of commit f5796f7, which adds only the top's placement setting,
+reused every stage of the partition, whose inputs had not changed, as the
+stage keys confirm, and built the top from its placement. It started while
+the first call was still running the top's failed sign-off run in the same
+build folder, which ended four minutes later, and the second call ran
+every step of the top again after it.
+
+The partition's closing stage read +0.618 ns of setup at the slow corner on
+the sign-off extraction and two slew violations (0.818 ns at
+``u_dump.write_data[25]``, over 0.8 ns). It added 2 cells, resized 4, routed
+12 nets again, and left none open in its first pass. The partition's
+release run passed 30 checks and failed ``rebuilt`` and ``record``, since
+the committed views and figures were release 1.1's. The views were
+committed from this run, and a whole ``signoff run --record`` without
+``--release`` on the same database passed 31 checks, the kit's extra DRC
+rules among them.
+
+The top's tree stage and global route read -0.040 ns of setup at the slow
+corner on 2 endpoints after global routing (``u_fft`` and ``u_bcast`` to
+``epoch_count``), against -0.057 ns in release 1.1. The routed top had no
+routing violation. Its closing stage read -0.249 ns of setup at the slow
+corner on the sign-off extraction and 286 slew violations, the worst
+1.741 ns at ``place21210/A``. It added 81 cells (73 buffers and 8 hold
+delay cells), resized 114, routed 512 nets again, and left none open in its first
+pass. The top's back end with its closing stage took 76 min. The top's
+release run passed 30 checks and failed ``rebuilt`` and ``record`` (release
+1.1's views and figures) and ``levels`` (the partition's own run had
+failed). Every own check of both levels passed. The views of both levels,
+the recorded figures (``signoff run --record``, the top's with the figure
+checks alone) and the pictures were committed from this run.
+
+The figures of both levels against release 1.1 are listed in the following
+table.
+
+============================  ============  ============  ============  ============
+Figure                        Partition     Partition     Top           Top
+                              release 1.1   ``mend02``    release 1.1   ``mend02``
+============================  ============  ============  ============  ============
+synthesized cells             16,622        16,690        37,488        37,356
+die area (um2)                1,095,099     1,093,865     7,347,018     7,317,608
+cell area (um2)               493,268       491,619       1,016,960     1,070,120
+setup slack, slow (ns)        +0.672        +0.624        +0.139        +0.113
+hold slack (ns)               +0.073        +0.047        +0.062        +0.053
+workload power (mW)           15.21         14.87         87.21         85.74
+static IR drop, ``VDD``       0.22%         0.32%         0.04%         0.04%
+wire length (um)              1,248,960     1,261,050     4,075,130     4,019,420
+clock transition, worst (ns)  0.247         0.289         0.195         0.207
+============================  ============  ============  ============  ============
+
+The flat check of the whole hierarchy read setup +0.113 ns (functional,
+slow), hold +0.048 ns (scan shift, fast), clock insertion 2.940 to
+3.428 ns on ``clk`` and a skew of 0.489 ns (functional, slow). The scan
+shift simulation passed 6 chains of 6,094, 6,098, 6,098, 6,098, 230 and 82
+flops (24,700 in all, 68 more than release 1.1). The view check passed 70
+items, and the check of each timing view against its netlist passed every
+port, the largest difference +17.5 ps at ``m_axis_tdata[38]`` (functional,
+fast). The plain sessions passed 12 of 12. The strict antenna check marked
+nothing at either level.
+
+The top's mutant survivors in this run were 17 and control mutants 107 and
+110. Mutant 110 forces the write of a frame index into the second entry of
+``u_fft.g_pending[2]``'s queue while the queue is empty. The second entry is
+read only after a later push has written it, so the mutant changes no
+output, but the tool did not prove it and the test cannot catch it.

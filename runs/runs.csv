@@ -75,3 +75,6 @@ mend01,mrc_channel,route,0.672,0.000,0.073,0,0,1076774,16622,600377d,mends_01_sh
 mend01,mrc_top,route,0.139,0.000,0.062,0,0,2677020,37488,600377d,mends_01_short_epochs.rst
 release_1_1,mrc_channel,route,0.672,0.000,0.073,0,0,1076774,n/a,9fedd0f,release_1_1.rst
 release_1_1,mrc_top,route,0.139,0.000,0.062,0,0,2677020,n/a,9fedd0f,release_1_1.rst
+mend02_first,mrc_top,global_route,n/a,n/a,n/a,431,n/a,2690592,37356,13a4043,mends_02_frame_index.rst
+mend02,mrc_channel,route,0.624,0.000,0.047,0,0,1075580,16690,13a4043,mends_02_frame_index.rst
+mend02,mrc_top,route,0.113,0.000,0.053,0,0,2690592,37356,f5796f7,mends_02_frame_index.rst

@@ -9,6 +9,19 @@ and collects 32 ms of prompt dumps in two 512x32 SRAMs. The top (`mrc_top`)
 holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
+The head of `main` holds release 1.1 with one mend: a channel stopped and
+started again while the FFT held one of its frames back sent its next frame
+under the index of a frame that it never completed. The partition now marks
+every complete frame with one rise of `buf_full`, and the top keeps the
+index of each full bank (run record Mends 02). Both levels were laid out
+again on the mended RTL by run `mend02`, one `make signoff
+SIGNOFF_FLAGS=--release` from an empty `build/`, whose views and figures
+are committed. Run `mend02_signoff`, the same make call on a clean clone of
+the commit that holds them, over run `mend02`'s build folder, ran both
+release runs of `signoff` again with the test of the mend, and every own
+check (run record Mends 02, section 6). No build of the mended RTL from an
+empty `build/` has been signed off as a release.
+
 Release 1.1 is built from commit 9fedd0f. One `make signoff
 SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
 empty `build/` (run `release_1_1`), rebuilt both levels to GDS with their
@@ -42,6 +55,19 @@ Release 1.0.4 (commit 30cc8a8, run record Release 1.0.4) is built the same
 way and signed off at both levels; it has the ungated RTL and the three
 faults above.
 
+Changes since release 1.1 (run record Mends 02):
+
+- `buf_full` falls for one cycle when a frame completes while the other
+  bank is full, and the FFT keeps the indices of a channel's two full
+  banks in the order they rose, so every transformed frame carries its own
+  index and goes to its own frame memory slot (Siracusa-MRC Specification,
+  sections 4.7 and 5.1). The hold-back waits on the frame's own slot only.
+- The bench has the test `stall_restart`, run with `long_stall`.
+- Both outlines are derived again from the mended netlists: the partition
+  is 921.60 x 1186.92 um and the top 3825.60 x 1912.80 um.
+- The top's global placement stops at an overflow of 0.2, since below it
+  the placer smeared the strip and the global route overflowed.
+
 Changes in release 1.1, since release 1.0.4 (run records Power 01,
 Gating 01, Gating 02, Mends 01 and Release 1.1):
 
@@ -53,7 +79,7 @@ Gating 01, Gating 02, Mends 01 and Release 1.1):
   centre word of the dump header is the centre finger's carrier word. The
   ports and their cycle timing are those of release 1.0.4.
 - Both outlines are derived again at 52%: the partition is 916.80 x
-  1194.48 um and the top 3833.28 x 1916.64 um.
+  1194.48 um and the top 3833.28 x 1916.64 um in release 1.1.
 - The flow places each gate at its registers' centre, builds the tree
   through it, balances gated against free branches with delay cells ahead
   of gates and leaf buffers, hangs the memories on ungated leaves, and
@@ -130,63 +156,70 @@ Release 1.0.2):
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of run `mend01` (run record
-Mends 01) after its closing stage (`make pictures-top`, drawn on that
+The picture shows the routed top level of run `mend02` (run record
+Mends 02) after its closing stage (`make pictures-top`, drawn on that
 build): the four partitions along the north edge, the logic band with the
 placed cells, the four frame memories along the south edge, and the `clk`
 trunk in green from the pin on the west edge to each partition's clock
 pin. `runs/mrc_top_path.png` draws the worst setup path of the slow corner
-(+0.139 ns, within the FFT's complex multiplier, 33 cells), and
-`runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the same
-for the partition of that run (+0.672 ns, within finger 5). Release
-1.0.4's pictures, of run `entry02`, are in its commit.
+(+0.113 ns, from the FFT's stage counter to a twiddle weight, 25 cells),
+and `runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the
+same for the partition of that run (+0.624 ns, within the Doppler model,
+35 cells). Release 1.1's pictures, of run `mend01`, and release 1.0.4's,
+of run `entry02`, are in their commits.
 
 ## Targets and Measured Results
 
-The following table compares the targets with the figures of release 1.1
-(run `release_1_1`, run record Release 1.1). Section 8 of release 1.1's
-run record and section 9 of each earlier release's set its figures against
-the release before it (section 7 of release 1.0.1's).
+The following table compares the targets with the figures of the head of
+`main`, from the layouts of run `mend02` and the release runs of run
+`mend02_signoff` (run record Mends 02, sections 5 and 6). Release 1.1's
+figures are in section 8 of its run record, and section 9 of each earlier
+release's sets its figures against the release before it (section 7 of
+release 1.0.1's).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.672 ns partition, +0.139 ns top | release runs of `signoff`, `slack` |
-| Hold slack, all corners and modes | at least 0 | +0.073 ns partition (fast), +0.062 ns top (shift, fast) | release runs of `signoff`, `slack` |
-| Flat setup and hold, whole hierarchy | at least 0 | setup +0.139 ns slow, hold +0.045 ns fast (shift) | `make check-flat` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | 3.692 ns (slow corner, latest register, on `aclk`); 3.568 ns on `clk` | `make check-flat` |
-| Clock skew, whole hierarchy | within 0.7 ns | 0.489 ns on `clk` (func, slow), 0.604 ns on `aclk` (func, slow), 0.613 ns on `clk` (shift, slow, with `aclk`'s registers) | `make check-flat` |
+| Setup slack, slow corner | at least 0 | +0.624 ns partition, +0.113 ns top | release runs of `signoff`, `slack` |
+| Hold slack, all corners and modes | at least 0 | +0.047 ns partition (fast), +0.053 ns top (fast, both modes) | release runs of `signoff`, `slack` |
+| Flat setup and hold, whole hierarchy | at least 0 | setup +0.113 ns slow, hold +0.048 ns fast (shift) | `make check-flat` |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | 3.429 ns (slow corner, latest register, on `aclk`); 3.428 ns on `clk` | `make check-flat` |
+| Clock skew, whole hierarchy | within 0.7 ns | 0.489 ns on `clk` (func, slow), 0.444 ns on `aclk` (func, slow), 0.489 ns on `clk` (shift, slow, with `aclk`'s registers) | `make check-flat` |
 | Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition (pin to entry buffer), 31 trunk nets top | `make check-trunk` |
-| Starting utilization | 52% | 51.84% partition, 51.95% top | floorplan check (`make check-channel`, `make check-top`) |
+| Starting utilization | 52% | 51.93% partition, 51.83% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
-| Static IR drop | 3% in all (1.5% a level) | 0.22% partition, 0.04% top | release runs, `ir` |
-| Power on the workload test, typical corner | at most 29.16 mW partition, 164.14 mW top (Siracusa-MRC Specification, section 9.2) | 15.21 mW partition, 87.21 mW top | release runs of `signoff`, `power` |
-| DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules passed in runs outside the release runs (run record Release 1.1, section 7) | release runs, `drc`, `lvs`, `routing` |
+| Static IR drop | 3% in all (1.5% a level) | 0.32% partition, 0.04% top | release runs, `ir` |
+| Power on the workload test, typical corner | at most 29.16 mW partition, 164.14 mW top (Siracusa-MRC Specification, section 9.2) | 14.87 mW partition, 85.74 mW top | release runs of `signoff`, `power` |
+| DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules passed on the partition in a run outside the release runs, and were not run on the top of run `mend02` (run record Mends 02, section 6) | release runs, `drc`, `lvs`, `routing` |
 | Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
-| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.247 ns partition (a gate output), 0.195 ns top (a tree buffer's input), in both modes | `make check-clock-slew` |
-| Synthesized cells | 32,000 a level (size check 48,000) | 16,622 partition, 37,488 top | synthesis |
+| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.289 ns partition (a gate output), 0.207 ns top (a tree buffer's input), in both modes | `make check-clock-slew` |
+| Synthesized cells | 32,000 a level (size check 48,000) | 16,690 partition, 37,356 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
 | Mutants | at least 85% (70% control) | 93.3% partition, 96.7% top (95% control at both) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 99.0% branches partition; 99.7% lines, 99.5% branches top | release runs, `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition (4,283 flops); 6 chains top (24,632 flops) | `make check-scan` |
+| Scan shift through every chain | all pass | 4 chains partition (4,283 flops); 6 chains top (24,700 flops) | `make check-scan` |
 | Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at both levels | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner: largest -16.1 ps partition, +19.7 ps top (`m_axis_tdata[7]`, functional, fast) | `make check-view-timing` in `make check-views` |
-| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 0.89 to 1.27 ns better, explained | `make check-handoff` |
+| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner: largest -10.6 ps partition, +17.5 ps top (`m_axis_tdata[38]`, functional, fast) | `make check-view-timing` in `make check-views` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.05 to 1.21 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
 
 ## Signed Off and Open
 
-Signed off: release 1.1 at both levels, by its release runs (`SIGNOFF
-PASS`, 32 and 33 checks), as releases 1.0.4, 1.0.3, 1.0.1 and 1.0 and the
-rebuild `hand01_rebuild` were before it. Release 1.0.2's partition passed
+Signed off: the head of `main` at both levels, by the release runs of run
+`mend02_signoff` (run record Mends 02, section 6), and release 1.1 at both
+levels, by its release runs (`SIGNOFF PASS`, 32 and 33 checks), as releases
+1.0.4, 1.0.3, 1.0.1 and 1.0 and the rebuild `hand01_rebuild` were before
+it. Release 1.0.2's partition passed
 and its top failed `rebuilt` alone (run record Release 1.0.2).
 `signoff/pending` is empty; at release 1.0.3 it held one row, the
 project's own check `check-view-timing`, with no `tool:` reason. The
 release runs' `drc` leaves out the kit's extra rules for a design of over
 10,000 cells. A `signoff run --only drc` without `--release` ran them on
 run `mend01`'s partition and top, whose layouts release 1.1 repeats, and
-they passed (run record Release 1.1, section 7). No release run checks
+they passed (run record Release 1.1, section 7). A whole `signoff run`
+without `--release` ran them on run `mend02`'s partition, and they passed;
+they were not run on run `mend02`'s top. No release run checks
 density, and a run that did failed (see below).
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
@@ -197,6 +230,18 @@ the integration notes (Siracusa-MRC Integration Notes).
 
 Open, and weaknesses found:
 
+- The AXI4-Lite inputs' hold at the fast corner may fail at the chip. The
+  plain session of run `mend02` reads 0.111 ns at `s_axi_araddr[6]`, and
+  that includes the timer's reconvergence credit of 0.1197 ns at that
+  corner (see below), so without it the margin is about -9 ps. It was not
+  measured, and the closing stage repairs hold against sign-off, which
+  takes the credit (Siracusa-MRC Integration Notes, section 7.3).
+- Mutant survivors of run `mend02`'s release runs: at the top, control
+  mutant 110 (in `u_fft.g_pending[2]`, the write of a frame index into the
+  second entry forced on while the queue is empty; the second entry is
+  read only after a later push has written it, so the mutant changes no
+  output, but the tool did not prove it), besides 17 and 107 below; at
+  the partition 18, 20 and 92 as below.
 - Mutant survivors of release 1.1's runs: at the partition 18 (the
   short-word delay line's data never reset, which shows only with a reset
   in the one cycle that a short word spends in the line), 20 (a constant
@@ -227,11 +272,11 @@ Open, and weaknesses found:
 - The flow's stages still load two corners, which mixes the `aclk` latency.
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
-- `make check-view-timing` passes with little margin at the top: +19.7 ps
-  at `m_axis_tdata[7]` in functional mode at the fast corner, 0.3 ps
-  inside the limit (run record Release 1.1, section 5), from the views'
-  single late derate and the lumped `clk` pin. Release 1.0.3 fails it at 6
-  of its 12 sessions.
+- `make check-view-timing` passes with little margin at the top: +17.5 ps
+  at `m_axis_tdata[38]` in functional mode at the fast corner on run
+  `mend02`, 2.5 ps inside the limit (+19.7 ps on release 1.1), from the
+  views' single late derate and the lumped `clk` pin. Release 1.0.3 fails
+  it at 6 of its 12 sessions.
 - OpenSTA credits the AXI4-Lite ports on `aclk` with the spread of `aclk`
   at the clock gate (0.318 ns at the slow corner in release 1.1's
   hand-off SDC), in sign-off and in the
@@ -240,14 +285,16 @@ Open, and weaknesses found:
   with the block will find them: 58 ps of hold at the fast corner where
   sign-off read 173 ps on release 1.0.3 (Siracusa-MRC Integration Notes,
   section 7.3). On release 1.1 the plain session reads 136 ps at
-  `s_axi_awaddr[9]` with a credit of 128 ps at the fast corner, so the
-  margin without it may be as small as 8 ps; it was not measured. The
-  timing views carry no credit.
-- The views' mean `aclk` arrival (2.872 ns at the slow corner) counts
+  `s_axi_awaddr[9]` with a credit of 128 ps at the fast corner, and on run
+  `mend02` 111 ps at `s_axi_araddr[6]` with a credit of 120 ps (first item
+  above). The timing views carry no credit.
+- The views' mean `aclk` arrival (2.760 ns at the slow corner on run
+  `mend02`, 2.872 ns on release 1.1) counts
   only the registers that buffers alone join to the AXI clock gate, since
   `flow/views/timing.tcl` follows buffers only, and leaves out the 95 of
   230 `aclk` registers behind the AXI4-Lite banks' own gates; sign-off's
-  mean over the 104 port registers is 3.099 ns (Siracusa-MRC Integration
+  mean over the 104 port registers is 2.942 ns (3.099 ns on release 1.1;
+  Siracusa-MRC Integration
   Notes, section 3). The view check passed at every port, so the views'
   arcs agree with the netlist; the script was left as it is.
 - The partition's trunk check holds the net from the `clk` pin to the
@@ -255,8 +302,13 @@ Open, and weaknesses found:
   tree, which the trunk router draws under the same rule (run record
   Release 1.0.4, section 3).
 - The flat hold of the whole hierarchy in scan shift mode at the fast
-  corner is 45 ps, 17 ps under the top's sign-off figure, which times the
-  partitions by their views.
+  corner is 48 ps on run `mend02`, 5 ps under the top's sign-off figure,
+  which times the partitions by their views (45 and 17 ps on release 1.1).
+- The top's timing view of run `mend02` gives its `clk` pin a clock tree
+  path of 1.35 to 3.16 ns at the slow corner, where the flat check finds
+  registers from 2.940 ns (release 1.1's view gave 2.76 to 3.32 ns). The
+  cause of the low end was not traced (Siracusa-MRC Integration Notes,
+  section 9).
 - The closing stage's reroute tears up nets near its work that no change
   touched, and can leave them open: 42 clock nets of the partition once
   (run record Hand-Off 01, section 5), and 27 and then one in run
@@ -275,7 +327,7 @@ Open, and weaknesses found:
   report named every marker's net from the layout and passed at both
   levels: 651 markers on 53 nets in the partition and 3,762 on 309 at the
   top (run record Release 1.0.4, section 7). The report was not run on
-  release 1.1.
+  release 1.1 or run `mend02`.
 - The flow draws no fill shapes. A `signoff run --only drc` with the kit's
   density rules on release 1.0.1's partition failed 12 of them: global
   density of Activ (34.5%) and Metal1 to Metal5 (8.0% to 27.7%) under their
@@ -286,8 +338,8 @@ Open, and weaknesses found:
   section 8. With every extracted capacitance raised by 10% as a stand-in
   for fill, release 1.0.1's top missed setup by 0.117 ns at the slow corner
   (0.044 ns left at 5%); no fill was drawn or extracted. This was not
-  repeated on release 1.1, whose top has 0.067 ns less setup slack than
-  release 1.0.1's.
+  repeated on release 1.1 or run `mend02`, whose top has 0.093 ns less
+  setup slack than release 1.0.1's.
 - The placer's second mirroring pass mirrored one cell of the top `MX` or
   `R180` by the process's environment alone, which made release 1.0.2's
   top fail `rebuilt` (run record Release 1.0.2, section 6). The flow no
@@ -379,7 +431,9 @@ review (Siracusa-MRC Plan Review, section 5), which gave 15,775
 synthesized cells in the partition and 37,474 at the top (100,574 in all),
 with the stream's dump buffer and frame notes on the ungated clock, and
 for the three faults of run record Mends 01, each shown by a failing test,
-which gave 16,622 and 37,488 (103,976 in all). The die and core outlines that the 52%
+which gave 16,622 and 37,488 (103,976 in all), and for the frame index of
+run record Mends 02, shown by a failing test, which gave 16,690 and 37,356
+(104,116 in all). The die and core outlines that the 52%
 utilization gives are recorded in run record Outlines at 52% Starting
 Utilization.
 
