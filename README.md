@@ -14,9 +14,9 @@ started again while the FFT held one of its frames back sent its next frame
 under the index of a frame that it never completed. The partition now marks
 every complete frame with one rise of `buf_full`, and the top keeps the
 index of each full bank (run record Mends 02). Both levels were laid out
-again on the mended RTL by run `mend02`, one `make signoff
-SIGNOFF_FLAGS=--release` from an empty `build/`, whose views and figures
-are committed. Run `mend02_signoff`, the same make call on a clean clone of
+again on the mended RTL by run `mend02`, two calls of `make signoff
+SIGNOFF_FLAGS=--release` that began in an empty `build/`, the second after
+a fix to the top's placement, and their views and figures are committed. Run `mend02_signoff`, the same make call on a clean clone of
 the commit that holds them, over run `mend02`'s build folder, ran both
 release runs of `signoff` again with the test of the mend, and every own
 check (run record Mends 02, section 6). No build of the mended RTL from an
