@@ -198,3 +198,80 @@ The top's mutant survivors in this run were 17 and control mutants 107 and
 ``u_fft.g_pending[2]``'s queue while the queue is empty. The second entry is
 read only after a later push has written it, so the mutant changes no
 output, but the tool did not prove it and the test cannot catch it.
+
+6. Sign-Off Run ``mend02_signoff``
+----------------------------------
+
+Run ``mend02_signoff`` is ``make signoff SIGNOFF_FLAGS=--release`` of
+commit 4a9e43c, which holds run ``mend02``'s views and recorded figures
+and the test ``stall_restart``, on a clean clone with the cleared
+environment, over run ``mend02``'s build folder, started at 01:19:25 UTC.
+Every layout stage's inputs were those of run ``mend02``, as the stage keys
+confirm, so no layout stage ran again. The later commits change documents
+only. Both release runs passed::
+
+   SIGNOFF PASS mrc_channel: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS mrc_top: 33 passed; not applicable: frozen
+
+The make call ended at 02:31:38 UTC after 4,333 s with ``signoff.sh: every
+step passed`` and status 0. ``rebuilt`` passed 7 of 7 items and ``record``
+16 and 17 items at the two levels. The top's release run printed the
+following check lines::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  placement    3 of 3 items passed, 20 s
+   PASS  antenna      1 of 1 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  crossings    6 of 6 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  parasitics   3 of 3 items passed, 252 s
+   PASS  electrical   19 of 19 items passed, 252 s
+   PASS  slack        36 of 36 items passed, 254 s
+   PASS  corners      12 of 12 items passed, 255 s
+   PASS  bench        14 of 14 items passed, 285 s
+   PASS  macros       11 of 11 items passed, 426 s
+   PASS  coverage     3 of 3 items passed, 468 s
+   PASS  routing      6 of 6 items passed, 474 s
+   PASS  exceptions   3 of 3 items passed, 488 s
+   PASS  constrained  19 of 19 items passed, 488 s
+   PASS  clocks       19 of 19 items passed, 488 s
+   PASS  sdc          23 of 23 items passed, 489 s
+   PASS  power        4 of 4 items passed, 498 s
+   PASS  gatesim      20 of 20 items passed, 522 s
+   PASS  ir           2 of 2 items passed, 565 s
+   PASS  lvs          11 of 11 items passed, 744 s
+   PASS  drc          3 of 3 items passed, 766 s
+   PASS  rtl          7 of 7 items passed, 880 s
+   PASS  mutants      2 of 2 items passed, 1042 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 250 s
+   PASS  record       17 of 17 items passed, 0 s
+
+The bench's ten runs took 55 s together, over the 40 s that
+``signoff`` asks for, which makes gate simulation and mutants slow but
+fails nothing. The figures of both levels are those of section 5. The
+mutants and coverage, with ``stall_restart``, are listed in the following
+table.
+
+=======================  ================================  ================================
+Figure                   Partition                         Top
+=======================  ================================  ================================
+mutants, all             93.3% (survivors 18, 20)          96.7% (survivor 17)
+mutants, control         95.0% (survivor 92)               90.0% (survivors 107, 110)
+coverage, lines          99.1%                             99.7%
+coverage, branches       99.0%                             99.5%
+=======================  ================================  ================================
+
+The own checks of both levels passed again: floorplan and placement, scan
+shift (the top's simulation ran again, 42 min), trunk, clock transition,
+strict antenna, the view check and the timing views against their
+netlists, flat timing, and the plain sessions.
+The kit's extra DRC rules were run on run ``mend02``'s partition (section
+5) and not on its top. Density was not checked, and the antenna margin
+report was not run.

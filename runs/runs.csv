@@ -78,3 +78,5 @@ release_1_1,mrc_top,route,0.139,0.000,0.062,0,0,2677020,n/a,9fedd0f,release_1_1.
 mend02_first,mrc_top,global_route,n/a,n/a,n/a,431,n/a,2690592,37356,13a4043,mends_02_frame_index.rst
 mend02,mrc_channel,route,0.624,0.000,0.047,0,0,1075580,16690,13a4043,mends_02_frame_index.rst
 mend02,mrc_top,route,0.113,0.000,0.053,0,0,2690592,37356,f5796f7,mends_02_frame_index.rst
+mend02_signoff,mrc_channel,route,0.624,0.000,0.047,0,0,1075580,16690,4a9e43c,mends_02_frame_index.rst
+mend02_signoff,mrc_top,route,0.113,0.000,0.053,0,0,2690592,37356,4a9e43c,mends_02_frame_index.rst

@@ -196,7 +196,7 @@ release 1.0.1's).
 | Synthesized cells | 32,000 a level (size check 48,000) | 16,690 partition, 37,356 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
-| Mutants | at least 85% (70% control) | 93.3% partition, 96.7% top (95% control at both) | release runs, `mutants` |
+| Mutants | at least 85% (70% control) | 93.3% partition (95% control), 96.7% top (90% control) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 99.0% branches partition; 99.7% lines, 99.5% branches top | release runs, `coverage` |
 | Scan shift through every chain | all pass | 4 chains partition (4,283 flops); 6 chains top (24,700 flops) | `make check-scan` |
 | Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at both levels | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
@@ -207,8 +207,9 @@ release 1.0.1's).
 ## Signed Off and Open
 
 Signed off: the head of `main` at both levels, by the release runs of run
-`mend02_signoff` (run record Mends 02, section 6), and release 1.1 at both
-levels, by its release runs (`SIGNOFF PASS`, 32 and 33 checks), as releases
+`mend02_signoff` (`SIGNOFF PASS`, 32 and 33 checks, run record Mends 02,
+section 6), and release 1.1 at both levels, by its release runs (`SIGNOFF
+PASS`, 32 and 33 checks), as releases
 1.0.4, 1.0.3, 1.0.1 and 1.0 and the rebuild `hand01_rebuild` were before
 it. Release 1.0.2's partition passed
 and its top failed `rebuilt` alone (run record Release 1.0.2).
