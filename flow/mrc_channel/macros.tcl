@@ -45,13 +45,16 @@ set height [expr {[$master getHeight] / double($dbu)}]
 # East edge flush with the core on the site grid
 set x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $width) / $site_um) * $site_um}]
 
-# Upper memory below the north edge, its south edge one track above a row
+# Upper memory below the north edge, its south edge two tracks above a row
 # boundary. The Metal1 rail on a row boundary reaches 0.22 um to each side,
 # and on the boundary itself it touched the memory's inner Metal1 (two LVS
-# faults at each memory's pin edge). One track of 0.42 um leaves the rail
-# 0.2 um clear of the memory, over the 0.18 um spacing rule. The lower
-# memory's north edge stands one track below a row boundary likewise.
-set rail_clear_um   0.42
+# faults at each memory's pin edge). The rail is 0.44 um wide and the
+# memory's Metal1 along its pin edge is wider than 0.3 um too, so rule M1.e
+# asks 0.22 um between them, as their run is over 1 um. Two
+# tracks of 0.42 um leave the rail 0.62 um clear of the memory, and keep the
+# memory's pins where one track put them on the routing grid. The lower
+# memory's north edge stands two tracks below a row boundary likewise.
+set rail_clear_um   0.84
 set upper_row [expr {$core_y0 + floor(($core_y1 - $core_y0 - $height - $rail_clear_um) / $row_um) * $row_um}]
 set upper_y [expr {$upper_row + $rail_clear_um}]
 set channel_um [expr {$channel_rows * $row_um + 2 * $rail_clear_um}]
