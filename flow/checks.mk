@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : scan, flat timing, trunk and clock slew checks of routed levels
+# checks.mk : scan, flat timing, trunk, clock slew and Metal1 checks of routed levels
 # ==============================================================================
 # Included by the Makefile. Each target reads the flow's results in place and
 # writes only under build/checks. A check that cannot run fails. Run one
@@ -165,6 +165,46 @@ check-clock-slew:
 	exit $$status
 
 # ==============================================================================
+# Metal1 space beside wide lines (rule M1.e)
+# ==============================================================================
+# The kit's deck, which the sign-off run's drc check runs, checks rule M1.e as
+# the separation between Metal1 and its wide part, and reports no pair whose
+# lines are both wide. scripts/check_metal1_wide.py stands in for that part
+# of the rule, on each level's closing-stage GDS as signed off, read flat
+# with its memories and, at the top, its partitions. A session that ends
+# without the script's last line fails. tests/metal1/run.sh holds the script
+# to a layout of known cases (make test-check-metal1).
+CHECK_METAL1_RULES   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+CHECK_METAL1_TIMEOUT ?= 3600
+CHECK_METAL1 = mkdir -p $(CHECKS)/metal1/$(1); \
+  status=0; \
+  timeout $(CHECK_METAL1_TIMEOUT) klayout -b -r $(MRC_ROOT)/scripts/check_metal1_wide.py \
+    -rd gds=$(2) -rd top=$(1) -rd rules=$(CHECK_METAL1_RULES) -rd out=$(CHECKS)/metal1/$(1) \
+    > $(CHECKS)/metal1/$(1)/check.log 2>&1 || status=$$?; \
+  grep -E '^(PASS|FAIL)' $(CHECKS)/metal1/$(1)/check.log || true; \
+  if ! tail -n 1 $(CHECKS)/metal1/$(1)/check.log | grep -qx 'check_metal1_wide.py: done'; then \
+    echo "FAIL m1_e.run klayout exit $$status, see $(CHECKS)/metal1/$(1)/check.log"; \
+    status=1; \
+  fi; \
+  [ $$status -eq 0 ]
+
+.PHONY: check-metal1 check-metal1-channel check-metal1-top test-check-metal1
+check-metal1-channel:
+	@$(call CHECK_METAL1,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds)
+
+check-metal1-top:
+	@$(call CHECK_METAL1,mrc_top,$(CHECK_TOP_DIR)/6_final.gds)
+
+check-metal1:
+	@status=0; \
+	( $(call CHECK_METAL1,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds) ) || status=1; \
+	( $(call CHECK_METAL1,mrc_top,$(CHECK_TOP_DIR)/6_final.gds) ) || status=1; \
+	exit $$status
+
+test-check-metal1:
+	bash tests/metal1/run.sh
+
+# ==============================================================================
 # All on the routed levels
 # ==============================================================================
 
@@ -178,4 +218,6 @@ checks-routed:
 	$(CHECK_FLAT_TOP) || status=1; \
 	$(CHECK_CLOCK_SLEW_CHANNEL) || status=1; \
 	$(CHECK_CLOCK_SLEW_TOP) || status=1; \
+	( $(call CHECK_METAL1,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds) ) || status=1; \
+	( $(call CHECK_METAL1,mrc_top,$(CHECK_TOP_DIR)/6_final.gds) ) || status=1; \
 	exit $$status
