@@ -91,7 +91,7 @@ $(STAMPS)/outline: $(STAMPS)/outline.key
 $(STAMPS)/mrc_channel.floorplan.key: $(STAMPS)/outline FORCE
 	@$(KEY) $@ $(CHANNEL)/1_2_yosys.v $(BUILD)/outline/mrc_channel.mk $(COMMON) $(FLOORPLAN) \
 	  flow/mrc_channel/config.mk flow/mrc_channel/pins.tcl flow/mrc_channel/macros.tcl \
-	  flow/mrc_channel/pdn.tcl flow/constraints/mrc_channel_func.sdc $(TOOLS)
+	  flow/mrc_channel/pdn.tcl flow/mrc_channel/pdn_post.tcl flow/constraints/mrc_channel_func.sdc $(TOOLS)
 
 $(STAMPS)/mrc_channel.floorplan: $(STAMPS)/mrc_channel.floorplan.key
 	cp flow/constraints/mrc_channel_func.sdc $(CHANNEL)/1_2_yosys.sdc

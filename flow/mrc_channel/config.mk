@@ -28,6 +28,7 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 export FOOTPRINT_TCL       = $(MRC_ROOT)/flow/mrc_channel/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MRC_ROOT)/flow/mrc_channel/macros.tcl
 export PDN_TCL             = $(MRC_ROOT)/flow/mrc_channel/pdn.tcl
+export POST_PDN_TCL        = $(MRC_ROOT)/flow/mrc_channel/pdn_post.tcl
 
 # ------------------------------------------------------------------------------
 # Placement and scan
