@@ -8,9 +8,11 @@
 # Metal5 stand across the columns in which the wires of the memory's pins
 # come down, and detailed routing left 19 shorts and spacing faults on
 # Metal2 against them. Every supply via within 1.5 um of a pin edge, across
-# the memory's width, is removed. That takes the stacks of the nearest rail
-# only (the next one is 4.62 um from the edge), and the rail is fed through
-# its stacks beyond the memory's west edge.
+# the memory's width, is removed, and so is every supply shape that lies
+# wholly in that band, the stacks' Metal5 pads, which would float. That takes
+# the stacks of the nearest rail only (the next one is 4.62 um from the
+# edge); the rail itself and the TopMetal1 straps reach beyond the band and
+# stay, and the rail is fed through its stacks beyond the memory's west edge.
 
 set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set band_um       1.5
@@ -37,25 +39,33 @@ if {[llength $bands] != 2} {
   error "pdn_post.tcl: expected two $memory_master instances, found [llength $bands]"
 }
 
-set removed 0
+array set removed {0 0 1 0}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} {
-        continue
-      }
+      set via [$sbox isVia]
       foreach area $bands {
         lassign $area x0 y0 x1 y1
-        if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+        if {$via} {
+          set hit [expr {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1}]
+        } else {
+          set hit [expr {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 && [$sbox yMin] >= $y0 && [$sbox yMax] <= $y1}]
+        }
+        if {$hit} {
           odb::dbSBox_destroy $sbox
-          incr removed
+          incr removed($via)
           break
         }
       }
     }
   }
 }
-puts "pdn_post.tcl: removed $removed supply vias within $band_um um of the buffer memories' pin edges"
+puts "pdn_post.tcl: removed $removed(1) supply vias and $removed(0) pads within $band_um um of the buffer memories' pin edges"
+
+# Every supply shape must still reach the grid; the power grid check stops
+# the stage otherwise (PSM-0069)
+check_power_grid -net VDD
+check_power_grid -net VSS
