@@ -278,7 +278,7 @@ include flow/power.mk
 # the top, since the top's check of its levels reads that run, and the
 # project's own checks follow: floorplan and placement (utilization, channel
 # width), scan shift, flat timing with clock insertion and skew, the clock
-# trunk, the clock transition, Metal1 space beside wide lines (rule M1.e),
+# trunk, the clock transition, metal space beside wide lines (M1.e to Mn.f),
 # four-state simulation and reset assertion. flow/signoff.sh runs the
 # independent steps side by side; every step runs, and the target fails at
 # the end if one failed. A release runs make signoff SIGNOFF_FLAGS=--release.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : scan, flat timing, trunk, clock slew and Metal1 checks of routed levels
+# checks.mk : scan, flat timing, trunk, clock slew and metal space checks of routed levels
 # ==============================================================================
 # Included by the Makefile. Each target reads the flow's results in place and
 # writes only under build/checks. A check that cannot run fails. Run one
@@ -165,44 +165,45 @@ check-clock-slew:
 	exit $$status
 
 # ==============================================================================
-# Metal1 space beside wide lines (rule M1.e)
+# Metal space beside wide lines (rules M1.e, M1.f, Mn.e, Mn.f)
 # ==============================================================================
-# The kit's deck, which the sign-off run's drc check runs, checks rule M1.e as
-# the separation between Metal1 and its wide part, and reports no pair whose
-# lines are both wide. scripts/check_metal1_wide.py stands in for that part
-# of the rule, on each level's closing-stage GDS as signed off, read flat
-# with its memories and, at the top, its partitions. A session that ends
-# without the script's last line fails. tests/metal1/run.sh holds the script
-# to a layout of known cases (make test-check-metal1).
-CHECK_METAL1_RULES   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
-CHECK_METAL1_TIMEOUT ?= 3600
-CHECK_METAL1 = mkdir -p $(CHECKS)/metal1/$(1); \
+# The kit's deck, which the sign-off run's drc check runs, checks each of
+# these rules as the separation between a metal and its wide part, and
+# reports no pair whose lines are both wide. scripts/check_wide_space.py
+# stands in for that part of the rules, on Metal1 to Metal5 of each level's
+# closing-stage GDS as signed off, read flat with its memories and, at the
+# top, its partitions. A session that ends without the script's last line
+# fails. tests/wide_space/run.sh holds the script to a layout of known cases
+# (make test-check-wide-space).
+CHECK_WIDE_SPACE_RULES   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+CHECK_WIDE_SPACE_TIMEOUT ?= 3600
+CHECK_WIDE_SPACE = mkdir -p $(CHECKS)/wide_space/$(1); \
   status=0; \
-  timeout $(CHECK_METAL1_TIMEOUT) klayout -b -r $(MRC_ROOT)/scripts/check_metal1_wide.py \
-    -rd gds=$(2) -rd top=$(1) -rd rules=$(CHECK_METAL1_RULES) -rd out=$(CHECKS)/metal1/$(1) \
-    > $(CHECKS)/metal1/$(1)/check.log 2>&1 || status=$$?; \
-  grep -E '^(PASS|FAIL)' $(CHECKS)/metal1/$(1)/check.log || true; \
-  if ! tail -n 1 $(CHECKS)/metal1/$(1)/check.log | grep -qx 'check_metal1_wide.py: done'; then \
-    echo "FAIL m1_e.run klayout exit $$status, see $(CHECKS)/metal1/$(1)/check.log"; \
+  timeout $(CHECK_WIDE_SPACE_TIMEOUT) klayout -b -r $(MRC_ROOT)/scripts/check_wide_space.py \
+    -rd gds=$(2) -rd top=$(1) -rd rules=$(CHECK_WIDE_SPACE_RULES) -rd out=$(CHECKS)/wide_space/$(1) \
+    > $(CHECKS)/wide_space/$(1)/check.log 2>&1 || status=$$?; \
+  grep -E '^(PASS|FAIL)' $(CHECKS)/wide_space/$(1)/check.log || true; \
+  if ! tail -n 1 $(CHECKS)/wide_space/$(1)/check.log | grep -qx 'check_wide_space.py: done'; then \
+    echo "FAIL wide_space.run klayout exit $$status, see $(CHECKS)/wide_space/$(1)/check.log"; \
     status=1; \
   fi; \
   [ $$status -eq 0 ]
 
-.PHONY: check-metal1 check-metal1-channel check-metal1-top test-check-metal1
-check-metal1-channel:
-	@$(call CHECK_METAL1,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds)
+.PHONY: check-wide-space check-wide-space-channel check-wide-space-top test-check-wide-space
+check-wide-space-channel:
+	@$(call CHECK_WIDE_SPACE,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds)
 
-check-metal1-top:
-	@$(call CHECK_METAL1,mrc_top,$(CHECK_TOP_DIR)/6_final.gds)
+check-wide-space-top:
+	@$(call CHECK_WIDE_SPACE,mrc_top,$(CHECK_TOP_DIR)/6_final.gds)
 
-check-metal1:
+check-wide-space:
 	@status=0; \
-	( $(call CHECK_METAL1,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds) ) || status=1; \
-	( $(call CHECK_METAL1,mrc_top,$(CHECK_TOP_DIR)/6_final.gds) ) || status=1; \
+	( $(call CHECK_WIDE_SPACE,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds) ) || status=1; \
+	( $(call CHECK_WIDE_SPACE,mrc_top,$(CHECK_TOP_DIR)/6_final.gds) ) || status=1; \
 	exit $$status
 
-test-check-metal1:
-	bash tests/metal1/run.sh
+test-check-wide-space:
+	bash tests/wide_space/run.sh
 
 # ==============================================================================
 # All on the routed levels
@@ -218,6 +219,6 @@ checks-routed:
 	$(CHECK_FLAT_TOP) || status=1; \
 	$(CHECK_CLOCK_SLEW_CHANNEL) || status=1; \
 	$(CHECK_CLOCK_SLEW_TOP) || status=1; \
-	( $(call CHECK_METAL1,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds) ) || status=1; \
-	( $(call CHECK_METAL1,mrc_top,$(CHECK_TOP_DIR)/6_final.gds) ) || status=1; \
+	( $(call CHECK_WIDE_SPACE,mrc_channel,$(CHECK_CHANNEL_DIR)/6_final.gds) ) || status=1; \
+	( $(call CHECK_WIDE_SPACE,mrc_top,$(CHECK_TOP_DIR)/6_final.gds) ) || status=1; \
 	exit $$status

@@ -76,7 +76,7 @@ channel_side() {
   local status=0
   step channel-signoff signoff-channel "SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}" || status=1
   step channel-checks check-channel check-scan-channel check-trunk-channel check-clock-slew-channel \
-    check-metal1-channel || status=1
+    check-wide-space-channel || status=1
   step channel-antenna check-antenna-channel || status=1
   return $status
 }
@@ -101,7 +101,7 @@ fg check-views check-views
 run_bg top-signoff signoff-top "SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}" SIGNOFF_CORES=10
 top_side() {
   local status=0
-  step top-checks check-top check-trunk-top check-clock-slew-top check-metal1-top || status=1
+  step top-checks check-top check-trunk-top check-clock-slew-top check-wide-space-top || status=1
   step flat check-flat \
     "CHECK_FLAT_TOP_NETLIST=$PWD/build/views/extraction/mrc_top/layout/final.v" \
     "CHECK_FLAT_TOP_SPEF=$PWD/build/views/extraction/mrc_top/parasitics/{corner}.spef" || status=1

@@ -53,8 +53,8 @@ step signoff_mrc_channel signoff_step "$out/signoff_mrc_channel.run.log" signoff
 step flow make --no-print-directory ci-flow NUM_CORES=2
 step check_placed_channel make --no-print-directory ci-check-placed NUM_CORES=2
 step check_floorplan_channel make --no-print-directory ci-check-floorplan NUM_CORES=2
-# The rule M1.e check against its layout of known cases (a few seconds)
-step test_check_metal1 make --no-print-directory test-check-metal1
+# The check of metal space beside wide lines against its layout of known cases
+step test_check_wide_space make --no-print-directory test-check-wide-space
 
 # ------------------------------------------------------------------------------
 # Early sign-off of every level
@@ -71,7 +71,7 @@ wait
 # Tally
 # ------------------------------------------------------------------------------
 steps="signoff_mrc_channel signoff_mrc_top flow check_placed_channel check_floorplan_channel
-       test_check_metal1 early_mrc_channel early_mrc_top"
+       test_check_wide_space early_mrc_channel early_mrc_top"
 for name in $steps; do
   if grep -q '^PASS' "$out/$name.result" 2>/dev/null; then
     passed=$((passed + 1))
