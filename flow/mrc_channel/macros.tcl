@@ -45,16 +45,23 @@ set height [expr {[$master getHeight] / double($dbu)}]
 # East edge flush with the core on the site grid
 set x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $width) / $site_um) * $site_um}]
 
-# Upper memory below the north edge, its south edge two tracks above a row
-# boundary. The Metal1 rail on a row boundary reaches 0.22 um to each side,
-# and on the boundary itself it touched the memory's inner Metal1 (two LVS
-# faults at each memory's pin edge). The rail is 0.44 um wide and the
-# memory's Metal1 along its pin edge is wider than 0.3 um too, so rule M1.e
-# asks 0.22 um between them, as their run is over 1 um. Two
-# tracks of 0.42 um leave the rail 0.62 um clear of the memory, and keep the
-# memory's pins where one track put them on the routing grid. The lower
-# memory's north edge stands two tracks below a row boundary likewise.
-set rail_clear_um   0.84
+# Upper memory below the north edge, its south edge 0.60 um above a row
+# boundary; the lower memory's north edge stands 0.60 um below one likewise.
+# Three rules bind at the pin edge, where the row on the boundary faces the
+# memory with its Metal1 rail and its n-well:
+# - The rail reaches 0.22 um past the boundary and is 0.44 um wide, and the
+#   memory's Metal1 along its pin edge is wider than 0.3 um too, so rule M1.e
+#   asks 0.22 um between them: the edge stands at least 0.44 um off. On the
+#   boundary itself the rail touched the memory's inner Metal1 (two LVS
+#   faults at each memory's pin edge).
+# - The memory's n-well reaches 0.225 um past its pin edge and the row's
+#   0.39 um past the boundary. Up to 0.615 um off they merge; further off,
+#   rule NW.b1 asks 1.8 um of p-well between them, which 0.84 um broke.
+# - The memory's Metal2 pins reach 0.26 um in from the edge. At 0.60 um they
+#   hold the routing track two tracks (0.84 um) above the boundary.
+# 0.60 um leaves the rail 0.38 um clear of the memory and the n-wells
+# 0.015 um of overlap.
+set rail_clear_um   0.60
 set upper_row [expr {$core_y0 + floor(($core_y1 - $core_y0 - $height - $rail_clear_um) / $row_um) * $row_um}]
 set upper_y [expr {$upper_row + $rail_clear_um}]
 set channel_um [expr {$channel_rows * $row_um + 2 * $rail_clear_um}]

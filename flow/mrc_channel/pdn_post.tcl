@@ -1,18 +1,19 @@
 # ==============================================================================
 # pdn_post.tcl : no supply via stacks at the buffer memories' pin edges
 # ==============================================================================
-# Sourced after the power grid is built (POST_PDN_TCL). The Metal1 rail
-# nearest each buffer memory's pin edge stands two tracks from it
-# (macros.tcl), and the grid stacks vias from that rail to TopMetal1 under
-# each TopMetal1 strap that crosses the memory. Their pads on Metal2 to
-# Metal5 stand across the columns in which the wires of the memory's pins
-# come down, and detailed routing left 19 shorts and spacing faults on
-# Metal2 against them. Every supply via within 1.5 um of a pin edge, across
-# the memory's width, is removed, and so is every supply shape that lies
-# wholly in that band, the stacks' Metal5 pads, which would float. That takes
-# the stacks of the nearest rail only (the next one is 4.62 um from the
-# edge); the rail itself and the TopMetal1 straps reach beyond the band and
-# stay, and the rail is fed through its stacks beyond the memory's west edge.
+# Sourced after the power grid is built (POST_PDN_TCL). The row boundary
+# nearest each buffer memory's pin edge stands 0.60 um from it (macros.tcl),
+# and the grid can stack vias from its rail to TopMetal1 under each
+# TopMetal1 strap that crosses the memory. Their pads on Metal2 to Metal5
+# stand across the columns in which the wires of the memory's pins come
+# down: with the memory 0.84 um off, detailed routing left 19 shorts and
+# spacing faults on Metal2 against them. Every supply via within 1.5 um of
+# a pin edge, across the memory's width, is removed, and so is every supply
+# shape that lies wholly in that band, the stacks' Metal5 pads, which would
+# float. That takes the stacks of the nearest rail only (the next one is
+# 4.38 um from the edge); the rail itself and the TopMetal1 straps reach
+# beyond the band and stay, and the rail is fed through its stacks beyond
+# the memory's west edge.
 
 set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set band_um       1.5
