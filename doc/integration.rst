@@ -10,7 +10,10 @@ connect it and close timing around it.
 The figures below come from the hand-off views that ``make views`` wrote
 in run ``mend02`` (run record Mends 02), from the closing stage's databases,
 unless another source is named. Positions are in um from the block's lower
-left corner, in the orientation R0.
+left corner, in the orientation R0. The block of run ``mend02`` holds that
+run's partition, in which the Metal1 rail at each buffer memory's pin edge
+breaks the kit's rule M1.e; the partition of run ``mend03``, which mends it
+(run record Mends 03), has not been built into the block.
 
 1 Outline and Pins
 ==================

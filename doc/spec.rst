@@ -626,9 +626,15 @@ up in every channel.
 The register channel between the two buffer memories was planned at 60 um or
 more. With 16 rows (60.48 um) the trial global route overflowed on 117 edges
 at its west mouth, which carries every net of both memories, and with 20 rows
-(75.60 um) it had none (run record Flow 06). Each memory then stood one track
-(0.42 um) off its row boundary to clear the Metal1 rail (run record Back End
-03), so the channel is 75.60 + 2 x 0.42 = 76.44 um, 16.44 um over the plan.
+(75.60 um) it had none (run record Flow 06). Each memory stands 0.60 um off
+its row boundary. The Metal1 rail on the boundary is 0.44 um wide and
+reaches 0.22 um past it, and the memory's Metal1 along its pin edge is wider
+than 0.3 um too, so rule M1.e asks 0.22 um between them; the rail stands
+0.38 um from the memory. The memory's n-well reaches 0.225 um past its pin
+edge and the row's 0.39 um past the boundary, so the two overlap by
+0.015 um and merge; apart, rule NW.b1 would ask 1.8 um of p-well between
+them (run record Mends 03). The channel is therefore 75.60 + 2 x 0.60 = 76.80 um, 16.80 um
+over the plan.
 
 8.5 Memory Placement
 --------------------
@@ -638,8 +644,8 @@ slot, while the buffers take one prompt write per finger in each epoch and
 give 32 ``N`` = 256 reads a frame. The buffer stack therefore stands in the
 north-east corner, away from the ``bc_`` pins and on the side of the ``buf_``
 and ``dmp_`` pins, and the fingers fill the rest. The stack is 416.64 um wide
-and 2 x 191.34 + 76.44 = 459.12 um tall, and leaves 936.00 x 750.48 um below
-it and 519.36 um of the width beside it.
+and 2 x 191.34 + 76.80 = 459.48 um tall, and leaves 912.00 x 719.04 um of
+the core below it and 495.36 um of the core's width beside it.
 
 At the top the frame memories are written by the FFT at the strip centre and
 read by the tracker, the stream and the AXI4-Lite slave, all in the logic

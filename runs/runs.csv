@@ -80,3 +80,7 @@ mend02,mrc_channel,route,0.624,0.000,0.047,0,0,1075580,16690,13a4043,mends_02_fr
 mend02,mrc_top,route,0.113,0.000,0.053,0,0,2690592,37356,f5796f7,mends_02_frame_index.rst
 mend02_signoff,mrc_channel,route,0.624,0.000,0.047,0,0,1075580,16690,4a9e43c,mends_02_frame_index.rst
 mend02_signoff,mrc_top,route,0.113,0.000,0.053,0,0,2690592,37356,4a9e43c,mends_02_frame_index.rst
+mend03a,mrc_channel,route,n/a,n/a,n/a,0,19,1075580,16690,3858406,mends_03_metal1_rail.rst
+mend03b,mrc_channel,route,0.610,0.000,0.060,0,2,1075580,16690,56a7037,mends_03_metal1_rail.rst
+mend03,mrc_channel,route,0.646,0.000,0.053,0,0,1075580,16690,bd5bb1a,mends_03_metal1_rail.rst
+mend03_signoff,mrc_channel,route,0.646,0.000,0.053,0,0,1075580,16690,696b3f0,mends_03_metal1_rail.rst

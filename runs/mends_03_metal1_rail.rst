@@ -1,0 +1,202 @@
+Mends 03: Metal1 Space at the Buffer Memories' Pin Edges
+========================================================
+
+The partition's layout broke the kit's rule M1.e at both buffer memories'
+pin edges, and the sign-off run did not report it. The memories now stand
+0.60 um off their row boundaries, the supply via stacks at their pin edges
+are left out, and an own check holds both levels to M1.e and the rules
+written like it (run ``mend03``).
+
+1. Rule and Places
+------------------
+
+Rule M1.e of the kit: the space between Metal1 lines, where at least one is
+wider than 0.3 um and their parallel run is more than 1.0 um, is at least
+0.22 um. Each buffer memory's Metal1 along its pin edge is wider than
+0.3 um over almost the memory's whole width, and so is the 0.44 um Metal1
+rail on the row boundary next to it, which reaches 0.22 um past the
+boundary. With the memory one track (0.42 um) off the boundary, the rail
+stood 0.20 um from the memory, over a run of 413.74 um, at both pin edges:
+
+==========================  ============================  ========  =========
+Place, centre (um)          Between                       Space     Run
+==========================  ============================  ========  =========
+(708.48, 990.68)            rail and upper memory         0.20 um   413.74 um
+(708.48, 914.44)            rail and lower memory         0.20 um   413.74 um
+==========================  ============================  ========  =========
+
+These are the figures of the check of section 4 on the closing-stage GDS of
+the partition of commit aadccf4, built again from an empty folder.
+
+2. Why the Sign-Off Run Did Not Report It
+-----------------------------------------
+
+The kit's deck checks M1.e as the separation between Metal1 and the part of
+Metal1 wider than 0.3 um. A pair in which both lines are wide lies in both
+layers, and the deck reports no such pair. On the test layout of section 4
+the kit's main deck, run on its Metal1 and Metaln tables in flat and in
+deep mode, reported ``wide_narrow`` and ``wide_partly`` (M1.e), and none of
+``wide_wide`` and ``wide_wide_run`` (M1.e), ``wide_10um`` (M1.f) and
+``metal2_wide_wide`` (M2.e). On the partition of commit aadccf4 it reported no M1.e
+marker. The sign-off run's ``drc`` check runs that deck, so it passed.
+
+3. Mend
+-------
+
+Three rules bind where the row on a boundary faces a memory's pin edge with
+its Metal1 rail and its n-well:
+
+- M1.e: the rail reaches 0.22 um past the boundary, so the memory's edge
+  must stand at least 0.44 um off.
+- NW.b1 (1.8 um of p-well between n-wells): the memory's n-well reaches
+  0.225 um past its pin edge and the row's 0.39 um past the boundary, so
+  the two merge only while the edge stands at most 0.615 um off.
+- The memory's Metal2 pins reach 0.26 um in from its edge, and hold a
+  routing track (a multiple of 0.42 um from the boundary) only at offsets
+  of 0.42 um, or of 0.58 to 0.84 um.
+
+``flow/mrc_channel/macros.tcl`` places each buffer memory 0.60 um off its
+row boundary: the rail stands 0.38 um from the memory, the n-wells overlap
+by 0.015 um, and the pins hold the track at 0.84 um. The register channel
+grows from 76.44 to 76.80 um (Siracusa-MRC Specification, section 8.4).
+
+``flow/mrc_channel/pdn_post.tcl`` removes every supply via within 1.5 um of
+a pin edge across the memory's width, and the supply shapes wholly in that
+band, and ends with the power grid check of both nets. The rail is fed
+through its stacks west of the memories. With the memory one track off, the
+grid had placed no via stack on that rail under the memories.
+
+Two runs led to these settings, both of the partition alone, with the
+memories two tracks (0.84 um) off:
+
+- ``mend03a``: the grid stacked vias from the rail nearest each pin edge to
+  TopMetal1 under the six TopMetal1 straps that cross each memory. Their
+  pads on Metal2 to Metal5 stood across the columns of the memories' pin
+  wires, and detailed routing stalled at 19 to 20 Metal2 shorts and
+  spacing faults at both pin edges from its 30th to its 46th iteration, for
+  example a ``VDD`` stack against ``net13`` at (510.0, 990.4) um. It was
+  stopped there.
+- ``mend03b``: with the stacks removed (60 vias and 12 Metal5 pads),
+  detailed routing ended with no violation, the closing stage found nothing
+  to repair, and the check of section 4 passed all ten items. The whole
+  sign-off run (``--record``) failed only ``drc``, on rule NW.b1 at
+  (707.71, 990.86) and (707.71, 914.26): the n-wells stood 0.225 um apart.
+
+4. Own Check
+------------
+
+The kit's rules M1.f (0.6 um beside a Metal1 line wider than 10 um over a
+run of more than 10 um), Mn.e (0.24 um beside a line of Metal2 to Metal5
+wider than 0.39 um over more than 1.0 um) and Mn.f (as M1.f on Metal2 to
+Metal5) are written in the deck as M1.e is, and have the same blind spot.
+``scripts/check_wide_space.py`` reads a level's GDS flat, memories and
+partitions included, and for each of the four rules on each metal it
+reports every space under the limit with a parallel run over the rule's
+run length in which an edge runs along the wide part of the metal over
+more than that length facing the other edge. It takes the rules' values
+from the kit's technology file. ``make check-wide-space`` runs it on each
+level's closing-stage GDS, and ``make signoff`` runs it among the routed
+checks of each level.
+
+``tests/wide_space/run.sh`` (``make test-check-wide-space``, a step of
+continuous integration) writes a layout of nine cases and holds the check
+to them:
+
+=======================  ==============================================  ======  =======
+Case                     Lines                                           Item    Broken
+=======================  ==============================================  ======  =======
+``wide_wide``            0.44 and 0.44 um, 0.20 um apart, run 5 um       m1_e    yes
+``wide_narrow``          0.44 and 0.16 um, 0.20 um apart, run 5 um       m1_e    yes
+``wide_wide_spaced``     0.44 and 0.44 um, 0.24 um apart                 m1_e    no
+``narrow_narrow``        0.16 and 0.16 um, 0.20 um apart                 m1_e    no
+``short_run``            0.44 and 0.16 um, 0.20 um apart, run 0.8 um     m1_e    no
+``wide_wide_run``        0.44 and 0.44 um, 0.20 um apart, run 1.2 um     m1_e    yes
+``wide_partly``          0.44 um against a line wide for 0.9 um only     m1_e    yes
+``wide_10um``            11 and 11 um, 0.50 um apart, run 12 um          m1_f    yes
+``metal2_wide_wide``     Metal2, 0.50 and 0.50 um, 0.22 um apart         m2_e    yes
+=======================  ==============================================  ======  =======
+
+Each broken case must give one pair of its item, the others none, and no
+other pair may be reported. The test also asks exit status 2, unable to
+run, for a missing GDS and a missing cell. The check passed all twelve
+items. With the space limits lowered by 20 nm, or with a pair reported only
+when both edges run along wide parts, the test failed. On the partition of
+commit aadccf4 the check failed ``m1_e`` with the two places of section 1
+and passed the other nine items, in 2 min 10 s.
+
+5. Layout Run ``mend03``
+------------------------
+
+Run ``mend03`` is the partition of commit bd5bb1a, built by ``make backend``
+and ``make views-extraction-channel views-channel`` with the environment
+cleared but for ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``HOME``. Its
+build folder began empty with the synthesis of both levels and the
+partition of commit aadccf4 (section 1), and runs ``mend03a`` and
+``mend03b`` ran in it before. The netlists did not change, and the stage
+keys reran the partition from its floorplan.
+
+The memories stand at y = 990.96 um (``R0``) and 722.82 um (``MX``), and
+the register channel is 76.80 um. The power grid step removed 60 supply
+vias and 12 Metal5 pads, and its check found every shape of ``VDD`` and
+``VSS`` connected. Detailed routing ended with no violation. The closing
+stage read +0.646 ns of setup at the slow corner and +0.053 ns of hold at
+the fast corner on the sign-off extraction, and found nothing to repair.
+
+A whole ``signoff run signoff/mrc_channel.toml --record`` (without
+``--release``) on the closing stage's database, with the views of this run
+copied into ``views/``, ended in ``SIGNOFF PASS mrc_channel: 31 passed``;
+``frozen``, ``levels`` and ``record`` (which wrote the figures) are not
+applicable. ``drc`` passed its three items, NW.b1 among the rules, and
+``rebuilt`` its seven. The figures against run ``mend02`` are listed in the
+following table.
+
+============================  ============  ============
+Figure                        ``mend02``    ``mend03``
+============================  ============  ============
+synthesized cells             16,690        16,690
+cell area (um2)               491,619       492,274
+setup slack, slow (ns)        +0.624        +0.646
+hold slack (ns)               +0.047        +0.053
+workload power (mW)           14.87         15.10
+static IR drop, ``VDD``       0.32%         0.25%
+wire length (um)              1,261,050     1,253,640
+mutants, all                  93.3%         93.3%
+mutants, control              95.0%         95.0%
+coverage, lines / branches    99.1 / 99.0%  99.1 / 99.0%
+============================  ============  ============
+
+The check of section 4 passed all ten items on the closing stage's GDS.
+The views, the recorded figures and the pictures of the partition were
+committed from this run.
+
+6. Sign-Off of the Partition
+----------------------------
+
+With run ``mend03``'s views and recorded figures committed (commit
+696b3f0), the partition's release run, ``signoff run
+signoff/mrc_channel.toml --release`` on the closing stage's database, as
+``make signoff-channel SIGNOFF_FLAGS=--release`` runs it, ended in 1,451 s
+with::
+
+   SIGNOFF PASS mrc_channel: 32 passed; not applicable: frozen, levels
+
+``rebuilt`` passed 7 items, ``record`` 16 and ``drc`` 3; as at every
+release run of a design of over 10,000 cells, ``drc`` left out the kit's
+extra rules, which the run of section 5 ran. The partition's own checks of
+``make signoff`` ran on the same database and passed:
+
+- floorplan and placement (``make check-channel``), 0 failures;
+- scan shift simulation, 4 chains of 1,070, 1,071, 1,071 and 1,071 flops,
+  0 mismatches;
+- clock trunk, 0 failures;
+- clock transition, worst 0.320 ns at a clock gate's output (limit
+  0.35 ns), in both modes;
+- space beside wide lines (section 4), all ten items;
+- strict antenna, no marker.
+
+The top was not laid out again on the partition of run ``mend03``. Its
+committed views, figures and pictures are run ``mend02``'s, and each of its
+four partitions is run ``mend02``'s, with the two M1.e places of section 1.
+The top's back end, closing stage, views, release run and checks on run
+``mend03``'s partition, and one ``make signoff SIGNOFF_FLAGS=--release``
+of both levels from an empty build folder, are still to run.

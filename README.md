@@ -9,17 +9,24 @@ and collects 32 ms of prompt dumps in two 512x32 SRAMs. The top (`mrc_top`)
 holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
-The head of `main` holds release 1.1 with one mend: a channel stopped and
-started again while the FFT held one of its frames back sent its next frame
-under the index of a frame that it never completed. The partition now marks
-every complete frame with one rise of `buf_full`, and the top keeps the
-index of each full bank (run record Mends 02). Both levels were laid out
-again on the mended RTL by run `mend02`, two calls of `make signoff
-SIGNOFF_FLAGS=--release` that began in an empty `build/`, the second after
-a fix to the top's placement, and their views and figures are committed. Run `mend02_signoff`, the same make call on a clean clone of
-the commit that holds them, over run `mend02`'s build folder, ran both
-release runs of `signoff` again with the test of the mend, and every own
-check (run record Mends 02, section 6). No build of the mended RTL from an
+The head of `main` holds release 1.1 with two mends. First, a channel
+stopped and started again while the FFT held one of its frames back sent
+its next frame under the index of a frame that it never completed. The
+partition now marks every complete frame with one rise of `buf_full`, and
+the top keeps the index of each full bank (run record Mends 02). Both
+levels were laid out again on the mended RTL by run `mend02`, and run
+`mend02_signoff` signed both off as release runs with every own check
+(run record Mends 02, section 6). Second, the partition's layout broke the
+kit's rule M1.e at both buffer memories' pin edges, where the Metal1 rail
+stood 0.20 um from the memory's wide Metal1, and the sign-off run's `drc`
+did not report it. The memories now stand 0.60 um off their row
+boundaries, and `make check-wide-space` holds both levels to M1.e and the
+rules written like it (run record Mends 03). The partition was laid out
+again by run `mend03` and signed off; its views, figures and pictures are
+committed. The top was not laid out again on them: the committed top
+views, figures and pictures are run `mend02`'s, and the top of run
+`mend02` merges run `mend02`'s partition, so it carries the two M1.e
+places in each of its four partitions (see the open items). No build of the mended design from an
 empty `build/` has been signed off as a release.
 
 Release 1.1 is built from commit 9fedd0f. One `make signoff
@@ -55,7 +62,7 @@ Release 1.0.4 (commit 30cc8a8, run record Release 1.0.4) is built the same
 way and signed off at both levels; it has the ungated RTL and the three
 faults above.
 
-Changes since release 1.1 (run record Mends 02):
+Changes since release 1.1 (run records Mends 02 and Mends 03):
 
 - `buf_full` falls for one cycle when a frame completes while the other
   bank is full, and the FFT keeps the indices of a channel's two full
@@ -67,6 +74,17 @@ Changes since release 1.1 (run record Mends 02):
   is 921.60 x 1186.92 um and the top 3825.60 x 1912.80 um.
 - The top's global placement stops at an overflow of 0.2, since below it
   the placer smeared the strip and the global route overflowed.
+- The partition's buffer memories stand 0.60 um off their row boundaries,
+  so the Metal1 rail beside each pin edge is 0.38 um from the memory's wide
+  Metal1, over the 0.22 um of the kit's rule M1.e, while the row's and the
+  memory's n-wells still merge (rule NW.b1); the register channel is
+  76.80 um. The power grid has no via stack within 1.5 um of a pin edge
+  (run record Mends 03).
+- `make check-wide-space` checks the kit's rules M1.e, M1.f, Mn.e and
+  Mn.f (space beside a wide line) on Metal1 to Metal5 of both levels' GDS,
+  pairs of two wide lines included, which the sign-off run's `drc` does
+  not report, and runs in `make signoff`; `make test-check-wide-space`, a
+  step of `make ci`, holds it to a layout of known cases.
 
 Changes in release 1.1, since release 1.0.4 (run records Power 01,
 Gating 01, Gating 02, Mends 01 and Release 1.1):
@@ -164,15 +182,20 @@ trunk in green from the pin on the west edge to each partition's clock
 pin. `runs/mrc_top_path.png` draws the worst setup path of the slow corner
 (+0.113 ns, from the FFT's stage counter to a twiddle weight, 25 cells),
 and `runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the
-same for the partition of that run (+0.624 ns, within the Doppler model,
-35 cells). Release 1.1's pictures, of run `mend01`, and release 1.0.4's,
-of run `entry02`, are in their commits.
+same for the partition of run `mend03` (run record Mends 03; `make
+pictures-channel` on its closing-stage database and the extraction of its
+sign-off run; +0.646 ns, from the comb offset register to a finger's
+second carrier word, 35 cells). Run `mend02`'s partition pictures, release
+1.1's, of run `mend01`, and release 1.0.4's, of run `entry02`, are in
+their commits.
 
 ## Targets and Measured Results
 
 The following table compares the targets with the figures of the head of
-`main`, from the layouts of run `mend02` and the release runs of run
-`mend02_signoff` (run record Mends 02, sections 5 and 6). Release 1.1's
+`main`: the partition's from run `mend03` (run record Mends 03, sections 5
+and 6), the top's and the whole hierarchy's from the layouts of run
+`mend02` and the release runs of run `mend02_signoff` (run record Mends 02,
+sections 5 and 6), whose top holds run `mend02`'s partition. Release 1.1's
 figures are in section 8 of its run record, and section 9 of each earlier
 release's sets its figures against the release before it (section 7 of
 release 1.0.1's).
@@ -180,35 +203,40 @@ release 1.0.1's).
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.624 ns partition, +0.113 ns top | release runs of `signoff`, `slack` |
-| Hold slack, all corners and modes | at least 0 | +0.047 ns partition (fast), +0.053 ns top (fast, both modes) | release runs of `signoff`, `slack` |
+| Setup slack, slow corner | at least 0 | +0.646 ns partition, +0.113 ns top | release runs of `signoff`, `slack` |
+| Hold slack, all corners and modes | at least 0 | +0.053 ns partition (fast), +0.053 ns top (fast, both modes) | release runs of `signoff`, `slack` |
 | Flat setup and hold, whole hierarchy | at least 0 | setup +0.113 ns slow, hold +0.048 ns fast (shift) | `make check-flat` |
 | Clock insertion delay, whole hierarchy | at most 5.1 ns | 3.429 ns (slow corner, latest register, on `aclk`); 3.428 ns on `clk` | `make check-flat` |
 | Clock skew, whole hierarchy | within 0.7 ns | 0.489 ns on `clk` (func, slow), 0.444 ns on `aclk` (func, slow), 0.489 ns on `clk` (shift, slow, with `aclk`'s registers) | `make check-flat` |
 | Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition (pin to entry buffer), 31 trunk nets top | `make check-trunk` |
 | Starting utilization | 52% | 51.93% partition, 51.83% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
-| Static IR drop | 3% in all (1.5% a level) | 0.32% partition, 0.04% top | release runs, `ir` |
-| Power on the workload test, typical corner | at most 29.16 mW partition, 164.14 mW top (Siracusa-MRC Specification, section 9.2) | 14.87 mW partition, 85.74 mW top | release runs of `signoff`, `power` |
-| DRC, LVS, routing rules | clean | clean at both levels; the kit's extra rules passed on the partition in a run outside the release runs, and were not run on the top of run `mend02` (run record Mends 02, section 6) | release runs, `drc`, `lvs`, `routing` |
+| Static IR drop | 3% in all (1.5% a level) | 0.25% partition, 0.04% top | release runs, `ir` |
+| Power on the workload test, typical corner | at most 29.16 mW partition, 164.14 mW top (Siracusa-MRC Specification, section 9.2) | 15.10 mW partition, 85.74 mW top | release runs of `signoff`, `power` |
+| DRC, LVS, routing rules | clean | clean at the partition of run `mend03`, the kit's extra rules included (a whole run without `--release`); the top of run `mend02` passed its release run, extra rules not run, but holds run `mend02`'s partition, which breaks M1.e (next row) | runs of `signoff`, `drc`, `lvs`, `routing` |
+| Space beside wide lines (M1.e, M1.f, Mn.e, Mn.f), pairs of two wide lines | clean | clean at the partition of run `mend03`; not run on the top of run `mend02`, whose four partitions each carry the two M1.e places of run `mend02`'s partition | `make check-wide-space` |
 | Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
-| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.289 ns partition (a gate output), 0.207 ns top (a tree buffer's input), in both modes | `make check-clock-slew` |
+| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.320 ns partition (a gate output, run `mend03`), 0.207 ns top (a tree buffer's input), in both modes | `make check-clock-slew` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 16,690 partition, 37,356 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
 | Mutants | at least 85% (70% control) | 93.3% partition (95% control), 96.7% top (90% control) | release runs, `mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 99.0% branches partition; 99.7% lines, 99.5% branches top | release runs, `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition (4,283 flops); 6 chains top (24,700 flops) | `make check-scan` |
-| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at both levels | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner: largest -10.6 ps partition, +17.5 ps top (`m_axis_tdata[38]`, functional, fast) | `make check-view-timing` in `make check-views` |
+| Scan shift through every chain | all pass | 4 chains partition (4,283 flops, run `mend03`); 6 chains top (24,700 flops, run `mend02`) | `make check-scan` |
+| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF (run `mend02`); committed LEF and Liberty equal the rebuilt ones at both levels (`rebuilt`; the partition's on run `mend03`, whose views `make check-views` has not checked) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
+| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner on run `mend02`: largest -10.6 ps partition, +17.5 ps top (`m_axis_tdata[38]`, functional, fast); not run on the partition of run `mend03` | `make check-view-timing` in `make check-views` |
 | Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.05 to 1.21 ns better, explained | `make check-handoff` |
-| Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level | `make check-antenna` |
+| Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level (the partition of run `mend03`, the top of run `mend02`) | `make check-antenna` |
 
 ## Signed Off and Open
 
-Signed off: the head of `main` at both levels, by the release runs of run
-`mend02_signoff` (`SIGNOFF PASS`, 32 and 33 checks, run record Mends 02,
-section 6), and release 1.1 at both levels, by its release runs (`SIGNOFF
+Signed off: the head's partition, the layout of run `mend03`, by its
+release run of `signoff` (`SIGNOFF PASS`, 32 checks, run record
+Mends 03, section 6), with every own check of the partition; the head's
+top, the layout of run `mend02`, by the release run of run
+`mend02_signoff` (`SIGNOFF PASS`, 33 checks, run record Mends 02, section
+6), whose partition is run `mend02`'s and breaks M1.e, which `drc` does
+not report (see below); and release 1.1 at both levels, by its release runs (`SIGNOFF
 PASS`, 32 and 33 checks), as releases
 1.0.4, 1.0.3, 1.0.1 and 1.0 and the rebuild `hand01_rebuild` were before
 it. Release 1.0.2's partition passed
@@ -231,6 +259,21 @@ the integration notes (Siracusa-MRC Integration Notes).
 
 Open, and weaknesses found:
 
+- `mrc_channel:drc:rule/M1.e` stands in the head's top. Its committed
+  views, figures and pictures are run `mend02`'s, and each of its four
+  partitions is run `mend02`'s partition, in which the channel's Metal1
+  rail runs 0.20 um from each buffer memory's pin edge over 413.74 um
+  (0.22 um asked), centred at (708.48, 914.44) and (708.48, 990.68) in the
+  partition. The partition of run `mend03` is clean; the top has not been
+  laid out, closed and signed off again on it. The releases, whose
+  memories stand one track (0.42 um) off as in run `mend02` (run record
+  Back End 03), have the same geometry; they were not checked.
+- The sign-off run's `drc` runs the kit's deck, which checks M1.e, M1.f,
+  Mn.e and Mn.f as the separation between a metal and its own wide part
+  and reports no pair whose lines are both wide; `make check-wide-space`
+  stands in for that part (run record Mends 03, sections 2 and 4). The
+  deck's recommended rule TM2.bR is written the same way and is not
+  checked.
 - The AXI4-Lite inputs' hold at the fast corner may fail at the chip. The
   plain session of run `mend02` reads 0.111 ns at `s_axi_araddr[6]`, and
   that includes the timer's reconvergence credit of 0.1197 ns at that
@@ -371,8 +414,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 `make ci` is the test command, and `.ci/run` calls it. It runs
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 flow of `mrc_channel` through global placement with its placement and
-floorplan checks, and `signoff run --early` on both levels, and ends with a
-line `N passed, N failed`.
+floorplan checks, the wide-line space check against its layout of known
+cases, and
+`signoff run --early` on both levels, and ends with a line `N passed, N
+failed`.
 
 | Command | Result |
 |---|---|
@@ -389,6 +434,7 @@ line `N passed, N failed`.
 | `make check-channel`, `make check-top` | the project's placement and floorplan checks |
 | `make check-scan`, `make check-flat`, `make check-trunk` | scan shift simulation, flat timing with clock insertion and skew, and the trunk check, on the routed levels |
 | `make check-clock-slew` | the transition of every clock network pin of each routed level at the slow corner, in both modes, against 0.35 ns |
+| `make check-wide-space` | the kit's rules of space beside a wide line, M1.e and M1.f on Metal1 and Mn.e and Mn.f on Metal2 to Metal5, on each routed level's GDS, read flat, pairs of two wide lines included; `make test-check-wide-space` holds the check to its layout of known cases |
 | `make power-breakdown` | the workload power of both levels' sign-off runs by group, unit and bank, and the load duty of each bank on the workload run, under `build/power/` (`POWER_RUNS` names the folder of the runs) |
 | `make check-reset-assert`, `make xstate` | reset assertion on a clock edge and four-state simulation, on the RTL |
 | `make signoff-early` | `signoff run --early` of both levels |
@@ -444,7 +490,7 @@ Utilization.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model |
-| `tb/`, `tests/` | self-checking testbench, planted faults, four-state and scan shift benches |
+| `tb/`, `tests/` | self-checking testbench, planted faults, four-state and scan shift benches, the wide-line space check's layout of known cases |
 | `flow/` | synthesis, floorplan, power grid, placement, back end of both levels, constraints by mode, own checks |
 | `scripts/` | flow helpers and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
