@@ -8,12 +8,9 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in run ``mend02`` (run record Mends 02), from the closing stage's databases,
-unless another source is named. Positions are in um from the block's lower
-left corner, in the orientation R0. The block of run ``mend02`` holds that
-run's partition, in which the Metal1 rail at each buffer memory's pin edge
-breaks the kit's rule M1.e; the partition of run ``mend03``, which mends it
-(run record Mends 03), has not been built into the block.
+in run ``mend03_full`` (run record Mends 03, section 7), from the closing
+stage's databases, unless another source or run is named. Positions are in
+um from the block's lower left corner, in the orientation R0.
 
 1 Outline and Pins
 ==================
@@ -110,18 +107,19 @@ driver's own delay, as sign-off counts it.
 =================================  ======  =======  ======
 Clock, registers                   Slow    Typical  Fast
 =================================  ======  =======  ======
-``clk``, core registers            3.010   1.874    1.316
-``aclk``, AXI4-Lite registers      2.760   1.729    1.221
-``smp_clk``, sample FIFO           0.501   0.313    0.215
-``clk`` with a buf_4 driver        3.032   1.889    1.326
+``clk``, core registers            3.054   1.902    1.333
+``aclk``, AXI4-Lite registers      2.888   1.805    1.266
+``smp_clk``, sample FIFO           0.508   0.318    0.218
+``clk`` with a buf_4 driver        3.076   1.916    1.343
 =================================  ======  =======  ======
 
 The views' ``aclk`` figure counts only the registers that buffers alone
 join to the AXI clock gate, and leaves out those behind the clock gates of
 the AXI4-Lite banks. Sign-off counts the AXI4-Lite budgets from the mean
-over all 104 registers at those ports, with the buf_4 driver, which is
+over all 104 registers at those ports, with the buf_4 driver, which was
 2.942 ns at the slow corner, 1.841 ns at the typical and 1.299 ns at the
-fast (the ``clocks`` check of the top's sign-off run).
+fast in run ``mend02`` (the ``clocks`` check of the top's sign-off run); it
+was not read on run ``mend03_full``.
 
 The insertion delay stays within the specification's 5.1 ns, and the
 registers on port paths lie within 0.3 ns of the mean, as the specification
@@ -152,7 +150,8 @@ is no core ring, and TopMetal2 is the kit's top layer, so the chip joins
 each strap at its ends, on TopMetal2.
 
 The rail currents and static drops are listed in the following table. They
-come from the IR analysis of the sign-off runs of both levels
+come from the IR analysis of the sign-off runs of both levels in run
+``mend03_full``
 (``ir/VDD.log`` and ``ir/VSS.log`` under ``build/signoff/LEVEL``), with the
 power of the testbench's workload at 1.2 V, fed from every strap at the
 supply voltage. The block's current includes its four partitions.
@@ -160,23 +159,23 @@ supply voltage. The block's current includes its four partitions.
 ==================  ==========  =========  ===============  ===============
 Level               Power       Current    ``VDD`` drop     ``VSS`` drop
 ==================  ==========  =========  ===============  ===============
-``mrc_top``         85.7 mW     71.4 mA    0.495 mV, 0.04%  0.534 mV, 0.04%
-``mrc_channel``     14.9 mW     12.4 mA    3.80 mV, 0.32%   0.700 mV, 0.06%
+``mrc_top``         87.0 mW     72.5 mA    0.566 mV, 0.05%  0.550 mV, 0.05%
+``mrc_channel``     15.1 mW     12.6 mA    3.00 mV, 0.25%   0.807 mV, 0.07%
 ==================  ==========  =========  ===============  ===============
 
 The specification's static drop limit of 3% a rail is shared out between the
 block's two levels, 1.5% inside the partition and 1.5% at the top, counted
 from the straps. None of it is left to the chip, so the drop of the chip's
 grid up to the straps comes on top of it and must be budgeted by the chip.
-The two levels' drops add up to 0.36% on ``VDD`` and 0.10% on ``VSS``, which
-leaves 2.64% and 2.90% of the block's limit unused.
+The two levels' drops add up to 0.30% on ``VDD`` and 0.12% on ``VSS``, which
+leaves 2.70% and 2.88% of the block's limit unused.
 
 6 Scan
 ======
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in run ``mend02`` (``make
+shift simulation of the routed top measured in run ``mend03_full`` (``make
 check-scan-top``). Each ``clk`` chain runs through the top's own part and
 then through the matching chain of every partition, with a lockup latch at
 each partition's scan input, which adds no shift.
@@ -258,24 +257,23 @@ where that metal reaches the pin through those layers. An input that reaches
 no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
 address, protection and strobe bits) states the metal of its pin alone. The
 ranges are listed in the following table, from the views of run
-``mend02``. The partial metal is summed over the layers of each pin.
+``mend03_full``. The partial metal is summed over the layers of each pin.
 
 =================  =====  ================  ================  ====================
 Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
 =================  =====  ================  ================  ====================
-top inputs         103    0.109 to 1.451    none              0.48 to 36.8
-top outputs        113    none              0.299 to 0.709    2.10 to 40.0
-partition inputs   78     0.109 to 1.451    none              0.48 to 9.13
-partition outputs  138    none              0.707 to 0.709    0.52 to 26.6
+top inputs         103    0.109 to 1.451    2.015 on three    0.48 to 44.1
+top outputs        113    none              0.299 to 0.709    2.10 to 53.3
+partition inputs   78     0.109 to 1.451    none              0.48 to 10.5
+partition outputs  138    none              0.707 to 0.709    1.38 to 14.8
 =================  =====  ================  ================  ====================
 
-No input of either level carries a diffusion area, since no antenna diode
-(``sg13g2_antennanp``) stands on an input's net in this layout. Release 1.1
-had one on ``epoch_ms``. The largest partial metal is that of
-``s_axi_wdata[1]`` (36.8 um2, all on Metal3), whose input buffer stands
-204 um west of its pin on the east edge. The router runs the net 181 um west
-from the pin on Metal3 and then 14 um on Metal5 before it drops to the
-buffer, and metal reached only through Metal5 is not counted.
+Three inputs of the top, ``s_axi_wdata[2]``, ``s_axi_wdata[8]`` and
+``s_axi_wdata[9]``, carry a diffusion area of 2.015 um2 on Metal3 in this
+layout, and no other input of either level carries one; what on their nets
+gives it was not traced. The largest partial metal is that of
+``s_axi_wdata[17]`` (44.1 um2) among the inputs and of ``m_axis_tlast``
+(53.3 um2) among the outputs; their routes were not traced.
 
 The partial metal area is for the chip's antenna checker. OpenROAD's checker
 reads only the gate and diffusion areas of a block pin.
@@ -317,16 +315,17 @@ largest difference being least (``scripts/liberty_checks.py``). A single
 factor is needed because the block derates clock and data, cells and wires
 apart (for example 1.113 on slow cells, 1.05 on wires, and 1.092 on the fast
 corner's clock path), while a Liberty arc takes one derate. The factors of
-run ``mend02`` are listed in the following table, with the largest
+run ``mend03_full`` are listed in the following table, with the largest
 difference that remains between an annotated arc and its factored nominal
 arc.
 
 =================  ====================  ====================  ====================
 Level, mode        Slow                  Typical               Fast
 =================  ====================  ====================  ====================
-partition, both    1.1102 (9.6 ps)       1.0507 (1.6 ps)       1.0755 (7.0 ps)
-top, functional    1.1102 (14.5 ps)      1.0508 (2.5 ps)       1.0739 (20.9 ps)
-top, scan shift    1.1102 (14.5 ps)      1.0508 (2.5 ps)       1.0792 (13.1 ps)
+partition, func    1.1102 (6.4 ps)       1.0504 (0.9 ps)       1.0757 (6.7 ps)
+partition, shift   1.1102 (6.4 ps)       1.0503 (0.9 ps)       1.0757 (6.7 ps)
+top, functional    1.1108 (16.8 ps)      1.0510 (3.2 ps)       1.0759 (19.0 ps)
+top, scan shift    1.1108 (16.8 ps)      1.0510 (3.2 ps)       1.0799 (13.1 ps)
 =================  ====================  ====================  ====================
 
 The project's top reads the partition's functional views in both modes, since
@@ -396,7 +395,8 @@ these ports from the top's view finds the margin without it.
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
-figures of run ``mend02`` are listed in the following table, in ns.
+figures of run ``mend02`` are listed in the following table, in ns; the
+check had not run on run ``mend03_full`` when these notes were written.
 
 ===========  =====  =======  ============  ============  ===========  ===========
 Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
@@ -441,17 +441,17 @@ level, mode and corner. ``aclk`` is a virtual clock of the generated
 waveform there, with the reconvergence credit of section 7.3 as its network
 latency, and the AXI4-Lite ports are timed with the multicycle paths of
 section 7.2. The check fails where a port differs by more than 20 ps. The
-largest differences of run ``mend02`` are listed in the following
+largest differences of run ``mend03_full`` are listed in the following
 table, in ps, view minus netlist, with the number of port checks beyond
 20 ps.
 
 ===========  =====  ======  =================  =================  =================
 Level        Mode   Ports   Slow               Typical            Fast
 ===========  =====  ======  =================  =================  =================
-partition    func   213     -10.5 setup, 0     -2.7 setup, 0      -8.9 setup, 0
-partition    shift  213     -10.6 setup, 0     -2.7 setup, 0      -8.9 setup, 0
-top          func   209     -15.6 setup, 0     -5.0 setup, 0      +17.5 setup, 0
-top          shift  212     -15.6 setup, 0     -5.0 setup, 0      -14.4 setup, 0
+partition    func   213     -7.6 setup, 0      -2.2 setup, 0      -8.6 setup, 0
+partition    shift  213     -7.6 setup, 0      -2.0 setup, 0      -8.6 setup, 0
+top          func   209     -18.0 setup, 0     -7.0 setup, 0      +15.2 setup, 0
+top          shift  212     -18.0 setup, 0     -7.0 setup, 0      -14.4 setup, 0
 ===========  =====  ======  =================  =================  =================
 
 Every port is within 20 ps. The views read most ports a few picoseconds
@@ -459,7 +459,7 @@ apart from the netlist in the same direction (inputs better in setup and
 worse in hold, outputs worse in setup and better in hold), since a view's
 ``clk`` pin is one lumped capacitance where the netlist's driver sees the
 resistance of the first wire behind the pin, and the view's single late
-derate leaves up to 14.5 ps on single arcs at the slow corner and 20.9 ps
+derate leaves up to 16.8 ps on single arcs at the slow corner and 19.0 ps
 at the fast (section 7.2). At the fast corner most outputs of both levels
 read better in setup in the view than in the netlist. The partition's ``clk`` pin
 drives a ``sg13g2_buf_16`` just inside the core, which drives the trunk, so
@@ -468,10 +468,10 @@ Before it, the pin drove 529 um of trunk (80 fF), and every port of the
 partition's view read the clock about 11 ps late, up to -23.9 ps at
 ``buf_rdata`` (run record Release 1.0.3, section 5). The top's ``clk`` pin
 drives the first buffer of its trunk, a ``sg13g2_buf_16``, over 21.5 um of
-Metal5 (18.4 fF). The closest to the limit are the stream outputs in
-functional mode at the fast corner, up to +17.5 ps in setup at
-``m_axis_tdata[38]`` and ``m_axis_tdata[6]``, and then ``scan_out[2]``, at
--15.6 ps in setup at the slow corner in both modes.
+Metal5 (18.4 fF). The closest to the limit is ``scan_out[1]``, at
+-18.0 ps in setup at the slow corner in both modes, and then the stream
+outputs in functional mode at the fast corner, up to +15.2 ps in setup at
+``m_axis_tdata[25]``.
 
 8 Fill and Density
 ==================
@@ -539,15 +539,15 @@ top, hold, fast (scan shift)         0.044      0.033    0.022
 
 On release 1.0.1 the top's setup at the slow corner is the first to fail,
 and its margin covers about 6% of added wire capacitance. The top of run
-``mend02`` has +0.113 ns of setup at the slow corner, against +0.206 ns for
-release 1.0.1, and its margin against fill was not measured. The chip's fill
+``mend03_full`` has +0.063 ns of setup at the slow corner, against +0.206 ns
+for release 1.0.1, and its margin against fill was not measured. The chip's fill
 must therefore be sparse near the block's signal wires (for example with a
 spacing of at least twice the minimum from any signal wire), and the block
 must be timed again with the fill's extraction before the chip is signed
 off.
 
-9 Release 1.1 and Run mend02
-============================
+9 Release 1.1 and Runs mend02 and mend03_full
+=============================================
 
 Release 1.1 gates the clock of the register banks that idle (Siracusa-MRC
 Specification, section 9.1). Nothing changes at the ports. Their names,
@@ -576,27 +576,34 @@ moved 7.68 um west with the east edge, and the supply straps now run from
 x = 9.60 to 3816.00 um (section 5). The west pins, and the y positions of
 every pin and strap, are those of release 1.1.
 
+Run ``mend03_full`` is the layout of the Metal1 space mend of run record
+Mends 03, whose partition stands its buffer memories 0.60 um off their row
+boundaries. It changes no port, pin, strap or outline, and the block of
+run ``mend03_full`` holds that partition. It fails the sign-off run's
+``electrical`` check at the slow corner (nine pins over the 0.8 ns
+transition limit on two nets inside the block), so it is not signed off.
+
 Both outlines are derived again at 52% (Siracusa-MRC Specification, section
 8.3). The outlines, the load and latency of the ``clk`` pins and the
-workload power of release 1.1 and run ``mend02`` are set against release
+workload power of release 1.1 and runs ``mend02`` and ``mend03_full`` are set against release
 1.0.4 and the first candidate of release 1.1, run ``gate03`` (run record
 Gating 02), in the following table. Release 1.1's layouts are those of run
 ``mend01`` (run record Mends 01, section 6).
 
-=============================================  ===================  ===================  ===================  ===================
-Figure                                         Release 1.0.4        Run gate03           Release 1.1          Run mend02
-=============================================  ===================  ===================  ===================  ===================
-block outline                                  3921.60 x 1960.80    3788.16 x 1894.08    3833.28 x 1916.64    3825.60 x 1912.80
-partition outline                              945.60 x 1217.16     912.00 x 1168.02     916.80 x 1194.48     921.60 x 1186.92
-partition ``clk`` pin load, slow               17.7 fF              18.4 fF              18.0 fF              18.9 fF
-partition ``clk`` pin latency, slow            1.16 ns              1.63 ns              1.68 ns              1.58 ns
-block ``clk`` pin load, slow                   18.4 fF              18.4 fF              19.5 fF              18.4 fF
-block ``clk`` tree path in the view, slow      1.40 to 2.66 ns      1.31 to 1.50 ns      2.76 to 3.32 ns      1.35 to 3.16 ns
-block clock insertion, flat, slow              2.943 ns             3.443 ns             3.568 ns             3.428 ns
-block clock skew, flat, slow                   0.386 ns             0.458 ns             0.489 ns             0.489 ns
-partition workload power, typical              36.45 mW             14.66 mW             15.21 mW             14.87 mW
-block workload power, typical                  205.18 mW            84.10 mW             87.21 mW             85.74 mW
-=============================================  ===================  ===================  ===================  ===================
+=============================================  ===================  ===================  ===================  ===================  ===================
+Figure                                         Release 1.0.4        Run gate03           Release 1.1          Run mend02           Run mend03_full
+=============================================  ===================  ===================  ===================  ===================  ===================
+block outline                                  3921.60 x 1960.80    3788.16 x 1894.08    3833.28 x 1916.64    3825.60 x 1912.80    3825.60 x 1912.80
+partition outline                              945.60 x 1217.16     912.00 x 1168.02     916.80 x 1194.48     921.60 x 1186.92     921.60 x 1186.92
+partition ``clk`` pin load, slow               17.7 fF              18.4 fF              18.0 fF              18.9 fF              18.9 fF
+partition ``clk`` pin latency, slow            1.16 ns              1.63 ns              1.68 ns              1.58 ns              1.85 ns
+block ``clk`` pin load, slow                   18.4 fF              18.4 fF              19.5 fF              18.4 fF              18.4 fF
+block ``clk`` tree path in the view, slow      1.40 to 2.66 ns      1.31 to 1.50 ns      2.76 to 3.32 ns      1.35 to 3.16 ns      1.35 to 1.52 ns
+block clock insertion, flat, slow              2.943 ns             3.443 ns             3.568 ns             3.428 ns             not measured
+block clock skew, flat, slow                   0.386 ns             0.458 ns             0.489 ns             0.489 ns             not measured
+partition workload power, typical              36.45 mW             14.66 mW             15.21 mW             14.87 mW             15.10 mW
+block workload power, typical                  205.18 mW            84.10 mW             87.21 mW             85.74 mW             87.00 mW
+=============================================  ===================  ===================  ===================  ===================  ===================
 
 The partition's tree is longer than in release 1.0.4, since each gated
 branch runs through its gate and the delay cells that balance it against the
@@ -611,4 +618,7 @@ the largest figure, 3.16 ns, becomes 3.51 ns with the late derate (1.1102),
 on ``clk`` in functional mode). Its least figure, 1.35 ns, lies far below
 the flat check's earliest register (2.940 ns). The view of run ``gate03``
 gave at most 1.50 ns where the flat check found registers up to 3.443 ns,
-and that view is no longer the hand-off. Neither cause was traced.
+and that view is no longer the hand-off. The view of run ``mend03_full``
+gives 1.35 to 1.52 ns (1.50 to 1.69 ns with its late derate of 1.1108),
+well below the mean ``clk`` arrival of 3.054 ns that its own timing
+session reports (section 3), as in run ``gate03``. No cause was traced.

@@ -194,9 +194,94 @@ extra rules, which the run of section 5 ran. The partition's own checks of
 - space beside wide lines (section 4), all ten items;
 - strict antenna, no marker.
 
-The top was not laid out again on the partition of run ``mend03``. Its
-committed views, figures and pictures are run ``mend02``'s, and each of its
-four partitions is run ``mend02``'s, with the two M1.e places of section 1.
-The top's back end, closing stage, views, release run and checks on run
-``mend03``'s partition, and one ``make signoff SIGNOFF_FLAGS=--release``
-of both levels from an empty build folder, are still to run.
+Section 7 builds both levels again from an empty build folder, the top
+on this partition.
+
+7. Both Levels from an Empty Build Folder
+-----------------------------------------
+
+Run ``mend03_full`` is ``make signoff SIGNOFF_FLAGS=--release`` of commit
+76d9fe3, on a clean clone with an empty build folder and the environment
+cleared but for ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``HOME``, started
+at 20:26:59 UTC. The machine was slower than that of run ``mend03``: the
+partition to GDS with its closing stage, extraction and views took
+69.0 min, against 40.4 min in release 1.1.
+
+The partition repeated run ``mend03`` byte for byte: its abstract and its
+six timing views equal the committed ones, and its release run ended in
+2,260 s with::
+
+   SIGNOFF PASS mrc_channel: 32 passed; not applicable: frozen, levels
+
+with run ``mend03``'s figures (section 6), and its own checks passed as in
+section 6.
+
+The top was laid out on this partition's views. Its back end and closing
+stage took 161.0 min (9,658 s). Before the closing stage the sign-off
+extraction read -0.013 ns of setup at the slow corner (-0.020 ns total)
+and 225 slew misses there; the stage added 70 cells, resized 83 and routed
+392 nets again, and left no hold miss. Its views, the hand-off SDC and the
+check of every view (``make check-views``) passed.
+
+The top's own checks of run ``mend03_full`` that had ended when this was
+written ran on its closing stage's database and passed:
+
+- floorplan and placement (``make check-top``), 0 failures, starting
+  utilization 51.82%;
+- scan shift simulation, 6 chains of 6,094, 6,098, 6,098, 6,098, 230 and
+  82 flops (24,700), 0 mismatches;
+- clock trunk, 31 nets, 0 failures;
+- clock transition, worst 0.222 ns at a tree buffer's input (limit
+  0.35 ns), in both modes;
+- space beside wide lines (section 4), all ten items on the top's GDS read
+  flat with its four partitions, M1.e among them; this is a run of
+  ``scripts/check_wide_space.py`` with the arguments of ``make
+  check-wide-space-top``, started by hand on the closing stage's GDS, since
+  the run's own step had not ended;
+- strict antenna, no marker;
+- the check of every view, 70 items, and of the timing views against their
+  netlists, 12 sessions, largest -18.0 ps at the top's ``scan_out[1]`` at
+  the slow corner.
+
+The top's flat timing (``make check-flat``) and the plain sessions of the
+hand-off folders (``make check-handoff``) had not ended when this was
+written, and no figure of theirs is given here.
+
+The top's release run of run ``mend03_full`` read the views of run
+``mend02`` that commit 76d9fe3 holds. When this was written it had failed
+two checks and passed the rest that had ended, ``drc`` (the kit's deck
+without its extra rules), ``lvs``, ``ir``, ``mutants`` and ``levels``
+among them::
+
+   FAIL  rebuilt      0 of 7 items passed
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 9 pins over; worst _39393_/A2 0.9924 ns (at most 0.8), _39372_/A1 0.9895 ns (at most 0.8)
+           fail slew/shift/slow_1p08V_125C: 9 pins over; worst _39393_/A2 0.9924 ns (at most 0.8), _39372_/A1 0.9895 ns (at most 0.8)
+
+``rebuilt`` failed because the committed top views were run ``mend02``'s.
+``electrical`` failed on two nets at the slow corner, in both modes: the
+output of the ``sg13g2_inv_1`` ``_39370_`` (``u_fft.butterfly[4]``
+inverted) at its two loads and ``_39370_/Y`` itself, up to 0.992 ns, and
+the register ``rc_step[2]`` at its output and five loads, up to 0.952 ns.
+The closing stage had read nine slew misses at the slow corner on the
+flow's extraction after its repair, the worst 0.891 ns at ``_39393_/A2``
+(225 on the sign-off extraction before it), sized no driver for slew, and
+left them. The top was not closed again.
+
+The top's views of run ``mend03_full`` and the figures of a ``signoff run
+signoff/mrc_top.toml --record`` of the figure checks on its closing stage's
+database were committed (commit 4a2f6e8). The record run read +0.063 ns of
+setup at the slow corner (from the FFT's first product sum to a word of
+its butterfly bank), +0.044 ns of hold at the fast corner in scan shift
+mode (at ``s_axi_araddr[2]``; +0.066 ns in functional mode) and 87.00 mW of
+workload power, against +0.113 ns, +0.053 ns and 85.74 mW of run
+``mend02``.
+
+Run ``mend03_release`` is the top's release run, ``signoff run
+signoff/mrc_top.toml --release``, on a clean clone of commit 4a2f6e8 over
+run ``mend03_full``'s build folder, with its own output folder, since run
+``mend03_full`` was still writing its own. The layout and the partition's
+run that it reads are run ``mend03_full``'s. It
+had not ended when this was written. ``rebuilt`` passed its 7 items, and
+of the checks that had ended, ``electrical`` alone failed, on the same nine
+pins. The head's top is therefore not signed off.

@@ -84,3 +84,6 @@ mend03a,mrc_channel,route,n/a,n/a,n/a,0,19,1075580,16690,3858406,mends_03_metal1
 mend03b,mrc_channel,route,0.610,0.000,0.060,0,2,1075580,16690,56a7037,mends_03_metal1_rail.rst
 mend03,mrc_channel,route,0.646,0.000,0.053,0,0,1075580,16690,bd5bb1a,mends_03_metal1_rail.rst
 mend03_signoff,mrc_channel,route,0.646,0.000,0.053,0,0,1075580,16690,696b3f0,mends_03_metal1_rail.rst
+mend03_full,mrc_channel,route,0.646,0.000,0.053,0,0,1075580,16690,76d9fe3,mends_03_metal1_rail.rst
+mend03_full,mrc_top,route,0.063,0.000,0.044,0,0,2690592,37356,76d9fe3,mends_03_metal1_rail.rst
+mend03_release,mrc_top,route,0.063,0.000,0.044,0,0,2690592,37356,4a2f6e8,mends_03_metal1_rail.rst

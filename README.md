@@ -22,12 +22,16 @@ stood 0.20 um from the memory's wide Metal1, and the sign-off run's `drc`
 did not report it. The memories now stand 0.60 um off their row
 boundaries, and `make check-wide-space` holds both levels to M1.e and the
 rules written like it (run record Mends 03). The partition was laid out
-again by run `mend03` and signed off; its views, figures and pictures are
-committed. The top was not laid out again on them: the committed top
-views, figures and pictures are run `mend02`'s, and the top of run
-`mend02` merges run `mend02`'s partition, so it carries the two M1.e
-places in each of its four partitions (see the open items). No build of the mended design from an
-empty `build/` has been signed off as a release.
+again by run `mend03`. Run `mend03_full`, one `make signoff
+SIGNOFF_FLAGS=--release` from an empty `build/`, built both levels again:
+the partition repeated run `mend03` byte for byte and passed its release
+run, and the top was laid out, closed and checked on it. The committed top
+views, figures and pictures are run `mend03_full`'s. That top holds no
+M1.e place, and passes its own checks, but fails the sign-off run's
+`electrical` check: nine pins on two nets reach 0.992 ns of transition at
+the slow corner, over the 0.8 ns limit, and the closing stage left them
+(run record Mends 03, section 7). The head's top is therefore not signed
+off.
 
 Release 1.1 is built from commit 9fedd0f. One `make signoff
 SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
@@ -174,18 +178,19 @@ Release 1.0.2):
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of run `mend02` (run record
-Mends 02) after its closing stage (`make pictures-top`, drawn on that
-build): the four partitions along the north edge, the logic band with the
+The picture shows the routed top level of run `mend03_full` (run record
+Mends 03, section 7) after its closing stage (`make pictures-top`, drawn on
+that build and the extraction of its figures' run): the four partitions along the north edge, the logic band with the
 placed cells, the four frame memories along the south edge, and the `clk`
 trunk in green from the pin on the west edge to each partition's clock
 pin. `runs/mrc_top_path.png` draws the worst setup path of the slow corner
-(+0.113 ns, from the FFT's stage counter to a twiddle weight, 25 cells),
+(+0.063 ns, from the FFT's first product sum to a word of its butterfly
+bank, 32 cells),
 and `runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the
 same for the partition of run `mend03` (run record Mends 03; `make
 pictures-channel` on its closing-stage database and the extraction of its
 sign-off run; +0.646 ns, from the comb offset register to a finger's
-second carrier word, 35 cells). Run `mend02`'s partition pictures, release
+second carrier word, 35 cells). Run `mend02`'s pictures, release
 1.1's, of run `mend01`, and release 1.0.4's, of run `entry02`, are in
 their commits.
 
@@ -193,9 +198,9 @@ their commits.
 
 The following table compares the targets with the figures of the head of
 `main`: the partition's from run `mend03` (run record Mends 03, sections 5
-and 6), the top's and the whole hierarchy's from the layouts of run
-`mend02` and the release runs of run `mend02_signoff` (run record Mends 02,
-sections 5 and 6), whose top holds run `mend02`'s partition. Release 1.1's
+and 6), which run `mend03_full` repeated, the top's from the layout, the
+own checks and the sign-off runs of run `mend03_full` (run record Mends 03,
+section 7), where a row names no other run. Release 1.1's
 figures are in section 8 of its run record, and section 9 of each earlier
 release's sets its figures against the release before it (section 7 of
 release 1.0.1's).
@@ -203,52 +208,52 @@ release 1.0.1's).
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.646 ns partition, +0.113 ns top | release runs of `signoff`, `slack` |
-| Hold slack, all corners and modes | at least 0 | +0.053 ns partition (fast), +0.053 ns top (fast, both modes) | release runs of `signoff`, `slack` |
-| Flat setup and hold, whole hierarchy | at least 0 | setup +0.113 ns slow, hold +0.048 ns fast (shift) | `make check-flat` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | 3.429 ns (slow corner, latest register, on `aclk`); 3.428 ns on `clk` | `make check-flat` |
-| Clock skew, whole hierarchy | within 0.7 ns | 0.489 ns on `clk` (func, slow), 0.444 ns on `aclk` (func, slow), 0.489 ns on `clk` (shift, slow, with `aclk`'s registers) | `make check-flat` |
+| Setup slack, slow corner | at least 0 | +0.646 ns partition, +0.063 ns top | release runs of `signoff`, `slack` |
+| Hold slack, all corners and modes | at least 0 | +0.053 ns partition (fast), +0.044 ns top (fast, scan shift; +0.066 ns functional) | release runs of `signoff`, `slack` |
+| Flat setup and hold, whole hierarchy | at least 0 | run `mend02`: setup +0.113 ns slow, hold +0.048 ns fast (shift); not measured on run `mend03_full` | `make check-flat` |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | run `mend02`: 3.429 ns (slow corner, latest register, on `aclk`); 3.428 ns on `clk`; not measured on run `mend03_full` | `make check-flat` |
+| Clock skew, whole hierarchy | within 0.7 ns | run `mend02`: 0.489 ns on `clk` (func, slow), 0.444 ns on `aclk` (func, slow), 0.489 ns on `clk` (shift, slow, with `aclk`'s registers); not measured on run `mend03_full` | `make check-flat` |
 | Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition (pin to entry buffer), 31 trunk nets top | `make check-trunk` |
-| Starting utilization | 52% | 51.93% partition, 51.83% top | floorplan check (`make check-channel`, `make check-top`) |
+| Starting utilization | 52% | 51.93% partition, 51.82% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
-| Static IR drop | 3% in all (1.5% a level) | 0.25% partition, 0.04% top | release runs, `ir` |
-| Power on the workload test, typical corner | at most 29.16 mW partition, 164.14 mW top (Siracusa-MRC Specification, section 9.2) | 15.10 mW partition, 85.74 mW top | release runs of `signoff`, `power` |
-| DRC, LVS, routing rules | clean | clean at the partition of run `mend03`, the kit's extra rules included (a whole run without `--release`); the top of run `mend02` passed its release run, extra rules not run, but holds run `mend02`'s partition, which breaks M1.e (next row) | runs of `signoff`, `drc`, `lvs`, `routing` |
-| Space beside wide lines (M1.e, M1.f, Mn.e, Mn.f), pairs of two wide lines | clean | clean at the partition of run `mend03`; not run on the top of run `mend02`, whose four partitions each carry the two M1.e places of run `mend02`'s partition | `make check-wide-space` |
-| Slew | 0.8 ns data, Liberty limits | met at both levels | release runs, `electrical` |
-| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.320 ns partition (a gate output, run `mend03`), 0.207 ns top (a tree buffer's input), in both modes | `make check-clock-slew` |
+| Static IR drop | 3% in all (1.5% a level) | 0.25% partition, 0.05% top (run `mend03_full`) | release runs, `ir` |
+| Power on the workload test, typical corner | at most 29.16 mW partition, 164.14 mW top (Siracusa-MRC Specification, section 9.2) | 15.10 mW partition, 87.00 mW top | release runs of `signoff`, `power` |
+| DRC, LVS, routing rules | clean | clean at the partition of run `mend03`, the kit's extra rules included (a whole run without `--release`); clean at the top of run `mend03_full` in its release run, extra rules not run | runs of `signoff`, `drc`, `lvs`, `routing` |
+| Space beside wide lines (M1.e, M1.f, Mn.e, Mn.f), pairs of two wide lines | clean | clean at both levels of run `mend03_full`, the top read flat with its four partitions | `make check-wide-space` |
+| Slew | 0.8 ns data, Liberty limits | met at the partition; missed at the top of run `mend03_full`: 9 pins over 0.8 ns at the slow corner, in both modes, worst 0.992 ns at `_39393_/A2` | release runs, `electrical` |
+| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.320 ns partition (a gate output, run `mend03`), 0.222 ns top (a tree buffer's input, run `mend03_full`), in both modes | `make check-clock-slew` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 16,690 partition, 37,356 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
-| Mutants | at least 85% (70% control) | 93.3% partition (95% control), 96.7% top (90% control) | release runs, `mutants` |
-| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches partition; 99.7% lines, 99.5% branches top | release runs, `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition (4,283 flops, run `mend03`); 6 chains top (24,700 flops, run `mend02`) | `make check-scan` |
-| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF (run `mend02`); committed LEF and Liberty equal the rebuilt ones at both levels (`rebuilt`; the partition's on run `mend03`, whose views `make check-views` has not checked) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner on run `mend02`: largest -10.6 ps partition, +17.5 ps top (`m_axis_tdata[38]`, functional, fast); not run on the partition of run `mend03` | `make check-view-timing` in `make check-views` |
-| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads 1.05 to 1.21 ns better, explained | `make check-handoff` |
-| Antenna, strict deck | the kit's 200 on metal, 20 on vias | no net over the rule at either level (the partition of run `mend03`, the top of run `mend02`) | `make check-antenna` |
+| Mutants | at least 85% (70% control) | 93.3% partition (95% control), 96.7% top (90% control; run `mend02_signoff`, on the same RTL) | release runs, `mutants` |
+| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches partition; 99.7% lines, 99.5% branches top (run `mend02_signoff`, on the same RTL) | release runs, `coverage` |
+| Scan shift through every chain | all pass | 4 chains partition (4,283 flops, run `mend03`); 6 chains top (24,700 flops, run `mend03_full`) | `make check-scan` |
+| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF (run `mend03_full`); committed LEF and Liberty equal the rebuilt ones at both levels (`rebuilt`) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
+| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner on run `mend03_full`: largest -8.6 ps partition (`buf_rdata[2]`, fast), -18.0 ps top (`scan_out[1]`, slow, both modes) | `make check-view-timing` in `make check-views` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions on run `mend02`; the top's functional setup at typical and fast reads 1.05 to 1.21 ns better, explained; not run on run `mend03_full` | `make check-handoff` |
+| Antenna, strict deck | the kit's 200 on metal, 20 on vias | no marker at either level (the partition of run `mend03`, the top of run `mend03_full`) | `make check-antenna` |
 
 ## Signed Off and Open
 
 Signed off: the head's partition, the layout of run `mend03`, by its
 release run of `signoff` (`SIGNOFF PASS`, 32 checks, run record
-Mends 03, section 6), with every own check of the partition; the head's
-top, the layout of run `mend02`, by the release run of run
-`mend02_signoff` (`SIGNOFF PASS`, 33 checks, run record Mends 02, section
-6), whose partition is run `mend02`'s and breaks M1.e, which `drc` does
-not report (see below); and release 1.1 at both levels, by its release runs (`SIGNOFF
+Mends 03, section 6), with every own check of the partition, and again
+as repeated by run `mend03_full` (section 7); and release 1.1 at both
+levels, by its release runs (`SIGNOFF
 PASS`, 32 and 33 checks), as releases
 1.0.4, 1.0.3, 1.0.1 and 1.0 and the rebuild `hand01_rebuild` were before
 it. Release 1.0.2's partition passed
-and its top failed `rebuilt` alone (run record Release 1.0.2).
+and its top failed `rebuilt` alone (run record Release 1.0.2). The head's
+top, the layout of run `mend03_full`, is not signed off: it fails
+`electrical` (first open item below).
 `signoff/pending` is empty; at release 1.0.3 it held one row, the
 project's own check `check-view-timing`, with no `tool:` reason. The
 release runs' `drc` leaves out the kit's extra rules for a design of over
 10,000 cells. A `signoff run --only drc` without `--release` ran them on
 run `mend01`'s partition and top, whose layouts release 1.1 repeats, and
 they passed (run record Release 1.1, section 7). A whole `signoff run`
-without `--release` ran them on run `mend02`'s partition, and they passed;
-they were not run on run `mend02`'s top. No release run checks
+without `--release` ran them on run `mend03`'s partition, and they
+passed; they were not run on the top of run `mend03_full`. No release run checks
 density, and a run that did failed (see below).
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
@@ -259,15 +264,20 @@ the integration notes (Siracusa-MRC Integration Notes).
 
 Open, and weaknesses found:
 
-- `mrc_channel:drc:rule/M1.e` stands in the head's top. Its committed
-  views, figures and pictures are run `mend02`'s, and each of its four
-  partitions is run `mend02`'s partition, in which the channel's Metal1
-  rail runs 0.20 um from each buffer memory's pin edge over 413.74 um
-  (0.22 um asked), centred at (708.48, 914.44) and (708.48, 990.68) in the
-  partition. The partition of run `mend03` is clean; the top has not been
-  laid out, closed and signed off again on it. The releases, whose
-  memories stand one track (0.42 um) off as in run `mend02` (run record
-  Back End 03), have the same geometry; they were not checked.
+- The head's top, the layout of run `mend03_full`, fails the sign-off
+  run's `electrical` check at the slow corner in both modes: nine pins
+  over the 0.8 ns transition limit on two nets, the output of
+  `sg13g2_inv_1` `_39370_` (`u_fft.butterfly[4]` inverted; 0.992 ns at
+  `_39393_/A2`) and the register `rc_step[2]` (0.952 ns at five loads).
+  The closing stage read them at 0.891 ns on the flow's extraction and
+  left them: it sized no driver for slew. The top of run `mend02`, on the
+  earlier partition, passed. The top was not closed again.
+- `mrc_channel:drc:rule/M1.e` stands in every release, 1.1 and earlier,
+  though not in the head: their buffer memories stand one track (0.42 um)
+  off their row boundaries (run record Back End 03), the geometry in which
+  the channel's Metal1 rail ran 0.20 um from each memory's pin edge over
+  413.74 um (0.22 um asked), at (708.48, 914.44) and (708.48, 990.68) in
+  the partition. `make check-wide-space` was not run on the releases.
 - The sign-off run's `drc` runs the kit's deck, which checks M1.e, M1.f,
   Mn.e and Mn.f as the separation between a metal and its own wide part
   and reports no pair whose lines are both wide; `make check-wide-space`
@@ -316,10 +326,10 @@ Open, and weaknesses found:
 - The flow's stages still load two corners, which mixes the `aclk` latency.
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
-- `make check-view-timing` passes with little margin at the top: +17.5 ps
-  at `m_axis_tdata[38]` in functional mode at the fast corner on run
-  `mend02`, 2.5 ps inside the limit (+19.7 ps on release 1.1), from the
-  views' single late derate and the lumped `clk` pin. Release 1.0.3 fails
+- `make check-view-timing` passes with little margin at the top: -18.0 ps
+  at `scan_out[1]` in both modes at the slow corner on run `mend03_full`,
+  2.0 ps inside the limit (+17.5 ps on run `mend02`, +19.7 ps on release
+  1.1), from the views' single late derate and the lumped `clk` pin. Release 1.0.3 fails
   it at 6 of its 12 sessions.
 - OpenSTA credits the AXI4-Lite ports on `aclk` with the spread of `aclk`
   at the clock gate (0.318 ns at the slow corner in release 1.1's
@@ -332,12 +342,13 @@ Open, and weaknesses found:
   `s_axi_awaddr[9]` with a credit of 128 ps at the fast corner, and on run
   `mend02` 111 ps at `s_axi_araddr[6]` with a credit of 120 ps (first item
   above). The timing views carry no credit.
-- The views' mean `aclk` arrival (2.760 ns at the slow corner on run
-  `mend02`, 2.872 ns on release 1.1) counts
+- The views' mean `aclk` arrival (2.888 ns at the slow corner on run
+  `mend03_full`, 2.760 ns on run `mend02`, 2.872 ns on release 1.1) counts
   only the registers that buffers alone join to the AXI clock gate, since
   `flow/views/timing.tcl` follows buffers only, and leaves out the 95 of
   230 `aclk` registers behind the AXI4-Lite banks' own gates; sign-off's
-  mean over the 104 port registers is 2.942 ns (3.099 ns on release 1.1;
+  mean over the 104 port registers was 2.942 ns on run `mend02` (3.099 ns
+  on release 1.1; not read on run `mend03_full`;
   Siracusa-MRC Integration
   Notes, section 3). The view check passed at every port, so the views'
   arcs agree with the netlist; the script was left as it is.
@@ -348,11 +359,11 @@ Open, and weaknesses found:
 - The flat hold of the whole hierarchy in scan shift mode at the fast
   corner is 48 ps on run `mend02`, 5 ps under the top's sign-off figure,
   which times the partitions by their views (45 and 17 ps on release 1.1).
-- The top's timing view of run `mend02` gives its `clk` pin a clock tree
-  path of 1.35 to 3.16 ns at the slow corner, where the flat check finds
-  registers from 2.940 ns (release 1.1's view gave 2.76 to 3.32 ns). The
-  cause of the low end was not traced (Siracusa-MRC Integration Notes,
-  section 9).
+- The top's timing view of run `mend03_full` gives its `clk` pin a clock
+  tree path of 1.35 to 1.52 ns at the slow corner, where its own timing
+  session reports a mean `clk` arrival of 3.054 ns (run `mend02`'s view
+  gave 1.35 to 3.16 ns, release 1.1's 2.76 to 3.32 ns). The cause was not
+  traced (Siracusa-MRC Integration Notes, section 9).
 - The closing stage's reroute tears up nets near its work that no change
   touched, and can leave them open: 42 clock nets of the partition once
   (run record Hand-Off 01, section 5), and 27 and then one in run
