@@ -243,9 +243,12 @@ written ran on its closing stage's database and passed:
   netlists, 12 sessions, largest -18.0 ps at the top's ``scan_out[1]`` at
   the slow corner.
 
-The top's flat timing (``make check-flat``) and the plain sessions of the
-hand-off folders (``make check-handoff``) had not ended when this was
-written, and no figure of theirs is given here.
+The plain sessions of the hand-off folders (``make check-handoff``) passed
+12 of 12, and the make step of the wide-space check passed as well. The
+top's flat timing (``make check-flat``) had not ended when this was
+written, and no figure of it is given here. The top's release run of this
+build ended in ``SIGNOFF FAIL mrc_top (not signed off): 31 passed; failed:
+electrical, rebuilt; not applicable: frozen``.
 
 The top's release run of run ``mend03_full`` read the views of run
 ``mend02`` that commit 76d9fe3 holds. When this was written it had failed

@@ -230,7 +230,7 @@ release 1.0.1's).
 | Scan shift through every chain | all pass | 4 chains partition (4,283 flops, run `mend03`); 6 chains top (24,700 flops, run `mend03_full`) | `make check-scan` |
 | Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF (run `mend03_full`); committed LEF and Liberty equal the rebuilt ones at both levels (`rebuilt`) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
 | Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner on run `mend03_full`: largest -8.6 ps partition (`buf_rdata[2]`, fast), -18.0 ps top (`scan_out[1]`, slow, both modes) | `make check-view-timing` in `make check-views` |
-| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions on run `mend02`; the top's functional setup at typical and fast reads 1.05 to 1.21 ns better, explained; not run on run `mend03_full` | `make check-handoff` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions on run `mend03_full`; the top's functional setup at typical and fast reads about 1.2 ns better, explained | `make check-handoff` |
 | Antenna, strict deck | the kit's 200 on metal, 20 on vias | no marker at either level (the partition of run `mend03`, the top of run `mend03_full`) | `make check-antenna` |
 
 ## Signed Off and Open
