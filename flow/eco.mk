@@ -6,14 +6,17 @@
 #   1. extracts the routed database of the back end as sign-off does, with a
 #      parasitics-only run of the level's sign-off file (-D results=...),
 #   2. reads those parasitics and repairs what is left (flow/eco/eco.tcl),
-#   3. writes its own database, DEF, netlist, SPEF and GDS as the flow's
+#   3. extracts the repaired database as sign-off does and, while a pin is
+#      over the slew or capacitance limit, repairs again from the source
+#      with the drivers of such pins sized up (flow/eco/slew_drivers.tcl),
+#   4. writes its own database, DEF, netlist, SPEF and GDS as the flow's
 #      variant eco, in the folder eco of the level's back-end build.
 # A level with nothing to fix is written again unchanged. Sign-off, the views
 # of the partition and the own checks read the stage's results.
 
 ECO_HOOKS      := flow/eco
 ECO_COMMON     := $(ECO_HOOKS)/eco.tcl $(ECO_HOOKS)/figures.tcl $(ECO_HOOKS)/trunk_hold.tcl \
-                  $(ECO_HOOKS)/open_nets.tcl \
+                  $(ECO_HOOKS)/open_nets.tcl $(ECO_HOOKS)/slew_drivers.tcl flow/eco.mk \
                   flow/common/trunk_route.tcl flow/common/setup.tcl \
                   flow/common/report.tcl flow/common/fastroute.tcl flow/common/config.mk \
                   flow/constraints/mrc_common.tcl flow/common/antenna_margin.tcl
@@ -31,8 +34,8 @@ ECO_HOLD_SCENES_mrc_channel :=
 ECO_HOLD_SCENES_mrc_top     := shift:fast func:slow shift:slow
 SIGNOFF_TOOL   := signoff=$(shell signoff --version 2>/dev/null | tr -c 'A-Za-z0-9.+\n' '_')
 
-# Four threads in every step, so that runs repeat exactly
-ECO_CORES      := 4
+# Eight threads in every step, so that runs repeat exactly
+ECO_CORES      := 8
 
 # ==============================================================================
 # Repair margins
@@ -140,30 +143,55 @@ $(call ECO_STAMPS,$(1))/hold_targets: $(call ECO_STAMPS,$(1))/hold_targets.key
 $(call ECO_STAMPS,$(1))/eco.key: $(call ECO_STAMPS,$(1))/extraction $(call ECO_STAMPS,$(1))/hold_targets FORCE
 	@$$(KEY) $$@ $$< $(call ECO_STAMPS,$(1))/inputs $(if $(ECO_HOLD_SCENES_$(1)),$(call ECO_STAMPS,$(1))/hold_targets $(ECO_HOOKS)/hold_targets.tcl) $(ECO_COMMON) flow/$(1)/config.mk \
 	  flow/constraints/$(1)_func.sdc $(ECO_SOURCES_$(1)) slew_margin=$(ECO_SLEW_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) \
-	  hold_margin=$(ECO_HOLD_MARGIN_$(1)) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" $(TOOLS)
+	  hold_margin=$(ECO_HOLD_MARGIN_$(1)) hold_cell=$(ECO_HOLD_CELL) "fill_cells=$(ECO_FILL_$(1))" cores=$(ECO_CORES) $(TOOLS)
 
 # A pass that leaves nets open is run again from the source with those nets
-# routed too (flow/eco/open_nets.tcl), at most three passes in all.
+# routed too (flow/eco/open_nets.tcl). A pass that leaves none is extracted as
+# sign-off extracts it; if a pin is then over the slew or capacitance limit,
+# the pass is run again from the source with the drivers of the pins over the
+# limits less the slew margin sized one step up (flow/eco/slew_drivers.tcl).
+# At most four passes in all; nets left open fail the stage, pins left over
+# a limit are left to sign-off's electrical check.
 $(call ECO_STAMPS,$(1))/eco: $(call ECO_STAMPS,$(1))/eco.key
 	mkdir -p $(call ECO_RESULTS,$(1))
 	rm -f $(call ECO_RESULTS,$(1))/6_1_fill.odb $(call ECO_RESULTS,$(1))/6_final.* \
-	  $(call ECO_RESULTS,$(1))/reroute_nets $(call ECO_RESULTS,$(1))/open_nets
-	touch $(call ECO_RESULTS,$(1))/reroute_nets
-	for pass in 1 2 3; do \
+	  $(call ECO_RESULTS,$(1))/reroute_nets $(call ECO_RESULTS,$(1))/open_nets \
+	  $(call ECO_RESULTS,$(1))/slew_drivers $(call ECO_RESULTS,$(1))/slew_found
+	rm -rf $(ECO_WORK_$(1))/extraction_pass*
+	touch $(call ECO_RESULTS,$(1))/reroute_nets $(call ECO_RESULTS,$(1))/slew_drivers
+	for pass in 1 2 3 4; do \
 	  stem=6_eco; [ $$$$pass -eq 1 ] || stem=6_eco_pass$$$$pass; \
 	  $(call ECO_ORFS,$(1)) $(call ECO_SETTINGS,$(1)) MRC_ECO_REROUTE_NETS=$(call ECO_RESULTS,$(1))/reroute_nets \
+	    MRC_ECO_SLEW_DRIVERS=$(call ECO_RESULTS,$(1))/slew_drivers \
 	    run RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=$$$$stem || exit 1; \
 	  cp $(call ECO_RESULTS,$(1))/6_1_fill.sdc $(call ECO_RESULTS,$(1))/6_final.sdc; \
 	  $(call ECO_ORFS,$(1)) do-6_report || exit 1; \
 	  $(call ECO_ORFS,$(1)) CORNERS=slow MRC_ECO_OPEN_NETS=$(call ECO_RESULTS,$(1))/open_nets run \
 	    RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/open_nets.tcl RUN_LOG_NAME_STEM=6_open_nets_$$$$pass || exit 1; \
-	  [ -s $(call ECO_RESULTS,$(1))/open_nets ] || break; \
-	  echo "eco.mk: pass $$$$pass of $(1) left $$$$(wc -l < $(call ECO_RESULTS,$(1))/open_nets) nets open"; \
-	  cat $(call ECO_RESULTS,$(1))/open_nets >> $(call ECO_RESULTS,$(1))/reroute_nets; \
-	  sort -u -o $(call ECO_RESULTS,$(1))/reroute_nets $(call ECO_RESULTS,$(1))/reroute_nets; \
+	  if [ -s $(call ECO_RESULTS,$(1))/open_nets ]; then \
+	    echo "eco.mk: pass $$$$pass of $(1) left $$$$(wc -l < $(call ECO_RESULTS,$(1))/open_nets) nets open"; \
+	    cat $(call ECO_RESULTS,$(1))/open_nets >> $(call ECO_RESULTS,$(1))/reroute_nets; \
+	    sort -u -o $(call ECO_RESULTS,$(1))/reroute_nets $(call ECO_RESULTS,$(1))/reroute_nets; \
+	    continue; \
+	  fi; \
+	  signoff run signoff/$(1).toml --only parasitics -D results=$(call ECO_RESULTS,$(1)) \
+	    --out $(ECO_WORK_$(1))/extraction_pass$$$$pass -j $(ECO_CORES) || exit 1; \
+	  $(call ECO_ORFS,$(1)) CORNERS=slow \
+	    MRC_ECO_SLEW_PARASITICS=$(ECO_WORK_$(1))/extraction_pass$$$$pass/parasitics/slow_1p08V_125C.spef \
+	    MRC_ECO_SDC=$(MRC_ROOT)/flow/constraints/$(1)_func.sdc MRC_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	    MRC_ECO_SLEW_FOUND=$(call ECO_RESULTS,$(1))/slew_found run \
+	    RUN_SCRIPT=$(MRC_ROOT)/$(ECO_HOOKS)/slew_drivers.tcl RUN_LOG_NAME_STEM=6_slew_drivers_$$$$pass || exit 1; \
+	  [ -s $(call ECO_RESULTS,$(1))/slew_found ] || break; \
+	  [ $$$$pass -lt 4 ] || break; \
+	  echo "eco.mk: pass $$$$pass of $(1) left pins over the slew or capacitance limit;" \
+	    "$$$$(wc -l < $(call ECO_RESULTS,$(1))/slew_found) drivers to size"; \
+	  cat $(call ECO_RESULTS,$(1))/slew_found >> $(call ECO_RESULTS,$(1))/slew_drivers; \
 	done; \
 	if [ -s $(call ECO_RESULTS,$(1))/open_nets ]; then \
-	  echo "eco.mk: $(1) still has open nets after three passes"; exit 1; \
+	  echo "eco.mk: $(1) still has open nets after four passes"; exit 1; \
+	fi; \
+	if [ -s $(call ECO_RESULTS,$(1))/slew_found ]; then \
+	  echo "eco.mk: $(1) still has pins over the slew or capacitance limit after four passes"; \
 	fi
 	$(call ECO_ORFS,$(1)) do-gds
 	touch $$@

@@ -246,6 +246,30 @@ close $channel
 mrc_set_derates [mrc_corner_roles]
 step_done repair_hold
 
+# Drivers that the sign-off extraction of an earlier pass found too weak
+# (flow/eco/slew_drivers.tcl), one step up for each time an earlier pass
+# listed them. They are sized after every other repair: each pass repeats
+# the one before it up to here, so every listed cell is found by its name.
+set listed_sizes {}
+if {[info exists ::env(MRC_ECO_SLEW_DRIVERS)] && [file exists $::env(MRC_ECO_SLEW_DRIVERS)]} {
+  set channel [open $::env(MRC_ECO_SLEW_DRIVERS) r]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: driver $name listed for sizing is not in the database"
+    }
+    set stronger [mrc_eco_next_size $inst]
+    if {$stronger eq ""} {
+      error "eco.tcl: driver $name listed for sizing has no stronger size"
+    }
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    lappend listed_sizes "$name $old -> $stronger"
+  }
+  close $channel
+}
+step_done listed_sizes
+
 # ------------------------------------------------------------------------------
 # Changed cells
 # ------------------------------------------------------------------------------
@@ -449,7 +473,9 @@ puts $record "extraction of the source and the changed database, typical RC at e
 puts $record "the sign-off run judges the result. Hold at the slow corner reads low in this session,"
 puts $record "since aclk takes its latency from one corner, and is not repaired here."
 foreach {title lines} [list "cells added" $added "cells resized" $resized "cells removed" $removed \
-    "drivers sized for slew" $driver_sizes "delay cells for hold at the fast corner" $hold_cells \
+    "drivers sized for slew" $driver_sizes \
+    "drivers sized for slew on the sign-off extraction of an earlier pass" $listed_sizes \
+    "delay cells for hold at the fast corner" $hold_cells \
     "hold misses left" $hold_left] {
   puts $record "\n$title: [llength $lines]"
   foreach line $lines {
