@@ -15,16 +15,16 @@ mrc_channel,timed_endpoints,26312
 mrc_channel,wire_length_um,1.25364e+06
 mrc_top,bench_frame_epochs,32
 mrc_top,bench_sample_cycles,7
-mrc_top,cell_area_um2,1.06973e+06
+mrc_top,cell_area_um2,1.06975e+06
 mrc_top,core_area_um2,7.20848e+06
 mrc_top,die_area_um2,7.31761e+06
 mrc_top,excepted_endpoints,98
 mrc_top,exceptions,17
-mrc_top,hold_slack_ns,0.0443
+mrc_top,hold_slack_ns,0.044372
 mrc_top,max_delays_ns,8.695
 mrc_top,period_ns,8.695
-mrc_top,power_mw,87.0014
-mrc_top,setup_slack_ns,0.06289
+mrc_top,power_mw,87.0003
+mrc_top,setup_slack_ns,0.060153
 mrc_top,synth_cells,37356
 mrc_top,timed_endpoints,34643
-mrc_top,wire_length_um,4.00622e+06
+mrc_top,wire_length_um,4.00621e+06
