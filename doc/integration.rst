@@ -8,7 +8,7 @@ integration needs beyond the Siracusa-MRC Interface to place the block,
 connect it and close timing around it.
 
 The figures below come from the hand-off views that ``make views`` wrote
-in run ``mend03_full`` (run record Mends 03, section 7), from the closing
+in run ``mend03_close`` (run record Mends 03, section 8), from the closing
 stage's databases, unless another source or run is named. Positions are in
 um from the block's lower left corner, in the orientation R0.
 
@@ -117,9 +117,9 @@ The views' ``aclk`` figure counts only the registers that buffers alone
 join to the AXI clock gate, and leaves out those behind the clock gates of
 the AXI4-Lite banks. Sign-off counts the AXI4-Lite budgets from the mean
 over all 104 registers at those ports, with the buf_4 driver, which was
-2.942 ns at the slow corner, 1.841 ns at the typical and 1.299 ns at the
-fast in run ``mend02`` (the ``clocks`` check of the top's sign-off run); it
-was not read on run ``mend03_full``.
+3.075 ns at the slow corner, 1.920 ns at the typical and 1.346 ns at the
+fast in run ``mend03_close`` (the ``clocks`` check of the top's release
+run).
 
 The insertion delay stays within the specification's 5.1 ns, and the
 registers on port paths lie within 0.3 ns of the mean, as the specification
@@ -150,8 +150,8 @@ is no core ring, and TopMetal2 is the kit's top layer, so the chip joins
 each strap at its ends, on TopMetal2.
 
 The rail currents and static drops are listed in the following table. They
-come from the IR analysis of the sign-off runs of both levels in run
-``mend03_full``
+come from the IR analysis of the release runs of both levels in run
+``mend03_close``
 (``ir/VDD.log`` and ``ir/VSS.log`` under ``build/signoff/LEVEL``), with the
 power of the testbench's workload at 1.2 V, fed from every strap at the
 supply voltage. The block's current includes its four partitions.
@@ -175,7 +175,7 @@ leaves 2.70% and 2.88% of the block's limit unused.
 
 Every flip-flop is on one of six chains, and no chain crosses clock domains.
 The chains are listed in the following table with the lengths that the
-shift simulation of the routed top measured in run ``mend03_full`` (``make
+shift simulation of the routed top measured in run ``mend03_close`` (``make
 check-scan-top``). Each ``clk`` chain runs through the top's own part and
 then through the matching chain of every partition, with a lockup latch at
 each partition's scan input, which adds no shift.
@@ -257,7 +257,7 @@ where that metal reaches the pin through those layers. An input that reaches
 no cell inside (the partition's ``test_mode`` and the top's unused AXI4-Lite
 address, protection and strobe bits) states the metal of its pin alone. The
 ranges are listed in the following table, from the views of run
-``mend03_full``. The partial metal is summed over the layers of each pin.
+``mend03_close``. The partial metal is summed over the layers of each pin.
 
 =================  =====  ================  ================  ====================
 Pins               Count  Gate area (um2)   Diffusion (um2)   Partial metal (um2)
@@ -315,7 +315,7 @@ largest difference being least (``scripts/liberty_checks.py``). A single
 factor is needed because the block derates clock and data, cells and wires
 apart (for example 1.113 on slow cells, 1.05 on wires, and 1.092 on the fast
 corner's clock path), while a Liberty arc takes one derate. The factors of
-run ``mend03_full`` are listed in the following table, with the largest
+run ``mend03_close`` are listed in the following table, with the largest
 difference that remains between an annotated arc and its factored nominal
 arc.
 
@@ -395,30 +395,29 @@ these ports from the top's view finds the margin without it.
 ``make check-handoff`` times each level from its hand-off folder alone, in
 one ``sta`` session a mode and corner, and compares the worst setup and hold
 slack, and the worst slack at every port, with the level's sign-off run. The
-figures of run ``mend02`` are listed in the following table, in ns; the
-check had not run on run ``mend03_full`` when these notes were written.
+figures of run ``mend03_close`` are listed in the following table, in ns.
 
 ===========  =====  =======  ============  ============  ===========  ===========
 Level        Mode   Corner   Setup, plain  Setup,        Hold, plain  Hold,
                                            sign-off                   sign-off
 ===========  =====  =======  ============  ============  ===========  ===========
-partition    func   slow     0.624         0.624         0.213        0.213
-partition    func   typ      2.288         2.288         0.156        0.156
-partition    func   fast     2.933         2.933         0.047        0.047
-partition    shift  slow     26.493        26.493        0.213        0.213
-partition    shift  typ      27.893        27.893        0.156        0.156
-partition    shift  fast     28.538        28.538        0.047        0.047
-top          func   slow     0.113         0.113         0.167        0.167
-top          func   typ      2.218         1.167         0.173        0.173
-top          func   fast     2.559         1.351         0.053        0.053
-top          shift  slow     6.297         6.297         0.167        0.167
-top          shift  typ      7.286         7.286         0.142        0.142
-top          shift  fast     7.766         7.766         0.053        0.053
+partition    func   slow     0.646         0.646         0.170        0.170
+partition    func   typ      2.305         2.305         0.148        0.148
+partition    func   fast     2.917         2.917         0.053        0.053
+partition    shift  slow     26.574        26.574        0.170        0.170
+partition    shift  typ      27.910        27.910        0.148        0.148
+partition    shift  fast     28.522        28.522        0.053        0.053
+top          func   slow     0.060         0.060         0.201        0.201
+top          func   typ      2.397         1.171         0.178        0.178
+top          func   fast     2.598         1.355         0.066        0.066
+top          shift  slow     6.123         6.123         0.183        0.183
+top          shift  typ      7.173         7.173         0.178        0.178
+top          shift  fast     7.684         7.684         0.044        0.044
 ===========  =====  =======  ============  ============  ===========  ===========
 
 Every figure agrees within 0.1 ps but the top's functional setup at the
-typical and fast corners, where the plain session reads 1.051 ns and
-1.208 ns more. Sign-off's worst path there runs from ``aresetn`` to
+typical and fast corners, where the plain session reads 1.226 ns and
+1.243 ns more. Sign-off's worst path there runs from ``aresetn`` to
 ``s_axi_bvalid`` under the resets' ``set_max_delay``, and OpenSTA leaves the
 clock arrival at an output delay's reference pin out of such a path, while
 the plain number keeps it. The same cause moves the ports of the resets and
@@ -441,7 +440,7 @@ level, mode and corner. ``aclk`` is a virtual clock of the generated
 waveform there, with the reconvergence credit of section 7.3 as its network
 latency, and the AXI4-Lite ports are timed with the multicycle paths of
 section 7.2. The check fails where a port differs by more than 20 ps. The
-largest differences of run ``mend03_full`` are listed in the following
+largest differences of run ``mend03_close`` are listed in the following
 table, in ps, view minus netlist, with the number of port checks beyond
 20 ps.
 
@@ -539,15 +538,15 @@ top, hold, fast (scan shift)         0.044      0.033    0.022
 
 On release 1.0.1 the top's setup at the slow corner is the first to fail,
 and its margin covers about 6% of added wire capacitance. The top of run
-``mend03_full`` has +0.063 ns of setup at the slow corner, against +0.206 ns
+``mend03_close`` has +0.060 ns of setup at the slow corner, against +0.206 ns
 for release 1.0.1, and its margin against fill was not measured. The chip's fill
 must therefore be sparse near the block's signal wires (for example with a
 spacing of at least twice the minimum from any signal wire), and the block
 must be timed again with the fill's extraction before the chip is signed
 off.
 
-9 Release 1.1 and Runs mend02 and mend03_full
-=============================================
+9 Release 1.1 and Runs mend02 and mend03_close
+===============================================
 
 Release 1.1 gates the clock of the register banks that idle (Siracusa-MRC
 Specification, section 9.1). Nothing changes at the ports. Their names,
@@ -576,22 +575,23 @@ moved 7.68 um west with the east edge, and the supply straps now run from
 x = 9.60 to 3816.00 um (section 5). The west pins, and the y positions of
 every pin and strap, are those of release 1.1.
 
-Run ``mend03_full`` is the layout of the Metal1 space mend of run record
+Run ``mend03_close`` is the layout of the Metal1 space mend of run record
 Mends 03, whose partition stands its buffer memories 0.60 um off their row
-boundaries. It changes no port, pin, strap or outline, and the block of
-run ``mend03_full`` holds that partition. It fails the sign-off run's
-``electrical`` check at the slow corner (nine pins over the 0.8 ns
-transition limit on two nets inside the block), so it is not signed off.
+boundaries, with the closing stage that sizes drivers on the sign-off
+extraction of each pass. It changes no port, pin, strap or outline, and
+the block of run ``mend03_close`` holds that partition. Both
+levels passed their release runs of the sign-off tool and every own check
+of the project, so the block is signed off.
 
 Both outlines are derived again at 52% (Siracusa-MRC Specification, section
 8.3). The outlines, the load and latency of the ``clk`` pins and the
-workload power of release 1.1 and runs ``mend02`` and ``mend03_full`` are set against release
+workload power of release 1.1 and runs ``mend02`` and ``mend03_close`` are set against release
 1.0.4 and the first candidate of release 1.1, run ``gate03`` (run record
 Gating 02), in the following table. Release 1.1's layouts are those of run
 ``mend01`` (run record Mends 01, section 6).
 
 =============================================  ===================  ===================  ===================  ===================  ===================
-Figure                                         Release 1.0.4        Run gate03           Release 1.1          Run mend02           Run mend03_full
+Figure                                         Release 1.0.4        Run gate03           Release 1.1          Run mend02           Run mend03_close
 =============================================  ===================  ===================  ===================  ===================  ===================
 block outline                                  3921.60 x 1960.80    3788.16 x 1894.08    3833.28 x 1916.64    3825.60 x 1912.80    3825.60 x 1912.80
 partition outline                              945.60 x 1217.16     912.00 x 1168.02     916.80 x 1194.48     921.60 x 1186.92     921.60 x 1186.92
@@ -599,8 +599,8 @@ partition ``clk`` pin load, slow               17.7 fF              18.4 fF     
 partition ``clk`` pin latency, slow            1.16 ns              1.63 ns              1.68 ns              1.58 ns              1.85 ns
 block ``clk`` pin load, slow                   18.4 fF              18.4 fF              19.5 fF              18.4 fF              18.4 fF
 block ``clk`` tree path in the view, slow      1.40 to 2.66 ns      1.31 to 1.50 ns      2.76 to 3.32 ns      1.35 to 3.16 ns      1.35 to 1.52 ns
-block clock insertion, flat, slow              2.943 ns             3.443 ns             3.568 ns             3.428 ns             not measured
-block clock skew, flat, slow                   0.386 ns             0.458 ns             0.489 ns             0.489 ns             not measured
+block clock insertion, flat, slow              2.943 ns             3.443 ns             3.568 ns             3.428 ns             3.725 ns
+block clock skew, flat, slow                   0.386 ns             0.458 ns             0.489 ns             0.489 ns             0.672 ns
 partition workload power, typical              36.45 mW             14.66 mW             15.21 mW             14.87 mW             15.10 mW
 block workload power, typical                  205.18 mW            84.10 mW             87.21 mW             85.74 mW             87.00 mW
 =============================================  ===================  ===================  ===================  ===================  ===================
@@ -618,7 +618,9 @@ the largest figure, 3.16 ns, becomes 3.51 ns with the late derate (1.1102),
 on ``clk`` in functional mode). Its least figure, 1.35 ns, lies far below
 the flat check's earliest register (2.940 ns). The view of run ``gate03``
 gave at most 1.50 ns where the flat check found registers up to 3.443 ns,
-and that view is no longer the hand-off. The view of run ``mend03_full``
+and that view is no longer the hand-off. The view of run ``mend03_close``
 gives 1.35 to 1.52 ns (1.50 to 1.69 ns with its late derate of 1.1108),
 well below the mean ``clk`` arrival of 3.054 ns that its own timing
-session reports (section 3), as in run ``gate03``. No cause was traced.
+session reports (section 3), as in run ``gate03``, and the flat check of
+run ``mend03_close`` finds the block's ``clk`` registers from 3.053 to
+3.725 ns. No cause was traced.

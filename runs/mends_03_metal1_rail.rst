@@ -5,7 +5,10 @@ The partition's layout broke the kit's rule M1.e at both buffer memories'
 pin edges, and the sign-off run did not report it. The memories now stand
 0.60 um off their row boundaries, the supply via stacks at their pin edges
 are left out, and an own check holds both levels to M1.e and the rules
-written like it (run ``mend03``).
+written like it (run ``mend03``). Run ``mend03_close`` built both levels
+again from an empty build folder with a closing stage that reads each
+pass's sign-off extraction for transition, and signed both off
+(section 8).
 
 1. Rule and Places
 ------------------
@@ -288,3 +291,154 @@ run that it reads are run ``mend03_full``'s. It
 had not ended when this was written. ``rebuilt`` passed its 7 items, and
 of the checks that had ended, ``electrical`` alone failed, on the same nine
 pins. The head's top is therefore not signed off.
+
+8. Both Levels Signed Off: Run ``mend03_close``
+-----------------------------------------------
+
+Section 7's closing stage sized the top's drivers on the parasitics of the
+database before its own reroute, where the nets that it changed carry no
+wire, and nothing read the routed result again. The stage now extracts
+each pass that leaves no net open as the sign-off run does, reads that
+extraction at the slow corner with the functional constraints, and, while
+a pin is over the transition or capacitance limit, repeats the pass from
+its source with the drivers of every pin over the limits less the slew
+margin (10%) sized one step up, for at most four passes
+(``flow/eco/slew_drivers.tcl``, commit 74f9b27). The stage runs on eight
+threads, so its key changed at both levels.
+
+Run ``mend03_close`` is ``make signoff SIGNOFF_FLAGS=--release`` of commit
+74f9b27, on a clean clone with an empty build folder and the environment
+cleared but for ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and
+``HOME``, started at 14:44:54 UTC. The partition to GDS with its closing
+stage took 42.2 min, its extraction and views 1.9 min, and the top's back
+end and closing stage 110.0 min, of which the closing stage took 39 min.
+
+The partition's closing stage found nothing to repair, and its abstract
+and six timing views equal run ``mend03``'s, which the clone holds. Its
+release run ended in 1,913 s with::
+
+   SIGNOFF PASS mrc_channel: 31 passed; not applicable: lock, frozen, levels
+
+since the clone's folder has no locked limits beside it. The same release
+run, repeated with its own output folder once the locked limits stood
+beside the clone, ended in ``SIGNOFF PASS mrc_channel: 32 passed; not
+applicable: frozen, levels``, with ``lock`` passing its three items. Its
+figures are run ``mend03``'s (section 5). The partition's own checks of
+the build passed as in section 6: floorplan and placement with 0 failures,
+4 scan chains of 1,070, 1,071, 1,071 and 1,071 flops with 0 mismatches,
+the clock trunk with 0 failures, the clock transition at 0.320 ns at most
+in both modes, the space beside wide lines on all ten items, and the
+strict antenna deck with no marker.
+
+The top was laid out on that partition's views, as in section 7, and its
+sign-off extraction read -0.013 ns of setup at the slow corner (-0.020 ns
+total) and 225 slew misses before the closing stage. The stage ran two
+passes:
+
+========================================  ==========  ==========
+Figure                                    Pass 1      Pass 2
+========================================  ==========  ==========
+cells added, resized                      70, 83      70, 88
+nets routed again                         392         403
+pins over 0.8 ns, sign-off extraction     9           0
+pins over 0.72 ns, sign-off extraction    28          not listed
+drivers sized for the next pass           5           none
+========================================  ==========  ==========
+
+The nine pins after pass 1 are those of section 7, on the output of
+``_39370_`` (up to 0.992 ns) and of ``rc_step[2]`` (up to 0.955 ns). The
+five drivers listed were ``_39370_`` (``sg13g2_inv_1`` to ``inv_2``),
+``rc_step[2]`` (``sg13g2_sdfrbpq_1`` to ``sdfrbpq_2``) and the buffers
+``place20624``, ``place20737`` and ``place25053`` (``sg13g2_buf_2`` to
+``buf_4``). Of the other pins in the list, six had one of three drivers
+with no stronger size and three had no standard cell as driver, and none
+of them was over 0.8 ns. After pass 2 the flow's extraction read its
+worst slew at 0.713 ns (``wire26214/A``) and the sign-off extraction found
+no pin over a limit. A ``signoff run --record`` of the figure checks on the
+closing stage's database read +0.060 ns of setup at the slow corner,
++0.044 ns of hold at the fast corner in scan shift mode (+0.066 ns in
+functional mode) and 87.00 mW of workload power, and wrote the top's rows
+of the recorded figures.
+
+The top's views, written by the build, and those figures were copied into
+the clone after the views step and committed there (commit 0b48e37)
+before the top's release run, which therefore compared them. Its release
+run ended in 1,998 s with::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  placement    3 of 3 items passed, 27 s
+   PASS  antenna      1 of 1 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 105 s
+   PASS  crossings    6 of 6 items passed, 117 s
+   PASS  grid         7 of 7 items passed, 153 s
+   PASS  equiv        6 of 6 items passed, 161 s
+   PASS  parasitics   3 of 3 items passed, 250 s
+   PASS  electrical   19 of 19 items passed, 250 s
+   PASS  slack        36 of 36 items passed, 253 s
+   PASS  corners      12 of 12 items passed, 300 s
+   PASS  bench        14 of 14 items passed, 300 s
+   PASS  coverage     3 of 3 items passed, 305 s
+   PASS  macros       11 of 11 items passed, 368 s
+   PASS  constrained  19 of 19 items passed, 607 s
+   PASS  clocks       19 of 19 items passed, 608 s
+   PASS  exceptions   3 of 3 items passed, 609 s
+   PASS  sdc          23 of 23 items passed, 612 s
+   PASS  gatesim      20 of 20 items passed, 668 s
+   PASS  routing      6 of 6 items passed, 673 s
+   PASS  power        4 of 4 items passed, 691 s
+   PASS  ir           2 of 2 items passed, 803 s
+   PASS  lvs          11 of 11 items passed, 967 s
+   PASS  drc          3 of 3 items passed, 1073 s
+   PASS  rtl          7 of 7 items passed, 1270 s
+   PASS  mutants      2 of 2 items passed, 1416 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 417 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrc_top: 33 passed; not applicable: frozen
+
+``rebuilt`` passed its 7 items, ``record`` 17, ``lock`` 3 and
+``electrical`` 19: the worst transition is 0.792 ns at ``wire26214/A`` at
+the slow corner in both modes, a buffer behind ``u_chan0``'s output
+``dmp_data[39]``, and no pin is over a limit. ``drc`` (the kit's deck
+without its extra rules), ``lvs``, ``ir`` (0.05%), ``mutants`` (96.7%,
+90% control, survivors 17, 107 and 110 as in run ``mend02``) and
+``levels`` passed.
+
+The top's own checks of the build passed:
+
+- floorplan and placement (``make check-top``), 0 failures, starting
+  utilization 51.82%;
+- scan shift simulation, 6 chains of 6,094, 6,098, 6,098, 6,098, 230 and
+  82 flops (24,700), 0 mismatches, in 73 min;
+- clock trunk, 31 nets, 0 failures;
+- clock transition, worst 0.222 ns at a tree buffer's input (limit
+  0.35 ns), in both modes;
+- space beside wide lines, all ten items on the top's GDS read flat with
+  its four partitions, M1.e among them (no space under 0.22 um beside a
+  wide Metal1 line);
+- strict antenna, no marker;
+- the check of every view, 70 items, and of the timing views against
+  their netlists, 12 sessions, largest -18.0 ps at the top's
+  ``scan_out[1]`` at the slow corner;
+- the plain sessions of the hand-off folders, 12 of 12;
+- flat timing of the whole hierarchy: setup +0.060 ns at the slow corner,
+  hold +0.037 ns at the fast corner in scan shift mode (+0.053 ns in
+  functional mode), clock insertion at most 3.725 ns on ``clk`` and
+  3.574 ns on ``aclk``, and clock skew 0.672 ns on ``clk`` at the slow
+  corner in both modes (limit 0.7 ns) and 0.448 ns on ``aclk``.
+
+The flat skew on ``clk`` runs from a register of ``u_chan3`` at 3.053 ns
+to one of ``u_chan0`` at 3.725 ns, 28 ps inside the limit. It was
+0.489 ns on run ``mend02``, whose partition stood its memories one track
+off their row boundaries; its branches were not traced here.
+
+``make signoff`` ended with every step passed, exit status 0, in 13,707 s
+(3 h 48 min). The head, commit 74f9b27 with the views and figures of
+commit 0b48e37, is signed off at both levels. The pictures of the top
+(``make pictures-top``) were drawn on this build's closing-stage database
+and the extraction of its record run.

@@ -87,3 +87,5 @@ mend03_signoff,mrc_channel,route,0.646,0.000,0.053,0,0,1075580,16690,696b3f0,men
 mend03_full,mrc_channel,route,0.646,0.000,0.053,0,0,1075580,16690,76d9fe3,mends_03_metal1_rail.rst
 mend03_full,mrc_top,route,0.063,0.000,0.044,0,0,2690592,37356,76d9fe3,mends_03_metal1_rail.rst
 mend03_release,mrc_top,route,0.063,0.000,0.044,0,0,2690592,37356,4a2f6e8,mends_03_metal1_rail.rst
+mend03_close,mrc_channel,route,0.646,0.000,0.053,0,0,1075580,16690,74f9b27,mends_03_metal1_rail.rst
+mend03_close,mrc_top,route,0.060,0.000,0.044,0,0,2690592,37356,74f9b27,mends_03_metal1_rail.rst

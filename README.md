@@ -9,29 +9,28 @@ and collects 32 ms of prompt dumps in two 512x32 SRAMs. The top (`mrc_top`)
 holds the sample FIFO and broadcast, a shared 32-point FFT, four 512x64 frame
 memories, the ray tracker, the 64-bit output stream and the AXI4-Lite slave.
 
-The head of `main` holds release 1.1 with two mends. First, a channel
-stopped and started again while the FFT held one of its frames back sent
-its next frame under the index of a frame that it never completed. The
-partition now marks every complete frame with one rise of `buf_full`, and
-the top keeps the index of each full bank (run record Mends 02). Both
-levels were laid out again on the mended RTL by run `mend02`, and run
-`mend02_signoff` signed both off as release runs with every own check
-(run record Mends 02, section 6). Second, the partition's layout broke the
-kit's rule M1.e at both buffer memories' pin edges, where the Metal1 rail
-stood 0.20 um from the memory's wide Metal1, and the sign-off run's `drc`
-did not report it. The memories now stand 0.60 um off their row
-boundaries, and `make check-wide-space` holds both levels to M1.e and the
-rules written like it (run record Mends 03). The partition was laid out
-again by run `mend03`. Run `mend03_full`, one `make signoff
-SIGNOFF_FLAGS=--release` from an empty `build/`, built both levels again:
-the partition repeated run `mend03` byte for byte and passed its release
-run, and the top was laid out, closed and checked on it. The committed top
-views, figures and pictures are run `mend03_full`'s. That top holds no
-M1.e place, and passes its own checks, but fails the sign-off run's
-`electrical` check: nine pins on two nets reach 0.992 ns of transition at
-the slow corner, over the 0.8 ns limit, and the closing stage left them
-(run record Mends 03, section 7). The head's top is therefore not signed
-off.
+The head of `main` holds release 1.1 with two mends (run records Mends 02
+and Mends 03). First, a channel that stopped and started again while the
+FFT held one of its frames back sent its next frame under the index of a
+frame that it never completed; the partition now marks every complete
+frame with one rise of `buf_full`, and the top keeps the index of each
+full bank. Second, the partition's layout broke the kit's rule M1.e at
+both buffer memories' pin edges, which the sign-off run's `drc` does not
+report; the memories now stand 0.60 um off their row boundaries, and
+`make check-wide-space` holds both levels to M1.e and the rules written
+like it. The closing stage now reads each pass's sign-off extraction and
+sizes up the drivers of pins over the transition limit. Run
+`mend03_close`, one `make signoff SIGNOFF_FLAGS=--release` of commit
+74f9b27 from an empty `build/`, built both levels to GDS with their
+closing stages and views and ran both release runs and every own check
+in 3 h 48 min. Both release runs ended in `SIGNOFF PASS`, 32 checks at
+the partition and 33 at the top, `rebuilt` included (the partition's run
+was repeated with the locked limits beside the clone, for `lock`), every
+own check passed, and `make signoff` exited with status 0. The head is
+signed off at both levels, and `signoff/pending` is empty. The committed
+top views, recorded figures and top-level pictures are run
+`mend03_close`'s; the partition's are run `mend03`'s, which run
+`mend03_close` repeated byte for byte (run record Mends 03, section 8).
 
 Release 1.1 is built from commit 9fedd0f. One `make signoff
 SIGNOFF_FLAGS=--release`, run on a clean checkout of that commit with an
@@ -89,6 +88,13 @@ Changes since release 1.1 (run records Mends 02 and Mends 03):
   pairs of two wide lines included, which the sign-off run's `drc` does
   not report, and runs in `make signoff`; `make test-check-wide-space`, a
   step of `make ci`, holds it to a layout of known cases.
+- The closing stage extracts each pass that leaves no net open as the
+  sign-off run does, reads that extraction at the slow corner with the
+  functional constraints, and, while a pin is over the transition or
+  capacitance limit, repeats the pass from its source with the drivers of
+  every pin over the limits less the slew margin sized one step up, for
+  at most four passes (`flow/eco/slew_drivers.tcl`). It runs on eight
+  threads.
 
 Changes in release 1.1, since release 1.0.4 (run records Power 01,
 Gating 01, Gating 02, Mends 01 and Release 1.1):
@@ -178,100 +184,89 @@ Release 1.0.2):
 
 ![clock trunk of the routed top level](runs/mrc_top_clock.png)
 
-The picture shows the routed top level of run `mend03_full` (run record
-Mends 03, section 7) after its closing stage (`make pictures-top`, drawn on
-that build and the extraction of its figures' run): the four partitions along the north edge, the logic band with the
-placed cells, the four frame memories along the south edge, and the `clk`
-trunk in green from the pin on the west edge to each partition's clock
-pin. `runs/mrc_top_path.png` draws the worst setup path of the slow corner
-(+0.063 ns, from the FFT's first product sum to a word of its butterfly
-bank, 32 cells),
-and `runs/mrc_channel_clock.png` and `runs/mrc_channel_path.png` do the
-same for the partition of run `mend03` (run record Mends 03; `make
-pictures-channel` on its closing-stage database and the extraction of its
-sign-off run; +0.646 ns, from the comb offset register to a finger's
-second carrier word, 35 cells). Run `mend02`'s pictures, release
-1.1's, of run `mend01`, and release 1.0.4's, of run `entry02`, are in
-their commits.
+The picture shows the routed top level of run `mend03_close` (run record
+Mends 03, section 8) after its closing stage (`make pictures-top`, drawn on
+that build and the extraction of its recorded figures): the four
+partitions along the north edge, the logic band with the placed cells, the
+four frame memories along the south edge, and the `clk` trunk in green
+from the pin on the west edge to each partition's clock pin.
+`runs/mrc_top_path.png` draws the worst setup path of the slow corner
+(+0.060 ns, from the FFT's first product sum to a word of its butterfly
+bank, 32 cells), and `runs/mrc_channel_clock.png` and
+`runs/mrc_channel_path.png` do the same for the partition of run `mend03`,
+which run `mend03_close` repeated (`make pictures-channel` on its
+closing-stage database and the extraction of its sign-off run; +0.646 ns,
+from the comb offset register to a finger's second carrier word, 35
+cells). Earlier runs' and releases' pictures are in their commits.
 
 ## Targets and Measured Results
 
 The following table compares the targets with the figures of the head of
-`main`: the partition's from run `mend03` (run record Mends 03, sections 5
-and 6), which run `mend03_full` repeated, the top's from the layout, the
-own checks and the sign-off runs of run `mend03_full` (run record Mends 03,
-section 7), where a row names no other run. Release 1.1's
-figures are in section 8 of its run record, and section 9 of each earlier
-release's sets its figures against the release before it (section 7 of
-release 1.0.1's).
+`main`, those of run `mend03_close`: its layouts of both levels, its
+release runs and its own checks (run record Mends 03, section 8), where a
+row names no other run. The partition's figures equal those of run
+`mend03` (sections 5 and 6), which it repeated byte for byte. Release
+1.1's figures are in section 8 of its run record, and section 9 of each
+earlier release's sets its figures against the release before it (section
+7 of release 1.0.1's).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) | 8.695 ns in every SDC and bench run | release runs of both levels |
-| Setup slack, slow corner | at least 0 | +0.646 ns partition, +0.063 ns top | release runs of `signoff`, `slack` |
+| Setup slack, slow corner | at least 0 | +0.646 ns partition, +0.060 ns top | release runs of `signoff`, `slack` |
 | Hold slack, all corners and modes | at least 0 | +0.053 ns partition (fast), +0.044 ns top (fast, scan shift; +0.066 ns functional) | release runs of `signoff`, `slack` |
-| Flat setup and hold, whole hierarchy | at least 0 | run `mend02`: setup +0.113 ns slow, hold +0.048 ns fast (shift); not measured on run `mend03_full` | `make check-flat` |
-| Clock insertion delay, whole hierarchy | at most 5.1 ns | run `mend02`: 3.429 ns (slow corner, latest register, on `aclk`); 3.428 ns on `clk`; not measured on run `mend03_full` | `make check-flat` |
-| Clock skew, whole hierarchy | within 0.7 ns | run `mend02`: 0.489 ns on `clk` (func, slow), 0.444 ns on `aclk` (func, slow), 0.489 ns on `clk` (shift, slow, with `aclk`'s registers); not measured on run `mend03_full` | `make check-flat` |
+| Flat setup and hold, whole hierarchy | at least 0 | setup +0.060 ns slow, hold +0.037 ns fast (scan shift; +0.053 ns functional) | `make check-flat` |
+| Clock insertion delay, whole hierarchy | at most 5.1 ns | 3.725 ns (slow corner, latest register, on `clk` in both modes); 3.574 ns on `aclk` | `make check-flat` |
+| Clock skew, whole hierarchy | within 0.7 ns | 0.672 ns on `clk` (slow, both modes), 0.448 ns on `aclk` (func, slow) | `make check-flat` |
 | Clock trunk on Metal4 and Metal5 at double width | every segment | met at both levels: 3 segments partition (pin to entry buffer), 31 trunk nets top | `make check-trunk` |
 | Starting utilization | 52% | 51.93% partition, 51.82% top | floorplan check (`make check-channel`, `make check-top`) |
 | Channel between partitions | at most 50 um | 40.00 um | floorplan check |
-| Static IR drop | 3% in all (1.5% a level) | 0.25% partition, 0.05% top (run `mend03_full`) | release runs, `ir` |
+| Static IR drop | 3% in all (1.5% a level) | 0.25% partition, 0.05% top | release runs, `ir` |
 | Power on the workload test, typical corner | at most 29.16 mW partition, 164.14 mW top (Siracusa-MRC Specification, section 9.2) | 15.10 mW partition, 87.00 mW top | release runs of `signoff`, `power` |
-| DRC, LVS, routing rules | clean | clean at the partition of run `mend03`, the kit's extra rules included (a whole run without `--release`); clean at the top of run `mend03_full` in its release run, extra rules not run | runs of `signoff`, `drc`, `lvs`, `routing` |
-| Space beside wide lines (M1.e, M1.f, Mn.e, Mn.f), pairs of two wide lines | clean | clean at both levels of run `mend03_full`, the top read flat with its four partitions | `make check-wide-space` |
-| Slew | 0.8 ns data, Liberty limits | met at the partition; missed at the top of run `mend03_full`: 9 pins over 0.8 ns at the slow corner, in both modes, worst 0.992 ns at `_39393_/A2` | release runs, `electrical` |
-| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.320 ns partition (a gate output, run `mend03`), 0.222 ns top (a tree buffer's input, run `mend03_full`), in both modes | `make check-clock-slew` |
+| DRC, LVS, routing rules | clean | clean at both levels in their release runs; the kit's extra rules clean at the partition of run `mend03` (a whole run without `--release`), not run at the top of run `mend03_close` | runs of `signoff`, `drc`, `lvs`, `routing` |
+| Space beside wide lines (M1.e, M1.f, Mn.e, Mn.f), pairs of two wide lines | clean | clean at both levels, the top read flat with its four partitions | `make check-wide-space` |
+| Slew | 0.8 ns data, Liberty limits | met at both levels in both modes; worst 0.789 ns partition (`place7077/A`), 0.792 ns top (`wire26214/A`, whose driver is a partition's output), both at the slow corner | release runs, `electrical` |
+| Clock transition, every clock net, slow corner | at most 0.35 ns | 0.320 ns partition (a gate output), 0.222 ns top (a tree buffer's input), in both modes | `make check-clock-slew` |
 | Synthesized cells | 32,000 a level (size check 48,000) | 16,690 partition, 37,356 top | synthesis |
 | Sample rate, `FIGURE sample_cycles` | at most 7.0 | 7.00 | bench run `test=workload` |
 | Frame rate, `FIGURE frame_epochs` | at most 32 | 32 | bench run `test=workload` |
-| Mutants | at least 85% (70% control) | 93.3% partition (95% control), 96.7% top (90% control; run `mend02_signoff`, on the same RTL) | release runs, `mutants` |
-| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches partition; 99.7% lines, 99.5% branches top (run `mend02_signoff`, on the same RTL) | release runs, `coverage` |
-| Scan shift through every chain | all pass | 4 chains partition (4,283 flops, run `mend03`); 6 chains top (24,700 flops, run `mend03_full`) | `make check-scan` |
-| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF (run `mend03_full`); committed LEF and Liberty equal the rebuilt ones at both levels (`rebuilt`) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
-| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner on run `mend03_full`: largest -8.6 ps partition (`buf_rdata[2]`, fast), -18.0 ps top (`scan_out[1]`, slow, both modes) | `make check-view-timing` in `make check-views` |
-| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions on run `mend03_full`; the top's functional setup at typical and fast reads about 1.2 ns better, explained | `make check-handoff` |
-| Antenna, strict deck | the kit's 200 on metal, 20 on vias | no marker at either level (the partition of run `mend03`, the top of run `mend03_full`) | `make check-antenna` |
+| Mutants | at least 85% (70% control) | 93.3% partition (95% control), 96.7% top (90% control) | release runs, `mutants` |
+| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches partition; 99.7% lines, 99.5% branches top | release runs, `coverage` |
+| Scan shift through every chain | all pass | 4 chains partition (4,283 flops); 6 chains top (24,700 flops) | `make check-scan` |
+| Hand-off views | every view of the plan, ports as the RTL | 70 items, netlists held to the database and SPEF; committed LEF and Liberty equal the rebuilt ones at both levels (`rebuilt`) | `scripts/check_views.py` in `make check-views`, runs of `signoff`, `rebuilt` |
+| Timing views against their netlists | within 20 ps at every port | met at every port, mode and corner: largest -8.6 ps partition (`buf_rdata[2]`, fast), -18.0 ps top (`scan_out[1]`, slow, both modes) | `make check-view-timing` in `make check-views` |
+| Hand-off SDC, plain sessions | sign-off's worst and port slacks within 5 ps, or explained | 12 of 12 sessions; the top's functional setup at typical and fast reads about 1.2 ns better, explained | `make check-handoff` |
+| Antenna, strict deck | the kit's 200 on metal, 20 on vias | no marker at either level | `make check-antenna` |
 
 ## Signed Off and Open
 
-Signed off: the head's partition, the layout of run `mend03`, by its
-release run of `signoff` (`SIGNOFF PASS`, 32 checks, run record
-Mends 03, section 6), with every own check of the partition, and again
-as repeated by run `mend03_full` (section 7); and release 1.1 at both
-levels, by its release runs (`SIGNOFF
-PASS`, 32 and 33 checks), as releases
-1.0.4, 1.0.3, 1.0.1 and 1.0 and the rebuild `hand01_rebuild` were before
-it. Release 1.0.2's partition passed
-and its top failed `rebuilt` alone (run record Release 1.0.2). The head's
-top, the layout of run `mend03_full`, is not signed off: it fails
-`electrical` (first open item below).
-`signoff/pending` is empty; at release 1.0.3 it held one row, the
-project's own check `check-view-timing`, with no `tool:` reason. The
-release runs' `drc` leaves out the kit's extra rules for a design of over
-10,000 cells. A `signoff run --only drc` without `--release` ran them on
-run `mend01`'s partition and top, whose layouts release 1.1 repeats, and
-they passed (run record Release 1.1, section 7). A whole `signoff run`
-without `--release` ran them on run `mend03`'s partition, and they
-passed; they were not run on the top of run `mend03_full`. No release run checks
-density, and a run that did failed (see below).
+Signed off: the head of `main` at both levels, the layouts of run
+`mend03_close`, by its release runs of `signoff` (`SIGNOFF PASS
+mrc_channel: 32 passed` and `SIGNOFF PASS mrc_top: 33 passed`, run record
+Mends 03, section 8), with every own check of both levels; and release
+1.1 at both levels, by its release runs (`SIGNOFF PASS`, 32 and 33
+checks), as releases 1.0.4, 1.0.3, 1.0.1 and 1.0 and the rebuild
+`hand01_rebuild` were before it. Release 1.0.2's partition passed and its
+top failed `rebuilt` alone (run record Release 1.0.2). `signoff/pending`
+is empty; at release 1.0.3 it held one row, the project's own check
+`check-view-timing`, with no `tool:` reason. The release runs' `drc`
+leaves out the kit's extra rules for a design of over 10,000 cells. A
+`signoff run --only drc` without `--release` ran them on run `mend01`'s
+partition and top, whose layouts release 1.1 repeats, and they passed (run
+record Release 1.1, section 7). A whole `signoff run` without `--release`
+ran them on run `mend03`'s partition, which run `mend03_close` repeats,
+and they passed; they were not run on the top of run `mend03_close`. No
+release run checks density, and a run that did failed (see below).
 Also closed: the function against the reference model at both levels, the
 plan review's findings (Siracusa-MRC Plan Review), scan stitched by location
 with lockup latches at the partition scan inputs, the RTL freeze, the clock
-trunk rule at both levels, rule NW.b1 at the frame memories, the frame
-memory inputs at their pins, the closing stage, and the hand-off views with
-the integration notes (Siracusa-MRC Integration Notes).
+trunk rule at both levels, rule NW.b1 at the frame memories, rule M1.e at
+the partition's buffer memories, the frame memory inputs at their pins,
+the closing stage, and the hand-off views with the integration notes
+(Siracusa-MRC Integration Notes).
 
 Open, and weaknesses found:
 
-- The head's top, the layout of run `mend03_full`, fails the sign-off
-  run's `electrical` check at the slow corner in both modes: nine pins
-  over the 0.8 ns transition limit on two nets, the output of
-  `sg13g2_inv_1` `_39370_` (`u_fft.butterfly[4]` inverted; 0.992 ns at
-  `_39393_/A2`) and the register `rc_step[2]` (0.952 ns at five loads).
-  The closing stage read them at 0.891 ns on the flow's extraction and
-  left them: it sized no driver for slew. The top of run `mend02`, on the
-  earlier partition, passed. The top was not closed again.
 - `mrc_channel:drc:rule/M1.e` stands in every release, 1.1 and earlier,
   though not in the head: their buffer memories stand one track (0.42 um)
   off their row boundaries (run record Back End 03), the geometry in which
@@ -327,10 +322,10 @@ Open, and weaknesses found:
   The final figures come from sign-off, one corner a session. Scan capture
   is not timed.
 - `make check-view-timing` passes with little margin at the top: -18.0 ps
-  at `scan_out[1]` in both modes at the slow corner on run `mend03_full`,
+  at `scan_out[1]` in both modes at the slow corner on run `mend03_close`,
   2.0 ps inside the limit (+17.5 ps on run `mend02`, +19.7 ps on release
-  1.1), from the views' single late derate and the lumped `clk` pin. Release 1.0.3 fails
-  it at 6 of its 12 sessions.
+  1.1), from the views' single late derate and the lumped `clk` pin.
+  Release 1.0.3 fails it at 6 of its 12 sessions.
 - OpenSTA credits the AXI4-Lite ports on `aclk` with the spread of `aclk`
   at the clock gate (0.318 ns at the slow corner in release 1.1's
   hand-off SDC), in sign-off and in the
@@ -340,30 +335,42 @@ Open, and weaknesses found:
   sign-off read 173 ps on release 1.0.3 (Siracusa-MRC Integration Notes,
   section 7.3). On release 1.1 the plain session reads 136 ps at
   `s_axi_awaddr[9]` with a credit of 128 ps at the fast corner, and on run
-  `mend02` 111 ps at `s_axi_araddr[6]` with a credit of 120 ps (first item
-  above). The timing views carry no credit.
+  `mend02` 111 ps at `s_axi_araddr[6]` with a credit of 120 ps (the item
+  on the AXI4-Lite inputs' hold above). The timing views carry no credit.
 - The views' mean `aclk` arrival (2.888 ns at the slow corner on run
-  `mend03_full`, 2.760 ns on run `mend02`, 2.872 ns on release 1.1) counts
-  only the registers that buffers alone join to the AXI clock gate, since
-  `flow/views/timing.tcl` follows buffers only, and leaves out the 95 of
-  230 `aclk` registers behind the AXI4-Lite banks' own gates; sign-off's
-  mean over the 104 port registers was 2.942 ns on run `mend02` (3.099 ns
-  on release 1.1; not read on run `mend03_full`;
-  Siracusa-MRC Integration
-  Notes, section 3). The view check passed at every port, so the views'
+  `mend03_close`, 2.760 ns on run `mend02`, 2.872 ns on release 1.1)
+  counts only the registers that buffers alone join to the AXI clock
+  gate, since `flow/views/timing.tcl` follows buffers only, and leaves out
+  the 95 of 230 `aclk` registers behind the AXI4-Lite banks' own gates;
+  sign-off's mean over the 104 port registers was 3.075 ns on run
+  `mend03_close` (2.942 ns on run `mend02`, 3.099 ns on release 1.1;
+  Siracusa-MRC Integration Notes, section 3). The view check passed at every port, so the views'
   arcs agree with the netlist; the script was left as it is.
 - The partition's trunk check holds the net from the `clk` pin to the
   entry buffer, and not, on its own, the net from that buffer to the
   tree, which the trunk router draws under the same rule (run record
   Release 1.0.4, section 3).
 - The flat hold of the whole hierarchy in scan shift mode at the fast
-  corner is 48 ps on run `mend02`, 5 ps under the top's sign-off figure,
-  which times the partitions by their views (45 and 17 ps on release 1.1).
-- The top's timing view of run `mend03_full` gives its `clk` pin a clock
+  corner is 37 ps on run `mend03_close`, 7 ps under the top's sign-off
+  figure of 44 ps, which times the partitions by their views (48 and
+  53 ps on run `mend02`, 45 and 17 ps on release 1.1).
+- The flat clock skew on `clk` at the slow corner is 0.672 ns on run
+  `mend03_close`, 28 ps inside the specification's 0.7 ns, from the
+  earliest register in `u_chan3` (3.053 ns) to the latest in `u_chan0`
+  (3.725 ns); it was 0.489 ns on run `mend02`, on the partition before
+  the Metal1 mend, whose view then gave the `clk` pin 1.58 ns of latency
+  against 1.85 ns now. The spread was not traced to its branches.
+- The top's timing view of run `mend03_close` gives its `clk` pin a clock
   tree path of 1.35 to 1.52 ns at the slow corner, where its own timing
   session reports a mean `clk` arrival of 3.054 ns (run `mend02`'s view
   gave 1.35 to 3.16 ns, release 1.1's 2.76 to 3.32 ns). The cause was not
   traced (Siracusa-MRC Integration Notes, section 9).
+- The top's worst transition in its release run is 0.792 ns at
+  `wire26214/A` at the slow corner, 8 ps inside the 0.8 ns limit. Its
+  driver is a partition's output, which the closing stage cannot size,
+  so the stage listed the pin and left it. The stage sizes a listed
+  driver one step up for each pass and stops after four passes, leaving
+  any pin still over a limit to sign-off.
 - The closing stage's reroute tears up nets near its work that no change
   touched, and can leave them open: 42 clock nets of the partition once
   (run record Hand-Off 01, section 5), and 27 and then one in run
@@ -437,7 +444,7 @@ failed`.
 | `make backend` | the partition's clock tree, routing, fill, GDS, closing stage and picture, under `build/backend/`, and its hand-off views |
 | `make top-backend` | the top's clock tree, routing, fill, GDS, one-corner figures and picture, under `build/top/` |
 | `make pictures-channel`, `make pictures-top` | the review pictures of each routed level, trunk and worst setup path, under `build/pictures/` |
-| `make eco-channel`, `make eco-top` | the closing stage of a routed level: its sign-off extraction and the repairs on it, under `build/backend/eco/` and `build/top/eco/` |
+| `make eco-channel`, `make eco-top` | the closing stage of a routed level: its sign-off extraction, the repairs on it, and the sign-off extraction of each pass with the drivers of pins over the transition or capacitance limit sized up in the next, under `build/backend/eco/` and `build/top/eco/` |
 | `make views-extraction`, `make views`, `make check-views`, `make views-update` | the parasitics-only sign-off extraction that the views read, the hand-off views of both levels under `build/views/` (with the standalone SDC of each mode, `make handoff-sdc`, and the timing and power netlists), their check against the RTL ports and the database, and of each timing view against its netlist (`make check-view-timing`), and the copy of the LEF and Liberty views into `views/` |
 | `make check-handoff` | each level timed from its hand-off folder alone in `sta`, one session a mode and corner, against its sign-off run |
 | `make check-antenna` | the kit's antenna deck with the credit for a driver that only a higher metal joins removed, on the partition's and the merged top's GDS, by net kind |
@@ -452,13 +459,13 @@ failed`.
 
 `build/` is the only output folder, and every stage reruns when the content
 of its inputs changes. On this machine's 15 cores, `make signoff` from an
-empty `build/` took 2 h 31 min for release 1.1, with the top's scan shift
-simulation and strict antenna check beside the top's views, against
-2 h 49 min for release 1.0.4 and 3 h 20 min for release 1.0.2. The
-partition's back end with its views (42 min), the top's back end and
-closing stage (63 min), its views with the hand-off SDC (22 min) and the
-top's scan shift simulation in Icarus (38 min, beside the views and the
-top's sign-off run) take most of it.
+empty `build/` took 3 h 48 min for run `mend03_close`, against 2 h 31 min
+for release 1.1 and 2 h 49 min for release 1.0.4. The partition's back
+end with its views (44 min), its release run (32 min), the top's back end
+(71 min) and closing stage of two passes with their extractions (39 min),
+its views with the hand-off SDC (28 min), its release run (33 min) and
+the top's scan shift simulation in Icarus (73 min, beside the views and
+the top's release run) take most of it.
 
 `make signoff` exits 0 when every step passes. When a step fails, it runs
 every other step, lists the failed steps and the rows of `signoff/pending`
